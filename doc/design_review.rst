@@ -1,0 +1,70 @@
+.. =============================================================================
+.. design_review.rst  Review findings on the plan and their cover
+.. =============================================================================
+
+=====================================================
+append_reorder Design Review
+=====================================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in
+it, and a second set of cases was found later by reading the plan. Each
+finding below was checked against the plan, the plan was fixed, and the
+fix is covered by a bench run, a model or a layout run. The table gives
+each finding by its title, with its failing case, severity, fix and cover.
+
+.. table:: Review findings
+
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   No.  Finding                           Severity Failing case                                Fix                                          Cover
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   1    Staging write lost on a bank      high     One-beat segments, or two lanes reading one Writes have priority at a bank, bank =       bench ``+test=directed`` (one-beat data
+        conflict                                   bank in consecutive cycles, starve a single (slot + beat) mod 4, the scheduler never     blocks and interleaved reads at full rate,
+                                                   holding register and a data-in beat, which  reads the bank being written, two read       every beat counted), ``+test=workload``
+                                                   has no ready, is lost.                      ports refill the output FIFO.
+   2    Followers starve the zone heads   high     Four zones of long appends on 16 walkers:   Slots granted by append age, a reserve of    ``+test=workload`` (throughput_pct),
+        of read slots                              followers take the free slots and each head 34 slots less the heads' own for heads, the  ``+test=heads``, Murphi progress property
+                                                   keeps one slot (about 2% of full rate).     last slot for the oldest head.
+   3    Release-state read-modify-write   high     Back-to-back appends B and C to one zone    One zone pipeline for every update, with a   ``+test=directed`` (back-to-back appends,
+        races                                      both link behind A; an acceptance meeting   same-zone bypass through an eight-entry      acceptance in the cycle of a completion),
+                                                   a completion leaves an append with no head. write-back buffer of whole records.          Murphi zone pipeline model
+   4    Stale reorder entry passes the    high     Tag 9 reused at the same zone and offset    Generation bit in every entry, and an        ``+test=directed`` (tag reuse after a WP
+        offset check after tag reuse               after a zone reset: the lane reads the old  entry is used only after its insert is       write of 0, and across two fresh zones)
+                                                   entry and sends stale data.                 written.
+   5    Core-only reset leaves stale      high     Release state keeps discarded appends; the  256-cycle clear of both zone macros after    ``+test=core_reset``
+        zone records                               first append links behind a dead tag.       core_rst_n, with cmd_ready low.
+   6    Translation ID reused across a    high     ID 3 outstanding across a core reset; the   Outstanding bit per ID on the trans_clk      ``+test=core_reset``, ``+test=trans_reset``
+        reset of one domain                        old response is taken for a new request.    side, stale marking, held reissue.
+   7    Descriptor memory does not fit    medium   8 lines per walker need 136 lines at 17     Lines per walker: largest power of two not   ``make bench-walkers`` (WALKERS = 10, 24)
+        more than 16 walkers                       walkers and 192 at 24.                      above 128 / WALKERS.
+   8    Macro rows wider than the core    high     Each row held 150.3 um of macro and seven   WP over RS and CPL0 over CPL1 stacked,       floorplan and placement runs,
+                                                   channels, 206 to 226 um against 197 um.     macros mirrored in pairs, 189.6 um a row.    ``scripts/check_floorplan.tcl``
+   9    Hold at the SRAM inputs (note)    cost     50 ps of hold on 2,222 SRAM inputs needs    SRAM clock pins advanced 30 to 40 ps.        hold buffer count after the tree (runs/)
+                                                   about 6,700 BUFx2 with a balanced tree.
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+
+2. Second review cases
+======================
+
+.. table:: Cases from the second review
+
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   No.  Case                              Severity Failing case                                Fix                                          Cover
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   S1   Registered zone hit vector misses high     An append and a completion of one zone that Compare stage also compares with the zone    ``+test=directed`` (more than eight zones),
+        the update just ahead                      is not buffered, one stage apart, both use  updated in the same cycle and forwards its   Murphi zone pipeline model
+                                                   the macro record.                           record; no eviction of an entry just hit.
+   S2   A release lane waiting on one     high     Heads with tags 0, 4, 8 and 12 share lane   A lane serves any head whose next beat has   ``+test=heads``, Murphi message model
+        zone's head blocks other heads             0; the lane waits on a head without a slot. arrived and never waits on one.
+   S3   Non-head appends hold the slots   high     Heads miss in translation, followers take   Head reserve of 34 slots less the heads'     ``+test=heads``
+        after translation misses                   all unreserved slots.                       own.
+   S4   A translation request waiting at  high     Request in the trans_clk port register at a Outstanding bit set at the port register,    ``+test=core_reset``
+        the port during a core reset               core reset is not marked stale.             marked stale, held valid until accepted.
+   S5   A looping SGL never ends its walk medium   A segment that points to itself keeps the   At most 8 segment descriptors an append,     ``+test=errors``
+                                                   walker fetching forever.                    the ninth is an SGL error.
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+
+Each cover above names where the case is exercised. Section 3 of the
+Verification Plan lists the runs and their results.

@@ -1,0 +1,382 @@
+.. =============================================================================
+.. specification.rst  Design specification of append_reorder
+.. =============================================================================
+
+=====================================================
+append_reorder Design Specification
+=====================================================
+
+1. Design
+=========
+
+``append_reorder`` is the zoned-append completion reorderer of an enterprise
+zoned NVMe SSD controller. It has one instance, on the host write path
+between the NVMe front end and the NAND write staging. It accepts decoded
+Zone Append commands, assigns each its LBA when it is accepted, walks the
+command's SGL in host memory, has each data page translated, reads the data
+into a staging buffer and sends each zone's data out in assigned-LBA order.
+A completion entry that carries the assigned LBA follows once all of an
+append's data has left.
+
+The block is one flat level with top module ``append_reorder``. It is built
+on ASAP7 with the restricted (yield-approved) libraries at 850 MHz, with 18
+SRAM macros and about 50,000 placed cells. The sizing parameter is
+``WALKERS`` (16 planned, 10 to 24 accepted). Ports, packets and registers
+are given in the Interface Specification. This document gives the
+structure, the ordering rules, the memories and the physical plan.
+
+2. Clocks, resets and modes
+===========================
+
+The clocks and modes below are used by the constraints and sign-off.
+
+.. table:: Clocks and modes
+
+   =========== ===== =========================================== ==========================================
+   Name        Kind  Value                                       Notes
+   =========== ===== =========================================== ==========================================
+   core_clk    clock 1.176 ns (850 MHz) in func                  setup uncertainty 35 ps, hold 8 ps
+   trans_clk   clock 2.0 ns (500 MHz) in func                    asynchronous, translation port only,
+                                                                 setup uncertainty 60 ps, hold 8 ps
+   func        mode  scan_en = 0, test_mode = 0                  main mode
+   shift       mode  scan_en = 1, test_mode = 1, clocks at 10 ns 100 MHz scan shift
+   =========== ===== =========================================== ==========================================
+
+Every flip-flop uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Each reset input passes a two-stage synchronizer
+(``sync_cell``) in its own clock, so a reset is seen two cycles after its
+input falls and is released two cycles after it rises. In test_mode the
+reset port bypasses the synchronizer so that scan capture controls reset.
+
+2.1 Reset lengths
+-----------------
+
+Both resets must be held for at least 32 ns, which is 16 trans_clk cycles
+and 28 core_clk cycles. The length is set by the longest chain that a reset
+must clear:
+
+.. table:: Reset length budget
+
+   ====================================================== ===================
+   Chain                                                  Cycles of its clock
+   ====================================================== ===================
+   reset synchronizer in its own domain                   2
+   reset carried into the other domain (synchronizer)     2 + 1
+   asynchronous FIFO pointers, both sides held empty      2 + 2
+   deepest core pipeline (release output FIFO and ports)  8
+   ====================================================== ===================
+
+The deepest need is 8 core_clk cycles after the reset is seen, plus 2 to
+see it, and 7 cycles of the other clock for the crossing. 16 trans_clk
+cycles (32 ns) covers 27 core_clk cycles, which leaves more than twice the
+need on both sides.
+
+2.2 Reset of one domain alone
+-----------------------------
+
+A core reset alone discards every packet, append, read and completion in
+flight. After it is released, the zone pipeline clears all 256 records of
+the write-pointer and release-state macros in 256 cycles with ``cmd_ready``
+low, so every zone is empty with a write pointer of zero. The front end is
+reset with the block. The translation service is not, so the trans_clk side
+keeps an outstanding bit for each translation ID. The bit is set when a
+request enters the trans_clk port register. A core reset marks every
+outstanding ID stale, including a request that waits in the port register,
+which stays valid until the service accepts it. A response to a stale ID is
+dropped, and a new request on a stale ID is held until its old response has
+returned.
+
+A translation reset alone clears the translation side. Both asynchronous
+FIFOs are held empty while either side is in reset. The service is reset
+with trans_rst_n, so no response returns for a request issued before it.
+When the reset ends, a pulse in core_clk makes every walker that waits for
+a translation send it again.
+
+3. Units
+========
+
+Each unit is one module, instantiated once in ``append_reorder`` unless a
+count is given. Data flows from the command port on the west through the
+zone pipeline and the walkers to the host read port, and from the data-in
+port through the staging buffer and the release lanes to the data-out port
+on the east.
+
+.. table:: Units
+
+   ==================== ======================================================= ============================
+   Unit                 Function                                                Memories
+   ==================== ======================================================= ============================
+   command_ingress      command skid buffer, in-order hand-off                  .
+   zone_allocator       zone pipeline: write pointer, tail and count per zone,  u_wp_ram, u_rs_ram
+                        LBA assignment, append tags, successor table            (2 x 256x64)
+   config_registers     global registers and counters, read responses           .
+   walker_array         job queue, WALKERS sgl_walker contexts, descriptor      g_desc (2 x 64x256)
+                        lines, reorder inserts
+   read_issue           host read arbitration by age, 64 data slots, reserve    .
+   translation_bridge   asynchronous FIFOs, stale-ID tracking, trans_clk port   .
+   data_router          data-in register, descriptor or data steering,          .
+                        per-slot arrival counts
+   staging_buffer       4 banks striped by slot and beat, two read ports        g_bank (8 x 256x128)
+   reorder_table        4 banks of segment entries, insert priority             g_bank (4 x 256x64)
+   release_engine       per-tag release state, 4 lanes, output scheduler,       .
+                        output FIFO, data-out port
+   completion_unit      completion staging, status, completion queue            g_half (2 x 128x64)
+   ==================== ======================================================= ============================
+
+``sync_cell``, ``clock_gate``, ``async_fifo`` and one wrapper for each macro
+type (``sram_256x128``, ``sram_256x64``, ``sram_64x256``, ``sram_128x64``)
+hold every synchronizer, ICG cell, crossing and macro.
+
+4. Pipelines
+============
+
+4.1 Zone pipeline
+-----------------
+
+An accepted append gets a 7-bit append tag, one of 128, which is also its
+completion staging index. Each zone has one record, split over two
+single-port macros at the same address. The write-pointer macro holds the
+zone start LBA (40 bits) and the write-pointer offset (24 bits, in blocks).
+The release-state macro holds the tail tag, the count of appends in flight
+and the released offset.
+
+Every update of a zone record goes through one pipeline: appends and
+configuration packets from the command port, and completion updates from
+the release engine, which have priority. A write-back buffer of eight
+recently updated zone records, in flip-flops, serves both the bypass and
+the pending writes. Writes drain to both macros in cycles that need no
+read. Back-to-back updates to one zone therefore hit the buffer, and the
+loop (zone compare, bypass select, 24-bit add, capacity compare, write
+back) closes in one cycle. The zone compare is taken from the previous
+stage's registered hit vector, so that it is not in series with the adder.
+The compare stage also compares its zone with the zone that is updated in
+the same cycle and takes that record when they match, and an update never
+replaces a buffer entry that the next request has hit. Without these two
+rules, an append and a completion of one zone that is not in the buffer,
+one stage apart, would both use the record from the macro.
+
+An append to a zone with no append in flight is head at once. Otherwise its
+tag is written as the successor of the zone's tail in a 128-entry successor
+table in flip-flops. A completion update lowers the count, adds the
+append's blocks to the released offset, and makes the successor head when
+the count was above one. An append that would pass the zone capacity gets
+a completion with status 3, no tag and no walker.
+
+4.2 Walk
+--------
+
+Appends are handed to free walkers in acceptance order. Each walker owns a
+fixed set of descriptor lines, the largest power of two not above
+128 / WALKERS (8 lines, or 16 descriptors, for 10 to 16 walkers, and 4
+lines for 17 to 24). A walker fetches its SGL into its lines, parses data
+block, segment and last segment descriptors, translates each 4 KiB page,
+and issues data reads of at most 16 beats (512 bytes) that never cross a
+page. Each read is one segment. When a read is issued, the walker takes a
+data slot (16 beats) and writes the segment entry. A walker keeps at most 8
+segments of its append in flight. A walk follows at most 8 segment
+descriptors, so an SGL that loops ends with an SGL error.
+
+4.3 Read slots
+--------------
+
+read_issue grants data slots to walkers by append age, oldest first. Two
+reserves keep the heads supplied. A slot goes to a walker whose append is
+not head only while the free slots that remain cover 34 minus the slots
+held by heads, which is one host round trip of data for the heads. The last
+free slot goes only to the oldest walker, and only when its append is head.
+Without the first reserve, followers that hit in translation while the
+heads miss would take every slot, and the zones would fall to the oldest
+head's single slot.
+
+4.4 Segments
+------------
+
+A reorder entry holds the zone, the offset of the segment in its append (in
+beats), the length, the slot, a last-in-append flag and the tag's
+generation bit, which flips at every allocation of the tag. The table is
+indexed by append tag and segment sequence (7 + 3 bits), so no entry search
+or free list is needed. The bank is the tag modulo 4. A lane uses an entry
+only when its generation, zone and offset all match those of the append,
+and only after the walker's insert has been written.
+
+4.5 Data path
+-------------
+
+A data beat is registered at the port, written to staging in the next cycle
+and counted against its slot. Beat k of slot s is stored in bank
+(s + k) modulo 4, so long and one-beat reads spread over the four banks.
+Writes have priority at a bank and are never held, because data in has no
+ready. The output scheduler never reads the bank that the registered
+data-in beat writes. It reads up to two beats a cycle on two read ports
+into a four-entry output FIFO, so the FIFO refills after a cycle lost to a
+bank conflict and the output keeps one beat a cycle.
+
+The latency budget from data in to data out, for a beat whose segment is
+next in its zone, is given below.
+
+.. table:: Latency budget
+
+   ================================ ======
+   Step                             Cycles
+   ================================ ======
+   data-in port register            1
+   staging write and count          1
+   schedule and SRAM read           1
+   output FIFO and port register    1
+   total (limit 8)                  4
+   ================================ ======
+
+4.6 Release
+-----------
+
+Release lane b serves the appends whose tag is b modulo 4 and reads reorder
+bank b. An append may release only while it is the head of its zone. A lane
+serves any of its heads whose next segment has been written and whose first
+beat has arrived, and never waits on one head while another is ready. It
+looks up the next segment while the current one is being read, so a switch
+costs no output cycle. The path from a reorder bank through the compare to
+the staging read address is registered at the macro output.
+
+When an append's last beat has been accepted on the data-out port, the
+release engine sends a completion update into the zone pipeline, which
+lowers the zone's count and passes headship to the successor, and a done
+pulse to the completion unit.
+
+4.7 Completion
+--------------
+
+The completion unit writes each append's identifier, zone, LBA and block
+count into completion staging at acceptance. On the done pulse it reads the
+entry, adds the status and queues the completion. Configuration read
+responses and capacity errors are queued beside it. Completion staging,
+read slots and append tags are freed only when their data or entry has left
+the block.
+
+4.8 Errors
+----------
+
+An SGL error or a translation fault ends the walk. The append keeps its LBA
+range, and the release lane sends the rest of the range as zero beats with
+``dout_poison`` set once every issued segment has left, so the zone's stream
+stays contiguous. The completion carries the error status.
+
+5. Ordering and progress rules
+==============================
+
+The rules below must hold in every case. They are checked by the Murphi
+models of the Ordering Model document (``make model``) and by the
+testbench.
+
+- Within a zone, beats leave in assigned-LBA order, whatever the order in
+  which translations and data return.
+- The oldest unreleased append is always the head of its zone. The last
+  free data slot is kept for it, so it can always issue a read, and the
+  block cannot deadlock on staging, walkers or reorder entries.
+- A lane never waits on one head while another of its heads is ready, so
+  heads that share a lane cannot block each other.
+- Every update of a zone record passes through the zone pipeline in one
+  order, with a same-zone bypass, so no two updates of one zone overtake
+  each other.
+- Full rate assumes a host read round trip of at most 600 ns (510 cycles)
+  with 512-byte reads. That needs 510 beats, or 32 slots, in flight, and
+  the 64 slots hold that and as much again waiting for release.
+- A configuration write to a zone register is held at the command port
+  until the zone has no append in flight.
+
+6. Memories
+===========
+
+Every macro sits behind a wrapper module. The kit's fakeram7 views ship
+without a usable model, so the project holds the behavioural model of each
+macro that it uses.
+
+.. table:: Memories
+
+   ========================= ================ ===== ==========================================
+   Function                  Macro            Count Organization
+   ========================= ================ ===== ==========================================
+   Data staging              fakeram_256x128  8     4 banks of 256 x 256 bits (32 KiB)
+   Reorder table             fakeram_256x64   4     1,024 segment entries
+   Write pointer, release    fakeram_256x64   2     one entry a zone (256 zones)
+   state
+   SGL descriptors           fakeram7_64x256  2     128 lines of 2 descriptors
+   Completion staging        fakeram7_128x64  2     128 entries of 128 bits
+   ========================= ================ ===== ==========================================
+
+Macro timing is typical-only (clock to output 218 ps, setup and hold 50 ps),
+so a 10% derate applies to the macros at every corner and every figure that
+rests on them is an estimate.
+
+7. Technology restriction
+=========================
+
+A build script (``scripts/restricted_libs.tcl``) derives the restricted
+Liberty files from the installed kit for the SS, TT and FF corners and the
+LVT, RVT and SLVT flavours. It removes every fractional-drive logic cell
+(a drive below x1; the one-site filler FILLERxp5 stays), every AND-OR and
+OR-AND compound with more than four inputs, and every SLVT flip-flop, latch
+and clock gate. Nothing is added or recharacterized. Synthesis, placement,
+tree, repair, fill and ECO read only these files and the matching dont-use
+list. A separate script reads every netlist and fails on a removed cell or
+on SLVT above 35% of instances. Flip-flops, clock gates and clock buffers
+are LVT. HB delay cells are fractional and removed, so hold repair uses
+BUFx2.
+
+8. Floorplan
+============
+
+The outline is a rectangle 1.3 times taller than wide. Its core area is
+(synthesized standard-cell area + macro area) / 0.52, from the synthesis at
+RTL freeze. The macro area is 19,284 um2.
+
+Every fakeram has all its signal pins on M4 along its west edge in R0, so
+macros are mirrored in pairs to share a pin channel. Two macro rows, 84 um
+tall, run along the north and south core edges, with the logic band
+between them. The rows are laid out as follows, west to east (MY is
+mirrored, pins east).
+
+.. table:: Macro rows
+
+   ====== ======================================================================================
+   Row    West to east
+   ====== ======================================================================================
+   North  SGL0 MY, channel, WP over RS MY, channel, B0 high, halo, B1 high MY, channel, B2 high,
+          halo, B3 high MY, channel, RT0 over RT1
+   South  SGL1 MY, channel, CPL0 over CPL1 MY above the translation bridge, channel, B0 to B3 low
+          as above, channel, RT2 over RT3
+   ====== ======================================================================================
+
+Channels are 12 um and halos 4 um, which gives 133.6 um of macro, 48 um of
+channel and 8 um of halo, or 189.6 um, in each row. A channel between two
+staging macros carries their 2 x 266 signal pins on M4 against about 770
+vertical tracks on M3, M5 and M7. The data-in bus enters the band from the
+west edge and drops into the staging channels, and the read data leaves
+the band to the east, where the release lanes and the data-out port sit
+between the reorder stacks. Command, host read, data-in and completion pins
+share the west edge between SGL0 and SGL1. Every macro lies flush with a
+core edge or at least 15 um from it.
+
+The power grid uses M1 and M2 rails, M5 to M9 straps and block supply pins
+on M9. M8 and M9 carry power only, and signals route on M1 to M7. Macro
+supply pins (M4) are joined by M5 straps. The static IR-drop limit is 3% per
+rail, with SRAM power at the specification's estimates (4 mW per 256x128,
+2.5 mW per 256x64 or 64x256, 1.5 mW per 128x64).
+
+9. Clocking
+===========
+
+The core_clk tree is built from the die centre with clock wires on M5 and
+above. The SRAM clock pins are hung on the register tree and planned to
+arrive 30 to 40 ps before the register sinks, because their inputs need
+50 ps of hold at every corner and the paths into the SRAMs have the setup
+slack to pay for the early clock. Every clock gate is an ICG with its test
+enable driven by scan_en. trans_clk clocks only the translation side of the
+bridge, under the completion macros on the south edge.
+
+10. Scan
+========
+
+Full scan with 16 chains: chains 0 to 14 on core_clk and chain 15 on
+trans_clk, so no chain crosses a clock domain. Chains are stitched by
+location after placement, and no chain ends on a synchronizer's first
+stage. The scan ports stand in the RTL, with scan_out tied low there.
