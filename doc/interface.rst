@@ -149,8 +149,13 @@ held. A packet is held in these cases:
 - an append when all 128 append tags are in use, until one is freed;
 - an append when the queue of appends waiting for a walker is full.
 
-Packets behind a held packet wait behind it, so packet order is kept. In
-every other case the block accepts one packet in each cycle, including
+A held packet has been accepted. Up to two packets behind it can still be
+accepted into the command buffer, and they wait behind it, so packet order
+is kept. Configuration reads, rejected packets and capacity errors also
+wait while the completion queue is full, which happens only under
+backpressure on ``cpl_*``. After a write to a zone register, ``cmd_ready``
+can be low for up to four cycles while the record is written. In every
+other case the block accepts one packet in each cycle, including
 back-to-back appends to one zone.
 
 4. Host read requests
@@ -173,7 +178,8 @@ addresses of Section 6.
 
 A data read covers at most 16 beats (512 bytes) and never crosses a 4 KiB
 boundary of its address. A descriptor fetch covers at most 8 beats (16
-descriptors). No tag is used by two reads that are both unanswered: a tag
+descriptors) and stays within its segment, with the segment's length
+rounded up to 32 bytes. It may cross a 4 KiB boundary. No tag is used by two reads that are both unanswered: a tag
 is issued again only after every beat of its earlier read has arrived.
 
 5. Data in
@@ -227,7 +233,9 @@ part of the data. A segment or last segment descriptor points to a segment,
 a list of descriptors in host memory, whose length is its length field.
 The walk uses the descriptors in order and ends when the append's data is
 covered. A data block that runs past the end of the append's data is used
-only up to that end, and descriptors after it are not used.
+only up to that end, pages past that end are not translated, and
+descriptors after it are not used. The rules below still apply to the
+whole of that data block's address and length.
 
 The following rules apply. A walk that breaks one ends with an SGL error
 at that descriptor.
@@ -240,7 +248,8 @@ at that descriptor.
   a last segment holds only data block descriptors.
 - The SGL describes at least the append's data. A last segment (or a data
   block given in the packet) that ends before the data is covered is an SGL
-  error.
+  error. The data that the SGL does describe is read, and the error starts
+  at the first byte that it does not describe.
 - An append follows at most 8 segment or last segment descriptors. The
   ninth is an SGL error. This bounds every walk, including an SGL whose
   segment points back to itself.
@@ -336,8 +345,8 @@ earlier append of that zone.
 --------------------
 
 Global registers have address bits 13:12 equal to 0. A write to a
-read-only register, and a read of an unused address, has no effect and
-returns zero.
+read-only register has no effect. A read of an unused address, including
+every address with bits 13:12 equal to 2 or 3, returns zero.
 
 .. table:: Global registers
 
@@ -349,7 +358,9 @@ returns zero.
    0x002   APPEND_COUNT       RO   0            [31:0] appends accepted (capacity errors too)
    0x003   COMPLETION_COUNT   RO   0            [31:0] append completions queued (capacity errors too)
    0x004   ERROR_COUNT        RO   0            [31:0] append completions with nonzero status
-   0x005   STATUS             RO   0            [7:0] append tags in use, [15:8] walkers busy
+   0x005   STATUS             RO   0            [7:0] append tags in use, [15:8] walkers busy; a tag
+                                                is in use from acceptance until its completion
+                                                has left on ``cpl_*``
    ======= ================== ==== ============ ==============================================
 
 Counters wrap at 2^32. A write to ZONE_CAP applies to appends accepted after
@@ -382,15 +393,17 @@ append's completion is queued.
 10. Resets
 ==========
 
-Each reset is asynchronous at its input and is released synchronously
-inside the block. core_rst_n and trans_rst_n must each be held low for at
-least 32 ns (16 trans_clk cycles, 28 core_clk cycles). Either may be
+Each reset is asynchronous at its input and passes a two-stage
+synchronizer in its own clock. It takes effect at the third rising edge of
+that clock after the input falls, and is released at the third rising edge
+after the input rises. core_rst_n and trans_rst_n must each be held low for
+at least 32 ns (16 trans_clk cycles, 28 core_clk cycles). Either may be
 asserted alone or with the other, at any time.
 
 .. table:: Port state in reset
 
    ============ ===========================================================
-   Reset        Outputs held low while asserted
+   Reset        Outputs low from the third edge after the reset input falls
    ============ ===========================================================
    core_rst_n   cmd_ready, hreq_valid, cpl_valid, dout_valid
    trans_rst_n  xlat_req_valid, xlat_rsp_ready
@@ -399,7 +412,8 @@ asserted alone or with the other, at any time.
 A core reset discards every packet, append, read and completion in flight
 and returns every register to its reset value. After core_rst_n is
 released, the block clears the records of all 256 zones, which takes 256
-core_clk cycles, with ``cmd_ready`` low. Every zone is then empty with WP,
+core_clk cycles, with ``cmd_ready`` low. ``cmd_ready`` rises at most 8
+cycles after the clear ends. Every zone is then empty with WP,
 ZSLBA and the released offset at zero. The front end is reset with
 core_rst_n, so no beat arrives for a read issued before the reset. The
 translation service is not reset with core_rst_n. A response to a request

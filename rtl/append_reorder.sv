@@ -218,6 +218,7 @@ module append_reorder
   command_ingress u_ingress (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_enable  (scan_en),
     .cmd_valid    (cmd_valid),
     .cmd_ready    (cmd_ready),
     .cmd_data     (cmd_data),
@@ -281,6 +282,7 @@ module append_reorder
   ) u_registers (
     .clk               (core_clk),
     .rst               (core_rst),
+    .test_enable       (scan_en),
     .config_valid      (config_valid),
     .config_ready      (config_ready),
     .config_kind       (config_kind),
@@ -356,6 +358,7 @@ module append_reorder
   ) u_read (
     .clk                     (core_clk),
     .rst                     (core_rst),
+    .test_enable             (scan_en),
     .read_request_valid      (read_request_valid),
     .read_request_descriptor (read_request_descriptor),
     .read_request_address    (read_request_address),
@@ -383,6 +386,7 @@ module append_reorder
     .core_rst       (core_rst),
     .trans_clk      (trans_clk),
     .trans_rst      (trans_rst),
+    .test_enable    (scan_en),
     .push_valid     (xlat_push_valid),
     .push_ready     (xlat_push_ready),
     .push_id        (xlat_push_id),
@@ -489,6 +493,7 @@ module append_reorder
     .arrived_count      (arrived_count),
     .stage_write_valid  (stage_write_valid),
     .stage_write_bank   (stage_write_bank),
+    .stage_write_address (stage_write_address),
     .stage_read_valid   (stage_read_valid),
     .stage_read_bank    (stage_read_bank),
     .stage_read_address (stage_read_address),
@@ -520,6 +525,7 @@ module append_reorder
   completion_unit u_completion (
     .clk              (core_clk),
     .rst              (core_rst),
+    .test_enable      (scan_en),
     .accept_valid     (accept_valid),
     .accept_tag       (accept_tag),
     .accept_cid       (accept_cid),

@@ -19,7 +19,7 @@ package append_reorder_pkg;
   localparam int OFFSET_W   = 12;   // beats within one append (32 blocks x 128)
   localparam int SEQ_W      = 3;    // segments of one append in flight
   localparam int SLOT_BEATS = 16;
-  localparam int CAP_RESET  = 24'h080000;
+  localparam logic [23:0] CAP_RESET = 24'h080000;
   localparam int MAX_SEGMENTS = 8;
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,702 @@
+// =============================================================================
+// walker_array.sv  SGL walkers, job queue and descriptor memory
+// =============================================================================
+
+module walker_array
+  import append_reorder_pkg::*;
+#(
+  parameter int WALKERS = 16
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     test_enable,
+
+  input  logic                     job_valid,
+  output logic                     job_ready,
+  input  append_job_t              job,
+  input  logic [TAGS-1:0]          head_vector,
+  output logic [7:0]               walkers_busy,
+
+  output logic [WALKERS-1:0]       read_request_valid,
+  output logic [WALKERS-1:0]       read_request_descriptor,
+  output logic [WALKERS-1:0][63:0] read_request_address,
+  output logic [WALKERS-1:0][3:0]  read_request_beats_m1,
+  output logic [WALKERS-1:0]       read_request_head,
+  output logic                     walker_start_valid,
+  output logic [4:0]               walker_start_index,
+  input  logic                     grant_valid,
+  input  logic [4:0]               grant_walker,
+  input  logic [SLOT_W-1:0]        grant_slot,
+
+  output logic                     xlat_push_valid,
+  input  logic                     xlat_push_ready,
+  output logic [4:0]               xlat_push_id,
+  output logic [51:0]              xlat_push_page,
+  input  logic                     xlat_pop_valid,
+  input  logic [4:0]               xlat_pop_id,
+  input  logic [51:0]              xlat_pop_page,
+  input  logic                     xlat_pop_fault,
+  input  logic                     xlat_lost,
+
+  input  logic                     descriptor_valid,
+  input  logic [4:0]               descriptor_walker,
+  input  logic [255:0]             descriptor_data,
+
+  output logic                     insert_valid,
+  input  logic                     insert_ready,
+  output logic [TAG_W-1:0]         insert_tag,
+  output logic [SEQ_W-1:0]         insert_seq,
+  output segment_entry_t           insert_entry,
+
+  output logic                     walk_end_valid,
+  output logic [TAG_W-1:0]         walk_end_tag,
+  output logic [1:0]               walk_end_status,
+  output logic [OFFSET_W-1:0]      walk_end_offset,
+  input  logic                     segment_done_valid,
+  input  logic [TAG_W-1:0]         segment_done_tag
+);
+
+  // Each walker owns the largest power of two of descriptor lines that fits
+  // 128 / WALKERS: 8 lines for 10 to 16 walkers, 4 for 17 to 24.
+  localparam int LINES       = (WALKERS <= 16) ? 8 : 4;
+  localparam int LINE_W      = (WALKERS <= 16) ? 3 : 2;
+  localparam int QUEUE_DEPTH = 8;
+
+  function automatic logic [WALKERS-1:0] lowest(input logic [WALKERS-1:0] requests);
+    logic [WALKERS-1:0] first;
+    logic               taken;
+    taken = 1'b0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      first[walker] = requests[walker] & ~taken;
+      taken         = taken | requests[walker];
+    end
+    return first;
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [WALKERS-1:0] select);
+    logic [4:0] index;
+    index = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      index = index | (select[walker] ? 5'(walker) : 5'd0);
+    end
+    return index;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Walker signals
+  // ---------------------------------------------------------------------------
+  logic [WALKERS-1:0]                walker_busy;
+  logic [WALKERS-1:0]                parse_request;
+  logic [WALKERS-1:0][LINE_W:0]      parse_index;
+  logic [WALKERS-1:0][LINE_W-1:0]    descriptor_line;
+  logic [WALKERS-1:0]                request_last;
+  logic [WALKERS-1:0][TAG_W-1:0]     walker_tag;
+  logic [WALKERS-1:0]                walker_gen;
+  logic [WALKERS-1:0][ZONE_W-1:0]    walker_zone;
+  logic [WALKERS-1:0][SEQ_W-1:0]     walker_seq;
+  logic [WALKERS-1:0][OFFSET_W-1:0]  walker_offset;
+  logic [WALKERS-1:0]                push_request;
+  logic [WALKERS-1:0][51:0]          push_page;
+  logic [WALKERS-1:0][5:0]           push_page_index;
+  logic [WALKERS-1:0]                end_request;
+  logic [WALKERS-1:0][1:0]           end_status;
+  logic [WALKERS-1:0][12:0]          walker_data_left;
+
+  logic [WALKERS-1:0]                start;
+  logic [WALKERS-1:0]                parse_grant;
+  logic [WALKERS-1:0]                descriptor_hit;
+  logic [WALKERS-1:0]                bus_mine;
+  logic [WALKERS-1:0]                grant_hit;
+  logic [WALKERS-1:0]                push_grant;
+  logic [WALKERS-1:0]                pop_hit;
+  logic [WALKERS-1:0]                lost_hit;
+  logic [WALKERS-1:0]                end_grant;
+  logic                              push_held;
+
+  // ---------------------------------------------------------------------------
+  // Job queue
+  // ---------------------------------------------------------------------------
+  append_job_t queue_entry [QUEUE_DEPTH];
+  append_job_t queue_head;
+  logic [2:0]  queue_write;
+  logic [QUEUE_DEPTH-1:0] queue_read;
+  logic [3:0]  queue_count;
+  logic [3:0]  queue_count_next;
+  logic        queue_push;
+  logic        dispatch;
+
+  assign queue_push       = job_valid & job_ready;
+  // The read pointer is one-hot, so each select bit drives one entry.
+  always_comb begin
+    queue_head = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_head = queue_head | (queue_read[entry] ? queue_entry[entry] : '0);
+    end
+  end
+
+  assign queue_count_next = queue_count + 4'(queue_push) - 4'(dispatch);
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        entry_clk;
+    append_job_t stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push & (queue_write == 3'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= job;
+    end
+
+    assign queue_entry[entry] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      queue_read  <= QUEUE_DEPTH'(1);
+      queue_count <= '0;
+      job_ready   <= 1'b0;
+    end else begin
+      queue_write <= queue_write + 3'(queue_push);
+      if (dispatch) begin
+        queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
+      end
+      queue_count <= queue_count_next;
+      job_ready   <= (queue_count_next != 4'(QUEUE_DEPTH));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dispatch
+  // ---------------------------------------------------------------------------
+
+  // The packet's descriptor reaches the walker on the descriptor bus, which
+  // is free in a cycle after no descriptor read. Descriptor reads give way
+  // while a job waits for a free walker, so dispatch is never starved.
+  logic [WALKERS-1:0] free_first;
+  logic               dispatch_wanted;
+  logic               read_pending;
+
+  assign free_first      = lowest(~walker_busy);
+  assign dispatch_wanted = (queue_count != '0) & ~&walker_busy;
+  assign dispatch        = dispatch_wanted & ~read_pending;
+  assign start           = free_first & {WALKERS{dispatch}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walker_start_valid <= 1'b0;
+    end else begin
+      walker_start_valid <= dispatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walker_start_index <= encode(free_first);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor memory
+  // ---------------------------------------------------------------------------
+
+  // Walker w keeps its lines in macro w % 2 from line (w / 2) * LINES on.
+  // A descriptor beat is written at once, and a read that meets a write to
+  // its macro waits for the next cycle.
+  logic [WALKERS-1:0]   parse_winner;
+  logic [WALKERS-1:0]   walker_half;
+  logic [1:0]           ram_write;
+  logic [1:0]           ram_read;
+  logic [1:0][255:0]    ram_data;
+  logic [LINE_W-1:0]    write_line;
+  logic [5:0]           write_address;
+  logic [5:0]           read_address;
+  logic                 read_half;
+  logic                 read_lsb;
+  logic                 read_half_q;
+  logic                 read_lsb_q;
+  logic [WALKERS-1:0]   read_select_q;
+
+  for (genvar walker = 0; walker < WALKERS; walker++) begin : g_half
+    assign walker_half[walker] = 1'(walker % 2);
+  end
+
+  always_comb begin
+    write_line    = '0;
+    read_address  = '0;
+    read_lsb      = 1'b0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      write_line   = write_line   | (descriptor_hit[walker] ? descriptor_line[walker] : '0);
+      read_address = read_address | (parse_winner[walker] ? 6'((walker / 2) * LINES) + 6'(parse_index[walker][LINE_W:1]) : 6'd0);
+      read_lsb     = read_lsb     | (parse_winner[walker] & parse_index[walker][0]);
+    end
+  end
+
+  assign write_address = 6'(32'(descriptor_walker >> 1) * LINES) + 6'(write_line);
+  assign parse_winner  = lowest(parse_request);
+  assign read_half     = |(parse_winner & walker_half);
+
+  assign ram_write[0] = descriptor_valid & ~descriptor_walker[0];
+  assign ram_write[1] = descriptor_valid & descriptor_walker[0];
+  assign ram_read[0]  = |parse_winner & ~read_half & ~ram_write[0] & ~dispatch_wanted;
+  assign ram_read[1]  = |parse_winner & read_half & ~ram_write[1] & ~dispatch_wanted;
+  assign parse_grant  = parse_winner & {WALKERS{|ram_read}};
+
+  for (genvar half = 0; half < 2; half++) begin : g_desc
+    sram_64x256 u_ram (
+      .clk          (clk),
+      .chip_enable  (ram_write[half] | ram_read[half]),
+      .write_enable (ram_write[half]),
+      .address      (ram_write[half] ? write_address : read_address),
+      .write_data   (descriptor_data),
+      .read_data    (ram_data[half])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= |ram_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_half_q   <= read_half;
+    read_lsb_q    <= read_lsb;
+    read_select_q <= parse_winner;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor bus
+  // ---------------------------------------------------------------------------
+  logic [255:0] ram_word;
+  logic [63:0]  source_address;
+  logic [31:0]  source_length;
+  logic [3:0]   source_type;
+  logic [12:0]  source_data_left;
+  logic [12:0]  source_block_beats;
+  logic         bus_load;
+  logic         bus_clk;
+
+  logic         bus_packet;
+  logic [58:0]  bus_address;
+  logic [13:0]  bus_length;
+  logic         bus_data;
+  logic         bus_segment;
+  logic         bus_last_segment;
+  logic         bus_bad_type;
+  logic         bus_data_bad;
+  logic         bus_segment_bad;
+  logic         bus_segment_big;
+  logic         bus_covers;
+  logic [12:0]  bus_rest;
+
+  assign ram_word = ram_data[read_half_q];
+  assign bus_load = read_pending | dispatch;
+
+  // The data block is compared with the data its walker still has to cover
+  // here, once for all walkers.
+  always_comb begin
+    source_data_left = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      source_data_left = source_data_left | (read_select_q[walker] ? walker_data_left[walker] : '0);
+    end
+    if (!read_pending) begin
+      source_data_left = {queue_head.nlb_m1 + 6'd1, 7'd0};
+    end
+  end
+
+  assign source_block_beats = source_length[17:5];
+
+  always_comb begin
+    if (read_pending) begin
+      source_address = read_lsb_q ? ram_word[191:128] : ram_word[63:0];
+      source_length  = read_lsb_q ? ram_word[223:192] : ram_word[95:64];
+      source_type    = read_lsb_q ? ram_word[255:252] : ram_word[127:124];
+    end else begin
+      source_address = queue_head.sgl_addr;
+      source_length  = {8'd0, queue_head.sgl_len};
+      source_type    = {2'd0, queue_head.sgl_type};
+    end
+  end
+
+  // the bus target is kept one-hot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_mine <= '0;
+    end else if (read_pending) begin
+      bus_mine <= read_select_q;
+    end else begin
+      bus_mine <= start;
+    end
+  end
+
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (test_enable),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_packet       <= ~read_pending;
+    bus_address      <= source_address[63:5];
+    bus_length       <= source_length[17:4];
+    bus_data         <= (source_type == DESC_DATA);
+    bus_segment      <= (source_type == DESC_SEGMENT) | (source_type == DESC_LAST_SEGMENT);
+    bus_last_segment <= (source_type == DESC_LAST_SEGMENT);
+    bus_bad_type     <= (source_type != DESC_DATA) & (source_type != DESC_SEGMENT) & (source_type != DESC_LAST_SEGMENT);
+    bus_data_bad     <= (source_address[4:0] != '0) | (source_length[4:0] != '0) | (source_length == '0);
+    bus_segment_bad  <= (source_address[4:0] != '0) | (source_length[3:0] != '0) | (source_length == '0);
+    bus_segment_big  <= (source_length[31:17] != '0);
+    bus_covers       <= (source_length[31:18] != '0) | (source_block_beats >= source_data_left);
+    bus_rest         <= source_data_left - source_block_beats;
+  end
+
+  // reserved descriptor bits
+  logic unused_reserved;
+
+  assign unused_reserved = ^{ram_word[251:224], ram_word[123:96]};
+
+  // ---------------------------------------------------------------------------
+  // Head bits
+  // ---------------------------------------------------------------------------
+
+  // One lookup of head_vector serves all walkers in turn, so a walker sees
+  // its append become head within WALKERS + 2 cycles. A start clears the
+  // bit, and a lookup taken before the start is dropped, so the bit is
+  // never set early. Until then the walker's reads count as not head.
+  logic [4:0]       lookup_walker;
+  logic [4:0]       lookup_walker_q;
+  logic [TAG_W-1:0] lookup_tag;
+  logic             lookup_valid;
+
+  always_comb begin
+    lookup_tag = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      lookup_tag = lookup_tag | ((lookup_walker == 5'(walker)) ? walker_tag[walker] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_walker <= '0;
+      lookup_valid  <= 1'b0;
+    end else begin
+      lookup_walker <= (lookup_walker == 5'(WALKERS - 1)) ? 5'd0 : lookup_walker + 5'd1;
+      lookup_valid  <= ~|(start & (WALKERS'(1) << lookup_walker));
+    end
+  end
+
+  logic lookup_head;
+
+  always_ff @(posedge clk) begin
+    lookup_walker_q <= lookup_walker;
+    lookup_head     <= head_vector[lookup_tag];
+  end
+
+  for (genvar walker = 0; walker < WALKERS; walker++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (rst || start[walker]) begin
+        read_request_head[walker] <= 1'b0;
+      end else if (lookup_valid && lookup_walker_q == 5'(walker)) begin
+        read_request_head[walker] <= lookup_head;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Walkers
+  // ---------------------------------------------------------------------------
+  for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
+    assign descriptor_hit[walker] = descriptor_valid & (descriptor_walker == 5'(walker));
+    assign grant_hit[walker]      = grant_valid & (grant_walker == 5'(walker));
+    assign pop_hit[walker]        = xlat_pop_valid & (xlat_pop_id == 5'(walker));
+
+    // A request still held in the push register is taken after the loss,
+    // so its walker keeps waiting instead of pushing twice.
+    assign lost_hit[walker] = xlat_lost & ~(push_held & (xlat_push_id == 5'(walker)));
+
+    sgl_walker #(
+      .LINE_W (LINE_W)
+    ) u_walker (
+      .clk                (clk),
+      .rst                (rst),
+      .test_enable        (test_enable),
+      .start              (start[walker]),
+      .start_tag          (queue_head.tag),
+      .start_gen          (queue_head.gen),
+      .start_zone         (queue_head.zone),
+      .start_nlb_m1       (queue_head.nlb_m1),
+      .busy               (walker_busy[walker]),
+      .parse_request      (parse_request[walker]),
+      .parse_index        (parse_index[walker]),
+      .parse_grant        (parse_grant[walker]),
+      .descriptor_arrive  (descriptor_hit[walker]),
+      .descriptor_line    (descriptor_line[walker]),
+      .bus_mine           (bus_mine[walker]),
+      .bus_packet         (bus_packet),
+      .bus_address        (bus_address),
+      .bus_length         (bus_length),
+      .bus_data           (bus_data),
+      .bus_segment        (bus_segment),
+      .bus_last_segment   (bus_last_segment),
+      .bus_bad_type       (bus_bad_type),
+      .bus_data_bad       (bus_data_bad),
+      .bus_segment_bad    (bus_segment_bad),
+      .bus_segment_big    (bus_segment_big),
+      .bus_covers         (bus_covers),
+      .bus_rest           (bus_rest),
+      .data_left          (walker_data_left[walker]),
+      .request_valid      (read_request_valid[walker]),
+      .request_descriptor (read_request_descriptor[walker]),
+      .request_address    (read_request_address[walker]),
+      .request_beats_m1   (read_request_beats_m1[walker]),
+      .request_last       (request_last[walker]),
+      .grant              (grant_hit[walker]),
+      .tag                (walker_tag[walker]),
+      .gen                (walker_gen[walker]),
+      .zone               (walker_zone[walker]),
+      .seq                (walker_seq[walker]),
+      .offset             (walker_offset[walker]),
+      .push_request       (push_request[walker]),
+      .push_page          (push_page[walker]),
+      .push_page_index    (push_page_index[walker]),
+      .push_grant         (push_grant[walker]),
+      .pop                (pop_hit[walker]),
+      .pop_page           (xlat_pop_page),
+      .pop_fault          (xlat_pop_fault),
+      .lost               (lost_hit[walker]),
+      .segment_done_valid (segment_done_valid),
+      .segment_done_tag   (segment_done_tag),
+      .end_request        (end_request[walker]),
+      .end_status         (end_status[walker]),
+      .end_grant          (end_grant[walker])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Translation push register
+  // ---------------------------------------------------------------------------
+
+  // The register takes the block's start page and the page index, adds the
+  // index in the next cycle and the carry into the upper half in the cycle
+  // after, and only then offers the request. No walker needs a page
+  // incrementer, and no adder spans the page number.
+  logic        push_open;
+  logic        push_load;
+  logic        push_low;
+  logic        push_high;
+  logic        push_carry;
+  logic [51:0] selected_page;
+  logic [5:0]  selected_index;
+  logic [5:0]  push_index;
+  logic [26:0] push_low_sum;
+  logic        push_clk;
+
+  assign push_open  = ~push_held | (xlat_push_valid & xlat_push_ready);
+  assign push_grant = lowest(push_request) & {WALKERS{push_open}};
+  assign push_load  = |push_grant;
+
+  always_comb begin
+    selected_page  = '0;
+    selected_index = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      selected_page  = selected_page  | (push_grant[walker] ? push_page[walker]       : 52'd0);
+      selected_index = selected_index | (push_grant[walker] ? push_page_index[walker] : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_held       <= 1'b0;
+      push_low        <= 1'b0;
+      push_high       <= 1'b0;
+      xlat_push_valid <= 1'b0;
+    end else begin
+      push_low  <= push_load;
+      push_high <= push_low;
+      if (push_load) begin
+        push_held <= 1'b1;
+      end else if (xlat_push_valid && xlat_push_ready) begin
+        push_held <= 1'b0;
+      end
+      if (push_high) begin
+        xlat_push_valid <= 1'b1;
+      end else if (xlat_push_ready) begin
+        xlat_push_valid <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push_load | push_low | push_high),
+    .test_enable (test_enable),
+    .gated_clk   (push_clk)
+  );
+
+  assign push_low_sum = {1'b0, xlat_push_page[25:0]} + 27'(push_index);
+
+  always_ff @(posedge push_clk) begin
+    if (push_load) begin
+      xlat_push_id   <= encode(push_grant);
+      xlat_push_page <= selected_page;
+      push_index     <= selected_index;
+    end
+    if (push_low) begin
+      xlat_push_page[25:0] <= push_low_sum[25:0];
+      push_carry           <= push_low_sum[26];
+    end
+    if (push_high) begin
+      xlat_push_page[51:26] <= xlat_push_page[51:26] + 26'(push_carry);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Segment insert register
+  // ---------------------------------------------------------------------------
+
+  // The entry is built from the granted walker's request in the grant cycle.
+  // The reorder table keeps insert_ready high outside reset, so one grant a
+  // cycle never finds the register full.
+  logic                insert_load;
+  logic                insert_clk;
+  logic [TAG_W-1:0]    selected_tag;
+  logic                selected_gen;
+  logic [ZONE_W-1:0]   selected_zone;
+  logic [SEQ_W-1:0]    selected_seq;
+  logic [OFFSET_W-1:0] selected_offset;
+  logic [3:0]          selected_beats_m1;
+  logic                selected_last;
+
+  assign insert_load = |(grant_hit & ~read_request_descriptor);
+
+  always_comb begin
+    selected_tag      = '0;
+    selected_gen      = 1'b0;
+    selected_zone     = '0;
+    selected_seq      = '0;
+    selected_offset   = '0;
+    selected_beats_m1 = '0;
+    selected_last     = 1'b0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      selected_tag      = selected_tag      | (grant_hit[walker] ? walker_tag[walker]            : '0);
+      selected_gen      = selected_gen      | (grant_hit[walker] & walker_gen[walker]);
+      selected_zone     = selected_zone     | (grant_hit[walker] ? walker_zone[walker]           : '0);
+      selected_seq      = selected_seq      | (grant_hit[walker] ? walker_seq[walker]            : '0);
+      selected_offset   = selected_offset   | (grant_hit[walker] ? walker_offset[walker]         : '0);
+      selected_beats_m1 = selected_beats_m1 | (grant_hit[walker] ? read_request_beats_m1[walker] : '0);
+      selected_last     = selected_last     | (grant_hit[walker] & request_last[walker]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_valid <= 1'b0;
+    end else if (insert_load) begin
+      insert_valid <= 1'b1;
+    end else if (insert_ready) begin
+      insert_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (insert_load),
+    .test_enable (test_enable),
+    .gated_clk   (insert_clk)
+  );
+
+  logic                insert_gen;
+  logic [ZONE_W-1:0]   insert_zone;
+  logic [OFFSET_W-1:0] insert_offset;
+  logic [3:0]          insert_beats_m1;
+  logic [SLOT_W-1:0]   insert_slot;
+  logic                insert_last;
+
+  always_ff @(posedge insert_clk) begin
+    insert_tag      <= selected_tag;
+    insert_seq      <= selected_seq;
+    insert_gen      <= selected_gen;
+    insert_zone     <= selected_zone;
+    insert_offset   <= selected_offset;
+    insert_beats_m1 <= selected_beats_m1;
+    insert_slot     <= grant_slot;
+    insert_last     <= selected_last;
+  end
+
+  assign insert_entry = '{
+    unused:   '0,
+    gen:      insert_gen,
+    zone:     insert_zone,
+    offset:   insert_offset,
+    beats_m1: insert_beats_m1,
+    slot:     insert_slot,
+    last:     insert_last
+  };
+
+  // ---------------------------------------------------------------------------
+  // Walk end register
+  // ---------------------------------------------------------------------------
+
+  // A walk end waits until the insert register has drained, so it always
+  // follows the append's last insert.
+  logic                end_open;
+  logic                end_load;
+  logic                end_clk;
+  logic [TAG_W-1:0]    ending_tag;
+  logic [1:0]          ending_status;
+  logic [OFFSET_W-1:0] ending_offset;
+
+  assign end_open  = ~insert_valid | insert_ready;
+  assign end_grant = lowest(end_request) & {WALKERS{end_open}};
+  assign end_load  = |end_grant;
+
+  always_comb begin
+    ending_tag    = '0;
+    ending_status = '0;
+    ending_offset = '0;
+    for (int walker = 0; walker < WALKERS; walker++) begin
+      ending_tag    = ending_tag    | (end_grant[walker] ? walker_tag[walker]    : '0);
+      ending_status = ending_status | (end_grant[walker] ? end_status[walker]    : '0);
+      ending_offset = ending_offset | (end_grant[walker] ? walker_offset[walker] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_end_valid <= 1'b0;
+    end else begin
+      walk_end_valid <= end_load;
+    end
+  end
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_load),
+    .test_enable (test_enable),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    walk_end_tag    <= ending_tag;
+    walk_end_status <= ending_status;
+    walk_end_offset <= ending_offset;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Busy count
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walkers_busy <= '0;
+    end else begin
+      walkers_busy <= walkers_busy + 8'(dispatch) - 8'(end_load);
+    end
+  end
+
+endmodule

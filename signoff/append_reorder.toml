@@ -1,0 +1,111 @@
+# ==============================================================================
+# append_reorder.toml  Sign-off configuration of the reorderer block
+# ==============================================================================
+include = "signoff/append_reorder.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/append_reorder/1_synth.v"
+odb   = "build/append_reorder/6_final.odb"
+gds   = "build/append_reorder/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Restricted libraries by corner (made by scripts/restricted_libs.tcl)
+# ------------------------------------------------------------------------------
+[[corner]]
+name = "SS"
+lib  = [
+  "build/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib",
+  "build/lib/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+  "build/lib/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib",
+  "build/lib/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+  "build/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib",
+  "build/lib/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib",
+]
+
+[[corner]]
+name = "TT"
+lib  = [
+  "build/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib",
+  "build/lib/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+  "build/lib/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib",
+  "build/lib/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "build/lib/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib",
+  "build/lib/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib",
+]
+
+[[corner]]
+name = "FF"
+lib  = [
+  "build/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib",
+  "build/lib/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+  "build/lib/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib",
+  "build/lib/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+  "build/lib/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib",
+  "build/lib/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib",
+  "build/lib/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib",
+]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+

@@ -1,0 +1,1379 @@
+// =============================================================================
+// append_reorder_tb.sv  Self-checking top-level testbench of append_reorder
+// =============================================================================
+`timescale 1ns/1ps
+
+module append_reorder_tb;
+  import append_reorder_model::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  real  core_period  = 1.176;
+  real  trans_period = 2.0;
+  real  core_hold    = 32.928;
+  real  trans_hold   = 32.0;
+  logic core_clk     = 1'b0;
+  logic trans_clk    = 1'b0;
+  logic core_rst_n   = 1'b0;
+  logic trans_rst_n  = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_hold = (28.0 * core_period > 32.0) ? 28.0 * core_period : 32.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #(trans_period / 2.0) trans_clk = ~trans_clk;
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+  logic         cmd_valid   = 1'b0;
+  logic         cmd_ready;
+  logic [127:0] cmd_data    = '0;
+  logic         hreq_valid;
+  logic         hreq_ready;
+  logic [95:0]  hreq_data;
+  logic         din_valid;
+  logic [7:0]   din_tag;
+  logic [255:0] din_data;
+  logic         cpl_valid;
+  logic         cpl_ready   = 1'b0;
+  logic [127:0] cpl_data;
+  logic         dout_valid;
+  logic         dout_ready  = 1'b0;
+  logic [255:0] dout_data;
+  logic [7:0]   dout_zone;
+  logic [39:0]  dout_lba;
+  logic [6:0]   dout_beat;
+  logic         dout_last;
+  logic         dout_poison;
+  logic         xlat_req_valid;
+  logic         xlat_req_ready;
+  logic [4:0]   xlat_req_id;
+  logic [51:0]  xlat_req_addr;
+  logic         xlat_rsp_valid;
+  logic         xlat_rsp_ready;
+  logic [4:0]   xlat_rsp_id;
+  logic [51:0]  xlat_rsp_addr;
+  logic         xlat_rsp_fault;
+  logic [15:0]  scan_out;
+
+  append_reorder dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .trans_clk      (trans_clk),
+    .trans_rst_n    (trans_rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .hreq_valid     (hreq_valid),
+    .hreq_ready     (hreq_ready),
+    .hreq_data      (hreq_data),
+    .din_valid      (din_valid),
+    .din_tag        (din_tag),
+    .din_data       (din_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .dout_valid     (dout_valid),
+    .dout_ready     (dout_ready),
+    .dout_data      (dout_data),
+    .dout_zone      (dout_zone),
+    .dout_lba       (dout_lba),
+    .dout_beat      (dout_beat),
+    .dout_last      (dout_last),
+    .dout_poison    (dout_poison),
+    .xlat_req_valid (xlat_req_valid),
+    .xlat_req_ready (xlat_req_ready),
+    .xlat_req_id    (xlat_req_id),
+    .xlat_req_addr  (xlat_req_addr),
+    .xlat_rsp_valid (xlat_rsp_valid),
+    .xlat_rsp_ready (xlat_rsp_ready),
+    .xlat_rsp_id    (xlat_rsp_id),
+    .xlat_rsp_addr  (xlat_rsp_addr),
+    .xlat_rsp_fault (xlat_rsp_fault),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  host_frontend u_host (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .hreq_valid (hreq_valid),
+    .hreq_ready (hreq_ready),
+    .hreq_data  (hreq_data),
+    .din_valid  (din_valid),
+    .din_tag    (din_tag),
+    .din_data   (din_data)
+  );
+
+  xlat_service u_xlat (
+    .clk       (trans_clk),
+    .rst_n     (trans_rst_n),
+    .req_valid (xlat_req_valid),
+    .req_ready (xlat_req_ready),
+    .req_id    (xlat_req_id),
+    .req_addr  (xlat_req_addr),
+    .rsp_valid (xlat_rsp_valid),
+    .rsp_ready (xlat_rsp_ready),
+    .rsp_id    (xlat_rsp_id),
+    .rsp_addr  (xlat_rsp_addr),
+    .rsp_fault (xlat_rsp_fault)
+  );
+
+  // ===========================================================================
+  // Core-side bench state
+  // ===========================================================================
+  bit [127:0]  cmd_q[$];
+  int          cmd_gap_pct       = 0;
+  longint      cmd_release_cycle = 0;
+
+  int          dout_ready_pct    = 100;
+  longint      dout_hold_until   = 0;
+  int          cpl_ready_pct     = 100;
+  longint      cpl_hold_until    = 0;
+
+  bit          core_in_reset     = 1'b1;
+  int          core_reset_edges  = 0;
+  longint      release_cycle     = 0;
+  int          core_resets       = 0;
+  bit          ready_rule        = 1'b1;
+
+  bit          dout_pending      = 1'b0;
+  logic [312:0] dout_held        = '0;
+  bit          cpl_pending       = 1'b0;
+  logic [127:0] cpl_held         = '0;
+  longint      cpl_offer_cycle   = 0;
+
+  longint      accept_cycle_q[$];
+  int          accept_zone_q[$];
+  realtime     last_accept_time  = 0;
+  longint      appends_accepted  = 0;
+  longint      packets_accepted  = 0;
+  longint      cpl_seen          = 0;
+  longint      dout_seen         = 0;
+
+  int          sync_mode         = 0;
+  int          sync_kind         = 0;
+  int          sync_zone         = 0;
+  int          sync_limit        = 0;
+  int          sync_count        = 0;
+  longint      sync_fire_cycle   = -1;
+  int          sync_result       = 0;
+
+  bit          tp_record         = 1'b0;
+  longint      tp_cycle0         = -1;
+  bit          tp_both[$];
+
+  bit          lat_measure       = 1'b0;
+  longint      din_time[longint unsigned];
+  longint      lat_max           = -1;
+  int          lat_count         = 0;
+
+  prng         noise             = new(64'h434F_5245);
+  string       test_name         = "directed";
+  int          seed              = 1;
+  int          stall_limit       = 6000;
+  longint      zone_write_cycle  = -1000;
+  longint      max_cycles        = 150000;
+  longint      trace_from        = -1;
+  longint      trace_to          = -1;
+
+  // ===========================================================================
+  // Core-side checks, sinks and command driver
+  // ===========================================================================
+  function automatic bit ready_expected();
+    int zone;
+    if (!ready_rule || core_cycle - release_cycle < CLEAR_CYCLES + 24)
+      return 1'b0;
+    if (model.in_flight() >= 4 || model.pending_completions() >= 4 || model.write_held(core_cycle))
+      return 1'b0;
+    if (core_cycle - model.held_release < 16)
+      return 1'b0;
+    if (core_cycle - zone_write_cycle <= 4)
+      return 1'b0;
+    if (cmd_data[127:126] == 2'd1 && cmd_data[109:108] == 2'b01 && cmd_data[99:96] <= 4'(FIELD_WP)) begin
+      zone = int'(cmd_data[107:100]);
+      if (model.zone_in_flight(zone) != 0 || core_cycle - model.zone_last_event[zone] < 16)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin : core_side
+    bit  cmd_fire;
+    bit  dout_fire;
+    bit  cpl_fire;
+    bit  new_offer;
+    bit  hit;
+
+    core_cycle++;
+
+    if (core_cycle >= trace_from && core_cycle <= trace_to)
+      $display("TRACE %0d rst %0b cmd %0b%0b %032h hreq %0b%0b %024h din %0b %02h cpl %0b%0b %032h dout %0b%0b z%0d lba %0h b%0d l%0b p%0b xreq %0b%0b %0d %013h xrsp %0b%0b %0d",
+               core_cycle, core_rst_n, cmd_valid, cmd_ready, cmd_data, hreq_valid, hreq_ready, hreq_data,
+               din_valid, din_tag, cpl_valid, cpl_ready, cpl_data, dout_valid, dout_ready, dout_zone, dout_lba,
+               dout_beat, dout_last, dout_poison, xlat_req_valid, xlat_req_ready, xlat_req_id, xlat_req_addr,
+               xlat_rsp_valid, xlat_rsp_ready, xlat_rsp_id);
+
+    if (!core_rst_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        core_reset_edges = 0;
+        core_resets++;
+        model.reset();
+        cmd_q.delete();
+        sync_mode = 0;
+      end
+      core_reset_edges++;
+      if (core_reset_edges >= 4 && (cmd_ready || hreq_valid || cpl_valid || dout_valid))
+        fail($sformatf("cmd_ready %0b hreq_valid %0b cpl_valid %0b dout_valid %0b while core_rst_n is low",
+                       cmd_ready, hreq_valid, cpl_valid, dout_valid));
+      dout_pending = 1'b0;
+      cpl_pending  = 1'b0;
+      cmd_fire     = 1'b0;
+    end else begin
+      if (core_in_reset) begin
+        core_in_reset = 1'b0;
+        release_cycle = core_cycle;
+      end
+
+      cmd_fire  = cmd_valid && cmd_ready;
+      dout_fire = dout_valid && dout_ready;
+      cpl_fire  = cpl_valid && cpl_ready;
+
+      // Zone clear after reset
+      if (cmd_ready && core_cycle - release_cycle < CLEAR_CYCLES)
+        fail($sformatf("cmd_ready high %0d cycles after core reset release, inside the zone clear",
+                       core_cycle - release_cycle));
+
+      // Valid and payload held until accepted
+      if (dout_pending && (!dout_valid ||
+          {dout_data, dout_zone, dout_lba, dout_beat, dout_last, dout_poison} !== dout_held))
+        fail($sformatf("dout beat zone %0d lba 0x%0h beat %0d dropped or changed before it was accepted",
+                       dout_held[56:49], dout_held[48:9], dout_held[8:2]));
+      if (cpl_pending && (!cpl_valid || cpl_data !== cpl_held))
+        fail($sformatf("completion 0x%032h dropped or changed before it was accepted", cpl_held));
+
+      new_offer = !dout_pending;
+
+      // Data out
+      if (dout_fire) begin
+        dout_seen++;
+        last_progress = core_cycle;
+        model.dout_beat(dout_zone, dout_lba, dout_beat, dout_last, dout_poison, dout_data, core_cycle);
+        if (dout_zone == 8'(sync_zone))
+          sync_count++;
+      end
+
+      // Completions
+      if (cpl_valid && !cpl_pending)
+        cpl_offer_cycle = core_cycle;
+      if (cpl_fire) begin
+        cpl_seen++;
+        last_progress = core_cycle;
+        model.completion(cpl_data, core_cycle, cpl_offer_cycle);
+      end
+
+      // Commands
+      if (cmd_fire) begin
+        packets_accepted++;
+        last_progress = core_cycle;
+        if (cmd_data[127:126] == 2'd0) begin
+          appends_accepted++;
+          accept_cycle_q.push_back(core_cycle);
+          accept_zone_q.push_back(int'(cmd_data[109:102]));
+          last_accept_time = $realtime;
+        end
+        if (cmd_data[127:126] == 2'd1 && cmd_data[109:108] == 2'b01)
+          zone_write_cycle = core_cycle;
+        model.accept(cmd_data, core_cycle);
+      end
+      if (cmd_valid && !cmd_ready && ready_expected())
+        fail($sformatf("cmd_ready low for packet 0x%032h with %0d appends in flight and nothing held",
+                       cmd_data, model.in_flight()));
+
+      if (sync_fire_cycle == core_cycle) begin
+        sync_result     = (cmd_fire && ((sync_kind == 1) ? (dout_fire && dout_last) : cpl_fire)) ? 1 : 2;
+        sync_fire_cycle = -1;
+      end
+
+      // Figures
+      if (tp_record) begin
+        if (tp_cycle0 < 0)
+          tp_cycle0 = core_cycle;
+        tp_both.push_back(din_valid && dout_fire);
+      end
+      if (lat_measure) begin
+        if (din_valid && din_tag < 8'(DATA_TAGS))
+          din_time[longint'(din_data[63:0])] = core_cycle;
+        if (dout_valid && new_offer && !dout_poison && din_time.exists(longint'(dout_data[63:0]))) begin
+          longint latency;
+          latency = core_cycle - din_time[longint'(dout_data[63:0])];
+          lat_count++;
+          if (latency > lat_max)
+            lat_max = latency;
+        end
+      end
+
+      dout_pending = dout_valid && !dout_ready;
+      dout_held    = {dout_data, dout_zone, dout_lba, dout_beat, dout_last, dout_poison};
+      cpl_pending  = cpl_valid && !cpl_ready;
+      cpl_held     = cpl_data;
+    end
+
+    // Command driver
+    hit = 1'b0;
+    if (sync_mode == 1)
+      hit = core_rst_n && dout_valid && dout_last && dout_zone == 8'(sync_zone);
+    else if (sync_mode == 2)
+      hit = core_rst_n && cpl_valid && cpl_data[127:126] == 2'd0 && cpl_data[109:102] == 8'(sync_zone);
+
+    if (cmd_fire || !cmd_valid) begin
+      if (cmd_q.size() != 0 && core_cycle >= cmd_release_cycle &&
+          (sync_mode == 0 || hit) && !(cmd_gap_pct > 0 && noise.chance(cmd_gap_pct))) begin
+        cmd_valid <= 1'b1;
+        cmd_data  <= cmd_q.pop_front();
+        if (hit) begin
+          sync_kind       = sync_mode;
+          sync_fire_cycle = core_cycle + 1;
+          sync_mode       = 0;
+        end
+      end else begin
+        cmd_valid <= 1'b0;
+        cmd_data  <= {noise.next64(), noise.next64()};
+      end
+    end
+
+    // Sinks
+    if (sync_mode == 1)
+      dout_ready <= sync_count < sync_limit && noise.chance(dout_ready_pct);
+    else
+      dout_ready <= core_cycle >= dout_hold_until && noise.chance(dout_ready_pct);
+    if (sync_mode == 2)
+      cpl_ready <= 1'b0;
+    else
+      cpl_ready <= core_cycle >= cpl_hold_until && noise.chance(cpl_ready_pct);
+  end
+
+  // ===========================================================================
+  // Watchdog
+  // ===========================================================================
+  initial begin : watchdog
+    forever begin
+      @(posedge core_clk);
+      if (core_cycle > max_cycles) begin
+        fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+      if ((!model.idle() || cmd_q.size() != 0 || u_host.outstanding() != 0) &&
+          core_cycle - last_progress > stall_limit) begin
+        fail($sformatf("watchdog: no transfer for %0d cycles with %0d appends in flight, %0d completions and %0d packets waiting",
+                       stall_limit, model.in_flight(), model.pending_completions(), cmd_q.size()));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Stimulus helpers
+  // ===========================================================================
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void push_append(int zone, int blocks, sgl_builder sgl);
+    cmd_q.push_back(append_packet(16'(rng.next64()), 8'(zone), blocks, sgl.first_type, sgl.first_addr,
+                                  sgl.first_len, 7'(rng.next64())));
+  endfunction
+
+  function automatic void push_raw(int zone, int blocks, bit [1:0] kind, bit [63:0] addr, bit [23:0] len);
+    cmd_q.push_back(append_packet(16'(rng.next64()), 8'(zone), blocks, kind, addr, len, 7'(rng.next64())));
+  endfunction
+
+  function automatic void push_valid(int zone, int blocks, int shape);
+    push_append(zone, blocks, valid_sgl(blocks, shape));
+  endfunction
+
+  // One-beat data blocks cost a translation per beat, so they stay rare in bulk traffic
+  function automatic int any_shape();
+    int shapes[5] = '{0, 1, 2, 4, 5};
+    if (rng.chance(4))
+      return 3;
+    return shapes[rng.range(0, 4)];
+  endfunction
+
+  function automatic void push_write(bit [13:0] addr, bit [63:0] data);
+    cmd_q.push_back(config_packet(PKT_WRITE, 16'(rng.next64()), addr, data, 32'(rng.next64())));
+  endfunction
+
+  function automatic void push_read(bit [13:0] addr);
+    cmd_q.push_back(config_packet(PKT_READ, 16'(rng.next64()), addr, rng.next64(), 32'(rng.next64())));
+  endfunction
+
+  function automatic void push_reserved();
+    bit [127:0] packet;
+    packet          = {rng.next64(), rng.next64()};
+    packet[127:126] = 2'd3;
+    cmd_q.push_back(packet);
+  endfunction
+
+  function automatic void push_zone_reads(int zone);
+    push_read(zone_reg(zone, FIELD_ZSLBA));
+    push_read(zone_reg(zone, FIELD_WP));
+    push_read(zone_reg(zone, FIELD_ZONE_STATE));
+  endfunction
+
+  // Writes a descriptor list into host memory as one segment
+  function automatic void put_segment(bit [63:0] addr, bit [127:0] entries[$]);
+    foreach (entries[i])
+      mem.put_desc(addr + 64'(i * 16), entries[i]);
+    mem.add_segment(addr, 64'(entries.size() * 16));
+  endfunction
+
+  function automatic bit [127:0] data_desc(bit [63:0] addr, bit [31:0] len);
+    return descriptor(DT_DATA, addr, len, 28'(rng.next64()));
+  endfunction
+
+  task automatic wait_sent(int limit = 20000);
+    longint start;
+    start = core_cycle;
+    while ((cmd_q.size() != 0 || cmd_valid) && core_cycle - start < limit)
+      @(posedge core_clk);
+    if (cmd_q.size() != 0 || cmd_valid)
+      fail($sformatf("%0d packets still waiting after %0d cycles", cmd_q.size(), limit));
+  endtask
+
+  task automatic drain(int limit = 100000);
+    longint start;
+    start = core_cycle;
+    while ((cmd_q.size() != 0 || cmd_valid || !model.idle() || u_host.outstanding() != 0 || sync_mode != 0) &&
+           core_cycle - start < limit)
+      @(posedge core_clk);
+    if (!model.idle() || cmd_q.size() != 0)
+      fail($sformatf("drain: %0d appends in flight (%0d beats), %0d completions, %0d packets after %0d cycles",
+                     model.in_flight(), model.beats_pending(), model.pending_completions(), cmd_q.size(), limit));
+  endtask
+
+  task automatic wait_clear();
+    longint start;
+    start = core_cycle;
+    while ((!core_rst_n || !cmd_ready) && core_cycle - start < 2000)
+      @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  task automatic wait_appends(longint count, int limit = 20000);
+    longint start;
+    start = core_cycle;
+    while (appends_accepted < count && core_cycle - start < limit)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_beats(longint count, int limit = 20000);
+    longint start;
+    start = core_cycle;
+    while (dout_seen < count && core_cycle - start < limit)
+      @(posedge core_clk);
+  endtask
+
+  // Asynchronous reset pulses, placed off both clock grids by the callers
+  task automatic pulse_core();
+    core_rst_n = 1'b0;
+    #(core_hold);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_trans();
+    trans_rst_n = 1'b0;
+    #(trans_hold);
+    trans_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_both();
+    core_rst_n  = 1'b0;
+    trans_rst_n = 1'b0;
+    #((core_hold > trans_hold) ? core_hold : trans_hold);
+    core_rst_n  = 1'b1;
+    trans_rst_n = 1'b1;
+  endtask
+
+  function automatic void traffic_defaults();
+    u_host.round_trip       = 16;
+    u_host.jitter           = 4;
+    u_host.ready_pct        = 100;
+    u_host.interleave       = 1'b1;
+    u_host.gap_pct          = 0;
+    u_xlat.latency          = 3;
+    u_xlat.jitter           = 4;
+    u_xlat.ready_pct        = 100;
+    u_xlat.reorder          = 1'b1;
+    dout_ready_pct          = 100;
+    cpl_ready_pct           = 100;
+    cmd_gap_pct             = 0;
+  endfunction
+
+  // ===========================================================================
+  // Workload
+  // ===========================================================================
+  task automatic test_workload();
+    int  appends;
+    int  zones[4];
+    int  both;
+    int  window;
+    longint lo;
+    longint hi;
+    real pct;
+
+    appends = 8;
+    void'($value$plusargs("appends=%d", appends));
+    traffic_defaults();
+    u_host.round_trip = 510;
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    u_xlat.latency    = 20;
+    u_xlat.jitter     = 8;
+
+    for (int i = 0; i < 4; i++)
+      zones[i] = 16 * i + rng.range(0, 15);
+
+    tp_record = 1'b1;
+    for (int i = 0; i < appends; i++)
+      push_valid(zones[i % 4], rng.range(16, 20), (i % 2 == 0) ? 5 : 1);
+    drain(200000);
+    tp_record = 1'b0;
+
+    lo = u_host.first_din + 512 - tp_cycle0;
+    hi = u_host.last_din - 512 - tp_cycle0;
+    if (u_host.first_din < 0 || hi <= lo) begin
+      fail("workload: no steady window");
+      return;
+    end
+    both = 0;
+    for (longint c = lo; c < hi; c++)
+      both += tp_both[c];
+    window = int'(hi - lo);
+    pct    = 100.0 * both / window;
+    $display("workload: %0d appends, %0d data beats, steady window of %0d cycles from cycle %0d",
+             appends, u_host.data_beats, window, lo + tp_cycle0);
+    $display("FIGURE throughput_pct %0.2f", pct);
+  endtask
+
+  // ===========================================================================
+  // Directed
+  // ===========================================================================
+  task automatic test_directed();
+    int     zone;
+    int     tag_appends;
+    longint gap;
+    longint first;
+    int     base;
+
+    traffic_defaults();
+
+    // Latency of a head append without contention
+    u_host.round_trip = 24;
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    u_xlat.jitter     = 0;
+    lat_measure       = 1'b1;
+    push_valid(10, 1, 5);
+    drain();
+    lat_measure = 1'b0;
+    if (lat_count == 0)
+      fail("latency: no beat measured");
+    $display("FIGURE latency_cycles %0d", lat_max);
+
+    // Back-to-back appends to one zone
+    base = accept_cycle_q.size();
+    for (int i = 0; i < 8; i++)
+      push_valid(11, rng.range(1, 2), i % 5);
+    drain();
+    gap = 0;
+    for (int i = base + 1; i < accept_cycle_q.size(); i++)
+      if (accept_cycle_q[i] - accept_cycle_q[i - 1] > gap)
+        gap = accept_cycle_q[i] - accept_cycle_q[i - 1];
+    $display("FIGURE wp_update_cycles %0d", gap);
+
+    // Acceptance in the cycle of the zone's last beat, then of its completion
+    sync_zone   = 12;
+    sync_limit  = BLOCK_BEATS - 1;
+    sync_count  = 0;
+    sync_result = 0;
+    push_valid(12, 1, 0);
+    wait_sent();
+    push_valid(12, 2, 2);
+    sync_mode  = 1;
+    drain();
+    if (sync_result != 1)
+      fail("append to zone 12 not accepted in the cycle of the zone's last beat");
+    push_zone_reads(12);
+    drain();
+
+    push_valid(13, 1, 4);
+    wait_sent();
+    sync_zone   = 13;
+    sync_result = 0;
+    push_valid(13, 1, 0);
+    sync_mode   = 2;
+    drain();
+    if (sync_result != 1)
+      fail("append to zone 13 not accepted in the cycle of the zone's completion");
+    push_zone_reads(13);
+    push_read(REG_COMPLETION_COUNT);
+    drain();
+
+    // Twelve zones busy, completions and appends interleaving on zone 20
+    for (int round = 0; round < 2; round++)
+      for (int z = 20; z < 32; z++)
+        push_valid(z, 1, any_shape());
+    for (int i = 0; i < 6; i++) begin
+      longint done;
+      done = model.zone_done[20];
+      while (model.zone_done[20] == done && !model.idle())
+        @(posedge core_clk);
+      push_valid(20, 1, any_shape());
+      push_read(zone_reg(20, FIELD_ZONE_STATE));
+    end
+    drain();
+    push_zone_reads(20);
+    drain();
+
+    // Every append tag used and reused, across two fresh zones
+    tag_appends = 132;
+    void'($value$plusargs("tag_appends=%d", tag_appends));
+    for (int i = 0; i < tag_appends; i++) begin
+      push_valid(40 + (i % 2), 1, any_shape());
+      if (i % 16 == 15)
+        wait_sent();
+    end
+    drain();
+
+    // Same zone and offset again after WP is written back to 0
+    zone = 42;
+    for (int i = 0; i < 3; i++) begin
+      push_valid(zone, 1, i);
+      drain();
+      push_write(zone_reg(zone, FIELD_WP), 64'h0);
+      push_read(zone_reg(zone, FIELD_ZONE_STATE));
+    end
+    push_valid(zone, 2, 2);
+    drain();
+
+    // One-beat data blocks and interleaved reads at full rate
+    u_host.round_trip = 12;
+    u_host.jitter     = 6;
+    u_host.interleave = 1'b1;
+    first = u_host.data_beats;
+    push_valid(50, 1, 3);
+    push_valid(51, 1, 3);
+    push_valid(52, 2, 4);
+    push_valid(53, 2, 4);
+    drain();
+    if (u_host.data_beats - first != 6 * BLOCK_BEATS)
+      fail($sformatf("one-beat blocks: %0d data beats returned, expected %0d",
+                     u_host.data_beats - first, 6 * BLOCK_BEATS));
+  endtask
+
+  // ===========================================================================
+  // Errors
+  // ===========================================================================
+  task automatic test_errors();
+    bit [127:0] list[$];
+    bit [63:0]  seg;
+    bit [63:0]  seg2;
+    bit [63:0]  data;
+    int         zone;
+
+    traffic_defaults();
+    zone = 60;
+
+    // Type 1 in the packet, reserved types in a segment
+    push_valid(zone, 1, 0);
+    push_raw(zone, 1, 2'd1, random_addr(5, 8192), 24'h1000);
+    for (int i = 0; i < 3; i++) begin
+      bit [3:0] kind;
+      kind = (i == 0) ? 4'h1 : (i == 1) ? 4'h5 : 4'hF;
+      seg = random_addr(5, 64);
+      list.delete();
+      list.push_back(data_desc(random_addr(5, 8192), 32'h400));
+      list.push_back(descriptor(kind, random_addr(5, 8192), 32'hC00, 28'h0));
+      put_segment(seg, list);
+      push_raw(zone, 1, 2'd3, seg, 24'(list.size() * 16));
+    end
+    push_valid(zone, 2, 2);
+
+    // Misaligned data block and segment addresses
+    zone = 61;
+    push_raw(zone, 1, 2'd0, random_addr(5, 8192) + 64'h10, 24'h1000);
+    seg = random_addr(5, 64);
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h800));
+    list.push_back(data_desc(random_addr(5, 8192) + 64'h8, 32'h800));
+    put_segment(seg, list);
+    push_raw(zone, 1, 2'd3, seg, 24'h20);
+    push_raw(zone, 1, 2'd3, random_addr(5, 64) + 64'h10, 24'h20);
+    seg  = random_addr(5, 64);
+    seg2 = random_addr(5, 64);
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h600));
+    list.push_back(descriptor(DT_LAST, seg2 + 64'h10, 32'h10, 28'h0));
+    put_segment(seg, list);
+    push_raw(zone, 1, 2'd2, seg, 24'h20);
+    push_valid(zone, 1, 4);
+
+    // Bad and zero lengths of data blocks and segments
+    zone = 62;
+    push_raw(zone, 1, 2'd0, random_addr(5, 8192), 24'h1010);
+    seg = random_addr(5, 64);
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h220));
+    list.push_back(data_desc(random_addr(5, 8192), 32'h1F0));
+    put_segment(seg, list);
+    push_raw(zone, 2, 2'd3, seg, 24'h20);
+    push_raw(zone, 1, 2'd3, seg, 24'h18);
+    push_raw(zone, 1, 2'd0, random_addr(5, 8192), 24'h0);
+    push_raw(zone, 1, 2'd2, random_addr(5, 64), 24'h0);
+    seg = random_addr(5, 64);
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h400));
+    list.push_back(data_desc(random_addr(5, 8192), 32'h0));
+    put_segment(seg, list);
+    push_raw(zone, 1, 2'd3, seg, 24'h20);
+    push_valid(zone, 1, 2);
+
+    // Segment descriptor not last, segment inside a last segment
+    zone = 63;
+    seg  = random_addr(5, 64);
+    seg2 = valid_sgl(1, 1).first_addr;
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h200));
+    list.push_back(descriptor(DT_LAST, seg2, 32'h10, 28'h0));
+    list.push_back(data_desc(random_addr(5, 8192), 32'h1000));
+    put_segment(seg, list);
+    push_raw(zone, 1, 2'd2, seg, 24'h30);
+    seg = random_addr(5, 64);
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h300));
+    list.push_back(descriptor(DT_SEG, seg2, 32'h10, 28'h0));
+    list.push_back(data_desc(random_addr(5, 8192), 32'h1000));
+    put_segment(seg, list);
+    push_raw(zone, 1, 2'd2, seg, 24'h30);
+    for (int i = 0; i < 2; i++) begin
+      seg = random_addr(5, 64);
+      list.delete();
+      list.push_back(data_desc(random_addr(5, 8192), 32'h800));
+      list.push_back(descriptor((i == 0) ? DT_SEG : DT_LAST, seg2, 32'h10, 28'h0));
+      put_segment(seg, list);
+      push_raw(zone, 1, 2'd3, seg, 24'h20);
+    end
+    push_valid(zone, 1, 0);
+
+    // SGL too short in the packet, a last segment and a segment
+    zone = 64;
+    push_raw(zone, 1, 2'd0, random_addr(5, 8192), 24'h800);
+    seg = random_addr(5, 64);
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h1000));
+    list.push_back(data_desc(random_addr(5, 8192), 32'h0E0));
+    put_segment(seg, list);
+    push_raw(zone, 2, 2'd3, seg, 24'h20);
+    seg = random_addr(5, 64);
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h400));
+    put_segment(seg, list);
+    push_raw(zone, 1, 2'd2, seg, 24'h10);
+    push_valid(zone, 1, 1);
+
+    // Descriptors past the end of the data are never used
+    zone = 65;
+    seg = random_addr(5, 64);
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h1000));
+    list.push_back(descriptor(4'h1, '0, '0, '0));
+    list.push_back(descriptor(DT_SEG, random_addr(5, 64) + 64'h8, 32'h0, '0));
+    put_segment(seg, list);
+    push_raw(zone, 1, 2'd3, seg, 24'h30);
+
+    // Segment pointing to itself ends at the ninth segment descriptor
+    zone = 66;
+    seg  = random_addr(5, 64);
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h100));
+    list.push_back(descriptor(DT_SEG, seg, 32'h20, 28'h0));
+    put_segment(seg, list);
+    push_raw(zone, 1, 2'd2, seg, 24'h20);
+
+    // Eight segments exactly is a valid walk
+    begin
+      sgl_builder chain;
+      chain = new();
+      for (int i = 0; i < 8; i++)
+        chain.add(random_addr(5, 8192), 32'h200);
+      chain.place(8);
+      push_append(zone, 1, chain);
+    end
+    push_valid(zone, 1, 3);
+    drain();
+
+    // Translation faults mid block, at a second block and on the first page
+    zone = 67;
+    data = random_addr(12, 32'h10000) + 64'h800;
+    mem.fault_page[52'((data >> 12) + 2)] = 1'b1;
+    push_raw(zone, 4, 2'd0, data, 24'h4000);
+    seg = random_addr(5, 64);
+    data = random_addr(12, 32'h10000);
+    mem.fault_page[52'(data >> 12)] = 1'b1;
+    list.delete();
+    list.push_back(data_desc(random_addr(5, 8192), 32'h600));
+    list.push_back(data_desc(data + 64'h100, 32'h1A00));
+    put_segment(seg, list);
+    push_raw(zone, 2, 2'd3, seg, 24'h20);
+    data = random_addr(12, 32'h10000) + 64'h40;
+    mem.fault_page[52'(data >> 12)] = 1'b1;
+    push_raw(zone, 1, 2'd0, data, 24'h1000);
+    push_valid(zone, 2, 2);
+    drain();
+
+    // Capacity exact fit and overflow
+    zone = 68;
+    push_write(REG_ZONE_CAP, 64'hFFFF_FFFF_FF00_0040);
+    push_read(REG_ZONE_CAP);
+    push_write(zone_reg(zone, FIELD_WP), 64'h0000_0000_0000_0030);
+    push_valid(zone, 9, 0);
+    push_valid(zone, 8, 4);
+    push_valid(zone, 1, 0);
+    push_valid(zone, 6, 2);
+    push_valid(zone, 1, 0);
+    push_valid(69, 32, 0);
+    push_zone_reads(zone);
+    push_write(REG_ZONE_CAP, 64'h48);
+    push_valid(zone, 8, 1);
+    push_valid(zone, 1, 0);
+    push_read(REG_ERROR_COUNT);
+    push_write(REG_ZONE_CAP, 64'(ZONE_CAP_RESET));
+
+    // Reserved packet type
+    push_reserved();
+    push_valid(zone, 1, 0);
+    push_reserved();
+    push_read(REG_APPEND_COUNT);
+    drain();
+    cycles(40);
+    push_read(REG_COMPLETION_COUNT);
+    push_read(REG_ERROR_COUNT);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Configuration
+  // ===========================================================================
+  task automatic test_config();
+    bit [63:0] value;
+    int        zone;
+
+    traffic_defaults();
+
+    // Reset values and unused addresses
+    push_read(REG_BLOCK_ID);
+    push_read(REG_ZONE_CAP);
+    push_read(REG_APPEND_COUNT);
+    push_read(REG_COMPLETION_COUNT);
+    push_read(REG_ERROR_COUNT);
+    push_read(REG_STATUS);
+    push_read(14'h006);
+    push_read(14'h0FF);
+    push_read(14'h801);
+    push_read(14'hFFF);
+    push_read(14'h2001);
+    push_read(14'h3FF2);
+    push_zone_reads(0);
+    push_zone_reads(255);
+    push_read(zone_reg(7, 3));
+    push_read(zone_reg(7, 15));
+    drain();
+
+    // Read-only registers and unused fields ignore writes
+    push_write(REG_BLOCK_ID, rng.next64());
+    push_write(REG_APPEND_COUNT, rng.next64());
+    push_write(REG_COMPLETION_COUNT, rng.next64());
+    push_write(REG_ERROR_COUNT, rng.next64());
+    push_write(REG_STATUS, rng.next64());
+    push_write(14'h00A, rng.next64());
+    push_write(14'h2005, rng.next64());
+    push_write(zone_reg(7, FIELD_ZONE_STATE), rng.next64());
+    push_write(zone_reg(7, 9), rng.next64());
+    push_read(REG_BLOCK_ID);
+    push_read(REG_APPEND_COUNT);
+    push_read(REG_STATUS);
+    push_read(14'h00A);
+    push_zone_reads(7);
+    push_read(zone_reg(7, 9));
+
+    // Zone register values with junk in the unused bits
+    for (int i = 0; i < 6; i++) begin
+      zone = rng.range(0, 255);
+      push_write(zone_reg(zone, FIELD_ZSLBA), rng.next64());
+      push_write(zone_reg(zone, FIELD_WP), {rng.next64()} & 64'hFFFF_FFFF_FF03_FFFF);
+      push_zone_reads(zone);
+    end
+    push_write(REG_ZONE_CAP, rng.next64() | 64'h0000_0000_00FF_0000);
+    push_read(REG_ZONE_CAP);
+    push_write(REG_ZONE_CAP, 64'(ZONE_CAP_RESET));
+    drain();
+
+    // Appends interleaved with reads and writes
+    for (int i = 0; i < 24; i++) begin
+      zone = 100 + rng.range(0, 5);
+      case (rng.range(0, 5))
+        0: push_write(zone_reg(zone, FIELD_ZSLBA), rng.next64());
+        1: push_read(REG_APPEND_COUNT);
+        2: push_read(REG_COMPLETION_COUNT);
+        3: push_read(REG_STATUS);
+        default: push_read(zone_reg(zone, rng.range(0, 2)));
+      endcase
+      push_valid(zone, rng.range(1, 3), any_shape());
+      if (i % 4 == 3)
+        push_read(REG_ERROR_COUNT);
+    end
+    drain();
+
+    // WP and ZSLBA writes held while the zone is busy
+    zone = 110;
+    dout_hold_until = core_cycle + 600;
+    push_valid(zone, 4, 2);
+    push_valid(zone, 2, 0);
+    push_write(zone_reg(zone, FIELD_WP), 64'h0000_0000_0000_1000);
+    push_read(zone_reg(zone, FIELD_ZONE_STATE));
+    push_valid(zone, 1, 0);
+    push_write(zone_reg(zone, FIELD_ZSLBA), 64'h0000_00AB_CDEF_0000);
+    push_valid(zone, 1, 4);
+    push_zone_reads(zone);
+    push_read(REG_APPEND_COUNT);
+    drain();
+    push_zone_reads(zone);
+    drain();
+
+    // ZONE_CAP applies to appends accepted after the write
+    zone = 111;
+    push_write(REG_ZONE_CAP, 64'd3);
+    push_valid(zone, 2, 0);
+    push_valid(zone, 2, 0);
+    push_write(REG_ZONE_CAP, 64'd4);
+    push_valid(zone, 2, 0);
+    push_valid(zone, 1, 0);
+    push_zone_reads(zone);
+    push_write(REG_ZONE_CAP, 64'hFF_FFFF);
+    push_write(zone_reg(112, FIELD_WP), 64'hFF_FFF0);
+    push_valid(112, 16, 0);
+    push_valid(112, 15, 1);
+    push_read(zone_reg(112, FIELD_WP));
+    push_write(REG_ZONE_CAP, 64'(ZONE_CAP_RESET));
+    drain();
+
+    // Counters and status once idle
+    cycles(40);
+    push_read(REG_APPEND_COUNT);
+    push_read(REG_COMPLETION_COUNT);
+    push_read(REG_ERROR_COUNT);
+    push_read(REG_STATUS);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Backpressure
+  // ===========================================================================
+  task automatic test_backpressure();
+    traffic_defaults();
+    u_host.ready_pct = 70;
+    u_xlat.ready_pct = 70;
+    u_xlat.jitter    = 12;
+
+    // Long dout stall
+    dout_hold_until = core_cycle + 400;
+    for (int i = 0; i < 12; i++)
+      push_valid(130 + i % 6, rng.range(1, 3), any_shape());
+    drain();
+
+    // Long completion stall with reads and a reserved packet
+    cpl_hold_until = core_cycle + 500;
+    dout_ready_pct = 50;
+    for (int i = 0; i < 12; i++) begin
+      push_valid(130 + i % 5, rng.range(1, 2), any_shape());
+      if (i % 3 == 0)
+        push_read(zone_reg(130 + i % 5, FIELD_ZONE_STATE));
+      if (i == 6)
+        push_reserved();
+    end
+    push_read(REG_COMPLETION_COUNT);
+    drain();
+
+    // Everything slow at once
+    dout_ready_pct = 30;
+    cpl_ready_pct  = 40;
+    cmd_gap_pct    = 30;
+    u_host.ready_hold_until = core_cycle + 200;
+    u_xlat.ready_hold_until = u_xlat.cycle + 150;
+    for (int i = 0; i < 10; i++)
+      push_valid(140 + i % 4, rng.range(1, 2), any_shape());
+    drain();
+    dout_hold_until = core_cycle + 300;
+    cpl_hold_until  = core_cycle + 300;
+    dout_ready_pct  = 100;
+    cpl_ready_pct   = 100;
+    for (int i = 0; i < 6; i++)
+      push_valid(140 + i % 3, 1, any_shape());
+    push_read(REG_STATUS);
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Slow translations on the zone heads
+  // ===========================================================================
+  task automatic test_heads();
+    longint start;
+    longint total;
+    int     slow;
+
+    traffic_defaults();
+    u_xlat.latency = 2;
+    u_xlat.jitter  = 2;
+    slow           = 300;
+
+    // Rounds 0 and 1 give each zone four appends in turn, so the heads are
+    // every fourth tag. Round 2 interleaves the zones instead.
+    for (int round = 0; round < 3; round++) begin
+      start = core_cycle;
+      total = 0;
+      for (int n = 0; n < 16; n++) begin
+        sgl_builder sgl;
+        int         blocks;
+        int         zone;
+        bit         head;
+        zone   = (round == 2) ? n % 4 : n / 4;
+        head   = (round == 2) ? n < 4 : n % 4 == 0;
+        blocks = rng.range(1, 2);
+        sgl    = valid_sgl(blocks, (round == 1) ? 4 : 5);
+        if (head)
+          foreach (sgl.block_addr[b]) begin
+            longint unsigned used;
+            used = (sgl.block_len[b] > 32'h8000) ? 64'h8000 : 64'(sgl.block_len[b]);
+            for (longint unsigned a = sgl.block_addr[b] >> 12; a <= (sgl.block_addr[b] + used - 1) >> 12; a++)
+              mem.slow_page[52'(a)] = slow;
+          end
+        push_append(70 + zone, blocks, sgl);
+        total += blocks * BLOCK_BEATS;
+      end
+      drain();
+      if (core_cycle - start > 2 * int'(slow * trans_period / core_period) + total + 3000)
+        fail($sformatf("heads round %0d: %0d beats took %0d cycles", round, total, core_cycle - start));
+    end
+  endtask
+
+  // ===========================================================================
+  // Core reset
+  // ===========================================================================
+  task automatic reset_sweep(int kind, int zone_base);
+    realtime t_req;
+    realtime t_rsp;
+    realtime t_acc;
+    real     lo;
+    real     hi;
+    int      steps;
+
+    traffic_defaults();
+    u_xlat.jitter = 0;
+    u_xlat.reorder = 1'b0;
+
+    // Request and response times after acceptance
+    push_valid(zone_base, 1, 5);
+    wait_appends(appends_accepted + 1);
+    t_acc = last_accept_time;
+    while (u_xlat.last_req_time <= t_acc)
+      @(posedge core_clk);
+    t_req = u_xlat.last_req_time - t_acc;
+    while (u_xlat.last_rsp_time <= t_acc + t_req)
+      @(posedge core_clk);
+    t_rsp = u_xlat.last_rsp_time - t_acc;
+    drain();
+    lo    = t_req - 6.0;
+    hi    = t_rsp + 6.0;
+    steps = int'((hi - lo) / trans_period) + 1;
+    $display("sweep kind %0d: request %0.3f ns and response %0.3f ns after acceptance, %0d steps",
+             kind, t_req, t_rsp, steps);
+
+    for (int step = 0; step < steps; step++) begin
+      realtime target;
+      int      zone;
+      zone = zone_base + 1 + step % 8;
+      push_valid(zone, 1, (step % 2 == 0) ? 5 : 0);
+      wait_appends(appends_accepted + 1);
+      target = last_accept_time + lo + step * trans_period + 0.25;
+      if (target > $realtime)
+        #(target - $realtime);
+      case (kind)
+        0: pulse_core();
+        1: pulse_trans();
+        default: pulse_both();
+      endcase
+      if (kind != 1)
+        wait_clear();
+      push_valid(zone, 1, (step % 2 == 0) ? 0 : 5);
+      push_read(zone_reg(zone, FIELD_WP));
+      drain();
+    end
+  endtask
+
+  task automatic test_core_reset();
+    bit [63:0] slow_addr;
+    int        slow_id;
+    longint    start;
+
+    traffic_defaults();
+    u_host.round_trip = 40;
+
+    // Reset in mid traffic, then the busy zone and an access in the first ready cycle
+    for (int i = 0; i < 8; i++)
+      push_valid(i % 4, rng.range(2, 4), any_shape());
+    wait_beats(dout_seen + 300);
+    #(0.3);
+    pulse_core();
+    push_read(zone_reg(1, FIELD_ZONE_STATE));
+    push_read(zone_reg(1, FIELD_WP));
+    push_read(REG_APPEND_COUNT);
+    push_valid(1, 2, 2);
+    push_read(zone_reg(1, FIELD_ZONE_STATE));
+    wait_clear();
+    drain();
+
+    // Reset with dout and completions stalled
+    dout_hold_until = core_cycle + 2000;
+    cpl_hold_until  = core_cycle + 2000;
+    for (int i = 0; i < 6; i++)
+      push_valid(2 + i % 2, 1, any_shape());
+    push_read(REG_APPEND_COUNT);
+    cycles(300);
+    #(0.45);
+    pulse_core();
+    dout_hold_until = 0;
+    cpl_hold_until  = 0;
+    push_valid(2, 1, 0);
+    push_valid(3, 1, 2);
+    wait_clear();
+    drain();
+
+    // Translation outstanding across the reset
+    slow_addr = random_addr(12, 8192);
+    mem.slow_page[52'(slow_addr >> 12)] = 500;
+    push_raw(5, 1, 2'd0, slow_addr, 24'h1000);
+    start = u_xlat.req_count;
+    while (u_xlat.req_count == start)
+      @(posedge core_clk);
+    slow_id = u_xlat.last_req_id;
+    cycles(20);
+    #(0.2);
+    pulse_core();
+    wait_clear();
+    for (int i = 0; i < 2 * WALKERS; i++)
+      push_valid(5 + i % 3, 1, 0);
+    drain();
+    if (u_xlat.page_rsp_time.exists(52'(slow_addr >> 12)) &&
+        u_xlat.id_req_time[slow_id] > u_xlat.page_rsp_time[52'(slow_addr >> 12)])
+      $display("core_reset: walker %0d requested again %0.1f ns after its stale response",
+               slow_id, u_xlat.id_req_time[slow_id] - u_xlat.page_rsp_time[52'(slow_addr >> 12)]);
+    else
+      note($sformatf("core_reset: walker %0d was not requested again after its stale response", slow_id));
+
+    // Core reset alone swept around a translation transfer
+    reset_sweep(0, 200);
+  endtask
+
+  // ===========================================================================
+  // Translation reset
+  // ===========================================================================
+  task automatic test_trans_reset();
+    traffic_defaults();
+    u_xlat.latency = 8;
+    u_xlat.jitter  = 16;
+
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 10; i++)
+        push_valid(150 + (i + round) % 5, rng.range(1, 3), any_shape());
+      while (u_xlat.waiting() < 2 && !model.idle())
+        @(posedge core_clk);
+      #(0.35);
+      pulse_trans();
+      if (round == 2) begin
+        cycles(rng.range(5, 40));
+        #(0.15);
+        pulse_trans();
+      end
+      drain();
+    end
+
+    reset_sweep(1, 210);
+  endtask
+
+  // ===========================================================================
+  // Both resets
+  // ===========================================================================
+  task automatic test_resets_together();
+    traffic_defaults();
+    u_xlat.jitter = 20;
+
+    for (int round = 0; round < 2; round++) begin
+      dout_ready_pct = 60;
+      for (int i = 0; i < 10; i++)
+        push_valid(160 + i % 4, rng.range(1, 3), any_shape());
+      cycles(rng.range(100, 400));
+      #(0.37);
+      pulse_both();
+      dout_ready_pct = 100;
+      wait_clear();
+      for (int i = 0; i < 4; i++)
+        push_valid(160 + i, 1, any_shape());
+      push_read(REG_APPEND_COUNT);
+      drain();
+    end
+
+    reset_sweep(2, 220);
+  endtask
+
+  // ===========================================================================
+  // Random mix
+  // ===========================================================================
+  task automatic test_random();
+    int count;
+    int zone;
+
+    traffic_defaults();
+    count = 40;
+    void'($value$plusargs("appends=%d", count));
+    u_host.round_trip = rng.range(8, 80);
+    u_host.jitter     = rng.range(0, 20);
+    u_host.ready_pct  = rng.range(60, 100);
+    u_host.gap_pct    = rng.range(0, 20);
+    u_xlat.latency    = rng.range(2, 30);
+    u_xlat.jitter     = rng.range(0, 30);
+    u_xlat.ready_pct  = rng.range(60, 100);
+    dout_ready_pct    = rng.range(50, 100);
+    cpl_ready_pct     = rng.range(50, 100);
+    cmd_gap_pct       = rng.range(0, 30);
+
+    for (int i = 0; i < count; i++) begin
+      zone = 180 + rng.range(0, 7);
+      case (rng.range(0, 39))
+        0: push_raw(zone, rng.range(1, 2), 2'd1, rng.next64(), 24'(rng.next64()));
+        1: begin
+          bit [63:0] data;
+          data = random_addr(12, 32'h10000);
+          mem.fault_page[52'((data >> 12) + 1)] = 1'b1;
+          push_raw(zone, 2, 2'd0, data + 64'(32 * rng.range(0, 127)), 24'h2000);
+        end
+        2: push_write(zone_reg(zone, rng.chance(50) ? FIELD_WP : FIELD_ZSLBA), rng.next64() & 64'h0000_00FF_FF00_0FFF);
+        3: push_read(zone_reg(zone, rng.range(0, 3)));
+        4: push_read(14'(rng.range(0, 6)));
+        5: push_reserved();
+        6: push_write(REG_ZONE_CAP, 64'(rng.range(8, 64)));
+        7: push_write(REG_ZONE_CAP, 64'(ZONE_CAP_RESET));
+        8: begin
+          cycles(rng.range(50, 400));
+          #(0.21);
+          if (rng.chance(50))
+            pulse_trans();
+          else
+            pulse_both();
+        end
+        9: begin
+          cycles(rng.range(50, 400));
+          #(0.33);
+          pulse_core();
+        end
+        10: dout_hold_until = core_cycle + rng.range(50, 300);
+        11: cpl_hold_until = core_cycle + rng.range(50, 300);
+        default: push_valid(zone, rng.range(1, 4), any_shape());
+      endcase
+      if (rng.chance(10))
+        drain();
+    end
+    push_write(REG_ZONE_CAP, 64'(ZONE_CAP_RESET));
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+  task automatic finish_run();
+    drain();
+    cycles(40);
+    push_read(REG_STATUS);
+    push_read(REG_APPEND_COUNT);
+    push_read(REG_COMPLETION_COUNT);
+    push_read(REG_ERROR_COUNT);
+    drain();
+
+    if (model.beat_need.size() != 0)
+      fail($sformatf("%0d needed data beats were never read", model.beat_need.size()));
+    if (model.data_beats_read != model.expected_beats_read)
+      fail($sformatf("%0d data beats read since reset, expected %0d",
+                     model.data_beats_read, model.expected_beats_read));
+    if (u_host.outstanding() != 0)
+      fail($sformatf("%0d host reads still unanswered", u_host.outstanding()));
+
+    repeat (32) begin
+      @(posedge core_clk);
+      if (hreq_valid || dout_valid || cpl_valid)
+        fail($sformatf("idle block offers hreq %0b dout %0b cpl %0b", hreq_valid, dout_valid, cpl_valid));
+    end
+
+    $display("run %s: %0d packets, %0d appends, %0d dout beats, %0d completions, %0d host reads, %0d data beats in, %0d translations, %0d core resets",
+             test_name, packets_accepted, appends_accepted, dout_seen, cpl_seen, u_host.reads_accepted,
+             u_host.data_beats, u_xlat.req_count, core_resets);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count != 0)
+      $display("BENCH FAIL with %0d errors", error_count);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", error_limit));
+    if ($value$plusargs("trace_from=%d", trace_from)) begin
+      trace_to = trace_from + 200;
+      void'($value$plusargs("trace_to=%d", trace_to));
+    end
+    rng = new(64'(seed) ^ 64'h0000_5EED_0000_0000);
+
+    #(40.3);
+    trans_rst_n = 1'b1;
+    #(0.2);
+    core_rst_n = 1'b1;
+    wait_clear();
+
+    case (test_name)
+      "workload":        test_workload();
+      "directed":        test_directed();
+      "errors":          test_errors();
+      "config":          test_config();
+      "backpressure":    test_backpressure();
+      "heads":           test_heads();
+      "core_reset":      test_core_reset();
+      "trans_reset":     test_trans_reset();
+      "resets_together": test_resets_together();
+      "random":          test_random();
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
