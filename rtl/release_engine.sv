@@ -73,7 +73,7 @@ module release_engine
   typedef struct packed {
     logic [TAG_W-1:0]    tag;
     logic [ZONE_W-1:0]   zone;
-    logic [SLOT_W-1:0]   slot;
+    logic [SLOT_W-1:0]             slot;
     logic [OFFSET_W-1:0] count_m1;
     logic [LBA_W-1:0]    lba;
     logic [6:0]          beat;
@@ -95,17 +95,17 @@ module release_engine
   // ---------------------------------------------------------------------------
   // Event registers
   // ---------------------------------------------------------------------------
-  logic                accept_q_valid;
-  logic [TAG_W-1:0]    accept_q_tag;
-  logic                accept_q_gen;
-  logic [ZONE_W-1:0]   accept_q_zone;
-  logic [LBA_W-1:0]    accept_q_lba;
-  logic [NLB_W-1:0]    accept_q_nlb_m1;
-  logic                head_set_q_valid;
-  logic [TAG_W-1:0]    head_set_q_tag;
-  logic                error_q_valid;
-  logic [TAG_W-1:0]    error_q_tag;
-  logic [OFFSET_W-1:0] error_q_offset;
+  logic                          accept_q_valid;
+  logic [TAG_W-1:0]              accept_q_tag;
+  logic                          accept_q_gen;
+  logic [ZONE_W-1:0]             accept_q_zone;
+  logic [LBA_W-1:0]              accept_q_lba;
+  logic [NLB_W-1:0]              accept_q_nlb_m1;
+  logic                          head_set_q_valid;
+  logic [TAG_W-1:0]              head_set_q_tag;
+  logic                          error_q_valid;
+  logic [TAG_W-1:0]              error_q_tag;
+  logic [OFFSET_W-1:0]           error_q_offset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,12 +133,12 @@ module release_engine
   // ---------------------------------------------------------------------------
   // Lanes
   // ---------------------------------------------------------------------------
-  logic [3:0]              lane_ready;
-  logic [3:0]              lane_open;
-  logic [3:0]              lane_full;
-  logic [3:0][4:0]         lane_arrived;
-  logic [3:0]              lane_take;
-  stream_t [3:0]           lane_segment;
+  logic [3:0]                    lane_ready;
+  logic [3:0]                    lane_open;
+  logic [3:0]                    lane_full;
+  logic [3:0][4:0]               lane_arrived;
+  logic [3:0]                    lane_take;
+  stream_t [3:0]                 lane_segment;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [31:0] lane_head;
@@ -197,23 +197,23 @@ module release_engine
   // ---------------------------------------------------------------------------
   // Segment hand-over
   // ---------------------------------------------------------------------------
-  logic [STREAMS-1:0]      stream_valid;
-  stream_t [STREAMS-1:0]   stream;
+  logic [STREAMS-1:0]            stream_valid;
+  stream_t [STREAMS-1:0]         stream;
 
-  logic [3:0]              lane_offer;
-  logic [3:0]              lane_above;
-  logic [3:0]              lane_mask;
-  logic [3:0]              lane_pick;
-  logic [STREAMS-1:0]      stream_free;
-  logic [STREAMS-1:0]      stream_new;
-  logic                    take;
-  logic [STREAMS-1:0]      grant_stream;
-  logic [STREAMS-1:0]      grant_after;
-  logic [STREAMS-1:0]      stream_queued;
-  logic [STREAMS-1:0]      stream_ending;
-  logic [3:0][STREAMS-1:0] lane_after;
-  stream_t                 incoming;
-  logic [4:0]              incoming_arrived;
+  logic [3:0]                    lane_offer;
+  logic [3:0]                    lane_above;
+  logic [3:0]                    lane_mask;
+  logic [3:0]                    lane_pick;
+  logic [STREAMS-1:0]            stream_free;
+  logic [STREAMS-1:0]            stream_new;
+  logic                          take;
+  logic [STREAMS-1:0]            grant_stream;
+  logic [STREAMS-1:0]            grant_after;
+  logic [STREAMS-1:0]            stream_queued;
+  logic [STREAMS-1:0]            stream_ending;
+  logic [3:0][STREAMS-1:0]       lane_after;
+  stream_t                       incoming;
+  logic [4:0]                    incoming_arrived;
 
   function automatic logic [3:0] first_lane(input logic [3:0] vector);
     return vector & ~(vector - 4'd1);
@@ -225,9 +225,7 @@ module release_engine
 
   // A segment may queue behind an open stream of its tag whose remaining beats
   // are all in staging and that has no other segment queued, so that the tag
-  // keeps its rate without holding streams that other zones could use. A lane also waits while its last grant is
-  // being carried out, and while an accept of this cycle will use its
-  // progress bus in the next one.
+  // keeps its rate without holding streams that other zones could use.
   for (genvar lane = 0; lane < 4; lane++) begin : g_open
     logic [STREAMS-1:0] same_tag;
 
@@ -238,8 +236,7 @@ module release_engine
     assign lane_after[lane] = same_tag;
     assign lane_open[lane]  = lane_ready[lane]
                             & ~(|(same_tag & (stream_queued | ~stream_ending)))
-                            & ~lane_take[lane]
-                            & ~(accept_valid & (accept_tag[1:0] == 2'(lane)));
+                            & ~lane_take[lane];
   end
 
   // round robin over the lanes after the last one served; whole segments first
@@ -288,23 +285,27 @@ module release_engine
   // ---------------------------------------------------------------------------
   // Staging reads
   // ---------------------------------------------------------------------------
-  logic [SLOT_W-1:0]       write_slot;
-  logic                    unused_write_bits;
-  logic [STREAMS-1:0]      ready0;
-  logic [STREAMS-1:0]      ready1;
-  logic [STREAMS-1:0]      pick;
-  logic [STREAMS-1:0]      pick_above;
-  logic [STREAMS-1:0]      stream_mask;
-  logic [2:0]              occupied;
-  logic                    room1;
-  logic                    room2;
-  logic                    issue0;
-  logic                    issue1;
-  logic [1:0]              issued;
-  logic                    finishing;
-  logic [2:0]              queue_count;
-  logic [1:0]              flight_valid;
+  logic [SLOT_W-1:0]             write_slot;
+  logic                          unused_write_bits;
+  logic [STREAMS-1:0]            ready0;
+  logic [STREAMS-1:0]            ready1;
+  logic [STREAMS-1:0]            pick;
+  logic [STREAMS-1:0]            pick_above;
+  logic [STREAMS-1:0]            stream_mask;
+  logic [2:0]                    occupied;
+  logic                          room1;
+  logic                          room2;
+  logic                          issue0;
+  logic                          issue1;
+  logic                          finishing;
+  logic [2:0]                    queue_count;
+  logic [1:0]                    flight_valid;
 
+  stream_t                       picked;
+  logic [7:0]                    picked_address0;
+  logic [7:0]                    picked_address1;
+  logic [1:0]                    picked_bank;
+  logic [LBA_W-1:0]              picked_lba_plus;
   logic [STREAMS-1:0][7:0]       stream_address0;
   logic [STREAMS-1:0][7:0]       stream_address1;
   logic [STREAMS-1:0][1:0]       stream_bank;
@@ -324,7 +325,10 @@ module release_engine
     logic                selected;
     logic                write_hit;
     logic [STREAMS-1:0]  after;
+    logic [STREAMS-1:0]  after_next;
     logic                held_back;
+    logic                eligible;
+    logic [4:0]          available_next;
     logic [1:0]          bank0;
     logic [3:0]          beat_index;
     logic [4:0]          available;
@@ -332,7 +336,8 @@ module release_engine
     logic [OFFSET_W-1:0] count_m1;
     logic [LBA_W-1:0]    lba;
     logic [6:0]          beat;
-    logic [7:0]          beat_sum;
+    logic                block_one;
+    logic                block_two;
     logic [TAG_W-1:0]    tag;
     logic [ZONE_W-1:0]   zone;
     logic [SLOT_W-1:0]   slot;
@@ -350,14 +355,11 @@ module release_engine
     assign stream_ending[index] = (count_m1 < OFFSET_W'(16)) & (available > count_m1[4:0]);
 
     // beats leave in order, so the second read needs the first
-    assign ready0[index] = stream_valid[index]
-                         & ~create
-                         & ~held_back
-                         & (poison | ((available != 5'd0) & ~(stage_write_valid & (stage_write_bank == bank0))));
+    assign ready0[index] = eligible & (poison | ~(stage_write_valid & (stage_write_bank == bank0)));
     assign ready1[index] = (count_m1 != '0)
                          & (poison | ((available[4:1] != 4'd0) & ~(stage_write_valid & (stage_write_bank == bank0 + 2'd1))));
 
-    assign stream_finishing[index] = selected & (count_m1 == OFFSET_W'(issued - 2'd1));
+    assign stream_finishing[index] = selected & (issue1 ? (count_m1 == OFFSET_W'(1)) : (count_m1 == '0));
 
     // segment record
     clock_gate u_record_gate (
@@ -376,9 +378,10 @@ module release_engine
       nlb_m1 <= incoming.nlb_m1;
     end
 
-    // progress
+    // progress, with both steps ready before the pick is known
     assign available_in = available + 5'(write_hit);
-    assign beat_sum     = {1'b0, beat} + 8'(issued);
+    assign block_one    = beat == 7'h7f;
+    assign block_two    = beat[6:1] == 6'h3f;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -394,28 +397,49 @@ module release_engine
       if (create) begin
         beat_index <= '0;
         bank0      <= incoming.slot[1:0];
-        available  <= incoming_arrived;
         count_m1   <= incoming.count_m1;
         lba        <= incoming.lba;
         beat       <= incoming.beat;
+      end else if (selected && issue1) begin
+        beat_index <= beat_index + 4'd2;
+        bank0      <= bank0 + 2'd2;
+        count_m1   <= count_m1 - OFFSET_W'(2);
+        lba        <= block_two ? stream_lba_plus[index] : lba;
+        beat       <= beat + 7'd2;
       end else if (selected) begin
-        beat_index <= beat_index + 4'(issued);
-        bank0      <= bank0 + issued;
-        available  <= available_in - 5'(issued);
-        count_m1   <= count_m1 - OFFSET_W'(issued);
-        lba        <= beat_sum[7] ? stream_lba_plus[index] : lba;
-        beat       <= beat_sum[6:0];
-      end else begin
-        available  <= available_in;
+        beat_index <= beat_index + 4'd1;
+        bank0      <= bank0 + 2'd1;
+        count_m1   <= count_m1 - OFFSET_W'(1);
+        lba        <= block_one ? stream_lba_plus[index] : lba;
+        beat       <= beat + 7'd1;
       end
     end
 
-    // open streams of the same tag that go first
-    always_ff @(posedge clk) begin
+    // Arrivals and the open streams of the same tag that go first. Whether the
+    // stream may read in the next cycle is registered; a stream of the tag
+    // that ends in this cycle still holds it back for one more cycle.
+    always_comb begin
       if (create) begin
-        after <= grant_after & stream_valid;
+        available_next = incoming_arrived;
+        after_next     = grant_after & stream_valid;
       end else begin
-        after <= after & stream_valid;
+        available_next = available_in - 5'(selected) - 5'(selected & issue1);
+        after_next     = after & stream_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      available <= available_next;
+      after     <= after_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        eligible <= 1'b0;
+      end else begin
+        eligible <= (create | (stream_valid[index] & ~stream_finishing[index]))
+                  & ~(|(after_next & stream_valid))
+                  & ((create ? incoming.poison : poison) | (available_next != 5'd0));
       end
     end
 
@@ -452,37 +476,30 @@ module release_engine
 
   assign issue0    = (|ready0) & room1;
   assign issue1    = issue0 & room2 & (|(pick & ready1));
-  assign issued    = 2'(issue0) + 2'(issue1);
   assign finishing = |stream_finishing;
 
   // picked stream
-  stream_t    source;
-  logic [7:0] source_address0;
-  logic [7:0] source_address1;
-  logic [1:0] source_bank;
-  logic [LBA_W-1:0] source_lba_plus;
-
   always_comb begin
-    source          = '0;
-    source_address0 = '0;
-    source_address1 = '0;
-    source_bank     = '0;
-    source_lba_plus = '0;
+    picked          = '0;
+    picked_address0 = '0;
+    picked_address1 = '0;
+    picked_bank     = '0;
+    picked_lba_plus = '0;
     for (int index = 0; index < STREAMS; index++) begin
-      source          = source | (pick[index] ? stream[index] : stream_t'(0));
-      source_address0 = source_address0 | (stream_address0[index] & {8{pick[index]}});
-      source_address1 = source_address1 | (stream_address1[index] & {8{pick[index]}});
-      source_bank     = source_bank | (stream_bank[index] & {2{pick[index]}});
-      source_lba_plus = source_lba_plus | (stream_lba_plus[index] & {LBA_W{pick[index]}});
+      picked          = picked | (pick[index] ? stream[index] : stream_t'(0));
+      picked_address0 = picked_address0 | (stream_address0[index] & {8{pick[index]}});
+      picked_address1 = picked_address1 | (stream_address1[index] & {8{pick[index]}});
+      picked_bank     = picked_bank | (stream_bank[index] & {2{pick[index]}});
+      picked_lba_plus = picked_lba_plus | (stream_lba_plus[index] & {LBA_W{pick[index]}});
     end
   end
 
-  assign stage_read_valid[0]   = issue0 & ~source.poison;
-  assign stage_read_valid[1]   = issue1 & ~source.poison;
-  assign stage_read_bank[0]    = source_bank;
-  assign stage_read_bank[1]    = source_bank + 2'd1;
-  assign stage_read_address[0] = source_address0;
-  assign stage_read_address[1] = source_address1;
+  assign stage_read_valid[0]   = issue0 & ~picked.poison;
+  assign stage_read_valid[1]   = issue1 & ~picked.poison;
+  assign stage_read_bank[0]    = picked_bank;
+  assign stage_read_bank[1]    = picked_bank + 2'd1;
+  assign stage_read_address[0] = picked_address0;
+  assign stage_read_address[1] = picked_address1;
 
   // ---------------------------------------------------------------------------
   // Reads in flight
@@ -498,73 +515,78 @@ module release_engine
   end
 
   always_ff @(posedge clk) begin
-    flight[0].tag    <= source.tag;
-    flight[0].zone   <= source.zone;
-    flight[0].lba    <= source.lba;
-    flight[0].beat   <= source.beat;
-    flight[0].last   <= source.last & (source.count_m1 == OFFSET_W'(0));
-    flight[0].poison <= source.poison;
-    flight[0].nlb_m1 <= source.nlb_m1;
-    flight[1].tag    <= source.tag;
-    flight[1].zone   <= source.zone;
-    flight[1].lba    <= (source.beat == 7'h7f) ? source_lba_plus : source.lba;
-    flight[1].beat   <= source.beat + 7'd1;
-    flight[1].last   <= source.last & (source.count_m1 == OFFSET_W'(1));
-    flight[1].poison <= source.poison;
-    flight[1].nlb_m1 <= source.nlb_m1;
+    flight[0].tag    <= picked.tag;
+    flight[0].zone   <= picked.zone;
+    flight[0].lba    <= picked.lba;
+    flight[0].beat   <= picked.beat;
+    flight[0].last   <= picked.last & (picked.count_m1 == OFFSET_W'(0));
+    flight[0].poison <= picked.poison;
+    flight[0].nlb_m1 <= picked.nlb_m1;
+    flight[1].tag    <= picked.tag;
+    flight[1].zone   <= picked.zone;
+    flight[1].lba    <= (picked.beat == 7'h7f) ? picked_lba_plus : picked.lba;
+    flight[1].beat   <= picked.beat + 7'd1;
+    flight[1].last   <= picked.last & (picked.count_m1 == OFFSET_W'(1));
+    flight[1].poison <= picked.poison;
+    flight[1].nlb_m1 <= picked.nlb_m1;
   end
 
   // ---------------------------------------------------------------------------
   // Released segments
   // ---------------------------------------------------------------------------
+  // The sequence number of a segment is free once its entry is in a stream,
+  // so segment_done leaves with the hand-over and lets the walker read ahead.
+  // The slot is freed when its last beat has been read.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_free_valid    <= 1'b0;
       segment_done_valid <= 1'b0;
     end else begin
-      slot_free_valid    <= finishing & ~source.poison;
-      segment_done_valid <= finishing & ~source.poison;
+      slot_free_valid    <= finishing & ~picked.poison;
+      segment_done_valid <= (|lane_take) & ~incoming.poison;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_free_slot   <= source.slot;
-    segment_done_tag <= source.tag;
+    slot_free_slot   <= picked.slot;
+    segment_done_tag <= incoming.tag;
   end
 
   // ---------------------------------------------------------------------------
   // Output queue
   // ---------------------------------------------------------------------------
-  beat_t [QUEUE_DEPTH-1:0]         queue_beat;
-  logic [QUEUE_DEPTH-1:0][255:0]   queue_data;
-  logic [QUEUE_DEPTH-1:0]          queue_read;
-  logic [QUEUE_DEPTH-1:0]          queue_write;
-  logic                            queue_any;
+  beat_t [QUEUE_DEPTH-1:0]       queue_beat;
+  logic [QUEUE_DEPTH-1:0][255:0] queue_data;
+  logic [QUEUE_DEPTH-1:0]        queue_read;
+  logic [QUEUE_DEPTH-1:0]        queue_write;
+  logic                          queue_any;
 
-  beat_t                           source_beat;
-  logic [255:0]                    source_data;
-  logic                            source_valid;
-  logic                            load;
-  logic                            pop;
-  logic [1:0]                      arrivals;
-  logic [TAG_W-1:0]                dout_tag;
-  logic [NLB_W-1:0]                dout_nlb_m1;
-  logic                            dout_clk;
+  beat_t                         next_beat;
+  logic [255:0]                  next_data;
+  logic                          next_valid;
+  logic                          load;
+  logic                          pop;
+  logic [1:0]                    arrivals;
+  logic [TAG_W-1:0]              dout_tag;
+  logic [NLB_W-1:0]              dout_nlb_m1;
+  logic                          dout_clk;
 
-  assign queue_any    = queue_count != 3'd0;
+  assign queue_any  = queue_count != 3'd0;
+  assign next_valid = queue_any | flight_valid[0];
+
+  // the oldest entry, or the arrival when the queue is empty
   always_comb begin
-    source_beat = queue_any ? '0 : flight[0];
-    source_data = queue_any ? '0 : stage_read_data[0];
+    next_beat = queue_any ? '0 : flight[0];
+    next_data = queue_any ? '0 : stage_read_data[0];
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      source_beat = source_beat | ((queue_any & queue_read[entry]) ? queue_beat[entry] : beat_t'(0));
-      source_data = source_data | (queue_data[entry] & {256{queue_any & queue_read[entry]}});
+      next_beat = next_beat | ((queue_any & queue_read[entry]) ? queue_beat[entry] : beat_t'(0));
+      next_data = next_data | (queue_data[entry] & {256{queue_any & queue_read[entry]}});
     end
   end
-  assign source_valid = queue_any | flight_valid[0];
 
   // a last beat is shown only with room for its done pulse
   assign load     = ~dout_valid | dout_ready;
-  assign pop      = load & source_valid & (~source_beat.last | done_room);
+  assign pop      = load & next_valid & (~next_beat.last | done_room);
   assign arrivals = 2'(flight_valid[0]) + 2'(flight_valid[1]);
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
@@ -639,14 +661,14 @@ module release_engine
   );
 
   always_ff @(posedge dout_clk) begin
-    dout_data   <= source_beat.poison ? '0 : source_data;
-    dout_zone   <= source_beat.zone;
-    dout_lba    <= source_beat.lba;
-    dout_beat   <= source_beat.beat;
-    dout_last   <= source_beat.last;
-    dout_poison <= source_beat.poison;
-    dout_tag    <= source_beat.tag;
-    dout_nlb_m1 <= source_beat.nlb_m1;
+    dout_data   <= next_beat.poison ? '0 : next_data;
+    dout_zone   <= next_beat.zone;
+    dout_lba    <= next_beat.lba;
+    dout_beat   <= next_beat.beat;
+    dout_last   <= next_beat.last;
+    dout_poison <= next_beat.poison;
+    dout_tag    <= next_beat.tag;
+    dout_nlb_m1 <= next_beat.nlb_m1;
   end
 
   // ---------------------------------------------------------------------------

@@ -7,51 +7,51 @@ module release_lane
 #(
   parameter logic [1:0] LANE = 2'd0
 ) (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                test_enable,
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_enable,
 
-  input  logic                accept_valid,
-  input  logic [TAG_W-1:0]    accept_tag,
-  input  logic                accept_gen,
-  input  logic [ZONE_W-1:0]   accept_zone,
-  input  logic [LBA_W-1:0]    accept_lba,
-  input  logic [NLB_W-1:0]    accept_nlb_m1,
-  input  logic                head_set_valid,
-  input  logic [TAG_W-1:0]    head_set_tag,
-  input  logic                head_clear_valid,
-  input  logic [TAG_W-1:0]    head_clear_tag,
-  input  logic                written_valid,
-  input  logic [TAG_W-1:0]    written_tag,
-  input  logic                error_valid,
-  input  logic [TAG_W-1:0]    error_tag,
-  input  logic [OFFSET_W-1:0] error_offset,
-  output logic [31:0]         head,
+  input  logic                  accept_valid,
+  input  logic [TAG_W-1:0]      accept_tag,
+  input  logic                  accept_gen,
+  input  logic [ZONE_W-1:0]     accept_zone,
+  input  logic [LBA_W-1:0]      accept_lba,
+  input  logic [NLB_W-1:0]      accept_nlb_m1,
+  input  logic                  head_set_valid,
+  input  logic [TAG_W-1:0]      head_set_tag,
+  input  logic                  head_clear_valid,
+  input  logic [TAG_W-1:0]      head_clear_tag,
+  input  logic                  written_valid,
+  input  logic [TAG_W-1:0]      written_tag,
+  input  logic                  error_valid,
+  input  logic [TAG_W-1:0]      error_tag,
+  input  logic [OFFSET_W-1:0]   error_offset,
+  output logic [31:0]           head,
 
-  output logic                lookup_valid,
-  input  logic                lookup_ready,
-  output logic [7:0]          lookup_address,
-  input  logic                lookup_data_valid,
-  input  segment_entry_t      lookup_data,
+  output logic                  lookup_valid,
+  input  logic                  lookup_ready,
+  output logic [7:0]            lookup_address,
+  input  logic                  lookup_data_valid,
+  input  segment_entry_t        lookup_data,
 
   input  logic [SLOTS-1:0][4:0] arrived_count,
-  input  logic                write_valid,
-  input  logic [SLOT_W-1:0]   write_slot,
+  input  logic                  write_valid,
+  input  logic [SLOT_W-1:0]     write_slot,
 
-  output logic                segment_ready,
-  input  logic                segment_blocked,
-  output logic                segment_full,
-  output logic [4:0]          segment_arrived,
-  input  logic                segment_take,
-  output logic [TAG_W-1:0]    segment_tag,
-  output logic [ZONE_W-1:0]   segment_zone,
-  output logic [SLOT_W-1:0]   segment_slot,
-  output logic [OFFSET_W-1:0] segment_count_m1,
-  output logic [LBA_W-1:0]    segment_lba,
-  output logic [6:0]          segment_beat,
-  output logic                segment_last,
-  output logic                segment_poison,
-  output logic [NLB_W-1:0]    segment_nlb_m1
+  output logic                  segment_ready,
+  input  logic                  segment_blocked,
+  output logic                  segment_full,
+  output logic [4:0]            segment_arrived,
+  input  logic                  segment_take,
+  output logic [TAG_W-1:0]      segment_tag,
+  output logic [ZONE_W-1:0]     segment_zone,
+  output logic [SLOT_W-1:0]     segment_slot,
+  output logic [OFFSET_W-1:0]   segment_count_m1,
+  output logic [LBA_W-1:0]      segment_lba,
+  output logic [6:0]            segment_beat,
+  output logic                  segment_last,
+  output logic                  segment_poison,
+  output logic [NLB_W-1:0]      segment_nlb_m1
 );
 
   localparam int LANE_TAGS = 32;
@@ -62,6 +62,7 @@ module release_lane
   localparam logic [2:0] WAIT   = 3'd2;
   localparam logic [2:0] CHECK  = 3'd3;
   localparam logic [2:0] HELD   = 3'd4;
+  localparam logic [2:0] COMMIT = 3'd5;
 
   // ---------------------------------------------------------------------------
   // Event decode
@@ -264,9 +265,9 @@ module release_lane
 
   // the candidate bits of the tag in hand are one cycle old, so its own
   // lookahead replaces them
-  assign mask_own = (state == CHECK) | (state == HELD) | just_committed;
+  assign mask_own = (state == CHECK) | (state == HELD) | (state == COMMIT) | just_committed;
   assign request  = (candidates & ~(own & {LANE_TAGS{mask_own}}))
-                  | (own & {LANE_TAGS{(state == HELD) & own_more}});
+                  | (own & {LANE_TAGS{((state == HELD) | (state == COMMIT)) & own_more}});
 
   assign request_above = request & (({LANE_TAGS{1'b1}} << index_q) << 1);
   assign pick_valid    = |request;
@@ -278,6 +279,7 @@ module release_lane
   // Entry check and hand-over
   // ---------------------------------------------------------------------------
   logic       entry_match;
+  logic       commit;
   logic       held_hit;
   logic       arrived;
   logic       drop;
@@ -291,7 +293,8 @@ module release_lane
   assign held_hit        = write_valid & (write_slot == held_slot);
   assign segment_arrived = held_arrived + 5'(held_hit);
   assign arrived         = poison_q | (held_arrived != 5'd0) | held_hit;
-  assign drop            = (~arrived | segment_blocked) & others;
+  assign drop            = (state == HELD) & ~segment_take & (~arrived | segment_blocked) & others;
+  assign commit          = ((state == COMMIT) | ((state == HELD) & segment_take)) & ~accept_here;
   assign segment_ready   = (state == HELD) & arrived;
 
   always_ff @(posedge clk) begin
@@ -332,8 +335,10 @@ module release_lane
             state <= IDLE;
           end
         end
-        HELD: begin
-          if (segment_take || drop) begin
+        HELD, COMMIT: begin
+          if (segment_take && accept_here) begin
+            state <= COMMIT;
+          end else if (commit || drop) begin
             if (pick_valid) begin
               state    <= LOOKUP;
               index_q  <= pick_index;
@@ -436,12 +441,13 @@ module release_lane
   // ---------------------------------------------------------------------------
   // Commit
   // ---------------------------------------------------------------------------
-  // a take never coincides with an accept of this lane
+  // the progress bus resets an accepted tag, so a commit waits for a cycle
+  // without an accept of this lane
   assign progress_expected = accept_here ? '0 : info_expected + held_count_m1 + OFFSET_W'(1);
   assign progress_consumed = accept_here ? '0 : info_consumed + 4'd1;
 
-  assign commit_hit        = own & {LANE_TAGS{segment_take & ~poison_q}};
-  assign poison_commit_hit = own & {LANE_TAGS{segment_take & poison_q}};
+  assign commit_hit        = own & {LANE_TAGS{commit & ~poison_q}};
+  assign poison_commit_hit = own & {LANE_TAGS{commit & poison_q}};
 
   // ---------------------------------------------------------------------------
   // Segment offered

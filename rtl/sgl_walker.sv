@@ -25,19 +25,20 @@ module sgl_walker
   output logic [LINE_W-1:0]   descriptor_line,
 
   input  logic                bus_mine,
-  input  logic                bus_packet,
-  input  logic [58:0]         bus_address,
-  input  logic [13:0]         bus_length,
   input  logic                bus_data,
   input  logic                bus_segment,
+  input  logic                bus_error,
+  input  logic [58:0]         bus_address,
+  input  logic [13:0]         bus_length,
   input  logic                bus_last_segment,
-  input  logic                bus_bad_type,
-  input  logic                bus_data_bad,
-  input  logic                bus_segment_bad,
   input  logic                bus_segment_big,
   input  logic                bus_covers,
+  input  logic                bus_short,
   input  logic [12:0]         bus_rest,
   output logic [12:0]         data_left,
+  output logic                list_end,
+  output logic                last_segment,
+  output logic                segments_full,
 
   output logic                request_valid,
   output logic                request_descriptor,
@@ -97,7 +98,6 @@ module sgl_walker
   logic [12:0]        segment_left;
   logic [4:1]         segment_carry;
   logic [3:0]         segment_count;
-  logic               last_segment;
   logic               list_short;
   logic [INDEX_W-1:0] index;
   logic [INDEX_W-1:0] fetch_last;
@@ -130,14 +130,12 @@ module sgl_walker
   assign in_finish     = (state == STATE_FINISH);
 
   logic parse_now;
-  logic data_grant;
   logic fetch_grant;
   logic translated;
   logic faulted;
   logic segment_done;
 
   assign parse_now    = in_parse_wait & bus_mine;
-  assign data_grant   = grant & in_read;
   assign fetch_grant  = grant & in_fetch;
   assign translated   = in_xlat & pop & ~pop_fault;
   assign faulted      = in_xlat & pop & pop_fault;
@@ -146,25 +144,19 @@ module sgl_walker
   // ---------------------------------------------------------------------------
   // Descriptor parse
   // ---------------------------------------------------------------------------
-  logic        list_end;
   logic [12:0] block_beats;
   logic        parse_error;
   logic        parse_data;
   logic        parse_segment;
 
-  // The descriptor in the packet, and the last one of a segment that points
-  // nowhere further, end the list. A data block that ends the list short of
-  // the data is still read, and the SGL error follows it.
-  assign list_end    = bus_packet | ((index == fetch_last) & fetch_final);
-  assign block_beats = bus_length[13:1];
-
-  assign parse_error = bus_bad_type
-                     | (last_segment & ~bus_data)
-                     | (bus_segment & (~list_end | bus_segment_bad | (segment_count == 4'(MAX_SEGMENTS))))
-                     | (bus_data & bus_data_bad);
-
-  assign parse_data    = parse_now & ~parse_error & bus_data;
-  assign parse_segment = parse_now & ~parse_error & bus_segment;
+  // The rules are checked on the bus, with this walker's list position,
+  // segment kind and segment count, and the bus brings the outcome.
+  assign list_end      = (index == fetch_last) & fetch_final;
+  assign segments_full = (segment_count == 4'(MAX_SEGMENTS));
+  assign block_beats   = bus_length[13:1];
+  assign parse_error   = parse_now & bus_error;
+  assign parse_data    = parse_now & bus_data;
+  assign parse_segment = parse_now & bus_segment;
 
   // ---------------------------------------------------------------------------
   // Fetch and read sizes
@@ -176,6 +168,10 @@ module sgl_walker
   logic               block_short;
   logic [4:0]         read_beats;
   logic [4:0]         granted_beats;
+  logic [12:0]        block_after;
+  logic [7:0]         page_after;
+  logic               block_done;
+  logic               page_wrap;
   logic               next_page;
   logic               next_descriptor;
 
@@ -192,8 +188,15 @@ module sgl_walker
   assign read_beats    = block_short ? block_left[4:0] : page_room;
   assign granted_beats = {1'b0, request_beats_m1} + 5'd1;
 
-  assign next_page       = in_step & (block_left != '0) & (page_beat == '0);
-  assign next_descriptor = in_step & (block_left == '0) & (data_left != '0) & (index != fetch_last);
+  // The counters take a granted read in the step after its grant, so the
+  // insert built from them in that cycle still sees the read's own values.
+  assign block_after = block_left - 13'(granted_beats);
+  assign page_after  = {1'b0, page_beat} + 8'(granted_beats);
+  assign block_done  = (block_left == 13'(granted_beats));
+  assign page_wrap   = page_after[7];
+
+  assign next_page       = in_step & ~block_done & page_wrap;
+  assign next_descriptor = in_step & block_done & (data_left != '0) & (index != fetch_last);
 
   // ---------------------------------------------------------------------------
   // State
@@ -212,14 +215,12 @@ module sgl_walker
         end
       end
       STATE_PARSE_WAIT: begin
-        if (parse_now) begin
-          if (parse_error) begin
-            state_next = STATE_FINISH;
-          end else if (bus_data) begin
-            state_next = STATE_PUSH;
-          end else begin
-            state_next = STATE_FETCH;
-          end
+        if (parse_error) begin
+          state_next = STATE_FINISH;
+        end else if (parse_data) begin
+          state_next = STATE_PUSH;
+        end else if (parse_segment) begin
+          state_next = STATE_FETCH;
         end
       end
       STATE_FETCH: begin
@@ -245,8 +246,8 @@ module sgl_walker
         end
       end
       STATE_STEP: begin
-        if (block_left != '0) begin
-          state_next = (page_beat == '0) ? STATE_PUSH : STATE_READ;
+        if (!block_done) begin
+          state_next = page_wrap ? STATE_PUSH : STATE_READ;
         end else if ((data_left == '0) || list_short) begin
           state_next = STATE_FINISH;
         end else if (index == fetch_last) begin
@@ -289,7 +290,7 @@ module sgl_walker
       push_request  <= 1'b0;
       end_request   <= 1'b0;
     end else begin
-      request_valid <= ((in_read & (in_flight < 4'(IN_FLIGHT))) | (in_fetch & ~|segment_carry)) & ~grant;
+      request_valid <= ((in_read & (in_flight < 4'(IN_FLIGHT))) | in_fetch) & ~grant;
       parse_request <= in_parse & (arrived > {1'b0, index[INDEX_W-1:1]}) & ~parse_grant;
       push_request  <= in_push & ~push_grant;
       end_request   <= in_finish & (arrived == fetch_beats) & ~end_grant;
@@ -352,22 +353,22 @@ module sgl_walker
         block_left <= bus_covers ? data_left : block_beats;
         page_beat  <= bus_address[6:0];
         page_index <= '0;
-        list_short <= ~bus_covers & list_end;
-      end else if (data_grant) begin
-        block_left <= block_left - 13'(granted_beats);
-        page_beat  <= page_beat + 7'(granted_beats);
+        list_short <= bus_short;
+      end else if (in_step) begin
+        block_left <= block_after;
+        page_beat  <= page_after[6:0];
       end
 
       if (next_page) begin
         page_index <= page_index + 6'd1;
       end
 
-      if (data_grant) begin
+      if (in_step) begin
         offset <= offset + OFFSET_W'(granted_beats);
         seq    <= seq + SEQ_W'(1);
       end
 
-      in_flight <= in_flight + 4'(data_grant) - 4'(segment_done);
+      in_flight <= in_flight + 4'(in_step) - 4'(segment_done);
 
       if (parse_segment) begin
         segment_count <= segment_count + 4'd1;
@@ -389,7 +390,7 @@ module sgl_walker
         end
       end
 
-      if ((parse_now && parse_error) || (in_step && block_left == '0 && data_left != '0 && list_short)) begin
+      if (parse_error || (in_step && block_done && data_left != '0 && list_short)) begin
         end_status <= WALK_SGL;
       end else if (faulted) begin
         end_status <= WALK_FAULT;
@@ -433,7 +434,8 @@ module sgl_walker
 
   // A fetch adds its beats to the low 13 bits of the segment pointer, and
   // the carry moves up one 13-bit chunk a cycle, so no adder spans the whole
-  // address. The next fetch request waits until the carry has settled.
+  // address. The carry has settled four cycles after the grant, long before
+  // a beat of this fetch can arrive and be parsed.
   assign segment_sum0 = {1'b0, segment_address[12:0]} + 14'(request_beats_m1) + 14'd1;
   assign segment_sum1 = {1'b0, segment_address[25:13]} + 14'd1;
   assign segment_sum2 = {1'b0, segment_address[38:26]} + 14'd1;

@@ -101,6 +101,9 @@ module walker_array
   logic [WALKERS-1:0]                end_request;
   logic [WALKERS-1:0][1:0]           end_status;
   logic [WALKERS-1:0][12:0]          walker_data_left;
+  logic [WALKERS-1:0]                walker_list_end;
+  logic [WALKERS-1:0]                walker_last_segment;
+  logic [WALKERS-1:0]                walker_segments_full;
 
   logic [WALKERS-1:0]                start;
   logic [WALKERS-1:0]                parse_grant;
@@ -124,6 +127,7 @@ module walker_array
   logic [3:0]  queue_count_next;
   logic        queue_push;
   logic        dispatch;
+  logic        starting;
 
   assign queue_push       = job_valid & job_ready;
   // The read pointer is one-hot, so each select bit drives one entry.
@@ -134,7 +138,7 @@ module walker_array
     end
   end
 
-  assign queue_count_next = queue_count + 4'(queue_push) - 4'(dispatch);
+  assign queue_count_next = queue_count + 4'(queue_push) - 4'(starting);
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     logic        entry_clk;
@@ -162,7 +166,7 @@ module walker_array
       job_ready   <= 1'b0;
     end else begin
       queue_write <= queue_write + 3'(queue_push);
-      if (dispatch) begin
+      if (starting) begin
         queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
       end
       queue_count <= queue_count_next;
@@ -174,28 +178,34 @@ module walker_array
   // Dispatch
   // ---------------------------------------------------------------------------
 
-  // The packet's descriptor reaches the walker on the descriptor bus, which
-  // is free in a cycle after no descriptor read. Descriptor reads give way
-  // while a job waits for a free walker, so dispatch is never starved.
+  // The free walker is chosen in one cycle and started in the next, from
+  // the queue head, so a start drives the walker from flip-flops. The
+  // packet's descriptor goes on the descriptor bus in the start cycle: no
+  // descriptor read is granted while a job waits for a free walker, so the
+  // bus is free then, and dispatch is never starved.
   logic [WALKERS-1:0] free_first;
+  logic [WALKERS-1:0] start_select;
   logic               dispatch_wanted;
   logic               read_pending;
 
   assign free_first      = lowest(~walker_busy);
   assign dispatch_wanted = (queue_count != '0) & ~&walker_busy;
-  assign dispatch        = dispatch_wanted & ~read_pending;
-  assign start           = free_first & {WALKERS{dispatch}};
+  assign dispatch        = dispatch_wanted & ~starting;
+  assign start           = start_select & {WALKERS{starting}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      starting           <= 1'b0;
       walker_start_valid <= 1'b0;
     end else begin
-      walker_start_valid <= dispatch;
+      starting           <= dispatch;
+      walker_start_valid <= starting;
     end
   end
 
   always_ff @(posedge clk) begin
-    walker_start_index <= encode(free_first);
+    start_select       <= free_first;
+    walker_start_index <= encode(start_select);
   end
 
   // ---------------------------------------------------------------------------
@@ -277,39 +287,70 @@ module walker_array
   logic [31:0]  source_length;
   logic [3:0]   source_type;
   logic [12:0]  source_data_left;
+  logic         source_list_end;
+  logic         source_last_segment;
+  logic         source_segments_full;
   logic [12:0]  source_block_beats;
+  logic         type_data;
+  logic         type_segment;
+  logic         type_last;
+  logic         address_bad;
+  logic         length_zero;
+  logic         source_error;
+  logic         source_covers;
   logic         bus_load;
   logic         bus_clk;
 
-  logic         bus_packet;
-  logic [58:0]  bus_address;
-  logic [13:0]  bus_length;
   logic         bus_data;
   logic         bus_segment;
+  logic         bus_error;
+  logic [58:0]  bus_address;
+  logic [13:0]  bus_length;
   logic         bus_last_segment;
-  logic         bus_bad_type;
-  logic         bus_data_bad;
-  logic         bus_segment_bad;
   logic         bus_segment_big;
   logic         bus_covers;
+  logic         bus_short;
   logic [12:0]  bus_rest;
 
   assign ram_word = ram_data[read_half_q];
-  assign bus_load = read_pending | dispatch;
+  assign bus_load = read_pending | starting;
 
-  // The data block is compared with the data its walker still has to cover
-  // here, once for all walkers.
+  // The rules of the walk are checked here, once for all walkers, with the
+  // state of the walker that the descriptor goes to. The descriptor in the
+  // packet ends its list.
   always_comb begin
-    source_data_left = '0;
+    source_data_left     = '0;
+    source_list_end      = 1'b0;
+    source_last_segment  = 1'b0;
+    source_segments_full = 1'b0;
     for (int walker = 0; walker < WALKERS; walker++) begin
-      source_data_left = source_data_left | (read_select_q[walker] ? walker_data_left[walker] : '0);
+      source_data_left     = source_data_left     | (read_select_q[walker] ? walker_data_left[walker] : '0);
+      source_list_end      = source_list_end      | (read_select_q[walker] & walker_list_end[walker]);
+      source_last_segment  = source_last_segment  | (read_select_q[walker] & walker_last_segment[walker]);
+      source_segments_full = source_segments_full | (read_select_q[walker] & walker_segments_full[walker]);
     end
     if (!read_pending) begin
-      source_data_left = {queue_head.nlb_m1 + 6'd1, 7'd0};
+      source_data_left     = {queue_head.nlb_m1 + 6'd1, 7'd0};
+      source_list_end      = 1'b1;
+      source_last_segment  = 1'b0;
+      source_segments_full = 1'b0;
     end
   end
 
+  // A data block that ends the list short of the data is still read, and
+  // the walker ends with an SGL error after it.
   assign source_block_beats = source_length[17:5];
+  assign type_data          = (source_type == DESC_DATA);
+  assign type_last          = (source_type == DESC_LAST_SEGMENT);
+  assign type_segment       = (source_type == DESC_SEGMENT) | type_last;
+  assign address_bad        = (source_address[4:0] != '0);
+  assign length_zero        = (source_length == '0);
+  assign source_covers      = (source_length[31:18] != '0) | (source_block_beats >= source_data_left);
+
+  assign source_error = ~(type_data | type_segment)
+                      | (source_last_segment & ~type_data)
+                      | (type_segment & (~source_list_end | address_bad | (source_length[3:0] != '0) | length_zero | source_segments_full))
+                      | (type_data & (address_bad | (source_length[4:0] != '0) | length_zero));
 
   always_comb begin
     if (read_pending) begin
@@ -342,17 +383,15 @@ module walker_array
   );
 
   always_ff @(posedge bus_clk) begin
-    bus_packet       <= ~read_pending;
+    bus_data         <= type_data & ~source_error;
+    bus_segment      <= type_segment & ~source_error;
+    bus_error        <= source_error;
     bus_address      <= source_address[63:5];
     bus_length       <= source_length[17:4];
-    bus_data         <= (source_type == DESC_DATA);
-    bus_segment      <= (source_type == DESC_SEGMENT) | (source_type == DESC_LAST_SEGMENT);
-    bus_last_segment <= (source_type == DESC_LAST_SEGMENT);
-    bus_bad_type     <= (source_type != DESC_DATA) & (source_type != DESC_SEGMENT) & (source_type != DESC_LAST_SEGMENT);
-    bus_data_bad     <= (source_address[4:0] != '0) | (source_length[4:0] != '0) | (source_length == '0);
-    bus_segment_bad  <= (source_address[4:0] != '0) | (source_length[3:0] != '0) | (source_length == '0);
+    bus_last_segment <= type_last;
     bus_segment_big  <= (source_length[31:17] != '0);
-    bus_covers       <= (source_length[31:18] != '0) | (source_block_beats >= source_data_left);
+    bus_covers       <= source_covers;
+    bus_short        <= ~source_covers & source_list_end;
     bus_rest         <= source_data_left - source_block_beats;
   end
 
@@ -438,19 +477,20 @@ module walker_array
       .descriptor_arrive  (descriptor_hit[walker]),
       .descriptor_line    (descriptor_line[walker]),
       .bus_mine           (bus_mine[walker]),
-      .bus_packet         (bus_packet),
-      .bus_address        (bus_address),
-      .bus_length         (bus_length),
       .bus_data           (bus_data),
       .bus_segment        (bus_segment),
+      .bus_error          (bus_error),
+      .bus_address        (bus_address),
+      .bus_length         (bus_length),
       .bus_last_segment   (bus_last_segment),
-      .bus_bad_type       (bus_bad_type),
-      .bus_data_bad       (bus_data_bad),
-      .bus_segment_bad    (bus_segment_bad),
       .bus_segment_big    (bus_segment_big),
       .bus_covers         (bus_covers),
+      .bus_short          (bus_short),
       .bus_rest           (bus_rest),
       .data_left          (walker_data_left[walker]),
+      .list_end           (walker_list_end[walker]),
+      .last_segment       (walker_last_segment[walker]),
+      .segments_full      (walker_segments_full[walker]),
       .request_valid      (read_request_valid[walker]),
       .request_descriptor (read_request_descriptor[walker]),
       .request_address    (read_request_address[walker]),
@@ -482,20 +522,23 @@ module walker_array
   // Translation push register
   // ---------------------------------------------------------------------------
 
-  // The register takes the block's start page and the page index, adds the
-  // index in the next cycle and the carry into the upper half in the cycle
-  // after, and only then offers the request. No walker needs a page
+  // The arbiter's choice is registered first. The next cycle takes the
+  // walker's block page and page index, which hold while it waits, the
+  // cycle after adds the index, and the last one the carry into the upper
+  // half, before the request is offered. No walker needs a page
   // incrementer, and no adder spans the page number.
-  logic        push_open;
-  logic        push_load;
-  logic        push_low;
-  logic        push_high;
-  logic        push_carry;
-  logic [51:0] selected_page;
-  logic [5:0]  selected_index;
-  logic [5:0]  push_index;
-  logic [26:0] push_low_sum;
-  logic        push_clk;
+  logic               push_open;
+  logic               push_load;
+  logic               push_take;
+  logic               push_low;
+  logic               push_high;
+  logic               push_carry;
+  logic [WALKERS-1:0] push_select;
+  logic [51:0]        selected_page;
+  logic [5:0]         selected_index;
+  logic [5:0]         push_index;
+  logic [26:0]        push_low_sum;
+  logic               push_clk;
 
   assign push_open  = ~push_held | (xlat_push_valid & xlat_push_ready);
   assign push_grant = lowest(push_request) & {WALKERS{push_open}};
@@ -505,19 +548,21 @@ module walker_array
     selected_page  = '0;
     selected_index = '0;
     for (int walker = 0; walker < WALKERS; walker++) begin
-      selected_page  = selected_page  | (push_grant[walker] ? push_page[walker]       : 52'd0);
-      selected_index = selected_index | (push_grant[walker] ? push_page_index[walker] : 6'd0);
+      selected_page  = selected_page  | (push_select[walker] ? push_page[walker]       : 52'd0);
+      selected_index = selected_index | (push_select[walker] ? push_page_index[walker] : 6'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       push_held       <= 1'b0;
+      push_take       <= 1'b0;
       push_low        <= 1'b0;
       push_high       <= 1'b0;
       xlat_push_valid <= 1'b0;
     end else begin
-      push_low  <= push_load;
+      push_take <= push_load;
+      push_low  <= push_take;
       push_high <= push_low;
       if (push_load) begin
         push_held <= 1'b1;
@@ -534,7 +579,7 @@ module walker_array
 
   clock_gate u_push_gate (
     .clk         (clk),
-    .enable      (push_load | push_low | push_high),
+    .enable      (push_load | push_take | push_low | push_high),
     .test_enable (test_enable),
     .gated_clk   (push_clk)
   );
@@ -543,7 +588,10 @@ module walker_array
 
   always_ff @(posedge push_clk) begin
     if (push_load) begin
-      xlat_push_id   <= encode(push_grant);
+      push_select  <= push_grant;
+      xlat_push_id <= encode(push_grant);
+    end
+    if (push_take) begin
       xlat_push_page <= selected_page;
       push_index     <= selected_index;
     end
@@ -560,9 +608,12 @@ module walker_array
   // Segment insert register
   // ---------------------------------------------------------------------------
 
-  // The entry is built from the granted walker's request in the grant cycle.
+  // The entry is built in the cycle after the grant from the walker's request
+  // and counters, which the walker advances only at the end of that cycle.
   // The reorder table keeps insert_ready high outside reset, so one grant a
   // cycle never finds the register full.
+  logic [WALKERS-1:0]  inserting;
+  logic [SLOT_W-1:0]   inserting_slot;
   logic                insert_load;
   logic                insert_clk;
   logic [TAG_W-1:0]    selected_tag;
@@ -573,7 +624,19 @@ module walker_array
   logic [3:0]          selected_beats_m1;
   logic                selected_last;
 
-  assign insert_load = |(grant_hit & ~read_request_descriptor);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inserting <= '0;
+    end else begin
+      inserting <= grant_hit & ~read_request_descriptor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inserting_slot <= grant_slot;
+  end
+
+  assign insert_load = |inserting;
 
   always_comb begin
     selected_tag      = '0;
@@ -584,13 +647,13 @@ module walker_array
     selected_beats_m1 = '0;
     selected_last     = 1'b0;
     for (int walker = 0; walker < WALKERS; walker++) begin
-      selected_tag      = selected_tag      | (grant_hit[walker] ? walker_tag[walker]            : '0);
-      selected_gen      = selected_gen      | (grant_hit[walker] & walker_gen[walker]);
-      selected_zone     = selected_zone     | (grant_hit[walker] ? walker_zone[walker]           : '0);
-      selected_seq      = selected_seq      | (grant_hit[walker] ? walker_seq[walker]            : '0);
-      selected_offset   = selected_offset   | (grant_hit[walker] ? walker_offset[walker]         : '0);
-      selected_beats_m1 = selected_beats_m1 | (grant_hit[walker] ? read_request_beats_m1[walker] : '0);
-      selected_last     = selected_last     | (grant_hit[walker] & request_last[walker]);
+      selected_tag      = selected_tag      | (inserting[walker] ? walker_tag[walker]            : '0);
+      selected_gen      = selected_gen      | (inserting[walker] & walker_gen[walker]);
+      selected_zone     = selected_zone     | (inserting[walker] ? walker_zone[walker]           : '0);
+      selected_seq      = selected_seq      | (inserting[walker] ? walker_seq[walker]            : '0);
+      selected_offset   = selected_offset   | (inserting[walker] ? walker_offset[walker]         : '0);
+      selected_beats_m1 = selected_beats_m1 | (inserting[walker] ? read_request_beats_m1[walker] : '0);
+      selected_last     = selected_last     | (inserting[walker] & request_last[walker]);
     end
   end
 
@@ -625,7 +688,7 @@ module walker_array
     insert_zone     <= selected_zone;
     insert_offset   <= selected_offset;
     insert_beats_m1 <= selected_beats_m1;
-    insert_slot     <= grant_slot;
+    insert_slot     <= inserting_slot;
     insert_last     <= selected_last;
   end
 
@@ -644,9 +707,13 @@ module walker_array
   // ---------------------------------------------------------------------------
 
   // A walk end waits until the insert register has drained, so it always
-  // follows the append's last insert.
+  // follows the append's last insert. The choice is registered, and the
+  // walker's tag, status and offset are taken in the next cycle, before a
+  // new append can start on it.
   logic                end_open;
   logic                end_load;
+  logic                ending;
+  logic [WALKERS-1:0]  ending_select;
   logic                end_clk;
   logic [TAG_W-1:0]    ending_tag;
   logic [1:0]          ending_status;
@@ -656,28 +723,34 @@ module walker_array
   assign end_grant = lowest(end_request) & {WALKERS{end_open}};
   assign end_load  = |end_grant;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ending         <= 1'b0;
+      walk_end_valid <= 1'b0;
+    end else begin
+      ending         <= end_load;
+      walk_end_valid <= ending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ending_select <= end_grant;
+  end
+
   always_comb begin
     ending_tag    = '0;
     ending_status = '0;
     ending_offset = '0;
     for (int walker = 0; walker < WALKERS; walker++) begin
-      ending_tag    = ending_tag    | (end_grant[walker] ? walker_tag[walker]    : '0);
-      ending_status = ending_status | (end_grant[walker] ? end_status[walker]    : '0);
-      ending_offset = ending_offset | (end_grant[walker] ? walker_offset[walker] : '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      walk_end_valid <= 1'b0;
-    end else begin
-      walk_end_valid <= end_load;
+      ending_tag    = ending_tag    | (ending_select[walker] ? walker_tag[walker]    : '0);
+      ending_status = ending_status | (ending_select[walker] ? end_status[walker]    : '0);
+      ending_offset = ending_offset | (ending_select[walker] ? walker_offset[walker] : '0);
     end
   end
 
   clock_gate u_end_gate (
     .clk         (clk),
-    .enable      (end_load),
+    .enable      (ending),
     .test_enable (test_enable),
     .gated_clk   (end_clk)
   );
@@ -695,7 +768,7 @@ module walker_array
     if (rst) begin
       walkers_busy <= '0;
     end else begin
-      walkers_busy <= walkers_busy + 8'(dispatch) - 8'(end_load);
+      walkers_busy <= walkers_busy + 8'(starting) - 8'(ending);
     end
   end
 

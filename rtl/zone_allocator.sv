@@ -70,7 +70,7 @@ module zone_allocator
   // clean that a victim is left at the fetch stage after each request ahead
   // and the one behind have taken theirs; the count is registered, which
   // costs one entry
-  localparam int ENTRY_RESERVE = 3;
+  localparam int ENTRY_RESERVE    = 3;
 
   // entries of zones with appends in flight are drained below this many clean
   localparam int DRAIN_BUSY_BELOW = ENTRY_RESERVE + 2;
@@ -411,13 +411,10 @@ module zone_allocator
 
   assign packet_match_ahead = fetch_valid & fetch_allocates & (fetch_zone == packet_zone);
   assign update_match_ahead = fetch_valid & fetch_allocates & (fetch_zone == update_head.zone);
+  assign packet_hit         = packet_match_ahead | (|packet_match);
   assign issue_match        = update_pipeline ? update_match : packet_match;
-
-  // only a packet that misses the buffer needs a victim; the clean entry a
-  // hit may dirty is already counted among the requests in flight
-  assign packet_hit = packet_match_ahead | (|packet_match);
   assign issue_match_ahead  = update_pipeline ? update_match_ahead : packet_match_ahead;
-  assign issue_hit         = (|issue_match) | issue_match_ahead;
+  assign issue_hit          = (|issue_match) | issue_match_ahead;
 
   // a zone read takes its record from the buffer or the macro and leaves the
   // buffer as it is, so it needs no entry
@@ -459,25 +456,28 @@ module zone_allocator
   assign capacity_write_issued = fetch_valid & (pkt_type(fetch_word) == PKT_WRITE) & (pkt_address(fetch_word) == REG_ZONE_CAP);
   assign capacity_write_taken  = config_valid & config_ready & (config_kind == PKT_WRITE) & (config_address == REG_ZONE_CAP);
 
-  assign update_go = update_pipeline & entry_credit;
   // a zone write waits at the port while its zone has appends in flight,
   // counting appends ahead of it that have not reached the record yet
   assign zone_write_blocked = zone_busy[packet_zone]
                             | (fetch_valid & fetch_op.append & (fetch_zone == packet_zone))
                             | (apply_valid & apply_op.append & (apply_zone == packet_zone));
 
+  // only a request that misses the buffer needs a victim; the clean entry
+  // that a hit may dirty is already counted among the requests in flight
+  assign update_go = update_pipeline & entry_credit;
   assign packet_go = packet_valid & ~update_pipeline & queue_credit
                    & (~packet_append | tag_credit)
                    & (~packet_zone_write | ~zone_write_blocked)
                    & (~(packet_append | packet_zone_write) | packet_hit | entry_credit);
 
   assign issue        = update_go | packet_go;
+  assign packet_ready = packet_go;
+
   // the macro is read for a request that misses as soon as it has the
   // entries it needs (a zone read needs none), even if another credit still
   // holds it; the read is then repeated, which keeps the port decision short
-  assign issue_read   = (update_pipeline | packet_valid) & issue_zone_request & ~issue_hit
-                      & (entry_credit | (~update_pipeline & packet_zone_read));
-  assign packet_ready = packet_go;
+  assign issue_read = (update_pipeline | packet_valid) & issue_zone_request & ~issue_hit
+                    & (entry_credit | (~update_pipeline & packet_zone_read));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -525,8 +525,9 @@ module zone_allocator
   // a request that matched the one ahead of it uses that request's entry
   assign fetch_hit_entries = fetch_match | ({ENTRIES{fetch_match_ahead}} & apply_entry);
 
-  // the victim is clean and is neither being written nor wanted by the request behind
-  // a zone with appends in flight is evicted only when no other entry is free
+  // the victim is clean and is neither being written nor wanted by the
+  // request behind; a zone with appends in flight goes only when no other
+  // entry is free
   assign victim_candidates = ~entry_dirty & ~apply_write & ~issue_match;
   assign victim            = (|(victim_candidates & ~entry_busy)) ? lowest_of_eight(victim_candidates & ~entry_busy)
                                                                  : lowest_of_eight(victim_candidates);
