@@ -5,7 +5,7 @@
 module append_reorder
   import append_reorder_pkg::*;
 #(
-  parameter int WALKERS = 16
+  parameter int WALKERS = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

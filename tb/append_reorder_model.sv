@@ -8,7 +8,8 @@ package append_reorder_model;
   // ===========================================================================
   // Constants
   // ===========================================================================
-  localparam int        WALKERS        = 16;
+  // walker count of the design, 10 unless +walkers=N says otherwise
+  int                   WALKERS        = 10;
   localparam int        BLOCK_BYTES    = 4096;
   localparam int        BEAT_BYTES     = 32;
   localparam int        BLOCK_BEATS    = 128;
@@ -20,7 +21,7 @@ package append_reorder_model;
   localparam int        READ_SLACK     = 16;
 
   localparam bit [51:0] XLAT_MASK      = 52'hC3A9_96E1_0F4B_5;
-  localparam bit [63:0] BLOCK_ID_VALUE = {32'h4152_4F52, 16'h0000, 8'd1, 8'(WALKERS)};
+
   localparam bit [23:0] ZONE_CAP_RESET = 24'h08_0000;
 
   localparam bit [13:0] REG_BLOCK_ID         = 14'h000;
@@ -639,7 +640,7 @@ package append_reorder_model;
           rd.xfer_lo++;
       if (addr[13:12] == 2'b00) begin
         case (addr)
-          REG_BLOCK_ID:         rd.value = BLOCK_ID_VALUE;
+          REG_BLOCK_ID:         rd.value = {32'h4152_4F52, 16'h0000, 8'd1, 8'(WALKERS)};
           REG_ZONE_CAP:         rd.value = 64'(zone_cap);
           REG_APPEND_COUNT:     rd.value = {32'h0, 32'(append_count)};
           REG_COMPLETION_COUNT: rd.exact = 0;

@@ -1346,6 +1346,7 @@ module append_reorder_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("walkers=%d", WALKERS));
     void'($value$plusargs("max_errors=%d", error_limit));
     if ($value$plusargs("trace_from=%d", trace_from)) begin
       trace_to = trace_from + 200;
