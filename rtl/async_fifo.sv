@@ -68,7 +68,10 @@ module async_fifo #(
   // ---------------------------------------------------------------------------
 
   // Both sides hold their pointer at zero while either reset is seen, so the
-  // FIFO restarts empty. A write offered while held is dropped.
+  // FIFO restarts empty. A write offered while held is dropped. A pointer
+  // jumps to zero one cycle after its own reset, and both cross through
+  // two-stage synchronizers, so the far side is already held when the jump
+  // shows there. A jump caused by the far side's reset finds it in reset.
   assign write_hold = write_rst | write_peer_rst;
   assign write_take = write_valid & write_ready & ~write_hold;
 

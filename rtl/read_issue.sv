@@ -149,6 +149,7 @@ module read_issue
   logic [SLOT_W-1:0]   stage_slot;
   logic                grant_data;
   logic                grant_head;
+  logic                stage_clk;
 
   // Any eligible request yields a winner. The stage registers load in every
   // cycle the stage is empty, so only the valid bit waits for the search.
@@ -163,8 +164,6 @@ module read_issue
       stage_valid <= 1'b0;
     end
   end
-
-  logic stage_clk;
 
   clock_gate u_stage_gate (
     .clk         (clk),
@@ -200,6 +199,7 @@ module read_issue
   logic [63:0] selected_address;
   logic [3:0]  selected_beats_m1;
   logic [7:0]  request_tag;
+  logic        hreq_clk;
 
   always_comb begin
     selected_address  = '0;
@@ -221,8 +221,6 @@ module read_issue
       hreq_valid <= 1'b0;
     end
   end
-
-  logic hreq_clk;
 
   clock_gate u_hreq_gate (
     .clk         (clk),

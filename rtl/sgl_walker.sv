@@ -22,7 +22,6 @@ module sgl_walker
   output logic [LINE_W:0]     parse_index,
   input  logic                parse_grant,
   input  logic                descriptor_arrive,
-  output logic [LINE_W-1:0]   descriptor_line,
 
   input  logic                bus_mine,
   input  logic                bus_data,
@@ -169,9 +168,11 @@ module sgl_walker
   logic [4:0]         read_beats;
   logic [4:0]         granted_beats;
   logic [12:0]        block_after;
-  logic [7:0]         page_after;
+  logic [6:0]         page_after;
   logic               block_done;
   logic               page_wrap;
+  logic               request_block_end;
+  logic               request_page_end;
   logic               next_page;
   logic               next_descriptor;
 
@@ -191,9 +192,9 @@ module sgl_walker
   // The counters take a granted read in the step after its grant, so the
   // insert built from them in that cycle still sees the read's own values.
   assign block_after = block_left - 13'(granted_beats);
-  assign page_after  = {1'b0, page_beat} + 8'(granted_beats);
-  assign block_done  = (block_left == 13'(granted_beats));
-  assign page_wrap   = page_after[7];
+  assign page_after  = page_beat + 7'(granted_beats);
+  assign block_done  = request_block_end;
+  assign page_wrap   = request_page_end;
 
   assign next_page       = in_step & ~block_done & page_wrap;
   assign next_descriptor = in_step & block_done & (data_left != '0) & (index != fetch_last);
@@ -301,15 +302,16 @@ module sgl_walker
     if (!request_valid) begin
       request_descriptor <= in_fetch;
       request_beats_m1   <= in_fetch ? 4'(fetch_beats_m1) : 4'(read_beats - 5'd1);
-      request_last       <= (data_left == '0) & ~|block_left[12:5] & (block_left[4:0] <= page_room);
+      request_block_end  <= ~|block_left[12:5] & (block_left[4:0] <= page_room);
+      request_page_end   <= ~block_short & (page_beat[6:4] == 3'd7);
     end
   end
 
+  assign request_last    = request_block_end & (data_left == '0);
   assign request_address = request_descriptor ? {segment_address, 5'd0} : {physical_page, page_beat, 5'd0};
   assign push_page       = block_page;
   assign push_page_index = page_index;
   assign parse_index     = index;
-  assign descriptor_line = arrived[LINE_W-1:0];
 
   // ---------------------------------------------------------------------------
   // Append context
@@ -356,7 +358,7 @@ module sgl_walker
         list_short <= bus_short;
       end else if (in_step) begin
         block_left <= block_after;
-        page_beat  <= page_after[6:0];
+        page_beat  <= page_after;
       end
 
       if (next_page) begin
@@ -434,8 +436,8 @@ module sgl_walker
 
   // A fetch adds its beats to the low 13 bits of the segment pointer, and
   // the carry moves up one 13-bit chunk a cycle, so no adder spans the whole
-  // address. The carry has settled four cycles after the grant, long before
-  // a beat of this fetch can arrive and be parsed.
+  // address. The carry has settled four cycles after the grant, and the next
+  // fetch can only follow the parse of a beat of this one.
   assign segment_sum0 = {1'b0, segment_address[12:0]} + 14'(request_beats_m1) + 14'd1;
   assign segment_sum1 = {1'b0, segment_address[25:13]} + 14'd1;
   assign segment_sum2 = {1'b0, segment_address[38:26]} + 14'd1;

@@ -88,7 +88,6 @@ module walker_array
   logic [WALKERS-1:0]                walker_busy;
   logic [WALKERS-1:0]                parse_request;
   logic [WALKERS-1:0][LINE_W:0]      parse_index;
-  logic [WALKERS-1:0][LINE_W-1:0]    descriptor_line;
   logic [WALKERS-1:0]                request_last;
   logic [WALKERS-1:0][TAG_W-1:0]     walker_tag;
   logic [WALKERS-1:0]                walker_gen;
@@ -119,17 +118,19 @@ module walker_array
   // ---------------------------------------------------------------------------
   // Job queue
   // ---------------------------------------------------------------------------
-  append_job_t queue_entry [QUEUE_DEPTH];
-  append_job_t queue_head;
-  logic [2:0]  queue_write;
+  append_job_t            queue_entry [QUEUE_DEPTH];
+  append_job_t            queue_head;
+  logic [2:0]             queue_write;
   logic [QUEUE_DEPTH-1:0] queue_read;
-  logic [3:0]  queue_count;
-  logic [3:0]  queue_count_next;
-  logic        queue_push;
-  logic        dispatch;
-  logic        starting;
+  logic [3:0]             queue_count;
+  logic [3:0]             queue_count_next;
+  logic                   queue_push;
+  logic                   dispatch;
+  logic                   starting;
 
   assign queue_push       = job_valid & job_ready;
+  assign queue_count_next = queue_count + 4'(queue_push) - 4'(starting);
+
   // The read pointer is one-hot, so each select bit drives one entry.
   always_comb begin
     queue_head = '0;
@@ -137,8 +138,6 @@ module walker_array
       queue_head = queue_head | (queue_read[entry] ? queue_entry[entry] : '0);
     end
   end
-
-  assign queue_count_next = queue_count + 4'(queue_push) - 4'(starting);
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     logic        entry_clk;
@@ -180,32 +179,36 @@ module walker_array
 
   // The free walker is chosen in one cycle and started in the next, from
   // the queue head, so a start drives the walker from flip-flops. The
-  // packet's descriptor goes on the descriptor bus in the start cycle: no
-  // descriptor read is granted while a job waits for a free walker, so the
-  // bus is free then, and dispatch is never starved.
+  // packet's descriptor goes on the descriptor bus in the start cycle. No
+  // descriptor read is granted from the cycle after a job is seen waiting
+  // for a free walker, and the job is dispatched only then, so the bus is
+  // free in the start cycle and dispatch is never starved.
   logic [WALKERS-1:0] free_first;
-  logic [WALKERS-1:0] start_select;
   logic               dispatch_wanted;
+  logic               job_waiting;
   logic               read_pending;
 
   assign free_first      = lowest(~walker_busy);
   assign dispatch_wanted = (queue_count != '0) & ~&walker_busy;
-  assign dispatch        = dispatch_wanted & ~starting;
-  assign start           = start_select & {WALKERS{starting}};
+  assign dispatch        = dispatch_wanted & job_waiting & ~starting;
 
+  // each walker has its own start flip-flop
   always_ff @(posedge clk) begin
     if (rst) begin
+      job_waiting        <= 1'b0;
       starting           <= 1'b0;
+      start              <= '0;
       walker_start_valid <= 1'b0;
     end else begin
+      job_waiting        <= dispatch_wanted;
       starting           <= dispatch;
+      start              <= free_first & {WALKERS{dispatch}};
       walker_start_valid <= starting;
     end
   end
 
   always_ff @(posedge clk) begin
-    start_select       <= free_first;
-    walker_start_index <= encode(start_select);
+    walker_start_index <= encode(start);
   end
 
   // ---------------------------------------------------------------------------
@@ -213,46 +216,83 @@ module walker_array
   // ---------------------------------------------------------------------------
 
   // Walker w keeps its lines in macro w % 2 from line (w / 2) * LINES on.
-  // A descriptor beat is written at once, and a read that meets a write to
-  // its macro waits for the next cycle.
-  logic [WALKERS-1:0]   parse_winner;
-  logic [WALKERS-1:0]   walker_half;
-  logic [1:0]           ram_write;
-  logic [1:0]           ram_read;
-  logic [1:0][255:0]    ram_data;
-  logic [LINE_W-1:0]    write_line;
-  logic [5:0]           write_address;
-  logic [5:0]           read_address;
-  logic                 read_half;
-  logic                 read_lsb;
-  logic                 read_half_q;
-  logic                 read_lsb_q;
-  logic [WALKERS-1:0]   read_select_q;
+  // A descriptor beat is written at once. A walker's read is chosen into a
+  // read register first, and is issued from there in a cycle in which its
+  // macro is not written and no job waits for a walker.
+  logic [WALKERS-1:0]             parse_winner;
+  logic [WALKERS-1:0]             walker_half;
+  logic [1:0]                     ram_write;
+  logic [1:0]                     ram_read;
+  logic [1:0][255:0]              ram_data;
+  logic [WALKERS-1:0][LINE_W-1:0] write_count;
+  logic [LINE_W-1:0]              write_line;
+  logic [5:0]                     write_address;
+  logic [5:0]                     chosen_address;
+  logic                           chosen_half;
+  logic                           chosen_lsb;
+  logic                           read_held;
+  logic                           read_open;
+  logic [WALKERS-1:0]             read_select;
+  logic [5:0]                     read_address;
+  logic                           read_half;
+  logic                           read_lsb;
+  logic [3:0]                     read_quarter;
+  logic [WALKERS-1:0]             read_select_q;
 
+  // each walker's next line to write, kept beside the macros
   for (genvar walker = 0; walker < WALKERS; walker++) begin : g_half
     assign walker_half[walker] = 1'(walker % 2);
+
+    always_ff @(posedge clk) begin
+      if (grant_hit[walker] && read_request_descriptor[walker]) begin
+        write_count[walker] <= '0;
+      end else if (descriptor_hit[walker]) begin
+        write_count[walker] <= write_count[walker] + LINE_W'(1);
+      end
+    end
   end
 
   always_comb begin
-    write_line    = '0;
-    read_address  = '0;
-    read_lsb      = 1'b0;
+    write_line     = '0;
+    chosen_address = '0;
+    chosen_lsb     = 1'b0;
     for (int walker = 0; walker < WALKERS; walker++) begin
-      write_line   = write_line   | (descriptor_hit[walker] ? descriptor_line[walker] : '0);
-      read_address = read_address | (parse_winner[walker] ? 6'((walker / 2) * LINES) + 6'(parse_index[walker][LINE_W:1]) : 6'd0);
-      read_lsb     = read_lsb     | (parse_winner[walker] & parse_index[walker][0]);
+      write_line     = write_line     | (descriptor_hit[walker] ? write_count[walker] : '0);
+      chosen_address = chosen_address | (parse_winner[walker] ? 6'((walker / 2) * LINES) + 6'(parse_index[walker][LINE_W:1]) : 6'd0);
+      chosen_lsb     = chosen_lsb     | (parse_winner[walker] & parse_index[walker][0]);
     end
   end
 
   assign write_address = 6'(32'(descriptor_walker >> 1) * LINES) + 6'(write_line);
-  assign parse_winner  = lowest(parse_request);
-  assign read_half     = |(parse_winner & walker_half);
+  assign chosen_half   = |(parse_winner & walker_half);
 
   assign ram_write[0] = descriptor_valid & ~descriptor_walker[0];
   assign ram_write[1] = descriptor_valid & descriptor_walker[0];
-  assign ram_read[0]  = |parse_winner & ~read_half & ~ram_write[0] & ~dispatch_wanted;
-  assign ram_read[1]  = |parse_winner & read_half & ~ram_write[1] & ~dispatch_wanted;
-  assign parse_grant  = parse_winner & {WALKERS{|ram_read}};
+  assign ram_read[0]  = read_held & ~read_half & ~ram_write[0] & ~job_waiting;
+  assign ram_read[1]  = read_held & read_half & ~ram_write[1] & ~job_waiting;
+
+  assign read_open    = ~read_held | |ram_read;
+  assign parse_winner = lowest(parse_request) & {WALKERS{read_open}};
+  assign parse_grant  = parse_winner;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_held    <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      read_held    <= |parse_winner | (read_held & ~|ram_read);
+      read_pending <= |ram_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_open) begin
+      read_select  <= parse_winner;
+      read_address <= chosen_address;
+      read_half    <= chosen_half;
+      read_lsb     <= chosen_lsb;
+    end
+  end
 
   for (genvar half = 0; half < 2; half++) begin : g_desc
     sram_64x256 u_ram (
@@ -266,23 +306,13 @@ module walker_array
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= |ram_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_half_q   <= read_half;
-    read_lsb_q    <= read_lsb;
-    read_select_q <= parse_winner;
+    read_quarter  <= 4'd1 << {read_half, read_lsb};
+    read_select_q <= read_select;
   end
 
   // ---------------------------------------------------------------------------
   // Descriptor bus
   // ---------------------------------------------------------------------------
-  logic [255:0] ram_word;
   logic [63:0]  source_address;
   logic [31:0]  source_length;
   logic [3:0]   source_type;
@@ -298,6 +328,9 @@ module walker_array
   logic         length_zero;
   logic         source_error;
   logic         source_covers;
+  logic         packet_covers;
+  logic [12:0]  packet_rest;
+  logic [12:0]  packet_beats;
   logic         bus_load;
   logic         bus_clk;
 
@@ -312,8 +345,16 @@ module walker_array
   logic         bus_short;
   logic [12:0]  bus_rest;
 
-  assign ram_word = ram_data[read_half_q];
   assign bus_load = read_pending | starting;
+
+  // The packet's descriptor is compared with the append's data one cycle
+  // ahead, while the job waits at the queue head.
+  assign packet_beats = {queue_head.nlb_m1 + 6'd1, 7'd0};
+
+  always_ff @(posedge clk) begin
+    packet_covers <= (queue_head.sgl_len[23:18] != '0) | (queue_head.sgl_len[17:5] >= packet_beats);
+    packet_rest   <= packet_beats - queue_head.sgl_len[17:5];
+  end
 
   // The rules of the walk are checked here, once for all walkers, with the
   // state of the walker that the descriptor goes to. The descriptor in the
@@ -330,7 +371,6 @@ module walker_array
       source_segments_full = source_segments_full | (read_select_q[walker] & walker_segments_full[walker]);
     end
     if (!read_pending) begin
-      source_data_left     = {queue_head.nlb_m1 + 6'd1, 7'd0};
       source_list_end      = 1'b1;
       source_last_segment  = 1'b0;
       source_segments_full = 1'b0;
@@ -345,22 +385,25 @@ module walker_array
   assign type_segment       = (source_type == DESC_SEGMENT) | type_last;
   assign address_bad        = (source_address[4:0] != '0);
   assign length_zero        = (source_length == '0);
-  assign source_covers      = (source_length[31:18] != '0) | (source_block_beats >= source_data_left);
+  assign source_covers      = read_pending ? ((source_length[31:18] != '0) | (source_block_beats >= source_data_left)) : packet_covers;
 
   assign source_error = ~(type_data | type_segment)
                       | (source_last_segment & ~type_data)
                       | (type_segment & (~source_list_end | address_bad | (source_length[3:0] != '0) | length_zero | source_segments_full))
                       | (type_data & (address_bad | (source_length[4:0] != '0) | length_zero));
 
+  // The read's macro and descriptor are selected one-hot, so each select
+  // flip-flop drives a quarter of the macro outputs.
   always_comb begin
-    if (read_pending) begin
-      source_address = read_lsb_q ? ram_word[191:128] : ram_word[63:0];
-      source_length  = read_lsb_q ? ram_word[223:192] : ram_word[95:64];
-      source_type    = read_lsb_q ? ram_word[255:252] : ram_word[127:124];
-    end else begin
-      source_address = queue_head.sgl_addr;
-      source_length  = {8'd0, queue_head.sgl_len};
-      source_type    = {2'd0, queue_head.sgl_type};
+    source_address = starting ? queue_head.sgl_addr : '0;
+    source_length  = starting ? {8'd0, queue_head.sgl_len} : '0;
+    source_type    = starting ? {2'd0, queue_head.sgl_type} : '0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (read_pending && read_quarter[quarter]) begin
+        source_address = source_address | ram_data[quarter / 2][(quarter % 2) * 128 +: 64];
+        source_length  = source_length  | ram_data[quarter / 2][(quarter % 2) * 128 + 64 +: 32];
+        source_type    = source_type    | ram_data[quarter / 2][(quarter % 2) * 128 + 124 +: 4];
+      end
     end
   end
 
@@ -392,26 +435,30 @@ module walker_array
     bus_segment_big  <= (source_length[31:17] != '0);
     bus_covers       <= source_covers;
     bus_short        <= ~source_covers & source_list_end;
-    bus_rest         <= source_data_left - source_block_beats;
+    bus_rest         <= read_pending ? source_data_left - source_block_beats : packet_rest;
   end
 
   // reserved descriptor bits
   logic unused_reserved;
 
-  assign unused_reserved = ^{ram_word[251:224], ram_word[123:96]};
+  assign unused_reserved = ^{ram_data[1][251:224], ram_data[1][123:96], ram_data[0][251:224], ram_data[0][123:96]};
 
   // ---------------------------------------------------------------------------
   // Head bits
   // ---------------------------------------------------------------------------
 
   // One lookup of head_vector serves all walkers in turn, so a walker sees
-  // its append become head within WALKERS + 2 cycles. A start clears the
-  // bit, and a lookup taken before the start is dropped, so the bit is
-  // never set early. Until then the walker's reads count as not head.
+  // its append become head within WALKERS + 3 cycles. A start clears the
+  // bit, and a lookup of the tag from before the start is dropped, so the
+  // bit is never set early. Until then the walker's reads count as not head.
   logic [4:0]       lookup_walker;
   logic [4:0]       lookup_walker_q;
+  logic [4:0]       lookup_walker_qq;
   logic [TAG_W-1:0] lookup_tag;
+  logic [TAG_W-1:0] lookup_tag_q;
+  logic             lookup_fresh;
   logic             lookup_valid;
+  logic             lookup_head;
 
   always_comb begin
     lookup_tag = '0;
@@ -423,25 +470,27 @@ module walker_array
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_walker <= '0;
+      lookup_fresh  <= 1'b0;
       lookup_valid  <= 1'b0;
     end else begin
       lookup_walker <= (lookup_walker == 5'(WALKERS - 1)) ? 5'd0 : lookup_walker + 5'd1;
-      lookup_valid  <= ~|(start & (WALKERS'(1) << lookup_walker));
+      lookup_fresh  <= ~|(start & (WALKERS'(1) << lookup_walker));
+      lookup_valid  <= lookup_fresh & ~|(start & (WALKERS'(1) << lookup_walker_q));
     end
   end
 
-  logic lookup_head;
-
   always_ff @(posedge clk) begin
-    lookup_walker_q <= lookup_walker;
-    lookup_head     <= head_vector[lookup_tag];
+    lookup_walker_q  <= lookup_walker;
+    lookup_walker_qq <= lookup_walker_q;
+    lookup_tag_q     <= lookup_tag;
+    lookup_head      <= head_vector[lookup_tag_q];
   end
 
   for (genvar walker = 0; walker < WALKERS; walker++) begin : g_head
     always_ff @(posedge clk) begin
       if (rst || start[walker]) begin
         read_request_head[walker] <= 1'b0;
-      end else if (lookup_valid && lookup_walker_q == 5'(walker)) begin
+      end else if (lookup_valid && lookup_walker_qq == 5'(walker)) begin
         read_request_head[walker] <= lookup_head;
       end
     end
@@ -475,7 +524,6 @@ module walker_array
       .parse_index        (parse_index[walker]),
       .parse_grant        (parse_grant[walker]),
       .descriptor_arrive  (descriptor_hit[walker]),
-      .descriptor_line    (descriptor_line[walker]),
       .bus_mine           (bus_mine[walker]),
       .bus_data           (bus_data),
       .bus_segment        (bus_segment),
@@ -522,11 +570,11 @@ module walker_array
   // Translation push register
   // ---------------------------------------------------------------------------
 
-  // The arbiter's choice is registered first. The next cycle takes the
-  // walker's block page and page index, which hold while it waits, the
-  // cycle after adds the index, and the last one the carry into the upper
-  // half, before the request is offered. No walker needs a page
-  // incrementer, and no adder spans the page number.
+  // The chosen walker is registered first. In the next cycle the register
+  // takes that walker's block page and page index, which hold while the
+  // walker waits. It then adds the index, and a cycle later the carry into
+  // the upper half, and only then offers the request. No walker needs a
+  // page incrementer and no adder spans the page number.
   logic               push_open;
   logic               push_load;
   logic               push_take;
@@ -623,6 +671,12 @@ module walker_array
   logic [OFFSET_W-1:0] selected_offset;
   logic [3:0]          selected_beats_m1;
   logic                selected_last;
+  logic                insert_gen;
+  logic [ZONE_W-1:0]   insert_zone;
+  logic [OFFSET_W-1:0] insert_offset;
+  logic [3:0]          insert_beats_m1;
+  logic [SLOT_W-1:0]   insert_slot;
+  logic                insert_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -673,13 +727,6 @@ module walker_array
     .test_enable (test_enable),
     .gated_clk   (insert_clk)
   );
-
-  logic                insert_gen;
-  logic [ZONE_W-1:0]   insert_zone;
-  logic [OFFSET_W-1:0] insert_offset;
-  logic [3:0]          insert_beats_m1;
-  logic [SLOT_W-1:0]   insert_slot;
-  logic                insert_last;
 
   always_ff @(posedge insert_clk) begin
     insert_tag      <= selected_tag;
