@@ -1,0 +1,206 @@
+# ==============================================================================
+# Makefile  Restricted libraries and implementation flow of append_reorder
+# ==============================================================================
+DESIGN     := append_reorder
+THREADS    ?= 8
+BUILD_DIR  ?= build/$(DESIGN)
+LIB_DIR    ?= build/lib
+RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
+SLVT_LIMIT ?= 35
+
+export THREADS BUILD_DIR LIB_DIR RTL_FILES
+
+# Yosys runs on one thread with one ABC child; OpenROAD takes the count
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+YOSYS    := yosys -q
+TCLSH    := tclsh
+TIMED     = /usr/bin/time -f "$(@F): %e s"
+
+, := ,
+KIT_LIBS  := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*)
+COMMON    := flow/settings.tcl flow/settings/design.tcl
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.DELETE_ON_ERROR:
+.PHONY: all libs synth floorplan pdn place check-flow check-cells check-floorplan test-checks test-check-floorplan test-check-flow ci-flow early FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content hashes
+# ------------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates. Each
+# stage's .hash file is rewritten only when the hash of its inputs differs.
+# Libraries and the netlist count by content; a database is not written
+# byte for byte alike, so the stages after the floorplan count the hash of the
+# stage before.
+define update_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(LIB_DIR)/libs.hash: FORCE
+	$(call update_hash,scripts/restricted_libs.tcl $(KIT_LIBS))
+
+$(BUILD_DIR)/1_synth.hash: $(LIB_DIR)/dont_use.txt FORCE
+	$(call update_hash,$(LIB_DIR)/*.lib $(LIB_DIR)/*.list $(LIB_DIR)/*.txt $(RTL_FILES) flow/scripts/synth.tcl $(COMMON) flow/settings/synth.tcl scripts/check_cells.tcl)
+
+$(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/1_synth.v FORCE
+	$(call update_hash,$(BUILD_DIR)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/load.tcl $(COMMON) flow/settings/floorplan.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/3_pdn.hash: $(BUILD_DIR)/2_floorplan.hash FORCE
+	$(call update_hash,$(BUILD_DIR)/2_floorplan.hash flow/scripts/pdn.tcl flow/scripts/load.tcl $(COMMON) flow/settings/pdn.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/4_place.hash: $(BUILD_DIR)/3_pdn.hash FORCE
+	$(call update_hash,$(BUILD_DIR)/3_pdn.hash flow/scripts/place.tcl flow/scripts/load.tcl $(COMMON) flow/settings/place.tcl $(SDC_FILES))
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Restricted libraries
+# ------------------------------------------------------------------------------
+libs: $(LIB_DIR)/dont_use.txt
+
+$(LIB_DIR)/dont_use.txt: $(LIB_DIR)/libs.hash
+	$(TCLSH) scripts/restricted_libs.tcl $(LIB_DIR)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
+	$(TIMED) $(YOSYS) -l $(BUILD_DIR)/1_synth.log -c flow/scripts/synth.tcl
+	@grep -A3 "Chip area" $(BUILD_DIR)/1_synth.stat
+	$(TCLSH) scripts/check_cells.tcl $@ $(LIB_DIR)/removed_cells.txt $(SLVT_LIMIT)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash | $(BUILD_DIR)/1_synth.v
+	$(TIMED) $(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log flow/scripts/floorplan.tcl > /dev/null
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.hash | $(BUILD_DIR)/2_floorplan.odb
+	$(TIMED) $(OPENROAD) -log $(BUILD_DIR)/3_pdn.log flow/scripts/pdn.tcl > /dev/null
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.hash | $(BUILD_DIR)/3_pdn.odb
+	$(TIMED) $(OPENROAD) -log $(BUILD_DIR)/4_place.log flow/scripts/place.tcl > /dev/null
+	@grep -E "^=== |setup: worst|utilization" $(BUILD_DIR)/4_place.log
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+# check-flow holds the placed database to its constraints in each mode, and to
+# its macros and grid
+check-flow: $(BUILD_DIR)/4_place.odb
+	CHECK_MODE=flow  $(OPENROAD) -log $(BUILD_DIR)/check_flow.log flow/scripts/check_flow.tcl > /dev/null
+	CHECK_MODE=func  $(OPENROAD) -log $(BUILD_DIR)/check_func.log flow/scripts/check_flow.tcl > /dev/null
+	CHECK_MODE=shift $(OPENROAD) -log $(BUILD_DIR)/check_shift.log flow/scripts/check_flow.tcl > /dev/null
+	@grep -h "check_flow:" $(BUILD_DIR)/check_flow.log $(BUILD_DIR)/check_func.log $(BUILD_DIR)/check_shift.log
+
+check-cells: $(BUILD_DIR)/1_synth.v
+	$(TCLSH) scripts/check_cells.tcl $< $(LIB_DIR)/removed_cells.txt $(SLVT_LIMIT)
+
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	CHECK_ODB=$< $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
+	@grep "check_floorplan:" $(BUILD_DIR)/check_floorplan.log
+
+# Each check must fail on its bad case, with exit status 1 and the finding that
+# the case plants; any other outcome fails the test
+# (findings separated by ';')
+expect_failure = out=$$($(1) 2>&1); status=$$?; echo "$$out" | grep "FAIL" | cut -c1-200; \
+	[ $$status -eq 1 ] || { echo "$@: exit status $$status, expected 1"; exit 1; }; \
+	findings='$(2)'; IFS=';'; for finding in $$findings; do echo "$$out" | grep -q "$$finding" || { echo "$@: no '$$finding'"; exit 1; }; done
+
+test-checks: $(LIB_DIR)/dont_use.txt
+	@$(call expect_failure,$(TCLSH) scripts/check_cells.tcl tests/cases/removed_cell.v $(LIB_DIR)/removed_cells.txt $(SLVT_LIMIT),removed cells in removed_cell.v)
+	@$(call expect_failure,$(TCLSH) scripts/check_cells.tcl tests/cases/slvt_heavy.v $(LIB_DIR)/removed_cells.txt $(SLVT_LIMIT),SLVT share 50.0%)
+
+$(BUILD_DIR)/bad_floorplan.odb: $(BUILD_DIR)/4_place.odb tests/cases/bad_floorplan.tcl
+	CHECK_ODB=$< BAD_ODB=$@ $(OPENROAD) -log $(BUILD_DIR)/bad_floorplan.log tests/cases/bad_floorplan.tcl > /dev/null
+
+test-check-floorplan: $(BUILD_DIR)/bad_floorplan.odb
+	@$(call expect_failure,CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl,is R0$(,) planned MY;cmd_valid is on the north edge;lies outside the core)
+
+test-check-flow: $(BUILD_DIR)/bad_floorplan.odb
+	@$(call expect_failure,CHECK_MODE=func CHECK_SDC=tests/cases/bad_constraints.sdc $(OPENROAD) flow/scripts/check_flow.tcl,get_ports cmd_parity matches nothing;unconstrained endpoints)
+	@$(call expect_failure,CHECK_MODE=flow CHECK_ODB=$< $(OPENROAD) flow/scripts/check_flow.tcl,is not inside the core;check_placement;supply pins are on no net)
+
+# The flow's part of continuous integration
+ci-flow: test-checks place check-cells check-floorplan check-flow test-check-floorplan test-check-flow
+
+early: $(BUILD_DIR)/4_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb
+
+# ------------------------------------------------------------------------------
+# Bench on the RTL
+# ------------------------------------------------------------------------------
+BENCH_DIR   := build/bench
+BENCH_FILES := tb/append_reorder_model.sv tb/host_frontend.sv tb/xlat_service.sv tb/append_reorder_tb.sv
+MODEL_FILES := $(sort $(wildcard rtl/macros/*.sv)) sim/ICGx1_ASAP7_75t_L.v
+VERILATOR   := verilator --binary --timing -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-LATCH \
+               -j $(THREADS) --build-jobs $(THREADS) --top-module append_reorder_tb
+
+.PHONY: bench bench-walkers model image signoff-bench ci
+
+# One bench build and its twelve runs; any run that does not end in BENCH PASS fails
+define run_bench
+	@mkdir -p $(1)
+	$(VERILATOR) -Mdir $(1)/obj $(BENCH_FILES) rtl/append_reorder_pkg.sv $(filter-out %_pkg.sv,$(2)) $(MODEL_FILES) > $(1)/build.log
+	@failed=0; while read -r args; do \
+	  [ -n "$$args" ] || continue; \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '__'); \
+	  timeout 300 $(1)/obj/Vappend_reorder_tb $$args $(3) +period_ns=1.176 > $(1)/$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$$name.log | tail -1); \
+	  echo "$$args: $${verdict:-no verdict} $$(grep -h '^FIGURE' $(1)/$$name.log | grep -v 'FIGURE cycles' | tr '\n' ' ')"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done < tb/runs.txt; exit $$failed
+endef
+
+bench:
+	$(call run_bench,$(BENCH_DIR),$(RTL_FILES),)
+
+# The same bench on copies of the RTL with another walker count
+bench-walkers:
+	@for count in 16 24; do \
+	  rm -rf $(BENCH_DIR)_w$$count/rtl; mkdir -p $(BENCH_DIR)_w$$count/rtl; \
+	  cp rtl/*.sv $(BENCH_DIR)_w$$count/rtl/; \
+	  sed -i "s/parameter int WALKERS = [0-9]*/parameter int WALKERS = $$count/" $(BENCH_DIR)_w$$count/rtl/append_reorder.sv; \
+	  grep -q "WALKERS = $$count" $(BENCH_DIR)_w$$count/rtl/append_reorder.sv || { echo "bench-walkers: no WALKERS default to change"; exit 1; }; \
+	done
+	$(call run_bench,$(BENCH_DIR)_w16,$(sort $(wildcard $(BENCH_DIR)_w16/rtl/*.sv)),+walkers=16)
+	$(call run_bench,$(BENCH_DIR)_w24,$(sort $(wildcard $(BENCH_DIR)_w24/rtl/*.sv)),+walkers=24)
+
+# ------------------------------------------------------------------------------
+# Ordering models (outside CI)
+# ------------------------------------------------------------------------------
+model:
+	@command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model
+
+# ------------------------------------------------------------------------------
+# Layout picture of the placed design
+# ------------------------------------------------------------------------------
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+image: $(BUILD_DIR)/4_place.odb
+	echo "read_db $<; write_def $(BUILD_DIR)/4_place.def" > $(BUILD_DIR)/image.tcl
+	openroad -no_init -exit $(BUILD_DIR)/image.tcl > $(BUILD_DIR)/image.log
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/4_place.def $(BUILD_DIR)/layout_place.png \
+	  $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram_256x64.lef \
+	  $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram7_128x64.lef
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The library paths of the corners must exist before the configuration is read
+signoff-bench: libs
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(DESIGN).bench
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+ci: signoff-bench ci-flow early

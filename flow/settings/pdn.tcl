@@ -1,0 +1,16 @@
+# ==============================================================================
+# pdn.tcl  Power grid straps and connections
+# ==============================================================================
+
+set rail_width   0.018
+set rail_pitch   0.54
+set straps {
+    M5  0.12   0.072  2.16
+    M6  0.288  0.096  4.32
+    M7  0.544  0.128  8.64
+    M8  1.6    0.4    17.28
+    M9  1.6    0.4    17.28
+}
+set macro_strap  {M5 0.12 0.072 2.16}
+# The deck wants V6 and V8 cuts further apart than pdngen's default arrays
+set cut_pitch    {M6 0.078 M8 0.114}
