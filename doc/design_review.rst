@@ -66,5 +66,28 @@ each finding by its title, with its failing case, severity, fix and cover.
                                                    walker fetching forever.                    the ninth is an SGL error.
    ==== ================================= ======== =========================================== ============================================ ===========================================
 
+3. Findings from implementation
+===============================
+
+These came from the ordering models and the bench after the plan was
+fixed. The ordering model document gives the model traces.
+
+.. table:: Findings from implementation
+
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   No.  Finding                           Severity Failing case                                Fix                                          Cover
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   I1   Eight segments per append cap     high     Four zones, long appends, 510-cycle round   Open. Proposed: one reorder entry covers two ``+test=workload`` (88.40%, listed in
+        throughput at four zones                   trip: four heads hold 512 beats in flight,  host reads, doubling the beats in flight.    signoff/pending)
+                                                   so the output falls below one beat a cycle.
+   I2   Issue stage misses the update     high     Two appends to a zone not in the buffer,    The issue stage compares with the update     Murphi zone pipeline model, ``+test=directed``
+        two stages ahead                           two cycles apart, get the same LBA.         stage and registers a hit on its entry.
+   I3   Dirty buffer entry replaced       high     An update replaces a dirty entry without    In the RTL a request that misses the buffer  Murphi zone pipeline model, ``+test=random``
+        without its write                          writing it, and the zone's record is lost.  waits until enough entries are clean, so a
+                                                                                               victim is never dirty.
+   I4   Slot reserve counted over heads   medium   With two slots, an older append still       Reserve of 34 slots for heads, at most 30    Murphi message model, ``+test=heads``
+        alone                                      fetching descriptors finds none left.       for non-heads (64 slots).
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+
 Each cover above names where the case is exercised. Section 3 of the
 Verification Plan lists the runs and their results.

@@ -20,8 +20,10 @@ append's data has left.
 
 The block is one flat level with top module ``append_reorder``. It is built
 on ASAP7 with the restricted (yield-approved) libraries at 850 MHz, with 18
-SRAM macros and about 50,000 placed cells. The sizing parameter is
-``WALKERS`` (16 planned, 10 to 24 accepted). Ports, packets and registers
+SRAM macros. The sizing parameter is ``WALKERS`` (10 to 24 accepted). It is
+10 in this build, the value nearest the planned 50,000 placed cells. The
+first synthesis gave 96,911 cells at 10 walkers and about 102,500 at 16,
+most of them the per-tag release state and the walker contexts. Ports, packets and registers
 are given in the Interface Specification. This document gives the
 structure, the ordering rules, the memories and the physical plan.
 
@@ -173,8 +175,11 @@ block, segment and last segment descriptors, translates each 4 KiB page,
 and issues data reads of at most 16 beats (512 bytes) that never cross a
 page. Each read is one segment. When a read is issued, the walker takes a
 data slot (16 beats) and writes the segment entry. A walker keeps at most 8
-segments of its append in flight. A walk follows at most 8 segment
-descriptors, so an SGL that loops ends with an SGL error.
+entries of its append that a release lane has not yet taken, because the
+segment number has 3 bits. A lane takes an entry when the segment's first
+beat has arrived and it is next in its append, and the walker may then
+reuse the number. A walk follows at most 8 segment descriptors, so an SGL
+that loops ends with an SGL error.
 
 4.3 Read slots
 --------------
@@ -186,7 +191,13 @@ held by heads, which is one host round trip of data for the heads. The last
 free slot goes only to the oldest walker, and only when its append is head.
 Without the first reserve, followers that hit in translation while the
 heads miss would take every slot, and the zones would fall to the oldest
-head's single slot.
+head's single slot. The reserve also covers an older append that is still
+fetching its first descriptor: non-head appends can hold at most 30 slots
+in all, so such an append always finds a slot once it becomes head. The
+message model, with two slots, showed that a reserve counted over heads
+alone deadlocks there, so its rule also counts older appends. The RTL
+keeps the head reserve of 34 slots, which the model at two slots cannot
+represent.
 
 4.4 Segments
 ------------
@@ -279,7 +290,13 @@ testbench.
   each other.
 - Full rate assumes a host read round trip of at most 600 ns (510 cycles)
   with 512-byte reads. That needs 510 beats, or 32 slots, in flight, and
-  the 64 slots hold that and as much again waiting for release.
+  the 64 slots hold that and as much again waiting for release. Each
+  append, however, keeps at most 8 segments (128 beats) ahead of its lane,
+  so four zone heads cover only 512 beats against the round trip plus the
+  issue and release loop of about 15 cycles. With exactly four zones this
+  limits throughput to about 97%, below the requirement. A reorder entry
+  that covers two host reads would double the beats in flight per append
+  without a larger table.
 - A configuration write to a zone register is held at the command port
   until the zone has no append in flight.
 

@@ -11,7 +11,9 @@ append_reorder Verification
 
 The testbench ``append_reorder_tb`` instantiates the block once as ``dut``
 with its default parameters and drives every input from time 0. It holds
-``scan_en``, ``test_mode`` and ``scan_in`` at zero. A transaction-level
+``scan_en`` and ``scan_in`` at zero. ``test_mode`` is zero except in one phase
+of the trans_reset run, where it is raised while the block is idle so that a
+translation reset is taken straight from ``trans_rst_n``. A transaction-level
 reference model predicts every output word from the packets that the block
 accepts, and the bench compares each transfer with the prediction in the
 cycle in which it happens. The bench never looks inside the block.
@@ -196,9 +198,15 @@ Each run of the table below is one line of ``tb/runs.txt``.
    config            reset values; unused addresses and fields; writes to read-only   none
                      registers; junk in unused bits; reads and writes interleaved
                      with appends; WP and ZSLBA writes to a busy zone while dout is
-                     held for 600 cycles; ZONE_CAP changes; counters when idle
+                     held for 600 cycles; ZONE_CAP changes; 32 appends in pairs over
+                     8 zones whose WP is 0x23F00 or 0x1FFFD, with ZONE_STATE read
+                     while released offsets pass 2^17; counters when idle
    backpressure      dout held 400 cycles; cpl held 500 cycles with reads pending;     none
-                     30 to 70 % ready on dout, cpl, hreq and xlat_req; command gaps
+                     30 to 70 % ready on dout, cpl, hreq and xlat_req; command gaps;
+                     126 one-block appends over 8 zones from idle with dout held
+                     3000 cycles, type 1 SGLs except every second append from the
+                     97th on, so nearly all 128 tags are in use at once and most
+                     appends wait to become head
    heads             three rounds of 16 appends over 4 zones whose head appends       none
                      translate in 300 trans cycles and the rest in 2 to 4; in two
                      rounds every fourth append is a head, in the third the zones
@@ -212,7 +220,8 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      6 ns after its response
    trans_reset       translation reset of 16 trans cycles three times with requests    none
                      outstanding, once twice in a row; the same sweep with
-                     ``trans_rst_n``
+                     ``trans_rst_n``; one idle translation reset with ``test_mode``
+                     at 1, then 6 appends that need translations
    resets_together   both resets together twice in random traffic; the same sweep     none
                      with both resets
    random            40 random items over 8 zones: appends of every SGL shape, type 1 none

@@ -1,0 +1,67 @@
+.. =============================================================================
+.. bench.rst  Bench runs on the RTL and the throughput shortfall
+.. =============================================================================
+
+=====================================================
+Bench Runs
+=====================================================
+
+1. Results
+==========
+
+The bench was run on the RTL with Verilator after each integration step.
+The table gives the three figures of the specification.
+
+.. table:: Bench figures by run
+
+   ======== ========= ======= ============== ============== ================ ======================
+   Run      Commit    WALKERS throughput_pct latency_cycles wp_update_cycles Runs passing
+   ======== ========= ======= ============== ============== ================ ======================
+   bench-01 d14cec6   16      84.05          6              1                12 of 12 (signoff)
+   bench-02 ac3006d   16      88.33          6              1                12 of 12
+   bench-03 df94e4d   10      88.40          6              1                12 of 12
+   goal     .         .       >= 99.5        <= 8           <= 1             .
+   ======== ========= ======= ============== ============== ================ ======================
+
+``signoff run signoff/append_reorder.toml --only lock,design,bench`` passed on
+bench-01 (``PASS bench 16 of 16 items passed, 55 s``). On the RTL of
+bench-03 the sign-off command's coverage check passed (``PASS coverage 3 of
+3 items passed``) and its mutant check failed with ``80 % (at least 85),
+24 of 30 caught``, while the control-logic draw passed. The six survivors
+are listed in signoff/pending and are being answered with new bench
+checks.
+
+At WALKERS = 16 and 24 the bench passes on copies of the RTL with
+``+walkers=N`` (throughput 88.32% and 86.79%).
+
+2. Throughput shortfall
+=======================
+
+The workload sends eight appends of 16 to 20 blocks over four zones, with a
+host round trip of 510 cycles and 512-byte reads. A cycle trace of the
+workload on the RTL of bench-01 (steady window of 19,808 cycles) had data
+in valid in 88.5% of the window's cycles and data out in 89.8%. In the middle of the run both ran at 95 to 96%, and the
+rest was lost at the hand-over from one append of a zone to the next and in
+the drain, where fewer than four zones are still active.
+
+A trace of the steady part showed one host read issued every 16 cycles,
+exactly as a slot is freed, with ``hreq_ready`` high. The reads were held by
+the walkers, not by the host or the slots. Each append keeps at most eight
+reorder entries (16-beat segments) ahead of its release lane, because the
+table is indexed by tag and a 3-bit segment number. Four zone heads can
+therefore have 4 x 8 x 16 = 512 beats in flight, against a round trip of
+510 cycles plus about 15 cycles of issue, staging write and release. That
+gives at most about 97% with exactly four zones, and less while a zone's
+next append waits a round trip for its first data.
+
+Two changes were made. The release engine now streams up to four segments
+of different zones at once (bench-01 to bench-02: 84.05% to 88.33%), and
+a segment's number is returned to its walker when the lane takes the entry
+instead of when its data has left. A larger head reserve in read_issue was
+tried on a copy of the RTL (44 and 52 slots: 85.95% and 87.34% on the
+bench-01 RTL) and not kept, because it does not address the cause.
+
+The fix that the cause calls for is a reorder entry that covers two host
+reads (two slots), which doubles the beats in flight per append without a
+larger table. It changes the walker, the entry format and the release
+lanes, and was not made in this pass. The miss stands in signoff/pending.
