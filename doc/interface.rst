@@ -18,7 +18,7 @@ command port and read and write the registers of Section 9.
 
 This document gives everything that is seen at the ports and registers. It
 is the reference for the testbench and the reference model. The sizing
-parameter ``WALKERS`` (default 16, accepted range 10 to 24) changes no port.
+parameter ``WALKERS`` (10 in this build, accepted range 10 to 24) changes no port.
 
 All multi-bit fields are little-endian bit vectors. Reserved fields of a
 packet are ignored on input and driven to zero on output.

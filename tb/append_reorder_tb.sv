@@ -17,6 +17,7 @@ module append_reorder_tb;
   logic trans_clk    = 1'b0;
   logic core_rst_n   = 1'b0;
   logic trans_rst_n  = 1'b0;
+  logic test_mode    = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -95,7 +96,7 @@ module append_reorder_tb;
     .xlat_rsp_addr  (xlat_rsp_addr),
     .xlat_rsp_fault (xlat_rsp_fault),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -977,6 +978,19 @@ module append_reorder_tb;
     push_write(REG_ZONE_CAP, 64'(ZONE_CAP_RESET));
     drain();
 
+    // Released offsets at and above 2^17 with appends back to back
+    for (int i = 0; i < 8; i++)
+      push_write(zone_reg(113 + i, FIELD_WP), (i % 2 == 0) ? 64'h0002_3F00 : 64'h0001_FFFD);
+    for (int i = 0; i < 32; i++) begin
+      push_valid(113 + (i / 2) % 8, 1, 0);
+      if (i % 4 == 3)
+        push_read(zone_reg(113 + (i / 2) % 8, FIELD_ZONE_STATE));
+    end
+    drain();
+    for (int i = 0; i < 8; i++)
+      push_zone_reads(113 + i);
+    drain();
+
     // Counters and status once idle
     cycles(40);
     push_read(REG_APPEND_COUNT);
@@ -1030,6 +1044,18 @@ module append_reorder_tb;
     for (int i = 0; i < 6; i++)
       push_valid(140 + i % 3, 1, any_shape());
     push_read(REG_STATUS);
+    drain();
+
+    // Most of the tag space in use behind long zone chains
+    // The burst starts idle and dout is held, so nearly all 128 tags are in use
+    // at once. The invalid SGL type keeps the early walks short.
+    dout_hold_until = core_cycle + 3000;
+    for (int i = 0; i < 126; i++) begin
+      if (i >= 96 && i % 2 == 1)
+        push_valid(100 + i % 8, 1, 0);
+      else
+        push_raw(100 + i % 8, 1, 2'd1, rng.next64(), 24'(rng.next64()));
+    end
     drain();
   endtask
 
@@ -1218,6 +1244,17 @@ module append_reorder_tb;
     end
 
     reset_sweep(1, 210);
+
+    // Translation reset through the test-mode bypass
+    drain();
+    test_mode = 1'b1;
+    cycles(8);
+    #(0.35);
+    pulse_trans();
+    for (int i = 0; i < 6; i++)
+      push_valid(170 + i % 3, rng.range(1, 2), any_shape());
+    drain();
+    test_mode = 1'b0;
   endtask
 
   // ===========================================================================
