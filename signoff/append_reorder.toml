@@ -107,5 +107,71 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan with each SI on its own QN, and chains are stitched after placement; the RTL ties scan_out low"
 
+# ------------------------------------------------------------------------------
+# Port budgets in the other mode
+# ------------------------------------------------------------------------------
+# Every port keeps a delay in both modes, so that nothing is unconstrained.
+# The functional ports take their functional budgets in shift mode, and the
+# scan ports the command interface's budget in functional mode.
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "hreq_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "din_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "cpl_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "dout_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "xlat_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.53]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.53]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
