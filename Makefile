@@ -148,7 +148,7 @@ VERILATOR   := verilator --binary --timing -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDT
 # One bench build and its twelve runs; any run that does not end in BENCH PASS fails
 define run_bench
 	@mkdir -p $(1)
-	$(VERILATOR) -Mdir $(1)/obj $(BENCH_FILES) rtl/append_reorder_pkg.sv $(filter-out %_pkg.sv,$(2)) $(MODEL_FILES) > $(1)/build.log
+	$(VERILATOR) -Mdir $(1)/obj $(BENCH_FILES) $(2)/append_reorder_pkg.sv $$(ls $(2)/*.sv | grep -v _pkg.sv) $(MODEL_FILES) > $(1)/build.log
 	@failed=0; while read -r args; do \
 	  [ -n "$$args" ] || continue; \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '__'); \
@@ -160,7 +160,7 @@ define run_bench
 endef
 
 bench:
-	$(call run_bench,$(BENCH_DIR),$(RTL_FILES),)
+	$(call run_bench,$(BENCH_DIR),rtl,)
 
 # The same bench on copies of the RTL with another walker count
 bench-walkers:
@@ -170,8 +170,8 @@ bench-walkers:
 	  sed -i "s/parameter int WALKERS = [0-9]*/parameter int WALKERS = $$count/" $(BENCH_DIR)_w$$count/rtl/append_reorder.sv; \
 	  grep -q "WALKERS = $$count" $(BENCH_DIR)_w$$count/rtl/append_reorder.sv || { echo "bench-walkers: no WALKERS default to change"; exit 1; }; \
 	done
-	$(call run_bench,$(BENCH_DIR)_w16,$(sort $(wildcard $(BENCH_DIR)_w16/rtl/*.sv)),+walkers=16)
-	$(call run_bench,$(BENCH_DIR)_w24,$(sort $(wildcard $(BENCH_DIR)_w24/rtl/*.sv)),+walkers=24)
+	$(call run_bench,$(BENCH_DIR)_w16,$(BENCH_DIR)_w16/rtl,+walkers=16)
+	$(call run_bench,$(BENCH_DIR)_w24,$(BENCH_DIR)_w24/rtl,+walkers=24)
 
 # ------------------------------------------------------------------------------
 # Ordering models (outside CI)
