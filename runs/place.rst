@@ -33,9 +33,13 @@ repair_timing at SS and FF.
    ======== ======= ============ ============== ============== ============== ===========
    place-01 16      -44.8        -11.03         +141.4         37,203         56%
    place-02 10      -18.4        -0.025         +192.7         36,378         56%
+   place-03 10      -18.4        -0.025         +192.7         36,378         56%
    ======== ======= ============ ============== ============== ============== ===========
 
-Both runs are within the trial target of -0.059 ns (5% of the period).
+All three runs are within the trial target of -0.059 ns (5% of the
+period). place-03 was made from a clean clone of commit 93248ee, as
+continuous integration builds it, and repeated place-02 exactly, because
+the synthesized netlist was the same. The layout picture is from it.
 place-02's worst path, from the placer's report:
 
 .. code-block:: text

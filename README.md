@@ -12,7 +12,7 @@ macros.
 
 ![Placed layout](runs/layout_place.png)
 
-The picture shows the placed design of run `place-02` (standard cells in
+The picture shows the placed design of run `place-03` (standard cells in
 blue, macro outlines in orange): two macro rows along the north and south
 edges, the logic band between them.
 
@@ -24,23 +24,26 @@ the only sign-off checks run so far are `lock`, `design` and `bench`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core_clk, placed (issue target, within 5% of the period) | WNS >= -0.059 ns | see runs/README.md | `place-02` |
+| Setup at SS, core_clk, placed (trial target, within 5% of the period) | WNS >= -0.059 ns | -0.0184 ns (TNS -0.025 ns, FF +0.193 ns) | `place-03` |
 | Setup and hold at SS and FF with OCV, routed | no negative slack | not run (no routing yet) | |
-| Throughput, `+test=workload` | >= 99.5% | 88.34% (open, see below) | `bench-03` |
+| Throughput, `+test=workload` | >= 99.5% | 88.40% (open, see below) | `bench-03` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03` |
-| No removed cell in any netlist | none | none in the synthesized and placed netlists | `synth-02`, `place-02` |
-| SLVT share of instances | <= 35% | see runs/README.md | `synth-02` |
-| Outline aspect and starting utilization | 1.3, 52% | see runs/README.md | `place-02` |
+| No removed cell in any netlist | none | none in the synthesized netlist (96,883 cells + 18 macros) | `place-03` |
+| SLVT share of instances | <= 35% | 8.6% (synthesized netlist) | `place-03` |
+| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% (core 223.9 x 291.6 um) | `place-03` |
 | Routing layers | signals M1 to M7 | not routed yet | |
 | Static IR drop per rail | <= 3% | not run | |
 
-`signoff run signoff/append_reorder.toml --only lock,design,bench` passes
-(SIGNOFF PARTIAL). The throughput miss stands in signoff/pending with its
+In a clean checkout, as continuous integration runs it, `signoff run
+signoff/append_reorder.toml --only lock,design,bench,coverage,mutants`
+passes every check (SIGNOFF PARTIAL), and `signoff run --early` on the
+placed database passes lock, placement, exceptions, constrained and sdc. The throughput miss stands in signoff/pending with its
 cause: each append keeps at most 8 reorder entries ahead of its release lane,
 so four zone heads cover 512 beats against a 510-cycle host round trip plus
 the issue and release loop. The fix (two host reads per reorder entry) is
-described in the Design Review document.
+described in the Design Review document. The bench runs in about 20 s and
+passes at WALKERS = 10, 16 and 24.
 
 ## Size
 

@@ -16,6 +16,7 @@ report.
 | place-01 | d14cec6 (working copy) | placement | 16 | 102,545 | -0.045 | -11.03 | not run | not run | not run | 37,203 | place.rst |
 | synth-02 | c83e861 | synthesis | 10 | 96,911 | | | | | | 14,244 (synth) | place.rst |
 | place-02 | between c83e861 and df94e4d (working copy) | placement | 10 | 96,901 | -0.018 | -0.025 | not run | not run | not run | 36,378 | place.rst |
+| place-03 | 93248ee (clean clone, as CI) | placement | 10 | 96,901 | -0.018 | -0.025 | not run | not run | not run | 36,378 | place.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
