@@ -20,9 +20,10 @@ TIMED     = /usr/bin/time -f "$(@F): %e s"
 KIT_LIBS  := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*)
 COMMON    := flow/settings.tcl flow/settings/design.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan pdn place check-flow check-cells check-floorplan test-checks test-check-floorplan test-check-flow ci-flow early FORCE
+.PHONY: all libs synth floorplan pdn place scan cts route final gds check-flow check-cells check-floorplan test-checks test-check-floorplan test-check-flow ci-flow early FORCE
 
 all: place
 
@@ -55,7 +56,27 @@ $(BUILD_DIR)/3_pdn.hash: $(BUILD_DIR)/2_floorplan.hash FORCE
 $(BUILD_DIR)/4_place.hash: $(BUILD_DIR)/3_pdn.hash FORCE
 	$(call update_hash,$(BUILD_DIR)/3_pdn.hash flow/scripts/place.tcl flow/scripts/load.tcl $(COMMON) flow/settings/place.tcl $(SDC_FILES))
 
+# Stages after placement read their own settings file
+define stage_hash
+	$(call update_hash,$(BUILD_DIR)/$(1).hash flow/scripts/$(2).tcl flow/scripts/load.tcl flow/scripts/tree_constraints.tcl $(COMMON) flow/settings/$(2).tcl $(SDC_FILES))
+endef
+
+$(BUILD_DIR)/5_scan.hash: $(BUILD_DIR)/4_place.hash FORCE
+	$(call stage_hash,4_place,scan)
+
+$(BUILD_DIR)/6_cts.hash: $(BUILD_DIR)/5_scan.hash FORCE
+	$(call stage_hash,5_scan,cts)
+
+$(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/6_cts.hash FORCE
+	$(call stage_hash,6_cts,route)
+
+$(BUILD_DIR)/8_final.hash: $(BUILD_DIR)/7_route.hash FORCE
+	$(call stage_hash,7_route,finish)
+
 FORCE:
+
+# Checks, simulations and views of the built design
+-include $(wildcard mk/*.mk)
 
 # ------------------------------------------------------------------------------
 # Restricted libraries
@@ -72,6 +93,10 @@ synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
+scan: $(BUILD_DIR)/5_scan.odb
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/7_route.odb
+final: $(BUILD_DIR)/8_final.odb
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
@@ -88,6 +113,42 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.hash | $(BUILD_DIR)/2_floorplan.odb
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.hash | $(BUILD_DIR)/3_pdn.odb
 	$(TIMED) $(OPENROAD) -log $(BUILD_DIR)/4_place.log flow/scripts/place.tcl > /dev/null
 	@grep -E "^=== |setup: worst|utilization" $(BUILD_DIR)/4_place.log
+
+$(BUILD_DIR)/5_scan.odb: $(BUILD_DIR)/5_scan.hash | $(BUILD_DIR)/4_place.odb
+	$(TIMED) $(OPENROAD) flow/scripts/scan.tcl > $(BUILD_DIR)/5_scan.log 2>&1
+	@grep "^scan: chain" $(BUILD_DIR)/5_scan.log
+
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.hash | $(BUILD_DIR)/5_scan.odb
+	$(TIMED) $(OPENROAD) flow/scripts/cts.tcl > $(BUILD_DIR)/6_cts.log 2>&1
+	@grep -E "^=== |setup: worst|hold: worst|utilization" $(BUILD_DIR)/6_cts.log
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.hash | $(BUILD_DIR)/6_cts.odb
+	$(TIMED) $(OPENROAD) flow/scripts/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
+	@grep -E "^=== |setup: worst|hold: worst|utilization|violations" $(BUILD_DIR)/7_route.log
+
+$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/8_final.hash | $(BUILD_DIR)/7_route.odb
+	$(TIMED) $(OPENROAD) flow/scripts/finish.tcl > $(BUILD_DIR)/8_final.log 2>&1
+	@grep -E "^=== |setup: worst|hold: worst|utilization" $(BUILD_DIR)/8_final.log
+
+# The layout is streamed with the platform's KLayout technology, whose LEF
+# paths count from the DEF's folder. The fakeram macros have no layout and
+# stay empty cells.
+gds: $(BUILD_DIR)/8_final.gds
+
+$(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram_256x64.lef \
+	  $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram7_128x64.lef \
+	  --reference-dir $(BUILD_DIR) > $(BUILD_DIR)/8_gds.log
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/8_final.def \
+	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/8_gds.log 2>&1
+	@mv -f $@.new $@
+	@grep -E "ERROR|WARNING" $(BUILD_DIR)/8_gds.log | head -20 || true
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -183,7 +244,6 @@ model:
 # ------------------------------------------------------------------------------
 # Layout picture of the placed design
 # ------------------------------------------------------------------------------
-ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 image: $(BUILD_DIR)/4_place.odb
 	echo "read_db $<; write_def $(BUILD_DIR)/4_place.def" > $(BUILD_DIR)/image.tcl
 	openroad -no_init -exit $(BUILD_DIR)/image.tcl > $(BUILD_DIR)/image.log
@@ -204,3 +264,21 @@ signoff-bench: libs
 # Continuous integration
 # ------------------------------------------------------------------------------
 ci: signoff-bench ci-flow early
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+# Rebuilds every stage to GDS, runs the sign-off command and then the
+# project's own checks. Every part runs even when an earlier one fails, and
+# the target fails if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := check-netlists check-outline check-floorplan scan-sim xcheck
+
+.PHONY: signoff
+signoff: libs
+	@failed=""; \
+	$(MAKE) final gds || failed="$$failed flow"; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"

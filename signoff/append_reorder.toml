@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/append_reorder/1_synth.v"
-odb   = "build/append_reorder/6_final.odb"
-gds   = "build/append_reorder/6_final.gds"
+odb   = "build/append_reorder/8_final.odb"
+gds   = "build/append_reorder/8_final.gds"
 
 # ------------------------------------------------------------------------------
 # Restricted libraries by corner (made by scripts/restricted_libs.tcl)

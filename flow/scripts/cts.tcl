@@ -1,0 +1,167 @@
+# ==============================================================================
+# cts.tcl  Clock trees for core_clk and trans_clk, then timing repair
+# ==============================================================================
+source flow/scripts/load.tcl
+source flow/settings/cts.tcl
+load_stage $build_dir/5_scan.odb
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers. They leave the clock net here and are hung on
+# the register tree after it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set iterm [$inst findITerm $macro_clock_pin]
+    dict set macro_clocks [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+}
+puts "cts: [dict size $macro_clocks] SRAM clock pins taken off the tree"
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+# Wires are estimated on M5 (load.tcl), where the tree is routed. The first
+# branch point lies at the centre of the sinks, which is the die centre.
+set_dont_use [get_lib_cells -quiet $dont_use]
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_um \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+# Each SRAM gets a clock buffer of its own, fed from the register tree
+# macro_clock_levels levels above the leaf buffer nearest its clock pin, so
+# that it is clocked ahead of the registers that launch its inputs. This buys
+# the 50 ps hold time of its inputs from the setup slack of the paths into it.
+# The buffer stands by that leaf buffer, so the tree net sees one short load
+# and the buffer drives the wire to the SRAM.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc is_buffer {inst} { return [string match BUF* [[$inst getMaster] getName]] }
+
+# Leaf buffers of a tree: buffers below the root whose loads are no buffers
+proc leaf_buffers {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} continue
+            set output [output_net $inst]
+            set leaf 1
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && [is_buffer [$load getInst]]} { set leaf 0 }
+            }
+            if {$leaf} { lappend leaves $inst } else { lappend nets $output }
+        }
+    }
+    return $leaves
+}
+
+set register_root [$block findNet $register_tree_net]
+if {$register_root eq "NULL"} { error "cts: no register tree net $register_tree_net" }
+set leaves [leaf_buffers $register_root]
+puts "cts: [llength $leaves] leaf buffers on $register_tree_net"
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+
+set index 0
+dict for {name net_name} $macro_clocks {
+    if {$net_name ne "core_clk"} { error "cts: SRAM $name was clocked by $net_name, not core_clk" }
+    set pin [[$block findInst $name] findITerm $macro_clock_pin]
+    lassign [$pin getAvgXY] ok pin_x pin_y
+
+    set nearest {}
+    set nearest_distance {}
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest_distance eq {} || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+
+    set feed [input_net $nearest]
+    for {set level 1} {$level < $macro_clock_levels} {incr level} {
+        set driver [driver_of $feed]
+        if {$driver eq "NULL" || ![is_buffer $driver]} break
+        set feed [input_net $driver]
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    lassign [$nearest getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts [format "cts: %s fed from %s, %.1f um from the leaf buffer" $name [$feed getName] [expr {$nearest_distance / 1000.0}]]
+    incr index
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Constraints with the tree
+# ------------------------------------------------------------------------------
+source flow/scripts/tree_constraints.tcl
+read_tree_constraints
+estimate_parasitics -placement
+report_stage "clock tree"
+foreach corner $repair_corners {
+    report_clock_skew -corner $corner
+}
+
+# ------------------------------------------------------------------------------
+# Repair at both corners
+# ------------------------------------------------------------------------------
+detailed_placement -max_displacement $detail_displacement_um
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+detailed_placement -max_displacement $detail_displacement_um
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage "repair after the tree"
+foreach corner $repair_corners {
+    puts [format "%s hold: worst slack %.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+}
+report_checks -corner SS -path_delay max
+report_checks -corner FF -path_delay min
+write_db $build_dir/6_cts.odb

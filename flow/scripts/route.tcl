@@ -1,0 +1,51 @@
+# ==============================================================================
+# route.tcl  Global route, repair, detailed route and antenna check
+# ==============================================================================
+source flow/scripts/load.tcl
+source flow/settings/route.tcl
+load_stage $build_dir/6_cts.odb
+source flow/scripts/tree_constraints.tcl
+read_tree_constraints
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $build_dir/7_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# ------------------------------------------------------------------------------
+# Repair with global-route parasitics
+# ------------------------------------------------------------------------------
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $route_hold_margin_ps
+global_route -start_incremental
+detailed_placement -max_displacement $detail_displacement_um
+global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_stage "repair after global route"
+foreach corner $repair_corners {
+    puts [format "%s hold: worst slack %.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+}
+write_db $build_dir/7_global_route.odb
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# ASAP7's technology LEF states no antenna rules, so the check is expected
+# to find nothing; a finding stops the stage.
+set antenna_violations [check_antennas -report_file $build_dir/7_antenna.rpt]
+puts "route: $antenna_violations antenna violations"
+if {$antenna_violations} { error "antenna violations after detailed route" }
+
+write_db $build_dir/7_route.odb
