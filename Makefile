@@ -272,7 +272,8 @@ ci: signoff-bench ci-flow early
 # project's own checks. Every part runs even when an earlier one fails, and
 # the target fails if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check-netlists check-outline check-floorplan scan-sim xcheck
+SIGNOFF_CHECKS := check-netlists check-outline check-floorplan scan-sim xcheck \
+                  test-check-netlists test-check-outline test-scan-sim test-xcheck
 
 .PHONY: signoff
 signoff: libs

@@ -74,3 +74,52 @@ synthesized and placed databases are built by ``make place``. Every figure
 so far rests on typical-only SRAM timing with a 10% derate, so it is an
 estimate. The open items are listed in signoff/pending, and the README
 gives each target against its measured result.
+
+6. Hand-off views
+=================
+
+The hand-off views are made from the final database by ``make handoff``,
+which writes them to build/handoff together with a MANIFEST that names each
+file and the step that made it. The target fails while the final database,
+netlist or GDS is missing. Every view is written in an OpenROAD session of
+its own. The files are listed in the following table.
+
+.. table:: Hand-off files
+
+   ========================== ============================================ ====================================
+   File                       Content                                      Made by
+   ========================== ============================================ ====================================
+   append_reorder.lef         Abstract with pins, obstructions and supply  write_abstract_lef
+   append_reorder_SS.lib      Timing model, SS corner                      write_timing_model
+   append_reorder_TT.lib      Timing model, TT corner                      write_timing_model
+   append_reorder_FF.lib      Timing model, FF corner                      write_timing_model
+   append_reorder.spef        Extracted parasitics for every corner        extract_parasitics
+   append_reorder.v           Routed netlist                               finish stage
+   append_reorder.gds         Layout                                       finish stage
+   constraints/\*.sdc         Functional and scan shift mode constraints   copied from constraints/
+   restricted_libs.tcl        Script that derives the restricted libraries copied from scripts/
+   ========================== ============================================ ====================================
+
+Each timing model is written with the libraries of its own corner alone,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output delays. It times the functional mode with the clock tree
+built, so the port budgets count from the mean clock arrival at the
+registers, and it reads the extracted SPEF. ASAP7 has one RC set, so the
+one SPEF serves every corner. The SRAMs inside the models carry the
+typical-only timing with its 10% derate.
+
+write_timing_model counts the clock port's driving cell into every arc. The
+models are therefore written from a run-time copy of the constraints with
+the set_driving_cell line removed, and the run fails if a driving cell is
+still set after the constraints are read. The parent level must give the
+driver of the block's inputs in its own constraints. On the clock tree
+database at TT, with wires estimated from placement, the BUFx4 driving cell
+added 12 to 23 ps to every clock-to-output arc. In the same database a FF
+model written with the SS libraries also loaded took clock-to-output delays
+94 to 304 ps longer than the FF model written alone, close to the SS values.
+
+The routed netlist contains the tap, filler and decap cells as instances
+without pins, and no supply pins. Before it is copied, its instances are
+compared with those of the final database. The constraints source
+/opt/signoff/sdc.tcl, which sets the port budgets against the mean clock
+arrival, so that file must be present where they are read.

@@ -390,6 +390,14 @@ slack to pay for the early clock. Every clock gate is an ICG with its test
 enable driven by scan_en. trans_clk clocks only the translation side of the
 bridge, under the completion macros on the south edge.
 
+The tree builder makes both trees from BUFx4, BUFx8 and BUFx12 (LVT), with
+clusters of at most 20 sinks within 40 um, and builds a subtree below each
+clock gate. Each SRAM clock pin is taken off core_clk before the tree is
+built and gets a BUFx8 of its own afterwards. That buffer stands beside the
+register tree's leaf buffer nearest the pin and is fed from the tree two
+levels above that leaf, so it skips one tree buffer and one leaf buffer and
+adds its own. The figures of each tree are in the run records.
+
 10. Scan
 ========
 
@@ -397,3 +405,13 @@ Full scan with 16 chains: chains 0 to 14 on core_clk and chain 15 on
 trans_clk, so no chain crosses a clock domain. Chains are stitched by
 location after placement, and no chain ends on a synchronizer's first
 stage. The scan ports stand in the RTL, with scan_out tied low there.
+
+Each chain takes the flops of one stripe of the die, cut by x so that the
+chains have equal length (1,719 to 1,727 flops on core_clk and 380 on
+trans_clk in run scan-01), and runs south down the western half of its
+stripe and north
+up the eastern half, so both of its ends lie near the scan ports on the
+north edge. A synchronizer's two stages follow each other in their chain.
+scan_in[n] feeds chain n and scan_out[n] is driven by its last flop. The
+scan flop (SDFH) has only an inverted output, so a pattern leaves a chain
+inverted once for every flop in it.

@@ -277,3 +277,116 @@ The bench does not check the scan ports, the value of a payload while its
 valid is low, the readiness of ``xlat_rsp_ready`` outside reset, the
 exact cycle at which a counter or ``ZONE_STATE`` changes within the window
 of Section 2, counter wrap at 2^32, or any figure against its goal.
+
+9. Gate-level simulations
+=========================
+
+Two simulations, ``make scan-sim`` and ``make xcheck``, run on a gate
+netlist of the block. The final netlist is the default, and ``NETLIST=``
+names another.
+The standard cells are simulated with models generated from the restricted
+Liberty files of the TT corner, which give each cell's function and
+flip-flop. ``ICGx1_ASAP7_75t_L`` keeps its project model, and the macros use
+their behavioural models. Tap and filler cells, which have only supply pins,
+get empty models. A netlist with a cell that has no model fails both
+simulations.
+
+9.1 Scan shift
+--------------
+
+Each chain is traced in the netlist from its ``scan_out`` port back through
+QN and SI pins, and through any buffer or inverter, to its ``scan_in`` port.
+A chain fails the trace when it is cut, starts at another port, loops,
+passes through other logic, holds a flop of the other clock or ends on a
+synchronizer's first stage (an instance named ``*.meta$_DFF_P_``). Chains 0
+to 14 must hold only core_clk flops and chain 15 only trans_clk flops, with
+the clocks traced from their ports through buffers and clock gates. A flop
+that is in no chain also fails, and no simulation is run after a failed
+trace.
+
+The bench holds ``scan_en`` and ``test_mode`` high and the resets released,
+and drives both clocks from one 10 ns shift clock. Every chain receives a
+pseudo-random pattern from a 32-bit LFSR of its own for twice the longest
+chain plus 64 cycles. Each ``scan_out`` must return its pattern delayed by
+the chain's length, inverted when the chain has an odd number of inverting
+stages. Every SDFH stage inverts, because the cell has only QN. The bench is
+built with Verilator, which has no unknown value, so it runs twice from
+different random initial states. A compared bit that differs between the two
+runs counts as unknown and fails the chain.
+
+9.2 Four-state reset
+--------------------
+
+``make xcheck`` simulates the netlist with Icarus Verilog from an
+uninitialized state, in which every flip-flop and macro word is unknown.
+``scan_en`` and ``test_mode`` are low. core_clk runs at 1.176 ns and
+trans_clk at 2.0 ns, started 0.3 ns later so that no two edges coincide.
+Both resets fall together at 10 ns and rise after 32.928 ns, which is 28
+core_clk cycles and more than 16 trans_clk cycles. The block then idles for
+400 core_clk cycles with every valid input low and every ready input high.
+
+Outputs are sampled at each falling edge of their clock. Edges are the
+rising edges of that clock counted from the last change of its reset input.
+The checks are listed below. Every sampled control output must be 0 or 1
+from edge 3 of the reset on, and a payload must be known whenever its valid
+is high.
+
+.. table:: Four-state reset checks
+
+   ================================== ==========================================
+   Output                             Expected value
+   ================================== ==========================================
+   cmd_ready                          0 from edge 3 of reset to edge 258 after
+                                      release, 1 from edge 267 after release
+   hreq_valid, cpl_valid, dout_valid  0 from edge 3 of reset to the end
+   xlat_req_valid                     0 from edge 3 of reset to the end
+   xlat_rsp_ready                     0 from edge 3 of reset to edge 2 after
+                                      release, 1 from edge 3 after release
+   ================================== ==========================================
+
+``make xcheck-rtl`` runs the same bench on the RTL. Icarus Verilog cannot
+read the RTL's assignment patterns, so the RTL is first elaborated by
+``read_slang`` and written back as flat Verilog.
+
+9.3 Bad inputs
+--------------
+
+``make test-scan-sim`` and ``make test-xcheck`` run the simulations on
+damaged copies of the netlist and pass only when each copy fails with the
+findings below.
+
+.. table:: Bad inputs of the gate-level simulations
+
+   ===================== ====================================== ===============================
+   Case                  Damage                                 Expected finding
+   ===================== ====================================== ===============================
+   scan_faults.py        SI of the cmd_ready register cut,      cut chain, flops in no chain,
+                         cpl_valid register moved to            clock domain crossing, chain
+                         trans_clk, last flop of chain 3        end on a synchronizer
+                         renamed as a synchronizer first stage
+   scan_se_low.sed       SE of the cpl_valid register tied low  wrong bits, bits that depend on
+                                                                the initial state
+   xcheck_faults.sed     D of the cpl_valid register open,      cpl_valid unknown in reset,
+                         xlat_rsp_ready register loading 1,     xlat_rsp_ready high in reset,
+                         cmd_ready register loading 0           cmd_ready low after edge 267
+   ===================== ====================================== ===============================
+
+9.4 Results
+-----------
+
+The simulations were run on the netlist after scan stitching (5_scan.v,
+26,180 flip-flops, 488 clock gates, 18 macros), with the results below.
+
+.. table:: Gate-level results on 5_scan.v
+
+   ============ ========================================================= ============================
+   Simulation   Result                                                    Run time
+   ============ ========================================================= ============================
+   scan-sim     PASS, chains 0 to 14 of 1,719 to 1,727 flops and chain    Verilator build 202 s, two
+                15 of 380 flops, 3,518 shift cycles                       runs 2 s
+   xcheck       PASS, 2,202 samples, all six control outputs unknown      Icarus build 33 to 35 s,
+                before reset, cmd_ready high from edge 259 after          simulation 21 to 32 s
+                release, xlat_rsp_ready from edge 3
+   xcheck-rtl   PASS, the same samples and edges                          Icarus build 19 s,
+                                                                          simulation 4 s
+   ============ ========================================================= ============================

@@ -2,11 +2,17 @@
 # check_floorplan.tcl  Floorplan, pin and scan targets of a database
 # ==============================================================================
 # Usage: CHECK_ODB=build/append_reorder/4_place.odb openroad -exit scripts/check_floorplan.tcl
+#        CHECK_PART=outline checks only the outline and the utilization at the start
 
 source flow/settings.tcl
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/4_place.odb"}]
 if {![file readable $odb]} {
     puts "check_floorplan: FAIL: cannot read $odb"
+    exit 1
+}
+set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "all"}]
+if {$part ni {all outline}} {
+    puts "check_floorplan: FAIL: CHECK_PART is $part, not all or outline"
     exit 1
 }
 read_db $odb
@@ -50,6 +56,70 @@ if {$property eq "NULL"} {
     if {abs($start - $utilization) > 0.01} {
         fail [format "utilization at the start %.1f%%, planned %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
     }
+}
+
+# ------------------------------------------------------------------------------
+# Outline against the synthesized area
+# ------------------------------------------------------------------------------
+# The cell area is the synthesis report's Liberty area less that of its SRAMs.
+# The SRAMs then count at their LEF size, 2% above their Liberty area.
+set stat $build_dir/1_synth.stat
+set synth_cells {}
+set lef_macro_area 0.0
+set lef_macros 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set lef_macro_area [expr {$lef_macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr lef_macros
+    }
+}
+
+if {![file readable $stat]} {
+    fail "cannot read $stat"
+} else {
+    set channel [open $stat]
+    set report [read $channel]
+    close $channel
+    if {![regexp {Chip area for module '[^']*': ([0-9.]+)} $report -> chip_area]} {
+        fail "[file tail $stat] gives no chip area"
+    } else {
+        set synth_cells $chip_area
+        set synth_macros 0
+        foreach {line count name} [regexp -all -inline -line {^\s*([0-9]+)\s+\S+\s+(fakeram\S*)\s*$} $report] {
+            set liberty [file join $platform lib NLDM $name.lib]
+            set channel [open $liberty]
+            set found [regexp {\n\s*area\s*:\s*([0-9.]+)} [read $channel] -> area]
+            close $channel
+            if {!$found} { fail "$liberty gives no area"; continue }
+            set synth_cells [expr {$synth_cells - $count * $area}]
+            incr synth_macros $count
+        }
+        if {$synth_macros != $lef_macros} { fail "[file tail $stat] holds $synth_macros SRAMs, the database $lef_macros" }
+    }
+}
+
+set aspect_error [expr {abs($aspect / $aspect_ratio - 1)}]
+if {$aspect_error > 0.01} {
+    fail [format "aspect %.3f is %.1f%% off the planned %.2f" $aspect [expr {100 * $aspect_error}] $aspect_ratio]
+}
+if {$synth_cells ne {}} {
+    set synth_start [expr {($synth_cells + $lef_macro_area) / ($width * $height)}]
+    if {abs($synth_start - $utilization) > 0.01} {
+        fail [format "utilization from the synthesized area %.1f%%, planned %.0f%%" [expr {100 * $synth_start}] [expr {100 * $utilization}]]
+    }
+}
+
+# The outline alone is checked on the floorplan database
+if {$part eq "outline"} {
+    if {$synth_cells ne {}} {
+        puts [format "check_floorplan: %s: core %.3f x %.3f um, aspect %.3f, cells %.1f um2, SRAMs %.1f um2, utilization %.2f%%" \
+                [file tail $odb] $width $height $aspect $synth_cells $lef_macro_area [expr {100 * $synth_start}]]
+    }
+    foreach message $failures { puts "check_floorplan: FAIL: $message" }
+    if {[llength $failures]} { exit 1 }
+    puts "check_floorplan: PASS"
+    exit 0
 }
 
 # ------------------------------------------------------------------------------
