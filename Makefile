@@ -190,7 +190,7 @@ test-check-flow: $(BUILD_DIR)/bad_floorplan.odb
 	@$(call expect_failure,CHECK_MODE=flow CHECK_ODB=$< $(OPENROAD) flow/scripts/check_flow.tcl,is not inside the core;check_placement;supply pins are on no net)
 
 # The flow's part of continuous integration
-ci-flow: test-checks place check-cells check-floorplan check-flow test-check-floorplan test-check-flow
+ci-flow: test-checks place check-cells check-floorplan check-flow test-check-floorplan test-check-flow scan scan-trace test-scan-trace
 
 early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb

@@ -8,7 +8,7 @@ CELL_MODELS  := $(GATESIM_DIR)/cells/asap7_cells.v
 GATE_MODELS  := $(CELL_MODELS) sim/ICGx1_ASAP7_75t_L.v $(sort $(wildcard rtl/macros/*.sv))
 BAD_DIR       = $(GATESIM_DIR)/bad/$(NETLIST_NAME)
 
-.PHONY: cell-models scan-sim test-scan-sim xcheck xcheck-rtl test-xcheck
+.PHONY: cell-models scan-trace test-scan-trace scan-sim test-scan-sim xcheck xcheck-rtl test-xcheck
 
 # ------------------------------------------------------------------------------
 # Cell models
@@ -32,6 +32,17 @@ $(BAD_DIR)/scan_se_low.v: $(NETLIST) tests/cases/scan_se_low.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/scan_se_low.sed $< > $@
 	@! cmp -s $< $@ || { echo "$@: scan_se_low.sed changed nothing"; rm -f $@; exit 1; }
+
+# The chain trace alone, on the stitched database, for continuous integration
+scan-trace: $(CELL_MODELS) | $(BUILD_DIR)/5_scan.odb
+	SCAN_TRACE_ONLY=1 python3 scripts/scan_sim.py $(BUILD_DIR)/5_scan.v $(GATESIM_DIR)/trace_5_scan $(GATE_MODELS)
+
+$(GATESIM_DIR)/bad/5_scan/scan_faults.v: $(BUILD_DIR)/5_scan.v tests/cases/scan_faults.py
+	@mkdir -p $(@D)
+	python3 tests/cases/scan_faults.py $< $@
+
+test-scan-trace: $(CELL_MODELS) $(GATESIM_DIR)/bad/5_scan/scan_faults.v
+	@$(call expect_failure,SCAN_TRACE_ONLY=1 python3 scripts/scan_sim.py $(GATESIM_DIR)/bad/5_scan/scan_faults.v $(GATESIM_DIR)/trace_faults $(GATE_MODELS),has no SI connection;crosses clock domains;ends on synchronizer first stage;flops in no chain)
 
 # The first case fails on the chain trace alone, the second only in simulation
 test-scan-sim: $(CELL_MODELS) $(BAD_DIR)/scan_faults.v $(BAD_DIR)/scan_se_low.v

@@ -1,7 +1,7 @@
 # =============================================================================
 # scan_sim.py  Scan chain trace and shift simulation of a gate netlist
 # =============================================================================
-# usage: scan_sim.py NETLIST.v WORK_DIR MODEL.v...
+# usage: scan_sim.py NETLIST.v WORK_DIR MODEL.v...  (SCAN_TRACE_ONLY=1: no simulation)
 
 import fnmatch
 import hashlib
@@ -206,6 +206,10 @@ def report(results):
 if failures:
     failures.append("shift simulation not run on broken chains")
     report({})
+
+# Continuous integration traces the chains of the placed design only
+if os.environ.get("SCAN_TRACE_ONLY") == "1":
+    report({chain: "traced" for chain in range(len(chains))})
 
 os.makedirs(work_dir, exist_ok=True)
 longest = max(len(flops) for flops, _, _ in chains)

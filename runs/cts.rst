@@ -1,0 +1,66 @@
+.. =============================================================================
+.. cts.rst  Scan stitching and clock tree runs
+.. =============================================================================
+
+=====================================================
+Scan Stitching and Clock Tree Runs
+=====================================================
+
+1. Scan stitching
+=================
+
+The scan stage (scan-01, from the database of place-03's commit with the
+same netlist) traced 25,800 flops from core_clk and 380 from trans_clk
+through the clock gates and buffers, and cut the core_clk flops into 15
+chains of 1,719 to 1,727 flops and the trans_clk flops into one chain of
+380. Each chain runs down the western half of its stripe of the die and
+back up the eastern half, so both ends lie near the north edge. The nine
+synchronizers stand in the chains as pairs, first stage then second stage.
+
+2. First tree: SRAM clock pins on the leaf nets
+===============================================
+
+In cts-01 each SRAM clock pin was taken off core_clk before the tree and
+hung afterwards on the net that feeds the leaf buffer nearest its pin. The
+probe at the tree, before any repair, showed the SRAM clocks late instead of
+early:
+
+.. code-block:: text
+
+   Clock core_clk
+    718.48 source latency u_staging.g_bank[3].u_high.u_macro/clk ^
+   -277.14 target latency u_release.g_queue[3].data[129]$_DFF_P_/CLK ^
+   u_staging.g_bank[3].u_high.u_macro/addr_in[4] (fakeram_256x128)  771.09  417.16 -353.93 (VIOLATED)
+   SS setup: worst slack -527.9 ps, total negative slack -859130.4 ps
+
+The nearest leaf buffers lay 50 to 117 um from the pins of the north-row
+staging and reorder macros, and some of the nets chosen belonged to the
+clock-gate tree, whose leaves carry the tree builder's delay buffers. The
+long wire on a loaded leaf net made the SRAM clock 440 ps late at FF.
+
+The same probe showed a second fault, of the flow's own constraints: the
+flow leaves scan_en and test_mode free so that shift paths get hold repair,
+and with their 530 ps input budget the repair spent its effort on paths
+from those pins (test_mode to the crossing FIFO registers, -528 ps) that no
+sign-off mode times, because both pins are constants in both modes.
+
+3. Second tree: one buffer per SRAM
+===================================
+
+In cts-02 every SRAM gets a BUFx8 of its own, placed by the leaf buffer of
+the register tree that lies nearest its clock pin and fed from the tree two
+levels above that leaf. The flow's stages after the tree drop setup checks
+from scan_en, test_mode and scan_in and to scan_out, which sign-off times
+only at the shift period. Before repair:
+
+.. code-block:: text
+
+   SS setup: worst slack -292.9 ps, total negative slack -11748.3 ps   (probe)
+   SS setup: worst slack -165.5 ps, total negative slack -11437.1 ps   (cts-02)
+
+The worst remaining setup paths end at clock gate enables
+(u_ingress.u_skid_gate.u_icg/ENA, -165.5 ps) and at the zone pipeline's
+apply registers behind a gate (-102.9 ps). A clock gate stands at a sink
+of the upper tree, so its clock arrives about 100 to 250 ps before the
+registers that launch its enable.
+
