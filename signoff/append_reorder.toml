@@ -175,3 +175,69 @@ modes     = ["func"]
 output_ns = [0.0, 0.53]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["hreq_data[0]", "hreq_data[1]", "hreq_data[2]", "hreq_data[3]", "hreq_data[4]"]
+reason = "host read addresses are multiples of 32 bytes (interface specification, Host read requests)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hreq_data[64]", "hreq_data[65]", "hreq_data[66]", "hreq_data[67]", "hreq_data[68]",
+          "hreq_data[69]", "hreq_data[70]", "hreq_data[71]", "hreq_data[72]", "hreq_data[73]",
+          "hreq_data[74]", "hreq_data[75]", "hreq_data[76]", "hreq_data[77]", "hreq_data[78]",
+          "hreq_data[79]", "hreq_data[80]", "hreq_data[81]", "hreq_data[82]", "hreq_data[83]"]
+reason = "bits 83:64 of a host read request are zero by the interface specification"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hreq_data[94]"]
+reason = "tag bit 6 is zero: data tags are 0 to 63 and descriptor tags 128 plus a walker index below 24"
+
+[[allow]]
+what   = "constant_output"
+names  = ["xlat_req_id[4]"]
+reason = "the translation ID is the walker index, below 16 at WALKERS = 10"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_xlat.u_request_fifo.g_pointer_sync[*].u_read_to_write.data_in",
+          "u_xlat.u_request_fifo.g_pointer_sync[*].u_write_to_read.data_in",
+          "u_xlat.u_response_fifo.g_pointer_sync[*].u_read_to_write.data_in",
+          "u_xlat.u_response_fifo.g_pointer_sync[*].u_write_to_read.data_in"]
+reason = "Gray-coded FIFO pointers, registered in their own domain and taken through two flops"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.meta"]
+reason = "asynchronous reset input into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["trans_rst_n"]
+to     = ["u_trans_rst_sync.meta"]
+reason = "asynchronous reset input into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_sync_n", "trans_rst_sync_n"]
+reason = "each domain's synchronized reset is seen in the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_xlat.u_response_fifo.g_entry[*].stored"]
+reason = "response FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_xlat.u_request_fifo.g_entry[*].stored"]
+reason = "request FIFO words, read only once the synchronized write pointer shows them written"
