@@ -242,12 +242,13 @@ model:
 	$(MAKE) -C model
 
 # ------------------------------------------------------------------------------
-# Layout picture of the placed design
+# Layout picture of a stage (IMAGE_STAGE)
 # ------------------------------------------------------------------------------
-image: $(BUILD_DIR)/4_place.odb
-	echo "read_db $<; write_def $(BUILD_DIR)/4_place.def" > $(BUILD_DIR)/image.tcl
+IMAGE_STAGE ?= 4_place
+image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
+	echo "read_db $<; write_def $(BUILD_DIR)/$(IMAGE_STAGE)_image.def" > $(BUILD_DIR)/image.tcl
 	openroad -no_init -exit $(BUILD_DIR)/image.tcl > $(BUILD_DIR)/image.log
-	$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/4_place.def $(BUILD_DIR)/layout_place.png \
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/$(IMAGE_STAGE)_image.def $(BUILD_DIR)/layout_$(IMAGE_STAGE).png \
 	  $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram_256x64.lef \

@@ -366,6 +366,12 @@ every address with bits 13:12 equal to 2 or 3, returns zero.
 Counters wrap at 2^32. A write to ZONE_CAP applies to appends accepted after
 it.
 
+A read of STATUS takes its value when its answer is queued for the
+completion port, not when the read is accepted. The tag count can then
+include appends accepted behind the read, up to the cycle in which the
+answer is offered, and can exclude completions that left between the
+read's acceptance and that cycle.
+
 9.2 Zone registers
 ------------------
 

@@ -88,7 +88,17 @@ completions, for any *j* from the completions whose last beat left at least
 16 cycles before the read was accepted up to those whose last beat left before
 the read data was first offered. ``STATUS`` is checked against the same
 window as a range of tags in use, with no more walkers busy than
-``WALKERS`` or than tags in use. All other registers are checked exactly.
+``WALKERS`` or than tags in use. The top of its range also counts the
+appends accepted behind the read until its data is offered, because the
+register takes its value when the answer is queued. All other registers are
+checked exactly.
+
+The backpressure run reads ``STATUS`` after the 64th append of its burst.
+Before the window was widened, that read failed with 66 tags in use against
+the 64 allowed, and a bench copy placing the read at each of the 126
+positions of the burst failed at 100 of them, always high by 1 to 3. The
+widened check passes at all 126 positions, and fails on an RTL copy whose
+``STATUS`` adds 4 to the tag count (70 against 64 to 69).
 
 3. Environment models
 =====================

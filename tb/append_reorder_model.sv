@@ -315,6 +315,7 @@ package append_reorder_model;
     bit         ev_error[$];
     int         ev_seq[$];
     longint     cpl_xfer_cycle[$];
+    longint     append_accept_cycle[$];
 
     // Run totals
     longint     total_beats_out;
@@ -361,6 +362,7 @@ package append_reorder_model;
       ev_error.delete();
       ev_seq.delete();
       cpl_xfer_cycle.delete();
+      append_accept_cycle.delete();
       expected_beats_read = 0;
       data_beats_read     = 0;
     endfunction
@@ -578,6 +580,7 @@ package append_reorder_model;
       wp[zone] = wp[zone] + blocks;
       zone_accepted[zone]++;
       append_total++;
+      append_accept_cycle.push_back(cycle);
       zone_q[zone].push_back(rec);
     endfunction
 
@@ -615,6 +618,15 @@ package append_reorder_model;
       count = 0;
       foreach (ev_cycle[i])
         if (ev_cycle[i] <= cycle)
+          count++;
+      return count;
+    endfunction
+
+    function int appends_before(longint cycle);
+      int count;
+      count = 0;
+      foreach (append_accept_cycle[i])
+        if (append_accept_cycle[i] < cycle)
           count++;
       return count;
     endfunction
@@ -779,6 +791,7 @@ package append_reorder_model;
     function void check_read(ordered_rec rd, bit [63:0] value, longint offer_cycle);
       int  ev_hi;
       int  tags;
+      int  tags_max;
       int  walkers;
       bit  match;
 
@@ -792,13 +805,17 @@ package append_reorder_model;
       if (rd.ev_lo > ev_hi)
         ev_hi = rd.ev_lo;
 
+      // A tag is in use from the append's acceptance at the port, and appends
+      // accepted behind the read can take theirs before the read is answered,
+      // so the upper end counts appends accepted until the data is offered.
       if (rd.addr == REG_STATUS) begin
-        tags    = int'(value[7:0]);
-        walkers = int'(value[15:8]);
-        if (value[63:16] != 0 || tags > rd.append_total - rd.xfer_lo ||
+        tags     = int'(value[7:0]);
+        walkers  = int'(value[15:8]);
+        tags_max = appends_before(offer_cycle) - rd.xfer_lo;
+        if (value[63:16] != 0 || tags > tags_max ||
             tags < rd.append_total - ev_hi || walkers > WALKERS || walkers > tags)
           fail($sformatf("read of STATUS: 0x%016h, expected tags in %0d..%0d and at most %0d walkers",
-                         value, rd.append_total - ev_hi, rd.append_total - rd.xfer_lo, WALKERS));
+                         value, rd.append_total - ev_hi, tags_max, WALKERS));
         return;
       end
 

@@ -1055,6 +1055,8 @@ module append_reorder_tb;
         push_valid(100 + i % 8, 1, 0);
       else
         push_raw(100 + i % 8, 1, 2'd1, rng.next64(), 24'(rng.next64()));
+      if (i == 63)
+        push_read(REG_STATUS);
     end
     drain();
   endtask

@@ -12,7 +12,6 @@ read_tree_constraints
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-pin_access
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $build_dir/7_congestion.rpt -verbose
 
@@ -24,7 +23,12 @@ report_stage "global route"
 # ------------------------------------------------------------------------------
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $route_hold_margin_ps
+
+# Hold repair with global-route parasitics reroutes every touched net in
+# turn, which took over half an hour on this design without finishing. The
+# short hold paths are repaired with placement parasitics instead.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $route_hold_buffer_pct
 global_route -start_incremental
 detailed_placement -max_displacement $detail_displacement_um
 global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repair.rpt

@@ -1,0 +1,45 @@
+.. =============================================================================
+.. route.rst  Routing runs
+.. =============================================================================
+
+=====================================================
+Routing Runs
+=====================================================
+
+1. Pin access and congestion iterations
+=======================================
+
+route-01 ran pin_access ahead of global routing, as the stock flow does,
+with up to 50 congestion iterations. Pin access took about 25 minutes, and
+each extra iteration of the global router about three. The run was stopped
+at the sixth extra iteration. Two probes on the clock tree database of
+cts-02, without pin_access and with five iterations at four threads, both
+ended with no overflow:
+
+.. table:: Global route probes
+
+   ============= ============== ======== ======== ============ ==========
+   Clock layers  Wire length    M2 use   M3 use   Overflow     Runtime
+   ============= ============== ======== ======== ============ ==========
+   M5 to M7      1,315,796 um   36.3%    42.7%    0            4 min 16 s
+   M4 to M7      1,305,004 um   35.7%    41.7%    0            2 min 31 s
+   ============= ============== ======== ======== ============ ==========
+
+The plan's M5 and above was kept for the clock. The router disabled the
+tree's non-default rule on some gated subtree roots (GRT-0273) to remove
+the last overflow. The detailed router does its own pin access, so the
+flow no longer runs pin_access.
+
+2. Hold repair with global-route parasitics
+===========================================
+
+route-02 routed globally in 6 minutes with no overflow. With global-route
+parasitics the SS setup slack fell from +2.6 ps at the tree to -70.6 ps
+(TNS -6.3 ns), and repair brought it to +0.034 ps in 133 resizes. The
+design then had 4,174 hold endpoints (worst -76.4 ps at FF, TNS -40.8 ns).
+Hold repair with global-route parasitics reroutes every net that it
+touches, one at a time (grt::GlobalRouter::updateDirtyRoutes under
+rsz::RepairHold::makeHoldDelay), and had not finished after 35 minutes on
+one thread. route-03 repairs hold with placement parasitics, then routes
+the touched nets incrementally.
+
