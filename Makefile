@@ -23,7 +23,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan pdn place scan cts route final gds check-flow check-cells check-floorplan test-checks test-check-floorplan test-check-flow ci-flow early FORCE
+.PHONY: all libs synth floorplan pdn place scan cts grt route final gds check-flow check-cells check-floorplan test-checks test-check-floorplan test-check-flow ci-flow early FORCE
 
 all: place
 
@@ -67,8 +67,11 @@ $(BUILD_DIR)/5_scan.hash: $(BUILD_DIR)/4_place.hash FORCE
 $(BUILD_DIR)/6_cts.hash: $(BUILD_DIR)/5_scan.hash FORCE
 	$(call stage_hash,5_scan,cts)
 
-$(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/6_cts.hash FORCE
-	$(call stage_hash,6_cts,route)
+$(BUILD_DIR)/7_grt.hash: $(BUILD_DIR)/6_cts.hash FORCE
+	$(call update_hash,$(BUILD_DIR)/6_cts.hash flow/scripts/grt.tcl flow/scripts/load.tcl flow/scripts/tree_constraints.tcl $(COMMON) flow/settings/route.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/7_grt.hash FORCE
+	$(call stage_hash,7_grt,route)
 
 $(BUILD_DIR)/8_final.hash: $(BUILD_DIR)/7_route.hash FORCE
 	$(call stage_hash,7_route,finish)
@@ -95,6 +98,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 scan: $(BUILD_DIR)/5_scan.odb
 cts: $(BUILD_DIR)/6_cts.odb
+grt: $(BUILD_DIR)/7_grt.odb
 route: $(BUILD_DIR)/7_route.odb
 final: $(BUILD_DIR)/8_final.odb
 
@@ -122,7 +126,11 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.hash | $(BUILD_DIR)/5_scan.odb
 	$(TIMED) $(OPENROAD) flow/scripts/cts.tcl > $(BUILD_DIR)/6_cts.log 2>&1
 	@grep -E "^=== |setup: worst|hold: worst|utilization" $(BUILD_DIR)/6_cts.log
 
-$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.hash | $(BUILD_DIR)/6_cts.odb
+$(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/7_grt.hash | $(BUILD_DIR)/6_cts.odb
+	$(TIMED) $(OPENROAD) flow/scripts/grt.tcl > $(BUILD_DIR)/7_grt.log 2>&1
+	@grep -E "^=== |setup: worst|hold: worst|utilization" $(BUILD_DIR)/7_grt.log
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.hash | $(BUILD_DIR)/7_grt.odb
 	$(TIMED) $(OPENROAD) flow/scripts/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
 	@grep -E "^=== |setup: worst|hold: worst|utilization|violations" $(BUILD_DIR)/7_route.log
 

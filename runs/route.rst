@@ -43,3 +43,23 @@ rsz::RepairHold::makeHoldDelay), and had not finished after 35 minutes on
 one thread. route-03 repairs hold with placement parasitics, then routes
 the touched nets incrementally.
 
+route-03 repaired hold with placement parasitics: 3,714 endpoints (worst
+-51.5 ps, TNS -27.3 ns) were mended by 6,052 BUFx2 in a few minutes, to
++5.0 ps, the margin. Legalization inside the router's incremental mode then
+stopped the run:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 6052 hold buffers.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::setOrient(odb::dbOrientType)
+    5# dpl::Opendp::updateDbInstLocations()
+
+The router keeps a record of every net that it has routed, and the hold
+buffers' nets, made while the parasitics came from placement, were not in
+it. From route-04 on, the grt stage routes globally, repairs and saves the
+database, and the route stage starts a fresh session that legalizes the
+new cells and routes globally and in detail from scratch.
+

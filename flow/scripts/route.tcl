@@ -1,11 +1,19 @@
 # ==============================================================================
-# route.tcl  Global route, repair, detailed route and antenna check
+# route.tcl  Placement legalization, global and detailed route
 # ==============================================================================
 source flow/scripts/load.tcl
 source flow/settings/route.tcl
-load_stage $build_dir/6_cts.odb
+load_stage $build_dir/7_grt.odb
 source flow/scripts/tree_constraints.tcl
 read_tree_constraints
+
+# ------------------------------------------------------------------------------
+# Legalization of the repair cells
+# ------------------------------------------------------------------------------
+detailed_placement -max_displacement $detail_displacement_um
+optimize_mirroring
+check_placement -verbose
+global_connect
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -17,25 +25,6 @@ global_route -congestion_iterations $congestion_iterations \
 
 estimate_parasitics -global_routing
 report_stage "global route"
-
-# ------------------------------------------------------------------------------
-# Repair with global-route parasitics
-# ------------------------------------------------------------------------------
-repair_design
-repair_timing -setup
-
-# Hold repair with global-route parasitics reroutes every touched net in
-# turn, which took over half an hour on this design without finishing. The
-# short hold paths are repaired with placement parasitics instead.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $route_hold_buffer_pct
-global_route -start_incremental
-detailed_placement -max_displacement $detail_displacement_um
-global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repair.rpt
-global_connect
-
-estimate_parasitics -global_routing
-report_stage "repair after global route"
 foreach corner $repair_corners {
     puts [format "%s hold: worst slack %.1f ps" $corner [sta::worst_slack -min -corner $corner]]
 }
