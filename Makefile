@@ -277,18 +277,27 @@ ci: signoff-bench ci-flow early
 # ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
-# Rebuilds every stage to GDS, runs the sign-off command and then the
-# project's own checks. Every part runs even when an earlier one fails, and
-# the target fails if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# Rebuilds every stage to GDS, then runs the sign-off command and, beside it,
+# the project's own checks (their output goes to build/signoff_checks.log).
+# Every part runs even when another fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-netlists check-outline check-floorplan scan-sim xcheck \
                   test-check-netlists test-check-outline test-scan-sim test-xcheck
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 signoff: libs
 	@failed=""; \
 	$(MAKE) final gds || failed="$$failed flow"; \
+	$(MAKE) signoff-checks > build/signoff_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	wait $$checks || failed="$$failed checks"; \
+	grep -h "^make signoff-checks" build/signoff_checks.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
+
+signoff-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-checks: every check passed"

@@ -41,8 +41,9 @@ each finding by its title, with its failing case, severity, fix and cover.
         more than 16 walkers                       walkers and 192 at 24.                      above 128 / WALKERS.
    8    Macro rows wider than the core    high     Each row held 150.3 um of macro and seven   WP over RS and CPL0 over CPL1 stacked,       floorplan and placement runs,
                                                    channels, 206 to 226 um against 197 um.     macros mirrored in pairs, 189.6 um a row.    ``scripts/check_floorplan.tcl``
-   9    Hold at the SRAM inputs (note)    cost     50 ps of hold on 2,222 SRAM inputs needs    SRAM clock pins advanced 30 to 40 ps.        hold buffer count after the tree (runs/)
-                                                   about 6,700 BUFx2 with a balanced tree.
+   9    Hold at the SRAM inputs (note)    cost     50 ps of hold on 2,222 SRAM inputs needs    SRAM clock pins advanced by a buffer of      hold buffers: 16,422 after the tree
+                                                   about 6,700 BUFx2 with a balanced tree.     their own, fed two tree levels above the     (cts-02) and 6,052 more at global route
+                                                                                               register leaves.                             (route-04), for every hold path
    ==== ================================= ======== =========================================== ============================================ ===========================================
 
 2. Second review cases

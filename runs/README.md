@@ -1,11 +1,12 @@
 # Runs of append_reorder
 
 Each row is one run that decided something. Slack is at the SS corner on
-core_clk with ideal clocks, 5% OCV, 10% macro derate and the specification's
-uncertainty; hold is judged only after the clock tree, so it is not given
-for placement runs. No run has reached routing, so overflow and DRC counts
-do not exist yet. Area is the placed standard-cell area from the placer's
-report.
+core_clk with 5% OCV, 10% macro derate and the specification's uncertainty,
+from the flow's own report: ideal clocks up to placement, propagated clocks
+with placement parasitics after the tree, global-route parasitics at global
+route, and the sign-off command's extracted figures for sign-off runs. Hold
+is the worst of SS and FF, judged from the tree on. Area is the standard-cell
+area from the flow's report.
 
 | Run | Commit | Stage reached | WALKERS | Cells (synth) | WNS (ns) | TNS (ns) | Hold | Overflow | DRC | Area (um2) | Record |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -17,6 +18,13 @@ report.
 | synth-02 | c83e861 | synthesis | 10 | 96,911 | | | | | | 14,244 (synth) | place.rst |
 | place-02 | between c83e861 and df94e4d (working copy) | placement | 10 | 96,901 | -0.018 | -0.025 | not run | not run | not run | 36,378 | place.rst |
 | place-03 | 93248ee (clean clone, as CI) | placement | 10 | 96,901 | -0.018 | -0.025 | not run | not run | not run | 36,378 | place.rst |
+| scan-01 | working copy before 6f0fe81 | scan stitching (16 chains) | 10 | 96,883 | | | | | | | cts.rst |
+| cts-01 | working copy before 6f0fe81 | clock tree, stopped in repair | 10 | 96,883 | -0.528 (before repair) | -859.1 | -0.362 | | | 37,046 | cts.rst |
+| cts-02 | 6f0fe81 | clock tree and repair | 10 | 96,883 | +0.0026 | 0 | -0.053 | | | 38,250 | cts.rst |
+| route-01 | 6f0fe81 | global route, stopped | 10 | 96,883 | | | | not reached | | | route.rst |
+| route-02 | 48ecf97 (working copy) | global route and setup repair, stopped in hold repair | 10 | 96,883 | -0.071 before, +0.00003 after | -6.32 before | -0.076 | 0 | | 38,250 | route.rst |
+| route-03 | 48ecf97 | hold repair, crashed in legalization | 10 | 96,883 | | | +0.005 | 0 | | | route.rst |
+| route-04 | 8c767cf | global route and repair (grt stage) | 10 | 96,883 | +0.0146 | 0 | +0.005 | 0 | | 38,703 | route.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
