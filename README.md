@@ -19,31 +19,64 @@ edges, the logic band between them.
 ## Targets and results
 
 Each figure names the run that produced it; runs/README.md has the table of
-runs. Nothing here is signed off: the design has not been routed yet, and
-the only sign-off checks run so far are `lock`, `design` and `bench`.
+runs. **The design is not signed off.** The flow has run through scan
+stitching, the clock trees and global routing with repair (`route-04`); the
+detailed route of `route-04` had not finished when this state was recorded
+(iteration 0 at 90% after 1 h 45 min, 28,592 markers still open, 46 GB of
+memory at 8 threads), so the full sign-off run on the routed design has not
+been made. On the clock-tree database the sign-off command's structure,
+crossings, equiv, rtl, size and gatesim checks passed (runs `probe-cts`,
+below). Every item that fails is listed in signoff/pending with its figure
+and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core_clk, placed (trial target, within 5% of the period) | WNS >= -0.059 ns | -0.0184 ns (TNS -0.025 ns, FF +0.193 ns) | `place-03` |
-| Setup and hold at SS and FF with OCV, routed | no negative slack | not run (no routing yet) | |
+| Setup at SS with OCV, func, after the tree (flow report) | no negative slack | +0.0146 ns, TNS 0 (placement parasitics after hold repair) | `route-04` |
+| Setup at SS with OCV, func, at global route (flow report) | no negative slack | +0.00003 ns after repair, from -0.0706 ns | `route-02` |
+| Hold at SS and FF with OCV (flow report) | no negative slack | +0.0067 ns SS, +0.0050 ns FF | `route-04` |
+| Setup and hold, both modes, every corner, extracted (sign-off) | no negative slack | not run (detailed route unfinished) | |
 | Throughput, `+test=workload` | >= 99.5% | 88.40% (open, see below) | `bench-03` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03` |
-| No removed cell in any netlist | none | none in the synthesized netlist (96,883 cells + 18 macros) | `place-03` |
-| SLVT share of instances | <= 35% | 8.6% (synthesized netlist) | `place-03` |
+| No removed cell in any netlist | none | none in the synthesized, placed and clock-tree netlists (`check-netlists`); routed and final not built yet | `cts-02` |
+| SLVT share of instances | <= 35% | 8.6% synthesized, 3.5% placed, 3.0% after the tree | `cts-02` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% (core 223.9 x 291.6 um) | `place-03` |
-| Routing layers | signals M1 to M7 | not routed yet | |
-| Static IR drop per rail | <= 3% | not run | |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7 (global route); detailed route unfinished | `route-04` |
+| Static IR drop per rail | <= 3% | not run (needs the routed design) | |
 
-In a clean checkout, as continuous integration runs it, `signoff run
-signoff/append_reorder.toml --only lock,design,bench,coverage,mutants`
-passes every check (SIGNOFF PARTIAL), and `signoff run --early` on the
-placed database passes lock, placement, exceptions, constrained and sdc. The throughput miss stands in signoff/pending with its
-cause: each append keeps at most 8 reorder entries ahead of its release lane,
-so four zone heads cover 512 beats against a 510-cycle host round trip plus
-the issue and release loop. The fix (two host reads per reorder entry) is
-described in the Design Review document. The bench runs in about 20 s and
-passes at WALKERS = 10, 16 and 24.
+## Sign-off
+
+Sign-off is the installed `signoff` command, configured in
+signoff/append_reorder.toml, which includes the specification's locked
+limits in signoff/append_reorder.limits.toml. Only SIGNOFF PASS is signed
+off. `make signoff` rebuilds every stage from a clean checkout to GDS, runs
+`signoff run signoff/append_reorder.toml` and then the project's own checks
+below, and fails if any part fails.
+
+| Make target | What it checks |
+|---|---|
+| `check-netlists` | no removed cell and SLVT at most 35% of instances, in the synthesized, placed, clock-tree, routed and final netlists, tie, buffer, hold-repair, tap and filler cells included |
+| `check-outline` | core aspect 1.3 within 1% and starting utilization 52% within one point, from the synthesized area and the floorplan |
+| `check-floorplan` | macro rows, orientation and keep-outs, pin sides and layers, taps, scan flops (also in CI) |
+| `scan-sim` | traces the 16 chains in the final netlist and shifts a pattern through all of them (Verilator, two random start states) |
+| `xcheck` | four-state Icarus run of the final netlist from all-X flops through both resets: no control output unknown after reset |
+| `test-*` | each check above fails on its bad case in tests/cases |
+
+The level is flat, so flat timing across a hierarchy does not apply. The
+SDC sets no clock-path slew limit, so the project has no clock slew script;
+the sign-off command's clocks check holds clock-pin slew at the typical
+corner.
+
+## RTL freeze
+
+RTL freeze is declared at the commit that adds this section. The RTL has not changed since
+commit df94e4d. After freeze an RTL change needs a reason from a report, a
+review or a failing test. The outline fixed at freeze is a core of
+223.938 x 291.600 um (aspect 1.302), 52.0% utilized at the start by the
+synthesized 14,676 um2 of standard cells and 19,284 um2 of macros
+(`check-outline` on the floorplan of `place-03`'s netlist). Line and branch
+coverage are 98.2% and 97.4% (sign-off coverage check in the clean-clone CI
+rehearsal of 93248ee; the rehearsal of b2d1cbb passed coverage again).
 
 ## Size
 
@@ -57,38 +90,42 @@ release state (128 tags) and the walker contexts.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command),
 `yosys` with `read_slang`, `openroad`, `sta`, `verilator`, `iverilog`,
-`klayout`, and ORFS's ASAP7 platform in `$FLOW_HOME`. `rumur` (Debian
-package) is needed only for `make model`.
+`klayout`, and ORFS's ASAP7 platform and utilities in `$FLOW_HOME`. `rumur`
+(Debian package) is needed only for `make model`.
 
 | Command | What it does |
 |---|---|
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
-| `make synth floorplan pdn place` | runs the flow stage by stage, each with its saved database under build/append_reorder |
+| `make synth floorplan pdn place scan cts grt route final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder |
 | `make bench` | runs the twelve bench runs on the RTL with Verilator |
 | `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL |
 | `make model` | runs the Murphi ordering models (outside CI) |
-| `make signoff-bench` | `signoff run ... --only lock,design,bench,mutants` |
+| `make signoff-bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
 | `make early` | `signoff run --early` on the placed database |
+| `make signoff` | every stage to GDS, the full sign-off run and the project's checks (hours) |
+| `make handoff` | the hand-off views in build/handoff: LEF, one Liberty model a corner, SPEF, SDC, netlist, GDS |
+| `make image IMAGE_STAGE=8_final` | the layout picture of a stage |
 | `make ci` | everything that continuous integration runs |
 
 The test command is `make ci`, which `.ci/run` calls after installing its
-packages. It runs the sign-off command's lock, design, bench and mutant
-checks, the flow through placement with its own checks (unconstrained
-endpoints, constraints that match nothing, macro legality, supply
-connections, removed cells and SLVT share, floorplan and scan targets),
-and `signoff run --early` on the placed database.
+packages. It runs the sign-off command's lock, design, bench, coverage and
+mutant checks, the flow through placement and scan stitching with its own
+checks (unconstrained endpoints, constraints that match nothing, macro
+legality, supply connections, removed cells and SLVT share, floorplan
+targets, the chain trace), and `signoff run --early` on the placed database.
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a folder elsewhere, so results survive a clean checkout.
 
 ## Notes
 
-- The level is flat, so flat timing across a hierarchy does not apply.
 - Macro timing views are typical-only; every figure that rests on them is an
   estimate, with a 10% derate on the macros at every corner.
-- RTL freeze has not been declared.
+- The fakeram macros have no layout, so they are empty cells in the GDS and
+  black boxes to DRC and LVS.
 
 ## Documents
 
-The design specification, the interface specification, the ordering model,
-the verification plan and the design review are in doc/ (reStructuredText).
+The design specification, the interface specification, the integration
+notes, the ordering model, the verification plan and the design review are
+in doc/ (reStructuredText). Run records are in runs/.
