@@ -63,3 +63,23 @@ it. From route-04 on, the grt stage routes globally, repairs and saves the
 database, and the route stage starts a fresh session that legalizes the
 new cells and routes globally and in detail from scratch.
 
+3. Detailed route
+=================
+
+route-04's route stage legalized the 6,052 hold buffers, routed globally
+again with no overflow (1,327,454 um, 125,869 nets, 6 min 21 s) and began
+the detailed route at 8 threads. The detailed router's own pin access took
+about 15 minutes. Its first pass (iteration 0) ended with 49,451 markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 49451.
+   [INFO DRT-0267] cpu time = 16:24:22, elapsed time = 02:06:42, memory = 46040.16 (MB), peak = 47747.46 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+The memory peak filled the 48 GB machine, so the later passes ran partly
+from swap. The marker types were not read, since the router writes its
+report only at the end. The next run should use fewer router threads, so that
+the memory fits, and read the marker report of a short run with
+-droute_end_iter 1 before the full route.
+

@@ -22,9 +22,9 @@ Each figure names the run that produced it; runs/README.md has the table of
 runs. **The design is not signed off.** The flow has run through scan
 stitching, the clock trees and global routing with repair (`route-04`); the
 detailed route of `route-04` had not finished when this state was recorded
-(iteration 0 at 90% after 1 h 45 min, 28,592 markers still open, 46 GB of
-memory at 8 threads), so the full sign-off run on the routed design has not
-been made. On the clock-tree database the sign-off command's structure,
+(its first pass took 2 h 07 min at 8 threads and left 49,451 markers, with a
+peak of 47.7 GB of memory on a 48 GB machine), so the full sign-off run on
+the routed design has not been made. On the clock-tree database the sign-off command's structure,
 crossings, equiv, rtl, size and gatesim checks passed (runs `probe-cts`,
 below). Every item that fails is listed in signoff/pending with its figure
 and cause.
