@@ -77,9 +77,11 @@ about 15 minutes. Its first pass (iteration 0) ended with 49,451 markers:
    [INFO DRT-0267] cpu time = 16:24:22, elapsed time = 02:06:42, memory = 46040.16 (MB), peak = 47747.46 (MB)
    [INFO DRT-0195] Start 1st optimization iteration.
 
-The memory peak filled the 48 GB machine, so the later passes ran partly
-from swap. The marker types were not read, since the router writes its
-report only at the end. The next run should use fewer router threads, so that
-the memory fits, and read the marker report of a short run with
--droute_end_iter 1 before the full route.
+The memory peak filled the 48 GB machine, so the second pass ran partly
+from swap: it reached 10% in 14 minutes, which put the whole pass at over two
+hours, and the run was stopped there. The marker types were not read, since the router writes its
+report only at the end. The route stage now gives the detailed router 6 threads
+(route_threads), to keep its memory within the machine. The next run should
+also read the marker report of a short run with -droute_end_iter 1 before
+the full route, to find what the 49,451 markers are.
 

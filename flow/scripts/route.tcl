@@ -33,6 +33,7 @@ write_db $build_dir/7_global_route.odb
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
+set_thread_count $route_threads
 detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # ASAP7's technology LEF states no antenna rules, so the check is expected

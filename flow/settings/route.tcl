@@ -10,3 +10,5 @@ set congestion_iterations  50
 set route_hold_margin_ps   5
 set route_hold_buffer_pct  40
 set route_end_iteration    64
+# The router peaked at 47.7 GB at 8 threads on this design (route-04)
+set route_threads          6

@@ -23,8 +23,9 @@ runs. **The design is not signed off.** The flow has run through scan
 stitching, the clock trees and global routing with repair (`route-04`); the
 detailed route of `route-04` had not finished when this state was recorded
 (its first pass took 2 h 07 min at 8 threads and left 49,451 markers, with a
-peak of 47.7 GB of memory on a 48 GB machine), so the full sign-off run on
-the routed design has not been made. On the clock-tree database the sign-off command's structure,
+peak of 47.7 GB of memory on a 48 GB machine, and it was stopped in its
+second pass), so the full sign-off run on the routed design has not been
+made. On the clock-tree database the sign-off command's structure,
 crossings, equiv, rtl, size and gatesim checks passed (runs `probe-cts`,
 below). Every item that fails is listed in signoff/pending with its figure
 and cause.

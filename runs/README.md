@@ -25,7 +25,7 @@ area from the flow's report.
 | route-02 | 48ecf97 (working copy) | global route and setup repair, stopped in hold repair | 10 | 96,883 | -0.071 before, +0.00003 after | -6.32 before | -0.076 | 0 | | 38,250 | route.rst |
 | route-03 | 48ecf97 | hold repair, crashed in legalization | 10 | 96,883 | | | +0.005 | 0 | | | route.rst |
 | probe-cts | 6f0fe81 to 48ecf97 | sign-off checks structure, crossings, equiv, gatesim, rtl, size on the clock-tree database (all PASS) | 10 | 96,883 | | | | | | | signoff.rst |
-| route-04 | 8c767cf | global route and repair (grt stage); detailed route: 49,451 markers after the first pass, still running | 10 | 96,883 | +0.0146 | 0 | +0.005 | 0 | | 38,703 | route.rst |
+| route-04 | 8c767cf | global route and repair (grt stage); detailed route stopped in its second pass (49,451 markers after the first) | 10 | 96,883 | +0.0146 | 0 | +0.005 | 0 | | 38,703 | route.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
