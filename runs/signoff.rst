@@ -34,6 +34,14 @@ The constant outputs are the low five address bits and bits 83:64 of the
 host read request, tag bit 6 (hreq_data[94]) and xlat_req_id[4], which the
 walker index never sets at WALKERS = 10. Each is listed with its reason.
 
+The project's own scripts ran on the same clock-tree netlist (6_cts.v,
+125,481 cells): scan-sim shifted all 16 chains (1,719 to 1,727 flops on
+core_clk, 380 on trans_clk) and passed from both random starts; xcheck
+passed in Icarus, with cmd_ready rising at core_clk edge 259 after reset
+and xlat_rsp_ready at trans_clk edge 3 (2,202 samples, 34 s of simulation).
+check_cells passed on 6_cts.v (SLVT 3.0%) and on the netlist of route-04's
+grt stage (131,579 cells, SLVT 3.0%).
+
 2. Full run
 ===========
 

@@ -27,8 +27,10 @@ peak of 47.7 GB of memory on a 48 GB machine, and it was stopped in its
 second pass), so the full sign-off run on the routed design has not been
 made. On the clock-tree database the sign-off command's structure,
 crossings, equiv, rtl, size and gatesim checks passed (runs `probe-cts`,
-below). Every item that fails is listed in signoff/pending with its figure
-and cause.
+below). `scan-sim` and `xcheck` pass on the clock-tree netlist (16 chains shifted
+through the tree and its 16,422 hold buffers; no control output unknown
+after reset, cmd_ready up at core_clk edge 259 after reset). Every item
+that fails is listed in signoff/pending with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,8 +41,8 @@ and cause.
 | Throughput, `+test=workload` | >= 99.5% | 88.40% (open, see below) | `bench-03` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03` |
-| No removed cell in any netlist | none | none in the synthesized, placed and clock-tree netlists (`check-netlists`); routed and final not built yet | `cts-02` |
-| SLVT share of instances | <= 35% | 8.6% synthesized, 3.5% placed, 3.0% after the tree | `cts-02` |
+| No removed cell in any netlist | none | none in the synthesized, placed, clock-tree and global-route netlists (`check_cells`); routed and final not built yet | `route-04` |
+| SLVT share of instances | <= 35% | 8.6% synthesized, 3.5% placed, 3.0% after the tree and after global-route repair | `route-04` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% (core 223.9 x 291.6 um) | `place-03` |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7 (global route); detailed route unfinished | `route-04` |
 | Static IR drop per rail | <= 3% | not run (needs the routed design) | |
