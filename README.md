@@ -27,9 +27,8 @@ peak of 47.7 GB of memory on a 48 GB machine, and it was stopped in its
 second pass), so the full sign-off run on the routed design has not been
 made. On the clock-tree database the sign-off command's structure,
 crossings, equiv, rtl, size and gatesim checks passed (run `probe-cts` in
-runs/signoff.rst). `scan-sim` and `xcheck` pass on the clock-tree netlist (16
-chains shifted
-through the tree and its 16,422 hold buffers; no control output unknown
+runs/signoff.rst). `scan-sim` and `xcheck` pass on the clock-tree netlist
+(16 chains shifted through the tree and its 16,422 hold buffers; no control output unknown
 after reset, cmd_ready up at core_clk edge 259 after reset). Every item
 that fails is listed in signoff/pending with its figure and cause.
 
