@@ -19,7 +19,9 @@ global_connect
 # Global route
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $build_dir/7_congestion.rpt -verbose
 

@@ -4,8 +4,10 @@
 
 set rail_width   0.018
 set rail_pitch   0.54
+# M5 straps at 5.4 um: each crossing of a rail with an M5 strap of its net
+# carries a V2-V4 stack that blocks M3 and M4 tracks over the row edge
 set straps {
-    M5  0.12   0.072  2.16
+    M5  0.12   0.072  5.4
     M6  0.288  0.096  4.32
     M7  0.544  0.128  8.64
     M8  1.6    0.4    17.28
