@@ -23,7 +23,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan pdn place scan cts grt route final gds check-flow check-cells check-floorplan test-checks test-check-floorplan test-check-flow ci-flow early FORCE
+.PHONY: all libs synth floorplan pdn place scan cts grt route eco final gds check-flow check-cells check-floorplan test-checks test-check-floorplan test-check-flow ci-flow early FORCE
 
 all: place
 
@@ -73,8 +73,11 @@ $(BUILD_DIR)/7_grt.hash: $(BUILD_DIR)/6_cts.hash FORCE
 $(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/7_grt.hash FORCE
 	$(call stage_hash,7_grt,route)
 
-$(BUILD_DIR)/8_final.hash: $(BUILD_DIR)/7_route.hash FORCE
-	$(call stage_hash,7_route,finish)
+$(BUILD_DIR)/7_eco.hash: $(BUILD_DIR)/7_route.hash FORCE
+	$(call stage_hash,7_route,eco)
+
+$(BUILD_DIR)/8_final.hash: $(BUILD_DIR)/7_eco.hash FORCE
+	$(call stage_hash,7_eco,finish)
 
 FORCE:
 
@@ -100,6 +103,7 @@ scan: $(BUILD_DIR)/5_scan.odb
 cts: $(BUILD_DIR)/6_cts.odb
 grt: $(BUILD_DIR)/7_grt.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
 final: $(BUILD_DIR)/8_final.odb
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
@@ -134,7 +138,11 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.hash | $(BUILD_DIR)/7_grt.odb
 	$(TIMED) $(OPENROAD) flow/scripts/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
 	@grep -E "^=== |setup: worst|hold: worst|utilization|violations" $(BUILD_DIR)/7_route.log
 
-$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/8_final.hash | $(BUILD_DIR)/7_route.odb
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.hash | $(BUILD_DIR)/7_route.odb
+	$(TIMED) $(OPENROAD) flow/scripts/eco.tcl > $(BUILD_DIR)/7_eco.log 2>&1
+	@grep -E "^=== |setup: worst|hold: worst|utilization|violations|^eco:" $(BUILD_DIR)/7_eco.log
+
+$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/8_final.hash | $(BUILD_DIR)/7_eco.odb
 	$(TIMED) $(OPENROAD) flow/scripts/finish.tcl > $(BUILD_DIR)/8_final.log 2>&1
 	@grep -E "^=== |setup: worst|hold: worst|utilization" $(BUILD_DIR)/8_final.log
 

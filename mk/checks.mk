@@ -6,8 +6,8 @@
 # The checks only read the stage databases, so none of them is a prerequisite:
 # a prerequisite would let make rerun the stage whenever its hash moves
 CHECK_OPENROAD   := THREADS=4 openroad -no_init -threads 4 -exit
-STAGE_NETLISTS   := $(addprefix $(BUILD_DIR)/,4_place.v 6_cts.v 7_route.v)
-CHECKED_NETLISTS := $(addprefix $(BUILD_DIR)/,1_synth.v 4_place.v 6_cts.v 7_route.v 8_final.v)
+STAGE_NETLISTS   := $(addprefix $(BUILD_DIR)/,4_place.v 6_cts.v 7_route.v 7_eco.v)
+CHECKED_NETLISTS := $(addprefix $(BUILD_DIR)/,1_synth.v 4_place.v 6_cts.v 7_route.v 7_eco.v 8_final.v)
 OUTLINE_BAD_ODB  := build/handoff_dev/outline_reshaped.odb
 
 # Runs a command and shows the lines that start with its tag, or its last

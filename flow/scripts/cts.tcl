@@ -40,12 +40,13 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
-# Each SRAM gets a clock buffer of its own, fed from the register tree
-# macro_clock_levels levels above the leaf buffer nearest its clock pin, so
-# that it is clocked ahead of the registers that launch its inputs. This buys
-# the 50 ps hold time of its inputs from the setup slack of the paths into it.
-# The buffer stands by that leaf buffer, so the tree net sees one short load
-# and the buffer drives the wire to the SRAM.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# register tree macro_clock_levels levels above the leaf buffer nearest that
+# pin, so that it is clocked ahead of the registers that launch its inputs.
+# This buys the 50 ps hold time of its inputs from the setup slack of the
+# paths into it. The north-row SRAMs lie up to 120 um from any leaf buffer,
+# and a buffer at the leaf gave their pins over 200 ps of slew, so beyond
+# macro_clock_reach_um a second buffer by the leaf drives the long wire.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -90,16 +91,30 @@ proc leaf_buffers {root} {
     return $leaves
 }
 
+proc add_clock_buffer {name master x y input} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
 set register_root [$block findNet $register_tree_net]
 if {$register_root eq "NULL"} { error "cts: no register tree net $register_tree_net" }
 set leaves [leaf_buffers $register_root]
 puts "cts: [llength $leaves] leaf buffers on $register_tree_net"
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set reach [expr {round($macro_clock_reach_um * [$block getDbUnitsPerMicron])}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 set index 0
 dict for {name net_name} $macro_clocks {
     if {$net_name ne "core_clk"} { error "cts: SRAM $name was clocked by $net_name, not core_clk" }
-    set pin [[$block findInst $name] findITerm $macro_clock_pin]
+    set macro [$block findInst $name]
+    set pin [$macro findITerm $macro_clock_pin]
     lassign [$pin getAvgXY] ok pin_x pin_y
 
     set nearest {}
@@ -120,16 +135,23 @@ dict for {name net_name} $macro_clocks {
         set feed [input_net $driver]
     }
 
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-    lassign [$nearest getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_clock_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
+    # Long wires get a driver by the leaf buffer
+    if {$nearest_distance > $reach} {
+        lassign [$nearest getLocation] x y
+        set feed [add_clock_buffer "sram_clock_driver_$index" $buffer_master $x $y $feed]
+    }
+
+    # The pin buffer stands in the channel that the pin edge faces
+    set box [$macro getBBox]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+        set x [expr {[$box xMin] - [$buffer_master getWidth] - 2 * $site_width}]
+    } else {
+        set x [expr {[$box xMax] + 2 * $site_width}]
+    }
+    set net [add_clock_buffer "sram_clock_buffer_$index" $buffer_master $x $pin_y $feed]
     $pin connect $net
-    puts [format "cts: %s fed from %s, %.1f um from the leaf buffer" $name [$feed getName] [expr {$nearest_distance / 1000.0}]]
+    puts [format "cts: %s fed from %s, %.1f um from the leaf buffer%s" $name [$feed getName] \
+              [expr {$nearest_distance / 1000.0}] [expr {$nearest_distance > $reach ? ", with a driver" : ""}]]
     incr index
 }
 global_connect

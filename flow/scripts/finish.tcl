@@ -3,7 +3,7 @@
 # ==============================================================================
 source flow/scripts/load.tcl
 source flow/settings/finish.tcl
-load_stage $build_dir/7_route.odb
+load_stage $build_dir/7_eco.odb
 source flow/scripts/tree_constraints.tcl
 read_tree_constraints
 
