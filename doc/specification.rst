@@ -379,6 +379,27 @@ supply pins (M4) are joined by M5 straps. The static IR-drop limit is 3% per
 rail, with SRAM power at the specification's estimates (4 mW per 256x128,
 2.5 mW per 256x64 or 64x256, 1.5 mW per 128x64).
 
+The straps are laid out as follows (width, spacing between the VDD and VSS
+strap of a pair, and pitch of the pair, in um).
+
+   ===== ======= ======= ======= ===========================================
+   Layer Width   Spacing Pitch   Joins
+   ===== ======= ======= ======= ===========================================
+   M1/M2 0.018           0.54    cell rails, one via stack to M5 per crossing
+   M5    0.12    0.072   5.4     rails, and M4 macro pins at 2.16 over macros
+   M6    0.288   0.096   4.32    M5 and M7
+   M7    0.544   0.128   8.64    M6 and M8
+   M8    1.6     0.4     17.28   M7 and M9
+   M9    1.6     0.4     17.28   block supply pins
+   ===== ======= ======= ======= ===========================================
+
+Each crossing of a rail with an M5 strap of its own net carries a V2 to V4
+via stack, which blocks M3 and M4 tracks at the row edge. The M5 pitch is
+therefore kept at 5.4 um. If 0.5 W were spread evenly over the standard-cell
+area, a row would draw about 4 uA per um. With the M1 and M2 rails at about
+28 ohm per um together, the drop along a rail between two stacks 5.4 um apart
+is then under 1 mV.
+
 9. Clocking
 ===========
 
@@ -393,10 +414,13 @@ bridge, under the completion macros on the south edge.
 The tree builder makes both trees from BUFx4, BUFx8 and BUFx12 (LVT), with
 clusters of at most 20 sinks within 40 um, and builds a subtree below each
 clock gate. Each SRAM clock pin is taken off core_clk before the tree is
-built and gets a BUFx8 of its own afterwards. That buffer stands beside the
-register tree's leaf buffer nearest the pin and is fed from the tree two
-levels above that leaf, so it skips one tree buffer and one leaf buffer and
-adds its own. The figures of each tree are in the run records.
+built and gets a BUFx8 of its own afterwards. That buffer stands in the
+channel beside the pin and is fed from the tree two levels above the
+register tree's leaf buffer nearest the pin. The north-row SRAMs lie up to
+120 um from any leaf buffer, so where that leaf is more than 15 um from the
+pin, a second BUFx8 beside the leaf drives the long wire. The SRAM clock pins
+then see about 37 ps of slew at SS, against the sign-off limit of 60 ps at
+TT. The figures of each tree are in the run records.
 
 10. Scan
 ========
