@@ -68,10 +68,11 @@ $(BUILD_DIR)/6_cts.hash: $(BUILD_DIR)/5_scan.hash FORCE
 	$(call stage_hash,5_scan,cts)
 
 $(BUILD_DIR)/7_grt.hash: $(BUILD_DIR)/6_cts.hash FORCE
-	$(call update_hash,$(BUILD_DIR)/6_cts.hash flow/scripts/grt.tcl flow/scripts/load.tcl flow/scripts/tree_constraints.tcl $(COMMON) flow/settings/route.tcl $(SDC_FILES))
+	$(call stage_hash,6_cts,grt)
 
+# The route stage routes globally again with the grt stage's settings
 $(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/7_grt.hash FORCE
-	$(call stage_hash,7_grt,route)
+	$(call update_hash,$(BUILD_DIR)/7_grt.hash flow/scripts/route.tcl flow/scripts/load.tcl flow/scripts/tree_constraints.tcl $(COMMON) flow/settings/grt.tcl flow/settings/route.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/7_eco.hash: $(BUILD_DIR)/7_route.hash FORCE
 	$(call stage_hash,7_route,eco)

@@ -64,3 +64,49 @@ apply registers behind a gate (-102.9 ps). A clock gate stands at a sink
 of the upper tree, so its clock arrives about 100 to 250 ps before the
 registers that launch its enable.
 
+
+4. Third tree: SRAM clock buffers by the pin
+============================================
+
+A probe of the clock pins of the route-04 database at TT, with placement
+parasitics, found nine SRAM clock pins above the sign-off limit of 60 ps:
+
+.. code-block:: text
+
+   238.2 u_staging.g_bank[2].u_high.u_macro/clk <- sram_clock_buffer_10/Y (BUFx8_ASAP7_75t_L)
+   190.4 u_staging.g_bank[3].u_high.u_macro/clk <- sram_clock_buffer_12/Y (BUFx8_ASAP7_75t_L)
+   187.7 u_staging.g_bank[1].u_high.u_macro/clk <- sram_clock_buffer_8/Y (BUFx8_ASAP7_75t_L)
+   175.0 u_reorder.g_bank[0].u_ram.u_macro/clk <- sram_clock_buffer_2/Y (BUFx8_ASAP7_75t_L)
+
+The north-row SRAMs lie 60 to 117 um from the nearest register leaf buffer,
+and the buffer at that leaf drove the whole wire into a 25 fF clock pin.
+In cts-03 the SRAM's buffer stands in the channel beside its clock pin, and
+where the leaf is more than 15 um away a second BUFx8 by the leaf drives the
+long wire (14 of the 18 SRAMs in cts-03). On the scan database of route-04 every SRAM
+clock pin then read 36 to 37 ps at SS.
+
+cts-03 ran from the placement of route-05, whose power grid has M5 straps at
+5.4 um (runs/route.rst, section 4):
+
+.. table:: Clock tree runs
+
+   ================================ ============== ==============
+   Figure                           cts-02         cts-03
+   ================================ ============== ==============
+   SS setup before repair           -165.5 ps      -112.1 ps
+   SS setup after repair            +2.6 ps        +3.4 ps
+   Hold left, SS / FF               -52.9 / -48.4  -65.9 / -49.4
+   Hold buffers                     16,422         11,483
+   Design area                      38,250 um2     38,265 um2
+   ================================ ============== ==============
+
+cts-03 needed about 5,000 fewer hold buffers. Its SRAM clocks arrive later,
+and its placement differs too, so the share of each cause is not known. The
+hold left over is on scan_in to SI paths and is mended at global route.
+
+A second probe, on the cts-03 database at TT, found one register clock pin
+over 60 ps (dout_last, 64.6 ps) and 13 registers and clock gates that the
+tree builder's clustering had left 45 to 102 um from their leaf buffer.
+The eco stage moves each of them to the nearest leaf at the same depth below
+the same gate, where that leaf is at most half as far. Port registers on
+core_clk lay within 37 ps of the mean arrival at SS.

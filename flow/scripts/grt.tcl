@@ -2,7 +2,7 @@
 # grt.tcl  Global route and repair with its parasitics
 # ==============================================================================
 source flow/scripts/load.tcl
-source flow/settings/route.tcl
+source flow/settings/grt.tcl
 load_stage $build_dir/6_cts.odb
 source flow/scripts/tree_constraints.tcl
 read_tree_constraints

@@ -2,6 +2,7 @@
 # route.tcl  Placement legalization, global and detailed route
 # ==============================================================================
 source flow/scripts/load.tcl
+source flow/settings/grt.tcl
 source flow/settings/route.tcl
 load_stage $build_dir/7_grt.odb
 source flow/scripts/tree_constraints.tcl
@@ -14,6 +15,99 @@ detailed_placement -max_displacement $detail_displacement_um
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+# ------------------------------------------------------------------------------
+# Registers far from their leaf clock buffer
+# ------------------------------------------------------------------------------
+# The tree builder's clustering leaves a few registers on a leaf buffer up to
+# 100 um away (run cts-03), whose clock pins then exceed the sign-off slew
+# limit. Such a register moves to the nearest leaf buffer that lies at the
+# same depth below the same clock gate or root, which carries the same clock
+# with about the same latency, when that leaf is at most half as far.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc is_clock_buffer {inst} {
+    return [expr {[string match BUF* [[$inst getMaster] getName]] && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"}]
+}
+
+# Net above the chain of buffers that feeds a leaf, and the chain's length
+proc tree_root {inst} {
+    set depth 1
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} { return [list [$net getName] $depth] }
+        set inst [$driver getInst]
+        incr depth
+    }
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    set registers 0
+    set macros 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock]} { incr macros }
+        if {[$master isSequential]} { incr registers }
+    }
+    # SRAM clock buffers carry an early clock and take no register
+    if {$registers && !$macros} { dict lappend leaves [tree_root $inst] $inst }
+}
+
+set reach [expr {round($clock_sink_reach_um * $dbu)}]
+set moved_sinks {}
+dict for {root buffers} $leaves {
+    foreach leaf $buffers {
+        set net [[$leaf findITerm Y] getNet]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set register [$load getInst]
+            if {![[$register getMaster] isSequential]} continue
+            set current [distance $leaf $register]
+            if {$current <= $reach} continue
+            set best $leaf
+            set best_distance $current
+            foreach other $buffers {
+                set candidate [distance $other $register]
+                if {$candidate < $best_distance} {
+                    set best $other
+                    set best_distance $candidate
+                }
+            }
+            if {$best eq $leaf || 2 * $best_distance > $current} {
+                puts [format "route: %s stays %.1f um from %s" [$register getName] [expr {$current / double($dbu)}] [$leaf getName]]
+                continue
+            }
+            lappend moved_sinks [list $load [[$best findITerm Y] getNet]]
+            puts [format "route: %s moves from %s (%.1f um) to %s (%.1f um)" [$register getName] [$leaf getName] \
+                      [expr {$current / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+        }
+    }
+}
+
+foreach move $moved_sinks {
+    lassign $move pin net
+    $pin disconnect
+    $pin connect $net
+}
+puts "route: [llength $moved_sinks] registers moved to a nearer leaf buffer"
 
 # ------------------------------------------------------------------------------
 # Global route

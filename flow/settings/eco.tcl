@@ -3,8 +3,6 @@
 # ==============================================================================
 
 set rcx_rules            $platform/rcx_patterns.rules
-# A register further than a clock cluster's diameter from its leaf buffer
-set eco_clock_reach_um   40
 set eco_setup_margin_ps  5
 set eco_hold_margin_ps   5
 set eco_hold_buffer_pct  10

@@ -1,16 +1,12 @@
 # ==============================================================================
-# route.tcl  Global and detailed routing settings
+# route.tcl  Detailed routing settings
 # ==============================================================================
 
-# Signals on M2 to M7, the tree's wires on M5 and above; M8 and M9 carry power
-set signal_layers          M2-M7
-set clock_layers           M5-M7
-# Capacity kept back per layer. M2 carries the pin-access jogs and had half
-# of the first pass's markers (route-04), so global routing uses less of it
-set layer_adjustment       {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set congestion_iterations  50
-set route_hold_margin_ps   5
-set route_hold_buffer_pct  40
-set route_end_iteration    64
+# A register further than a clock cluster's diameter from its leaf buffer
+set clock_sink_reach_um    40
+# The first pass alone took over 1.5 hours with about 35,000 markers left
+# (route-04, route-05), so the stage stops after it and the repair passes
+# are left to a later stage
+set route_end_iteration    1
 # The router peaked at 47.7 GB at 8 threads on this design (route-04)
 set route_threads          8
