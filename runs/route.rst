@@ -85,3 +85,67 @@ report only at the end. The route stage now gives the detailed router 6 threads
 also read the marker report of a short run with -droute_end_iter 1 before
 the full route, to find what the 49,451 markers are.
 
+
+4. Power grid and first-pass markers
+====================================
+
+The 49,451 markers of route-04's first pass stood mostly on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0      0    571      0    468      0
+   Metal Spacing      457      0    998      0   6486      0    483      0    522
+   Recheck             19      0   6684      0   4978      0   1552      0    311
+   Short                0      1   3703    168   1226     70    415     90    358
+   eolKeepOut           0      0  11364      0   2409      0   1984      0    111
+
+The cell area is only about 42% of the free core, so density alone does not
+explain them. The power grid had M5 straps at a 2.16 um pitch, and every
+crossing of an M2 rail with an M5 strap of its net carried a V2 to V4 via
+stack. That is about 110,000 stacks (the router's region query held 210,102
+V2 and 187,386 V4 shapes before any signal was routed), each blocking M3 and
+M4 tracks at a row edge. route-05 changed two things, both before placement:
+
+- M5 straps at 5.4 um, the platform's pitch, which leaves 2.5 times fewer
+  stacks. The rail drop between stacks stays under 1 mV (design specification,
+  section 8).
+- Global-route capacity kept back at 0.50 on M2 and 0.35 on M3 (0.25 above),
+  so that the guides leave more of M2 to pin access.
+
+.. table:: route-04 and route-05 at global route
+
+   ============================== ================ ================
+   Figure                         route-04         route-05
+   ============================== ================ ================
+   Global route overflow          0                0
+   Wire length (grt stage)        1,327,454 um     1,311,965 um
+   SS setup at GR, before repair  -70.6 ps         -202.2 ps
+   SS setup after repair          +0.034 ps        +0.8 ps
+   Hold buffers at GR             6,052            5,642
+   Hold after repair, SS / FF     +6.7 / +5.0 ps   +11.3 / +5.0 ps
+   Design area                    38,703 um2       38,688 um2
+   ============================== ================ ================
+
+route-05's global route used 43.2% of M2 and 44.4% of M3, as shares of the
+capacity left after the adjustment. The worse setup slack before
+repair at global route came with the new tree of cts-03 and was repaired in
+the same stage.
+
+The first detailed-route pass of route-05 counted 7,155 markers at 30% of
+the die, against 10,611 in route-04 at the same point, with the same memory
+use (35.6 GB at 30%). On that course the pass would have ended near 33,000
+markers, and the repair passes would have taken many hours more. The run was
+stopped there.
+
+5. One detailed-route pass
+==========================
+
+From route-06 on, the route stage stops after the first detailed-route pass
+(route_end_iteration 1), so that the routed database, its ECO, the final
+views and a full sign-off run can be made in one working day, with the
+markers left by the first pass counted by the sign-off command's routing and
+drc checks. The repair passes are left for a later stage. The route stage
+also moves the 14 registers and clock gates that the tree builder had left
+45 to 102 um from their leaf clock buffer to a nearer leaf at the same depth
+of the same tree, before it routes.
