@@ -159,7 +159,9 @@ The checks below run in every test.
                           one still needed by an append in flight
    hreq descriptor fetch  at most 8 beats inside a segment that the test wrote
    xlat_req               id below ``WALKERS``; one request per id until its
-                          response; page touched by the data of some append
+                          response, which a core reset does not cancel and a
+                          translation reset does; page touched by the data of
+                          some append
    cmd                    no acceptance in reset or in the 256 cycles after
                           release; no packet accepted behind a held zone write
                           before its zone drains; ready high when fewer than 4
@@ -187,57 +189,60 @@ Each run of the table below is one line of ``tb/runs.txt``.
    ================= =============================================================== ==================
    Run               Stimulus                                                        Figures
    ================= =============================================================== ==================
-   workload          8 appends of 16 to 20 blocks over 4 zones, one data block or a   throughput_pct
+   workload          8 appends of 16 to 20 blocks over 4 zones, one data block or a  throughput_pct
                      last segment of pages each; round trip 510 cycles, reads in
                      order, no backpressure
-   directed          head append alone; 8 back-to-back appends to one zone; an        latency_cycles,
-                     append accepted in the cycle of its zone's last beat and in the  wp_update_cycles
+   directed          head append alone; 8 back-to-back appends to one zone; an       latency_cycles,
+                     append accepted in the cycle of its zone's last beat and in the wp_update_cycles
                      cycle of its zone's completion; 12 zones busy with appends and
                      completions interleaving on one; 132 appends over two fresh
                      zones so every tag is reused; one zone rewound to WP 0 three
                      times; one-beat data blocks and interleaved reads, every beat
                      counted
-   errors            type 1 in the packet and types 1, 5 and 15 in a segment;         none
+   errors            type 1 in the packet and types 1, 5 and 15 in a segment;        none
                      misaligned data block and segment addresses; lengths not a
-                     multiple of 32 or 16; zero lengths; segment descriptor not last;
-                     segment inside a last segment; SGL too short in the packet, in a
-                     last segment and in a segment; unused invalid descriptors; a
-                     segment pointing to itself; exactly 8 segments; translation
-                     faults mid block, at a second block and on the first page;
-                     capacity exact fit and overflow; reserved packets
-   config            reset values; unused addresses and fields; writes to read-only   none
+                     multiple of 32 or 16; zero lengths; segment descriptor not
+                     last; segment inside a last segment; SGL too short in the
+                     packet, in a last segment and in a segment; unused invalid
+                     descriptors; a segment pointing to itself; exactly 8 segments;
+                     translation faults mid block, at a second block and on the
+                     first page; capacity exact fit and overflow; reserved packets
+   config            reset values; unused addresses and fields; writes to read-only  none
                      registers; junk in unused bits; reads and writes interleaved
                      with appends; WP and ZSLBA writes to a busy zone while dout is
                      held for 600 cycles; ZONE_CAP changes; 32 appends in pairs over
                      8 zones whose WP is 0x23F00 or 0x1FFFD, with ZONE_STATE read
                      while released offsets pass 2^17; counters when idle
-   backpressure      dout held 400 cycles; cpl held 500 cycles with reads pending;     none
+   backpressure      dout held 400 cycles; cpl held 500 cycles with reads pending;   none
                      30 to 70 % ready on dout, cpl, hreq and xlat_req; command gaps;
                      126 one-block appends over 8 zones from idle with dout held
                      3000 cycles, type 1 SGLs except every second append from the
                      97th on, so nearly all 128 tags are in use at once and most
                      appends wait to become head
-   heads             three rounds of 16 appends over 4 zones whose head appends       none
+   heads             three rounds of 16 appends over 4 zones whose head appends      none
                      translate in 300 trans cycles and the rest in 2 to 4; in two
                      rounds every fourth append is a head, in the third the zones
                      alternate; each round must finish within twice the slow latency
                      plus its beats plus 3000 cycles
-   core_reset        core reset of 28 cycles in mid traffic, then a read in the first  none
-                     ready cycle and an append to a zone that was busy; a reset with
-                     dout and cpl held; a translation of 500 trans cycles outstanding
-                     across the reset followed by 32 appends; a reset swept in steps
-                     of one trans cycle from 6 ns before the translation request to
-                     6 ns after its response
-   trans_reset       translation reset of 16 trans cycles three times with requests    none
+   core_reset        core reset of 28 cycles in mid traffic, then a read in the      none
+                     first ready cycle and an append to a zone that was busy; a
+                     reset with dout and cpl held; a translation of 3000 cycles
+                     outstanding across the reset, then 2 x ``WALKERS`` one-page
+                     appends whose pages take 200 trans cycles, so every walker
+                     holds one while the stale response is owed; the walker's next
+                     request must come after that response and within 12000 cycles;
+                     a reset swept in steps of one trans cycle from 6 ns before the
+                     translation request to 6 ns after its response
+   trans_reset       translation reset of 16 trans cycles three times with requests  none
                      outstanding, once twice in a row; the same sweep with
                      ``trans_rst_n``; one idle translation reset with ``test_mode``
                      at 1, then 6 appends that need translations
-   resets_together   both resets together twice in random traffic; the same sweep     none
+   resets_together   both resets together twice in random traffic; the same sweep    none
                      with both resets
-   random            40 random items over 8 zones: appends of every SGL shape, type 1 none
-                     SGLs, faults, register reads and writes, ZONE_CAP changes,
-                     reserved packets, resets, stalls; random host, translation and
-                     sink settings (seeds 1 to 3)
+   random            40 random items over 8 zones: appends of every SGL shape,       none
+                     type 1 SGLs, faults, register reads and writes, ZONE_CAP
+                     changes, reserved packets, resets, stalls; random host,
+                     translation and sink settings (seeds 1 to 3)
    ================= =============================================================== ==================
 
 Every run also prints ``FIGURE cycles`` with its length in core cycles.

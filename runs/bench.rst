@@ -49,6 +49,20 @@ bar. A STATUS read during a burst once showed 78 tags in use where the
 model allowed 77; that read was taken out of the bench, and whether the
 block or the model was wrong has not been found.
 
+The core_reset run used to show the rule for stale translation IDs only as
+a note, because its stimulus did not always give the stale walker a new
+translation while the old response was owed. It now holds that response
+for about 3,000 core cycles and hands every walker a one-page append after
+the reset, and fails when the stale walker's next request comes before the
+old response or not at all. On the RTL the walker asked again 4 ns after the
+stale response, and every run passed. On a copy of the RTL whose bridge no
+longer holds a request on a stale ID, core_reset failed with "translation
+request id 0 while its request at 4037.000 ns is unanswered", followed by
+data reads that no append needed. Every other run passed on that copy. After a core
+reset, one stale ID holds every walker's translation until its response
+returns, because the request FIFO is in order. The interface specification
+allows this.
+
 At WALKERS = 16 and 24 the bench passes on copies of the RTL with
 ``+walkers=N`` (throughput 88.32% and 86.79%).
 

@@ -21,17 +21,30 @@ config.produce_fills = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.produce_regions = False
+config.routing_suffix = ".NET"
+config.special_routing_suffix = ".SPNET"
 
 layout = db.Layout()
 layout.read(def_file, options)
 
-# standard cells as boxes in the top cell, since the view drops cells this small
+# A routed design is drawn by its signal wires, a placed one by its cells.
+# Standard cells become boxes in the top cell, since the view drops cells
+# this small.
 top = layout.top_cell()
-cells = layout.layer(db.LayerInfo(100, 0, "CELLS"))
-for instance in top.each_inst():
-    box = instance.bbox()
-    if box.height() < 2000:
-        top.shapes(cells).insert(box)
+wire_colours = {"M2.NET": 0x9fb8e0, "M3.NET": 0x7fc08f, "M4.NET": 0xd0a060,
+                "M5.NET": 0xc05050, "M6.NET": 0x8060c0, "M7.NET": 0x303030}
+routed = any(not top.shapes(index).is_empty()
+             for index in layout.layer_indexes()
+             if layout.get_info(index).name in wire_colours)
+if routed:
+    colours = dict(wire_colours, OUTLINE=0x202020)
+else:
+    colours = {"CELLS": 0x4070c0, "PLACEMENT_BLK": 0xe07000, "OUTLINE": 0x202020}
+    cells = layout.layer(db.LayerInfo(100, 0, "CELLS"))
+    for instance in top.each_inst():
+        box = instance.bbox()
+        if box.height() < 2000:
+            top.shapes(cells).insert(box)
 
 # ------------------------------------------------------------------------------
 # Draw
@@ -46,8 +59,7 @@ view.set_config("drop-small-cells-value", "1")
 view.max_hier()
 view.add_missing_layers()
 
-# cell and macro outlines only, so the placement is not hidden under the grid
-colours = {"CELLS": 0x4070c0, "PLACEMENT_BLK": 0xe07000, "OUTLINE": 0x202020}
+# the power grid stays hidden, so the placement or the wires can be seen
 entry = view.begin_layers()
 while not entry.at_end():
     node = entry.current()
@@ -58,7 +70,7 @@ while not entry.at_end():
     if name in colours:
         properties.fill_color = colours[name]
         properties.frame_color = colours[name]
-        properties.dither_pattern = 0 if name == "CELLS" else 1
+        properties.dither_pattern = 1 if name in ("OUTLINE", "PLACEMENT_BLK") else 0
     view.set_layer_properties(entry, properties)
     entry.next()
 view.zoom_fit()

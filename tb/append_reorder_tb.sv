@@ -1160,8 +1160,12 @@ module append_reorder_tb;
 
   task automatic test_core_reset();
     bit [63:0] slow_addr;
+    bit [51:0] stale_page;
+    int        stale_latency;
     int        slow_id;
+    longint    stale_requests;
     longint    start;
+    int        limit;
 
     traffic_defaults();
     u_host.round_trip = 40;
@@ -1197,26 +1201,53 @@ module append_reorder_tb;
     drain();
 
     // Translation outstanding across the reset
-    slow_addr = random_addr(12, 8192);
-    mem.slow_page[52'(slow_addr >> 12)] = 500;
+    stale_latency = int'(3000 * core_period / trans_period);
+    slow_addr     = random_addr(12, 8192);
+    stale_page    = 52'(slow_addr >> 12);
+    mem.slow_page[stale_page] = stale_latency;
     push_raw(5, 1, 2'd0, slow_addr, 24'h1000);
     start = u_xlat.req_count;
     while (u_xlat.req_count == start)
       @(posedge core_clk);
-    slow_id = u_xlat.last_req_id;
+    slow_id        = u_xlat.last_req_id;
+    stale_requests = u_xlat.id_req_count[slow_id];
     cycles(20);
     #(0.2);
     pulse_core();
     wait_clear();
-    for (int i = 0; i < 2 * WALKERS; i++)
-      push_valid(5 + i % 3, 1, 0);
-    drain();
-    if (u_xlat.page_rsp_time.exists(52'(slow_addr >> 12)) &&
-        u_xlat.id_req_time[slow_id] > u_xlat.page_rsp_time[52'(slow_addr >> 12)])
-      $display("core_reset: walker %0d requested again %0.1f ns after its stale response",
-               slow_id, u_xlat.id_req_time[slow_id] - u_xlat.page_rsp_time[52'(slow_addr >> 12)]);
+
+    // Appends for every walker
+    // Each page takes 200 trans cycles, so no walker can finish before the
+    // first WALKERS appends are all handed out, and one of them goes to the
+    // stale walker whichever walker the block picks.
+    start = appends_accepted;
+    for (int i = 0; i < 2 * WALKERS; i++) begin
+      sgl_builder sgl;
+      sgl = valid_sgl(1, 5);
+      mem.slow_page[52'(sgl.block_addr[0] >> 12)] = 200;
+      push_append(5 + i, 1, sgl);
+    end
+    wait_appends(start + WALKERS);
+    if (appends_accepted < start + WALKERS || u_xlat.page_rsp_time.exists(stale_page))
+      fail($sformatf("core_reset: %0d of %0d appends accepted before the stale response of walker %0d",
+                     appends_accepted - start, WALKERS, slow_id));
+
+    // New request of the stale walker
+    limit = 4 * int'(stale_latency * trans_period / core_period);
+    start = core_cycle;
+    while (u_xlat.id_req_count[slow_id] == stale_requests && core_cycle - start < limit)
+      @(posedge core_clk);
+    if (u_xlat.id_req_count[slow_id] == stale_requests)
+      fail($sformatf("core_reset: walker %0d not requested again within %0d cycles after the reset",
+                     slow_id, limit));
+    else if (!u_xlat.page_rsp_time.exists(stale_page) ||
+             u_xlat.id_req_time[slow_id] <= u_xlat.page_rsp_time[stale_page])
+      fail($sformatf("core_reset: walker %0d requested again at %0.3f ns before its stale response",
+                     slow_id, u_xlat.id_req_time[slow_id]));
     else
-      note($sformatf("core_reset: walker %0d was not requested again after its stale response", slow_id));
+      $display("core_reset: walker %0d stale response at %0.3f ns, requested again at %0.3f ns",
+               slow_id, u_xlat.page_rsp_time[stale_page], u_xlat.id_req_time[slow_id]);
+    drain();
 
     // Core reset alone swept around a translation transfer
     reset_sweep(0, 200);

@@ -49,6 +49,7 @@ module xlat_service (
   realtime      last_req_time = 0;
   realtime      last_rsp_time = 0;
   realtime      id_req_time[32];
+  longint       id_req_count[32];
   realtime      page_rsp_time[bit [51:0]];
   bit [51:0]    page_q        = '0;
   bit           pending       = 1'b0;
@@ -68,8 +69,9 @@ module xlat_service (
 
   initial begin
     for (int i = 0; i < 32; i++) begin
-      outstanding[i] = 1'b0;
-      id_req_time[i] = 0;
+      outstanding[i]  = 1'b0;
+      id_req_time[i]  = 0;
+      id_req_count[i] = 0;
     end
   end
 
@@ -127,11 +129,14 @@ module xlat_service (
         last_req_id   = int'(req_id);
         last_req_page = req_addr;
         last_req_time = $realtime;
-        id_req_time[req_id] = $realtime;
+        // An owed response is kept through a core reset and dropped only by trans_rst_n.
         if (req_id >= 5'(WALKERS))
           fail($sformatf("translation request id %0d is not a walker", req_id));
         else if (outstanding[req_id])
-          fail($sformatf("translation request id %0d while its earlier request is unanswered", req_id));
+          fail($sformatf("translation request id %0d while its request at %0.3f ns is unanswered",
+                         req_id, id_req_time[req_id]));
+        id_req_time[req_id] = $realtime;
+        id_req_count[req_id]++;
         if (!mem.touched_page.exists(req_addr))
           fail($sformatf("translation request id %0d for page 0x%013h that no append touches", req_id, req_addr));
         outstanding[req_id] = 1'b1;
