@@ -141,11 +141,60 @@ stopped there.
 5. One detailed-route pass
 ==========================
 
-From route-06 on, the route stage stops after the first detailed-route pass
+From route-06 on, the route stage ends the detailed route early
 (route_end_iteration 1), so that the routed database, its ECO, the final
-views and a full sign-off run can be made in one working day, with the
-markers left by the first pass counted by the sign-off command's routing and
-drc checks. The repair passes are left for a later stage. The route stage
-also moves the 14 registers and clock gates that the tree builder had left
-45 to 102 um from their leaf clock buffer to a nearer leaf at the same depth
-of the same tree, before it routes.
+views and a sign-off run can be made in one working day, with the markers
+left counted by the sign-off command's routing and drc checks. The repair
+passes are left for a later stage. The router counts its passes from 0, so
+an end iteration of 1 runs two passes, the first repair pass included.
+The ECO stage's route ends after pass 0. The route stage also moves the 14
+registers and clock gates that the tree builder had left 45 to 102 um from
+their leaf clock buffer to a nearer leaf at the same depth of the same
+tree, before it routes:
+
+.. code-block:: text
+
+   route: dout_last$_DFF_P_ moves from clkbuf_leaf_17_u_release.dout_clk (89.3 um) to clkbuf_leaf_0_u_release.dout_clk (28.8 um)
+   route: u_xlat.u_pop_gate.u_icg moves from clkbuf_leaf_116_core_clk (101.7 um) to clkbuf_leaf_119_core_clk (27.2 um)
+   route: 14 registers moved to a nearer leaf buffer
+
+route-06 ran the route stage on route-05's global-route database. Its
+global route had no overflow. With the global-route parasitics, setup at SS
+was -21.8 ps and hold -21.1 ps at SS and -33.2 ps at FF (the grt stage had
+mended hold with placement parasitics to +11.3 and +5.0 ps). The first pass
+left 34,801 markers, 30% fewer than route-04's:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34801.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0      0    417      0    489      0
+   EOL                  0      0   1374      0    333      0    231      0     18
+   Metal Spacing      500      0    655      0   1477      0    427      0    518
+   Recheck             13      0   6047      0   4565      0   1401      0    317
+   Short                0      2   1920     63    979     30    304     82    394
+   eolKeepOut           0      0   9189      0   1164      0   1005      0     97
+   [INFO DRT-0267] cpu time = 15:54:28, elapsed time = 02:02:27, memory = 45768.79 (MB), peak = 47813.48 (MB)
+
+.. table:: First detailed-route pass
+
+   =================== ============ ============
+   Markers             route-04     route-06
+   =================== ============ ============
+   M2 eolKeepOut       11,364       9,189
+   M3 metal spacing    6,486        1,477
+   M2 short            3,703        1,920
+   M3 short            1,226        979
+   V3 cut spacing      571          417
+   V4 cut spacing      468          489
+   All                 49,451       34,801
+   Wire length         1,092,758 um 1,077,989 um
+   Vias                1,502,922    1,402,871
+   =================== ============ ============
+
+M3 spacing fell by three quarters with the sparser grid, while the M2
+end-of-line markers, which sit at the cell pins, fell by a fifth only. The
+cut-spacing markers on V3 and V4 did not fall, so the remaining stacks are
+not their main cause. Where the M2 markers stand on the die was not read
+in this run. The second pass was still running when this record was written.
+

@@ -19,33 +19,28 @@ edges, the logic band between them.
 ## Targets and results
 
 Each figure names the run that produced it; runs/README.md has the table of
-runs. **The design is not signed off.** The flow has run through scan
-stitching, the clock trees and global routing with repair (`route-04`); the
-detailed route of `route-04` had not finished when this state was recorded
-(its first pass took 2 h 07 min at 8 threads and left 49,451 markers, with a
-peak of 47.7 GB of memory on a 48 GB machine, and it was stopped in its
-second pass), so the full sign-off run on the routed design has not been
-made. On the clock-tree database the sign-off command's structure,
-crossings, equiv, rtl, size and gatesim checks passed (run `probe-cts` in
-runs/signoff.rst). `scan-sim` and `xcheck` pass on the clock-tree netlist
-(16 chains shifted through the tree and its 16,422 hold buffers; no control output unknown
-after reset, cmd_ready up at core_clk edge 259 after reset). Every item
-that fails is listed in signoff/pending with its figure and cause.
+runs. **The design is not signed off.** The flow runs from the RTL through
+scan stitching, the clock trees, global routing with repair and the first
+detailed-route passes (`route-06`). The first pass left 34,801 router markers
+(2 h 02 min at 8 threads, 47.8 GB peak), and the route stage stops after its
+next pass, so the routed database still carries markers and the full
+sign-off run has not been made on a clean layout. Every item that fails is
+listed in signoff/pending with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, func, after the tree (flow report) | no negative slack | +0.0146 ns, TNS 0 (placement parasitics after hold repair) | `route-04` |
-| Setup at SS with OCV, func, at global route (flow report) | no negative slack | +0.00003 ns after repair, from -0.0706 ns | `route-02` |
-| Hold at SS and FF with OCV (flow report) | no negative slack | +0.0067 ns SS, +0.0050 ns FF | `route-04` |
-| Setup and hold, both modes, every corner, extracted (sign-off) | no negative slack | not run (detailed route unfinished) | |
+| Setup at SS with OCV, func, after the tree (flow report) | no negative slack | +0.0034 ns, TNS 0 (placement parasitics) | `cts-03` |
+| Setup at SS with OCV, func, at global route (flow report) | no negative slack | +0.0008 ns after repair, from -0.2022 ns | `route-05` |
+| Hold at SS and FF with OCV (flow report) | no negative slack | +0.0113 ns SS, +0.0050 ns FF (placement parasitics); -0.0211 ns SS, -0.0332 ns FF with the route stage's global-route parasitics | `route-05`, `route-06` |
+| Setup and hold, both modes, every corner, extracted (sign-off) | no negative slack | not run on a routed layout | |
 | Throughput, `+test=workload` | >= 99.5% | 88.40% (open, see below) | `bench-03` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03` |
-| No removed cell in any netlist | none | none in the synthesized, placed, clock-tree and global-route netlists (`check_cells`); routed and final not built yet | `route-04` |
+| No removed cell in any netlist | none | none in the synthesized, placed, clock-tree and global-route netlists (`check_cells`); routed, ECO and final netlists not checked yet | `route-04` |
 | SLVT share of instances | <= 35% | 8.6% synthesized, 3.5% placed, 3.0% after the tree and after global-route repair | `route-04` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% (core 223.9 x 291.6 um) | `place-03` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7 (global route); detailed route unfinished | `route-04` |
-| Static IR drop per rail | <= 3% | not run (needs the routed design) | |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 34,801 router markers after the first detailed-route pass | `route-06` |
+| Static IR drop per rail | <= 3% | not run on a routed layout | |
 
 ## Sign-off
 
@@ -99,7 +94,7 @@ The project needs these tools on the PATH: `signoff` (the sign-off command),
 | Command | What it does |
 |---|---|
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
-| `make synth floorplan pdn place scan cts grt route final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder |
+| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: timing repair on the routed, extracted database, and a route of the touched nets) |
 | `make bench` | runs the twelve bench runs on the RTL with Verilator |
 | `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL |
 | `make model` | runs the Murphi ordering models (outside CI) |
