@@ -194,7 +194,7 @@ left 34,801 markers, 30% fewer than route-04's:
 
 M3 spacing fell by three quarters with the sparser grid, while the M2
 end-of-line markers, which sit at the cell pins, fell by a fifth only. The
-cut-spacing markers on V3 and V4 did not fall, so the remaining stacks are
-not their main cause. Where the M2 markers stand on the die was not read
+V4 cut-spacing markers did not fall with 2.5 times fewer stacks, so the
+stacks are not their main cause. Where the M2 markers stand on the die was not read
 in this run. The second pass was still running when this record was written.
 
