@@ -24,8 +24,9 @@ scan stitching, the clock trees, global routing with repair and the first
 detailed-route passes (`route-06`). The first pass left 34,801 router markers
 (2 h 02 min at 8 threads, 47.8 GB peak), and the route stage stops after its
 next pass, so the routed database still carries markers and the full
-sign-off run has not been made on a clean layout. Every item that fails is
-listed in signoff/pending with its figure and cause.
+sign-off run has not been made on a routed layout. Each item that the
+sign-off command has found failing is listed in signoff/pending with its
+figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,7 +34,7 @@ listed in signoff/pending with its figure and cause.
 | Setup at SS with OCV, func, at global route (flow report) | no negative slack | +0.0008 ns after repair, from -0.2022 ns | `route-05` |
 | Hold at SS and FF with OCV (flow report) | no negative slack | +0.0113 ns SS, +0.0050 ns FF (placement parasitics); -0.0211 ns SS, -0.0332 ns FF with the route stage's global-route parasitics | `route-05`, `route-06` |
 | Setup and hold, both modes, every corner, extracted (sign-off) | no negative slack | not run on a routed layout | |
-| Throughput, `+test=workload` | >= 99.5% | 88.40% (open, see below) | `bench-03` |
+| Throughput, `+test=workload` | >= 99.5% | 88.40% (open, in signoff/pending with its cause; runs/bench.rst, section 2) | `bench-03` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03` |
 | No removed cell in any netlist | none | none in the synthesized, placed, clock-tree and global-route netlists (`check_cells`); routed, ECO and final netlists not checked yet | `route-04` |
