@@ -195,6 +195,30 @@ left 34,801 markers, 30% fewer than route-04's:
 M3 spacing fell by three quarters with the sparser grid, while the M2
 end-of-line markers, which sit at the cell pins, fell by a fifth only. The
 V4 cut-spacing markers did not fall with 2.5 times fewer stacks, so the
-stacks are not their main cause. Where the M2 markers stand on the die was not read
-in this run. The second pass was still running when this record was written.
+stacks are not their main cause.
+
+The second pass (router iteration 1) repaired most of them. It took 3 h 01
+min, partly from swap (47.3 GB at 90%), and left 3,972 markers, with no
+antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3972.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   CutSpcTbl            0      0      0      0    122      0     56      0     31
+   EOL                  0    181      0     52      0     24      0      5      0
+   Metal Spacing      164     62      0    480      0     76      0     46      0
+   Recheck              7    587      0    459      0     66      0      1      0
+   Short                0     70      3    132      0     37      0      1      0
+   eolKeepOut           0    960      0    188      0    104      0     18      0
+   [INFO DRT-0267] cpu time = 39:25:10, elapsed time = 05:03:18, memory = 45339.84 (MB), peak = 47813.48 (MB)
+   route: 0 antenna violations
+
+Binned by 20 um squares from 7_route_drc.rpt, the markers lie in the logic
+band between the macro rows (y from 80 to 200 um holds 3,214 of them) and
+mostly in its eastern half, where the release lanes, the staging read mux
+and the data-out registers sit. The densest squares hold 137 markers (x 120
+to 140 um, y 120 to 140 um, and x 160 to 180 um, y 100 to 120 um). The
+routed database (1,074,310 um of wire) is the input of the ECO stage, which
+had not run when this record was written.
 

@@ -22,9 +22,10 @@ Each figure names the run that produced it; runs/README.md has the table of
 runs. **The design is not signed off.** The flow runs from the RTL through
 scan stitching, the clock trees, global routing with repair and the first
 detailed-route passes (`route-06`). The first pass left 34,801 router markers
-(2 h 02 min at 8 threads, 47.8 GB peak), and the route stage stops after its
-next pass, so the routed database still carries markers and the full
-sign-off run has not been made on a routed layout. Each item that the
+and the second 3,972 (5 h 03 min at 8 threads in all, 47.8 GB peak). The
+route stage stops there, so the routed database still carries markers, and
+the ECO stage, the final views and the full sign-off run have not been made
+on it yet. Each item that the
 sign-off command has found failing is listed in signoff/pending with its
 figure and cause.
 
@@ -40,7 +41,7 @@ figure and cause.
 | No removed cell in any netlist | none | none in the synthesized, placed, clock-tree and global-route netlists (`check_cells`); routed, ECO and final netlists not checked yet | `route-04` |
 | SLVT share of instances | <= 35% | 8.6% synthesized, 3.5% placed, 3.0% after the tree and after global-route repair | `route-04` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% (core 223.9 x 291.6 um) | `place-03` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 34,801 router markers after the first detailed-route pass | `route-06` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 3,972 router markers after the second detailed-route pass, no antenna violation | `route-06` |
 | Static IR drop per rail | <= 3% | not run on a routed layout | |
 
 ## Sign-off
