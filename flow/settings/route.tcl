@@ -4,9 +4,10 @@
 
 # A register further than a clock cluster's diameter from its leaf buffer
 set clock_sink_reach_um    40
-# The first pass alone took over 1.5 hours with about 35,000 markers left
-# (route-04, route-05), so the stage stops after it and the repair passes
-# are left to a later stage
+# The first pass takes about 2 hours and leaves about 35,000 markers
+# (route-04, route-06). The stage ends after the next pass (the router counts
+# from 0), which took 3 hours and left 3,972 in route-06, and the remaining
+# repair is left to a later stage.
 set route_end_iteration    1
 # The router peaked at 47.7 GB at 8 threads on this design (route-04)
 set route_threads          8
