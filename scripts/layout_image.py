@@ -23,6 +23,7 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_regions = False
 config.routing_suffix = ".NET"
 config.special_routing_suffix = ".SPNET"
+config.special_routing_datatype = 50
 
 layout = db.Layout()
 layout.read(def_file, options)
@@ -33,9 +34,16 @@ layout.read(def_file, options)
 top = layout.top_cell()
 wire_colours = {"M2.NET": 0x9fb8e0, "M3.NET": 0x7fc08f, "M4.NET": 0xd0a060,
                 "M5.NET": 0xc05050, "M6.NET": 0x8060c0, "M7.NET": 0x303030}
+# the reader joins the names of one layer and datatype with semicolons
+def colour_name(index):
+    for part in layout.get_info(index).name.split(";"):
+        if part in wire_colours or part in ("CELLS", "PLACEMENT_BLK", "OUTLINE"):
+            return part
+    return ""
+
 routed = any(not top.shapes(index).is_empty()
              for index in layout.layer_indexes()
-             if layout.get_info(index).name in wire_colours)
+             if colour_name(index) in wire_colours)
 if routed:
     colours = dict(wire_colours, OUTLINE=0x202020)
 else:
@@ -64,7 +72,7 @@ entry = view.begin_layers()
 while not entry.at_end():
     node = entry.current()
     index = node.layer_index()
-    name = layout.get_info(index).name if index >= 0 else ""
+    name = colour_name(index) if index >= 0 else ""
     properties = node.dup()
     properties.visible = name in colours
     if name in colours:

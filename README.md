@@ -10,11 +10,13 @@ followed by a completion that carries the LBA. It is one flat level on ASAP7
 with the yield-approved (restricted) cell list, at 850 MHz, with 18 SRAM
 macros.
 
-![Placed layout](runs/layout_place.png)
+![Routed layout](runs/layout_route.png)
 
-The picture shows the placed design of run `place-03` (standard cells in
-blue, macro outlines in orange): two macro rows along the north and south
-edges, the logic band between them.
+The picture shows the signal wires of run `route-06` after its second
+detailed-route pass (M2 light blue, M3 green, M4 ochre, M5 red, M6 violet,
+M7 black; power grid hidden), made by `make image IMAGE_STAGE=7_route`. The
+macro rows lie along the north and south edges with the logic band between
+them, and M6 runs over the staging macros.
 
 ## Targets and results
 
