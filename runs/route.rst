@@ -222,3 +222,20 @@ to 140 um, y 120 to 140 um, and x 160 to 180 um, y 100 to 120 um). The
 routed database (1,074,310 um of wire) is the input of the ECO stage, which
 had not run when this record was written.
 
+As a probe (probe-route), the finish stage ran on a copy of route-06's
+database in place of the ECO's. Its first try stopped at filler placement
+(DPL-0050, no filler for LVT) and the finish settings now name fillers of
+all three flavours. The second try placed 780,133 fillers and extracted
+125,973 nets. The flow's own report with that extraction, before any ECO:
+
+.. code-block:: text
+
+   === final
+   Design area 38688 um^2 59% utilization.
+   SS setup: worst slack -10.6 ps, total negative slack -25.7 ps
+   FF setup: worst slack 263.8 ps, total negative slack 0.0 ps
+   SS hold: worst slack -35.0 ps
+   FF hold: worst slack -29.5 ps
+
+No sign-off check was run on the probe.
+

@@ -36,7 +36,7 @@ figure and cause.
 | Setup at SS with OCV, func, after the tree (flow report) | no negative slack | +0.0034 ns, TNS 0 (placement parasitics) | `cts-03` |
 | Setup at SS with OCV, func, at global route (flow report) | no negative slack | +0.0008 ns after repair, from -0.2022 ns | `route-05` |
 | Hold at SS and FF with OCV (flow report) | no negative slack | +0.0113 ns SS, +0.0050 ns FF (placement parasitics); -0.0211 ns SS, -0.0332 ns FF with the route stage's global-route parasitics | `route-05`, `route-06` |
-| Setup and hold, both modes, every corner, extracted (sign-off) | no negative slack | not run on a routed layout | |
+| Setup and hold, both modes, every corner, extracted (sign-off) | no negative slack | not run by the sign-off command; the flow's own report with extracted parasitics before any ECO reads SS setup -0.0106 ns (TNS -0.026 ns), hold -0.0350 ns SS and -0.0295 ns FF, func | `probe-route` |
 | Throughput, `+test=workload` | >= 99.5% | 88.40% (open, in signoff/pending with its cause; runs/bench.rst, section 2) | `bench-03` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03` |

@@ -29,6 +29,7 @@ area from the flow's report.
 | cts-03 | 225adbe | clock tree and repair (SRAM clock buffers by the pin), from the placement of route-05 | 10 | 96,883 | +0.0034 | 0 | -0.066 | | | 38,265 | cts.rst |
 | route-05 | 10683f2 and 225adbe | power grid with M5 straps at 5.4 um, placement, scan, cts-03, global route and repair (grt stage); detailed route stopped at 30% of its first pass (7,155 markers) | 10 | 96,883 | +0.0008 | 0 | +0.005 | 0 | | 38,688 | route.rst |
 | route-06 | a06f8fd | route stage on route-05's global route: 14 far clock sinks moved, 34,801 markers after the first detailed-route pass (2 h 02 min, 47.8 GB), 3,972 after the second (5 h 03 min in all) | 10 | 96,883 | -0.0218 (GR parasitics) | -0.738 | -0.0332 (GR parasitics) | 0 | 3,972 router markers | | route.rst |
+| probe-route | 3b7daae | finish stage on a copy of route-06's database, no ECO: fillers, final netlist, extraction | 10 | 96,883 | -0.0106 (extracted, flow report) | -0.026 | -0.0350 | | 3,972 router markers | 38,688 | route.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
