@@ -32,8 +32,11 @@ source [file join [file dirname [info script]] common.sdc]
 # ------------------------------------------------------------------------------
 # Test (North)
 # ------------------------------------------------------------------------------
-# Scan chains run through both domains, so each scan port is timed against both
-# clocks.
-set scan_ports {scan_in[*] scan_out[*]}
-set_interface_delay $core_outside 2000 $scan_ports
-set_interface_delay $trans_outside 2000 $scan_ports -add_delay
+# Chains 0 to 14 shift on core_clk and chain 15 on trans_clk, so each scan
+# port is timed against its own chain's clock
+set core_scan_ports {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_interface_delay $core_outside 2000 $core_scan_ports
+set_interface_delay $trans_outside 2000 {scan_in[15] scan_out[15]}
