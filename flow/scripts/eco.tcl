@@ -20,60 +20,84 @@ foreach corner $repair_corners {
 }
 report_stage "routed, extracted"
 
-set missed 0
-foreach corner $repair_corners {
-    set hold [sta::worst_slack -min -corner $corner]
-    puts [format "%s hold: worst slack %.1f ps" $corner $hold]
-    if {$hold < 0 || [sta::worst_slack -max -corner $corner] < 0} { set missed 1 }
-}
-if {!$missed} {
-    puts "eco: setup and hold met at every repair corner, database unchanged"
-    write_db $build_dir/7_eco.odb
-    exit 0
+proc slew_violators {} {
+    sta::with_output_to_variable report {
+        report_check_types -max_slew -violators -digits 4
+    }
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} { lappend pins [lindex $line 0] }
+    }
+    return [lsort -unique $pins]
 }
 
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-# The routed cells stay locked; only new buffers and resized cells are
-# placed, and only the nets on their pins lose their wires and are routed again.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
-    $inst setPlacementStatus LOCKED
 }
 
+# ------------------------------------------------------------------------------
+# Setup by threshold swaps
+# ------------------------------------------------------------------------------
+# A detailed route started on a loaded database routes every net again in
+# this router (10% of the first pass took 9 min 55 s and 28 GB on route-06),
+# so the ECO makes only changes that keep every wire. The threshold flavours
+# of a cell share one layout apart from the implant layers.
+# A cell swap with no incremental global route open crashes the router's
+# callback (signal 11 in GlobalRouter::addDirtyNet)
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_pct
-detailed_placement -max_displacement $eco_displacement_um
+repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_size_down -skip_last_gasp
 
+# ------------------------------------------------------------------------------
+# Slew by threshold swaps
+# ------------------------------------------------------------------------------
+# The driver of each pin over its slew limit moves to the next faster flavour
+set swapped {}
+foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set inst [get_cells -of_objects $driver]
+        set name [get_full_name $inst]
+        set cell [get_property $inst ref_name]
+        if {[dict exists $swapped $name]} continue
+        foreach {from to} $eco_faster_flavour {
+            if {[string match "*$from" $cell]} {
+                set faster "[string range $cell 0 end-[string length $from]]$to"
+                replace_cell $name $faster
+                dict set swapped $name $faster
+                puts "eco: $name $cell -> $faster for the slew at $pin_name"
+                break
+            }
+        }
+    }
+}
+global_route -end_incremental
+set left [llength [slew_violators]]
+puts "eco: [dict size $swapped] drivers swapped for slew, $left pins still over"
+
+# ------------------------------------------------------------------------------
+# Every change keeps its layout
+# ------------------------------------------------------------------------------
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set kept [expr {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]}]
-    $inst setPlacementStatus PLACED
-    if {$kept} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} { error "eco: new instance $name" }
+    set old [dict get $before $name]
+    if {$old eq $master} continue
+    regsub {_(R|L|SL)$} $old {} old_base
+    regsub {_(R|L|SL)$} $master {} new_base
+    if {$old_base ne $new_base} { error "eco: $name changed from $old to $master, not a threshold swap" }
     incr changed
 }
-puts "eco: $changed cells added or resized"
-global_route -end_incremental
-global_connect
+if {[llength [$block getInsts]] != [dict size $before]} { error "eco: instances removed" }
+puts "eco: $changed threshold swaps"
 
-# ------------------------------------------------------------------------------
-# Detailed route of the touched nets
-# ------------------------------------------------------------------------------
-set_thread_count $eco_threads
-detailed_route -output_drc $build_dir/7_eco_drc.rpt -droute_end_iter $eco_end_iteration -verbose 1
-
-set antenna_violations [check_antennas -report_file $build_dir/7_eco_antenna.rpt]
-puts "eco: $antenna_violations antenna violations"
-if {$antenna_violations} { error "antenna violations after the ECO route" }
+report_stage "after the ECO"
+foreach corner $repair_corners {
+    puts [format "%s hold: worst slack %.1f ps, not repaired by the ECO" $corner [sta::worst_slack -min -corner $corner]]
+}
 
 write_db $build_dir/7_eco.odb
