@@ -124,7 +124,8 @@ lappend chains {*}[order_chains [scan_units $trans_flops] 1]
 # Stitching
 # ------------------------------------------------------------------------------
 # scan_out stands tied low in the RTL: its tie cell goes, and the last flop's
-# QN drives the port. SDFH has only QN, so every stage inverts.
+# QN drives the port through a buffer placed at the port, which the tree
+# stage legalizes. SDFH has only QN, so every stage inverts.
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} { error "no port $name" }
@@ -136,6 +137,8 @@ proc port_net {name} {
     return $net
 }
 
+set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set core [$block getCoreArea]
 set stitched 0
 set chain_index 0
 foreach flops $chains {
@@ -151,7 +154,6 @@ foreach flops $chains {
     set out [$block findBTerm "scan_out\[$chain_index\]"]
     set tied [$out getNet]
     $out disconnect
-    $out connect $previous
     if {$tied ne "NULL"} {
         foreach iterm [$tied getITerms] {
             set driver [$iterm getInst]
@@ -159,6 +161,17 @@ foreach flops $chains {
         }
         if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} { odb::dbNet_destroy $tied }
     }
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain_index"]
+    set port_net [odb::dbNet_create $block "scan_out\[$chain_index\]"]
+    if {$port_net eq "NULL"} { error "scan: net scan_out\[$chain_index\] exists" }
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out connect $port_net
+    set pin [$out getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     puts [format "scan: chain %2d, %5d flops, last %s" $chain_index [llength $flops] [[lindex $flops end] getName]]
     incr chain_index
 }
@@ -179,5 +192,6 @@ foreach flops $chains {
 }
 close $channel
 
+global_connect
 write_db $build_dir/5_scan.odb
 write_verilog $build_dir/5_scan.v
