@@ -162,9 +162,9 @@ $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.odb
 	  --reference-dir $(BUILD_DIR) > $(BUILD_DIR)/8_gds.log
 	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/8_final.def \
 	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)" \
-	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(basename $@).new.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/8_gds.log 2>&1
-	@mv -f $@.new $@
+	@mv -f $(basename $@).new.gds $@
 	@grep -E "ERROR|WARNING" $(BUILD_DIR)/8_gds.log | head -20 || true
 
 # ------------------------------------------------------------------------------
