@@ -1,0 +1,120 @@
+.. =============================================================================
+.. eco.rst  Runs of the ECO stage on the routed database
+.. =============================================================================
+
+=====================================================
+ECO Runs
+=====================================================
+
+1. Hold buffers and a route of the touched nets
+===============================================
+
+The ECO stage was first written to repair setup and hold on the extracted
+routed database, lock the routed cells, legalize only the new ones and
+route the nets on their pins again. eco-01 ran it on route-06's database.
+With its extraction the flow's report read SS setup -10.6 ps and hold
+-35.0 ps at SS and -29.5 ps at FF. Setup repair swapped 25 cells to a faster
+threshold, and hold repair inserted 739 buffers. Legalization then stopped
+on one of them:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 25 instances: 0 up, 0 up match, 0 down, 25 VT
+   [INFO RSZ-0046] Found 1305 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 739 hold buffers.
+   [INFO DPL-0005] Max displacement: +/- 370 sites horizontally, +/- 74 rows vertically.
+   [INFO DPL-0035]  hold42261
+   [ERROR DPL-0036] Detailed placement failed.
+
+eco-02 allowed the new cells to move 60 um. Legalization passed, 1,402
+cells were counted as added or resized, and the router started. Its pin
+access covered only 5,303 pins, but its first pass then worked through the
+whole die as on a fresh route:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:09:55, memory = 28415.61 (MB).
+
+route-06's own first pass had reached 10% after 4 min 48 s and taken 2 h
+02 min in all, leaving 34,801 markers. In this router a detailed route
+started on a database read from disk routes every net again, so a route
+of the touched nets costs a whole new route of the die and undoes the
+repair passes. eco-02 was stopped there.
+
+2. Threshold swaps only
+=======================
+
+The flavours of an ASAP7 cell share one layout apart from the implant
+layers (the LEF views of BUFx2 in R, L and SL differ only in the RVT, LVT
+and SLVT obstruction layers), so a threshold swap keeps every wire. The ECO
+stage now makes only such swaps: setup repair with the vt_swap move alone,
+and a swap of the driver of each pin over its slew limit to the next faster
+flavour. It stops if any instance has been added, removed or changed in
+anything but its flavour. Hold is reported and not repaired.
+
+eco-03 crashed in its first swap, because the global router's callback on a
+changed cell has nothing to update when no incremental global route is open:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+eco-04 opens an incremental global route around the swaps and ran in 7 min
+20 s at 8 threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 25 instances: 0 up, 0 up match, 0 down, 25 VT
+   eco: place17934 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL for the slew at u_release.g_lane[1].u_lane.g_tag[14].consumed[0]$_DFF_P_/SE
+   eco: 4 drivers swapped for slew, 11 pins still over
+   eco: 29 threshold swaps
+   === after the ECO
+   SS setup: worst slack 11.8 ps, total negative slack 0.0 ps
+   SS hold: worst slack -35.0 ps, not repaired by the ECO
+   FF hold: worst slack -29.5 ps, not repaired by the ECO
+
+.. table:: Flow report before and after eco-04 (func with the scan pins free, extracted)
+
+   ================ ============ ============
+   Figure           Before       After
+   ================ ============ ============
+   SS setup WNS     -10.6 ps     +11.8 ps
+   SS setup TNS     -25.7 ps     0
+   SS hold WNS      -35.0 ps     -35.0 ps
+   FF hold WNS      -29.5 ps     -29.5 ps
+   SLVT instances   3,955 (3.0%) 3,982 (3.0%)
+   ================ ============ ============
+
+On probe-route, the sign-off command had found 28 pins over their slew
+limit at SS, 24 of them on net17933, a scan-enable net of
+release lane 1 with 50 loads driven by place17934 (a BUFx5 of the L
+flavour, now SL). Its worst pin read 320.7 ps at TT and 320.2 ps at FF,
+so the wire rather than the driver sets the slew, and only a buffer would
+mend it.
+
+3. Consequences for the flow
+============================
+
+Hold on the routed database cannot be mended by this ECO. The grt stage
+repairs hold with placement parasitics (+5.0 ps at FF after route-05's
+repair), while extraction reads -29.5 ps at FF and -35.0 ps at SS. The
+route stage's own global route, with its parasitics, had already read
+-33.2 ps at FF and -21.1 ps at SS. The worst paths are scan shift links
+between flops under different clock gates of one release lane and scan
+inputs into their first flop. In one such path (u_release lane 0, tag 3 to
+tag 7) the capture clock's last gated buffer drives 19.7 fF with 56 ps of
+delay against 20 ps on the launch side. Hold therefore has to be repaired
+before the detailed route, with a margin that covers the difference, and
+this needs a new run from the grt stage. Until then it stands in
+signoff/pending.
+
+A rebuild of the flow is needed in any case, since the scan-port
+constraints and the scan stage (a buffer at every scan_out port) changed
+after route-06. The database that sign-off read in this session is
+route-06's, made with the earlier files, followed by the current ECO and
+finish stages run by hand on it.

@@ -98,7 +98,7 @@ The project needs these tools on the PATH: `signoff` (the sign-off command),
 | Command | What it does |
 |---|---|
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
-| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: timing repair on the routed, extracted database, and a route of the touched nets) |
+| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: threshold swaps on the routed, extracted database for setup and slew, which keep every wire) |
 | `make bench` | runs the twelve bench runs on the RTL with Verilator |
 | `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL |
 | `make model` | runs the Murphi ordering models (outside CI) |

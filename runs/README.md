@@ -30,6 +30,10 @@ area from the flow's report.
 | route-05 | 10683f2 and 225adbe | power grid with M5 straps at 5.4 um, placement, scan, cts-03, global route and repair (grt stage); detailed route stopped at 30% of its first pass (7,155 markers) | 10 | 96,883 | +0.0008 | 0 | +0.005 | 0 | | 38,688 | route.rst |
 | route-06 | a06f8fd | route stage on route-05's global route: 14 far clock sinks moved, 34,801 markers after the first detailed-route pass (2 h 02 min, 47.8 GB), 3,972 after the second (5 h 03 min in all) | 10 | 96,883 | -0.0218 (GR parasitics) | -0.738 | -0.0332 (GR parasitics) | 0 | 3,972 router markers | | route.rst |
 | probe-route | 3b7daae | finish stage on a copy of route-06's database, no ECO: fillers, final netlist, extraction | 10 | 96,883 | -0.0106 (extracted, flow report) | -0.026 | -0.0350 | | 3,972 router markers | 38,688 | route.rst |
+| eco-01 | 6cab364 (working copy) | ECO on route-06: 25 threshold swaps, 739 hold buffers, stopped in legalization (DPL-0036) | 10 | 96,883 | -0.0106 before repair | -0.026 | -0.0350 | | | | eco.rst |
+| eco-02 | 6cab364 (working copy) | ECO with 60 um displacement: the router's first pass rerouted the whole die (10% in 9 min 55 s), stopped | 10 | 96,883 | | | | | | | eco.rst |
+| eco-03 | 6cab364 (working copy) | ECO of threshold swaps only, crashed in the first swap (signal 11 in the global router's callback) | 10 | 96,883 | | | | | | | eco.rst |
+| eco-04 | 71f3295 | ECO of threshold swaps only on route-06: 29 swaps, setup met at SS in the flow's report, hold not repaired | 10 | 96,883 | +0.0118 (extracted, flow report) | 0 | -0.0350 | | 3,972 router markers | 38,688 | eco.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
