@@ -124,6 +124,33 @@ report_stage "global route"
 foreach corner $repair_corners {
     puts [format "%s hold: worst slack %.1f ps" $corner [sta::worst_slack -min -corner $corner]]
 }
+
+# ------------------------------------------------------------------------------
+# Repair with global-route parasitics
+# ------------------------------------------------------------------------------
+# The grt stage mends hold with placement parasitics, which read +5.0 ps at
+# FF where this global route read -33.2 ps and the routed extraction -29.5 ps
+# (route-06). The ECO can only swap thresholds on the routed database, so
+# setup and hold are repaired here, before the detailed route, and the new
+# cells are legalized with their nets routed again. Every placed cell is
+# locked first, because a legalization that also moved the tree and the
+# registers to make room left hold at -32.2 ps at FF again.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+repair_timing -setup -setup_margin $route_setup_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $route_hold_buffer_pct
+global_route -start_incremental
+detailed_placement -max_displacement $route_repair_displacement_um
+global_route -end_incremental
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+estimate_parasitics -global_routing
+report_stage "repair after global route"
+foreach corner $repair_corners {
+    puts [format "%s hold: worst slack %.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+}
 write_db $build_dir/7_global_route.odb
 
 # ------------------------------------------------------------------------------
