@@ -12,11 +12,10 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/7_eco_routed.spef
+# The route stage extracts after saving its database, since extraction
+# removes the router's patches, which this stage must keep
 foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/7_eco_routed.spef
+    read_spef -corner $corner $build_dir/7_route.spef
 }
 report_stage "routed, extracted"
 

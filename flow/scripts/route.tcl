@@ -166,3 +166,13 @@ puts "route: $antenna_violations antenna violations"
 if {$antenna_violations} { error "antenna violations after detailed route" }
 
 write_db $build_dir/7_route.odb
+
+# ------------------------------------------------------------------------------
+# Parasitics for the ECO
+# ------------------------------------------------------------------------------
+# Extraction removes the router's patches from the wires (211,861 in the DEF
+# of route-06's database, 16 after eco-04 had extracted and saved it), so it
+# runs once the database is written, and the ECO reads its SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/7_route.spef

@@ -11,3 +11,5 @@ set clock_sink_reach_um    40
 set route_end_iteration    1
 # The router peaked at 47.7 GB at 8 threads on this design (route-04)
 set route_threads          8
+# Extraction rules for the SPEF that the ECO reads
+set rcx_rules              $platform/rcx_patterns.rules
