@@ -109,9 +109,9 @@ between flops under different clock gates of one release lane and scan
 inputs into their first flop. In one such path (u_release lane 0, tag 3 to
 tag 7) the capture clock's last gated buffer drives 19.7 fF with 56 ps of
 delay against 20 ps on the launch side. Hold therefore has to be repaired
-before the detailed route, with a margin that covers the difference, and
-this needs a new run from the grt stage. Until then it stands in
-signoff/pending.
+before the detailed route. The route stage now does so with its own
+global-route parasitics (route.rst, section 6), which needs a new detailed
+route. Until then hold stands in signoff/pending.
 
 A rebuild of the flow is needed in any case, since the scan-port
 constraints and the scan stage (a buffer at every scan_out port) changed

@@ -239,3 +239,65 @@ all three flavours. The second try placed 780,133 fillers and extracted
 
 No sign-off check was run on the probe.
 
+
+6. Repair before the detailed route
+===================================
+
+route-06's hold misses after extraction (-35.0 ps at SS, -29.5 ps at FF in
+the flow's report) could not be mended on the routed database (eco.rst). A
+blanket margin in the grt stage's hold repair was ruled out by a count on
+its database with placement parasitics: at FF, 2,989 endpoints have less
+than 10 ps of hold slack, 20,856 less than 20 ps and 32,375 less than
+40 ps.
+
+Three probes then ran on copies of route-06's grt database, at 4 threads:
+
+* probe-grt-hold: route-06's saved global-route database, routed again
+  (4 min 40 s), repaired for hold with global-route parasitics: 849 buffers
+  in 528 s, and hold +6.7 ps at SS and +5.0 ps at FF before legalization.
+  The grt stage's note that such a repair does not finish no longer held.
+* route-pre-01: the route stage up to its detailed route, with a setup and
+  hold repair after its global route and a legalization of all cells. The
+  legalization undid the repair:
+
+.. code-block:: text
+
+   === global route
+   SS setup: worst slack -21.8 ps, total negative slack -738.2 ps
+   SS hold: worst slack -21.1 ps
+   FF hold: worst slack -33.2 ps
+   [INFO RSZ-0051] Resized 45 instances: 4 up, 0 up match, 0 down, 41 VT
+   [INFO RSZ-0032] Inserted 852 hold buffers.
+   === repair after global route
+   SS setup: worst slack -92.9 ps, total negative slack -223.3 ps
+   SS hold: worst slack -19.1 ps
+   FF hold: worst slack -32.2 ps
+
+* route-pre-02: the same with every placed cell locked while the repair
+  cells are legalized (up to 60 um away), in 19 min 56 s:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 46 instances: 4 up, 0 up match, 0 down, 42 VT
+   [INFO RSZ-0032] Inserted 852 hold buffers.
+   [INFO DPL-0005] Max displacement: +/- 1111 sites horizontally, +/- 222 rows vertically.
+   === repair after global route
+   SS setup: worst slack 5.3 ps, total negative slack 0.0 ps
+   SS hold: worst slack 6.7 ps
+   FF hold: worst slack 5.0 ps
+
+.. table:: Route stage before its detailed route (global-route parasitics)
+
+   ============ ========== ============== ==============
+   Figure       route-06   route-pre-01   route-pre-02
+   ============ ========== ============== ==============
+   SS setup     -21.8 ps   -92.9 ps       +5.3 ps
+   SS hold      -21.1 ps   -19.1 ps       +6.7 ps
+   FF hold      -33.2 ps   -32.2 ps       +5.0 ps
+   ============ ========== ============== ==============
+
+The route stage now repairs in this way before it routes. The legalization
+at its start, which places the grt stage's hold buffers, still lets every
+cell move, and is the likely source of the difference between the grt
+stage's +5.0 ps and the -33.2 ps of the route stage's global route. This
+is not yet measured. No detailed route has run with the new stage.

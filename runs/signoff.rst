@@ -42,9 +42,101 @@ and xlat_rsp_ready at trans_clk edge 3 (2,202 samples, 34 s of simulation).
 check_cells passed on 6_cts.v (SLVT 3.0%) and on the netlist of route-04's
 grt stage (131,579 cells, SLVT 3.0%).
 
-2. Full run
+2. Timing checks on probe-route
+===============================
+
+The timing groups of the sign-off command (corners, parasitics, slack,
+clocks, electrical) ran on probe-route's final database, before any ECO,
+through a copy of the configuration that named it (3 cores, 81 min for
+the clocks check alone). Three findings changed the project files:
+
+.. code-block:: text
+
+   fail setup/shift/SS: -1.5274 ns (at least 0), scan_in[15] to u_xlat.u_response_fifo.g_entry[3].stored[7]$_DFF_P_/SI; 16 of 54858 endpoints miss, by 18.33 ns in all
+   fail output_setup/shift/SS: -1.1142 ns (at least 0), u_xlat.u_response_fifo.g_entry[2].stored[46]$_DFF_P_/QN to scan_out[15]; 16 of 589 endpoints miss, by 16.41 ns in all
+   fail slew/func/SS: 28 pins over; worst u_release.g_lane[1].u_lane.g_tag[8].u_progress_gate.u_icg/SE 0.3432 ns (at most 0.32)
+   fail port_buffers: 33 ports meet logic with no buffer or pad between: scan_out[12], scan_out[14], scan_out[4], scan_out[5], scan_out[6] and 28 more
+
+The constraints timed every scan port against both clocks, so scan_in[15]
+(chain 15, on trans_clk) also had a core_clk budget, and the path fell
+under the one-period bound between the clocks. Each scan port is now timed
+against its own chain's clock only. The slew misses led to the driver swaps
+of the ECO stage (eco.rst). The scan stage now puts a buffer at every
+scan_out port, which the last flop of a chain drove directly. The scan and
+tree stages ran with it on a trial copy of route-05's placement: the 16
+chains trace, and the tree stage legalized the buffers with the same repair
+figures as cts-03 (11,483 hold buffers, SS setup +3.4 ps). The other ports
+in the list of 33 were not identified, since the check prints five.
+
+Hold missed in both modes at every corner (-30.9 ps at SS, -28.5 ps at FF,
+313 endpoints at FF in func), and clock-pin slew at TT read 66.8 ps against
+60 ps on 9 of 26,180 register clock pins. Port-register skew passed.
+
+3. Full run
 ===========
 
-The full run on the routed design has not been made yet: the detailed
-route of route-04 was still in its first iteration when this record was
-written.
+signoff-01 is the first run of the whole command on the routed design, at
+10 cores with --record, in 2 h 26 min. It read route-06's database after
+eco-04 and the finish stage (780,133 fillers), both run by hand on that
+database with the files of commits ec569fb to 377f8a9, since the scan-port
+constraints had changed after route-06 and make would have rebuilt every
+stage. Its last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL append_reorder (not signed off): 20 passed; failed: routing, drc, lvs, parasitics, slack, clocks, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checks that passed are lock, design, bench, coverage, mutants (seven
+survivors, each named in the run's notes), gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, power, ir, corners, sdc,
+constrained and exceptions. The timing figures are these.
+
+.. table:: Worst slack by mode and corner (signoff-01)
+
+   ====== ====== ============ ============ ==========================
+   Mode   Corner Setup (ps)   Hold (ps)    Hold endpoints that miss
+   ====== ====== ============ ============ ==========================
+   func   SS     +12.9        -29.2        9 of 54,842
+   func   TT     +200.1       -26.5        46
+   func   FF     +263.9       -29.0        317
+   shift  SS     +527.3       -29.2        9
+   shift  TT     +640.5       -26.5        46
+   shift  FF     +696.6       -29.0        317
+   ====== ====== ============ ============ ==========================
+
+The other figures of the run are listed below.
+
+.. table:: Further figures of signoff-01
+
+   ============================== ==============================================
+   Figure                         Value
+   ============================== ==============================================
+   Placed cells, area             123,446 cells, 19,174 um2, 59.2% of the core
+   Wire                           1,072,570 um
+   Power, workload at TT          122.8 mW (98.8 mW of it the SRAM estimates)
+   Static IR drop                 0.76% VDD (5.34 mV), 0.69% VSS
+   Port-register skew at SS       50.5 ps on core_clk (bar 58.8 ps)
+   Register clock slew at TT      66.8 ps, 9 of 26,180 pins over 60 ps
+   Port buffers                   33 ports with none
+   Routing check                  70 open nets, 199 shorts, 31,245 M2 minimum-area markers
+   DRC deck, 138 of 690 windows   36,908 V1.M2.EN.2, 2,509 M3.S.6, 352 M2.S.6
+   LVS                            92 shorts, 70 opens, 33 wires missing from the GDS
+   ============================== ==============================================
+
+The layout checks found far more than route-06's 3,972 router markers. The
+cause is in the ECO stage, which extracted the design and then saved it,
+while extraction had removed the router's patches from the wires. The DEF
+of the final database holds 16 patch rectangles, against 211,861 in that
+of probe-route, which was finished from route-06's database without the
+ECO. Patches of this kind are what mends minimum-area and via-enclosure
+markers. The route stage now writes the SPEF for the ECO after it has
+saved its database, and the ECO reads it instead of extracting.
+
+The project's own checks ran on the same final netlist, outside make's
+signoff target so that no stage was rebuilt (build/dev, not committed):
+check-netlists (no removed cell in the synthesized, placed, tree, routed,
+ECO and final netlists; SLVT 3.0% in the ECO netlist and 2.3% of the
+911,480 cells of the final one), check-outline, check-floorplan, scan-sim
+(16 chains, both random starts), xcheck (cmd_ready rises at core_clk edge
+259 after reset), and the four tests, each of which failed on its bad
+input as it should.

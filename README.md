@@ -21,30 +21,33 @@ them, and M6 runs over the staging macros.
 ## Targets and results
 
 Each figure names the run that produced it; runs/README.md has the table of
-runs. **The design is not signed off.** The flow runs from the RTL through
-scan stitching, the clock trees, global routing with repair and the first
-detailed-route passes (`route-06`). The first pass left 34,801 router markers
-and the second 3,972 (5 h 03 min at 8 threads in all, 47.8 GB peak). The
-route stage stops there, so the routed database still carries markers, and
-the ECO stage, the final views and the full sign-off run have not been made
-on it yet. Each item that the
-sign-off command has found failing is listed in signoff/pending with its
-figure and cause.
+runs. **The design is not signed off.** The first full sign-off run
+(`signoff-01`, runs/signoff.rst) read route-06's routed database after the
+ECO stage (threshold swaps only) and the finish stage. It passed 20 checks,
+among them the bench, coverage, mutants, equivalence, gate-level
+simulation, crossings, grid, power and IR drop, and failed routing, DRC,
+LVS, parasitics, hold, clock-pin slew and port buffers. Most layout markers
+came from the ECO stage, which saved the database after an extraction that
+had removed the router's patches; that stage is fixed but not yet rerun in
+a full run. route-06 itself left 3,972 router markers after two
+detailed-route passes. The scan-port constraints, the scan stage (port
+buffers) and the route stage (repair before the detailed route) changed
+after route-06, so make rebuilds every stage from the floorplan on. Each
+failing item is listed in signoff/pending with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, func, after the tree (flow report) | no negative slack | +0.0034 ns, TNS 0 (placement parasitics) | `cts-03` |
-| Setup at SS with OCV, func, at global route (flow report) | no negative slack | +0.0008 ns after repair, from -0.2022 ns | `route-05` |
-| Hold at SS and FF with OCV (flow report) | no negative slack | +0.0113 ns SS, +0.0050 ns FF (placement parasitics); -0.0211 ns SS, -0.0332 ns FF with the route stage's global-route parasitics | `route-05`, `route-06` |
-| Setup and hold, both modes, every corner, extracted (sign-off) | no negative slack | not run by the sign-off command; the flow's own report with extracted parasitics before any ECO reads SS setup -0.0106 ns (TNS -0.026 ns), hold -0.0350 ns SS and -0.0295 ns FF, func | `probe-route` |
-| Throughput, `+test=workload` | >= 99.5% | 88.40% (open, in signoff/pending with its cause; runs/bench.rst, section 2) | `bench-03` |
-| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03` |
-| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03` |
-| No removed cell in any netlist | none | none in the synthesized, placed, clock-tree and global-route netlists (`check_cells`); routed, ECO and final netlists not checked yet | `route-04` |
-| SLVT share of instances | <= 35% | 8.6% synthesized, 3.5% placed, 3.0% after the tree and after global-route repair | `route-04` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | func +0.0129 ns at SS (TT +0.2001, FF +0.2639); shift +0.5273 ns at SS | `signoff-01` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | -0.0292 ns SS, -0.0265 ns TT, -0.0290 ns FF (317 endpoints at FF), both modes; open | `signoff-01` |
+| Hold before the detailed route, with the route stage's repair (flow report) | no negative slack | +0.0067 ns SS, +0.0050 ns FF (global-route parasitics), not yet routed | `route-pre-02` |
+| Throughput, `+test=workload` | >= 99.5% | 88.40% (open, in signoff/pending with its cause; runs/bench.rst, section 2) | `bench-03`, `signoff-01` |
+| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03`, `signoff-01` |
+| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03`, `signoff-01` |
+| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-01` |
+| SLVT share of instances | <= 35% | 8.6% synthesized, 3.0% routed and after the ECO, 2.3% final with fillers | `signoff-01` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% (core 223.9 x 291.6 um) | `place-03` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 3,972 router markers after the second detailed-route pass, no antenna violation | `route-06` |
-| Static IR drop per rail | <= 3% | not run on a routed layout | |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 70 open nets and 199 shorts in the sign-off routing check | `signoff-01` |
+| Static IR drop per rail | <= 3% | 0.76% VDD, 0.69% VSS (SRAM power at the specification's estimates) | `signoff-01` |
 
 ## Sign-off
 

@@ -34,6 +34,10 @@ area from the flow's report.
 | eco-02 | 6cab364 (working copy) | ECO with 60 um displacement: the router's first pass rerouted the whole die (10% in 9 min 55 s), stopped | 10 | 96,883 | | | | | | | eco.rst |
 | eco-03 | 6cab364 (working copy) | ECO of threshold swaps only, crashed in the first swap (signal 11 in the global router's callback) | 10 | 96,883 | | | | | | | eco.rst |
 | eco-04 | 71f3295 | ECO of threshold swaps only on route-06: 29 swaps, setup met at SS in the flow's report, hold not repaired | 10 | 96,883 | +0.0118 (extracted, flow report) | 0 | -0.0350 | | 3,972 router markers | 38,688 | eco.rst |
+| signoff-01 | 377f8a9 | full sign-off run on route-06 with eco-04 and the finish stage: 20 checks pass; routing, DRC, LVS, parasitics, hold, clock slew and port buffers fail | 10 | 96,883 | +0.0129 | 0 | -0.0292 | | 31,245 M2 minimum-area and 199 shorts (routing check); 36,908 V1.M2.EN.2 in 138 of 690 DRC windows | 19,174 (placed, sign-off) | signoff.rst |
+| probe-grt-hold | 74c182a | hold repair with global-route parasitics on route-06's global route: 849 buffers in 528 s, before legalization | 10 | 96,883 | -0.0218 | | +0.0050 (GR parasitics) | | | | route.rst |
+| route-pre-01 | 74c182a (working copy) | route stage up to the detailed route with repair after global route, all cells free in legalization | 10 | 96,883 | -0.0929 (GR parasitics) | -0.223 | -0.0322 (GR parasitics) | | | | route.rst |
+| route-pre-02 | 07bd812 | the same with every placed cell locked during legalization | 10 | 96,883 | +0.0053 (GR parasitics) | 0 | +0.0050 (GR parasitics) | | | | route.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
