@@ -118,3 +118,19 @@ constraints and the scan stage (a buffer at every scan_out port) changed
 after route-06. The database that sign-off read in this session is
 route-06's, made with the earlier files, followed by the current ECO and
 finish stages run by hand on it.
+
+4. Patches removed by the extraction
+====================================
+
+signoff-01 (signoff.rst, section 3) found 31,245 M2 minimum-area markers,
+70 open nets and 36,908 V1 enclosure markers in eco-04's final database.
+eco-04 had extracted the design and then saved it, and the extraction had
+removed the router's patches from the wires: the final DEF held 16 patch
+rectangles against 211,861 in probe-route's, which had no ECO. The route
+stage now writes a SPEF after saving its database, and the ECO reads it.
+
+eco-05 ran the new ECO stage on route-06's database, with the SPEF made by
+the route stage's closing commands in a separate session (build/dev, since
+route-06 had run before they existed). Its swaps and figures equal
+eco-04's (29 swaps, SS setup +11.8 ps, hold -35.0 ps SS and -29.5 ps FF),
+and its final DEF holds 211,566 patch rectangles.
