@@ -134,3 +134,28 @@ the route stage's closing commands in a separate session (build/dev, since
 route-06 had run before they existed). Its swaps and figures equal
 eco-04's (29 swaps, SS setup +11.8 ps, hold -35.0 ps SS and -29.5 ps FF),
 and its final DEF holds 211,566 patch rectangles.
+
+5. Swaps remove the wires of their nets
+=======================================
+
+The LVS check on eco-05's final database (lvs only, 557 s) still found 70
+open nets, while the same check on probe-route's database, which had no
+ECO, found none (and 98 shorts, as against 97). The nets named in the
+report (net16542, _067007_, _067029_, _067043_, _067044_) have wires in
+route-06's database and none in eco-05's. eco-06 repeated eco-05 without
+closing the incremental global route and counted the nets on the pins of
+the swapped cells:
+
+.. code-block:: text
+
+   probe: 84 nets of swapped cells without wires
+
+A threshold swap through the resizer therefore removes the wires of the
+nets on the cell's pins, like any other change, and only a detailed route,
+which in this router starts again from the whole die, would restore them.
+The ECO stage now makes no change: it reads the route stage's SPEF, reports
+setup, hold, slew and capacitance, and passes the database on unchanged.
+Timing is repaired in the route stage before its detailed route (route.rst,
+section 6). The threshold swaps of eco-04 and eco-05 are dropped with it,
+so route-06's SS setup of -10.6 ps after extraction would remain on that
+database.

@@ -140,3 +140,30 @@ ECO and final netlists; SLVT 3.0% in the ECO netlist and 2.3% of the
 (16 chains, both random starts), xcheck (cmd_ready rises at core_clk edge
 259 after reset), and the four tests, each of which failed on its bad
 input as it should.
+
+4. Layout checks with the patches kept
+======================================
+
+To tell the ECO's damage from route-06's own markers, the drc and lvs
+checks ran on probe-route's final database (route-06 finished without any
+ECO, 211,861 patch rectangles in its DEF) through the probe configuration,
+and lvs on eco-05's. Both are partial runs, not sign-off figures.
+
+.. table:: Layout checks by database
+
+   ============================ ============== ============== ==============
+   Item                         signoff-01     probe-route    eco-05
+   ============================ ============== ============== ==============
+   DRC V1.M2.EN.2               36,908         0              not run
+   DRC M3.S.6 and M2.S.6        2,861          0              not run
+   DRC other judged rules       126            104            not run
+   LVS shorts                   92             98             97
+   LVS open nets                70             0              70
+   LVS wires missing in GDS     33             0              0
+   ============================ ============== ============== ==============
+
+With the patches kept, the DRC deck judges seven rules with 104 markers in
+138 windows (M4 spacing and bends, V4 to V6 spacing, one V6 pair in the
+grid's via arrays), all beside route-06's router markers. The open nets
+follow the ECO's threshold swaps, which removed the wires of the nets on
+the swapped cells (eco.rst, section 5), and the shorts are route-06's own.

@@ -1,7 +1,5 @@
 # ==============================================================================
-# eco.tcl  Timing repair on the routed database
+# eco.tcl  Timing report on the routed database
 # ==============================================================================
-
-set eco_setup_margin_ps  5
-# Next faster flavour of each threshold, by cell name suffix
-set eco_faster_flavour   {_R _L _L _SL}
+# The stage has no settings of its own: it reads the route stage's SPEF
+# and the repair corners of the design settings.

@@ -27,9 +27,12 @@ ECO stage (threshold swaps only) and the finish stage. It passed 20 checks,
 among them the bench, coverage, mutants, equivalence, gate-level
 simulation, crossings, grid, power and IR drop, and failed routing, DRC,
 LVS, parasitics, hold, clock-pin slew and port buffers. Most layout markers
-came from the ECO stage, which saved the database after an extraction that
-had removed the router's patches; that stage is fixed but not yet rerun in
-a full run. route-06 itself left 3,972 router markers after two
+came from the ECO stage: its extraction had removed the router's patches
+and its threshold swaps the wires of 70 nets. In this OpenROAD no change
+can be made on the routed database without a new route of the whole die,
+so the ECO stage now only reports, and timing is repaired in the route
+stage before its detailed route. Without the ECO, route-06 leaves 98 shorts
+(LVS) and 104 judged DRC markers from its 3,972 router markers after two
 detailed-route passes. The scan-port constraints, the scan stage (port
 buffers) and the route stage (repair before the detailed route) changed
 after route-06, so make rebuilds every stage from the floorplan on. Each
@@ -101,7 +104,7 @@ The project needs these tools on the PATH: `signoff` (the sign-off command),
 | Command | What it does |
 |---|---|
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
-| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: threshold swaps on the routed, extracted database for setup and slew, which keep every wire) |
+| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: timing report on the routed, extracted database, which it passes on unchanged) |
 | `make bench` | runs the twelve bench runs on the RTL with Verilator |
 | `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL |
 | `make model` | runs the Murphi ordering models (outside CI) |
