@@ -301,3 +301,10 @@ at its start, which places the grt stage's hold buffers, still lets every
 cell move, and is the likely source of the difference between the grt
 stage's +5.0 ps and the -33.2 ps of the route stage's global route. This
 is not yet measured. No detailed route has run with the new stage.
+
+route-pre-03 added a repair of slew and capacitance with a 10% margin
+ahead of the timing repair, since route-06's extraction had put 28 pins
+over their slew limit at SS (24 of them on one scan-enable net of release
+lane 1). It found 15 violations with the margin and mended them with 20
+buffers in 14 nets and 2 resized cells; the other figures equal
+route-pre-02's, in 22 min 30 s.

@@ -138,6 +138,9 @@ foreach corner $repair_corners {
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+# Slew and capacitance get a margin, since route-06's extraction put 28
+# scan-enable and data pins over their slew limit at SS
+repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
 repair_timing -setup -setup_margin $route_setup_margin_ps
 repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $route_hold_buffer_pct
 global_route -start_incremental

@@ -38,6 +38,7 @@ area from the flow's report.
 | probe-grt-hold | 74c182a | hold repair with global-route parasitics on route-06's global route: 849 buffers in 528 s, before legalization | 10 | 96,883 | -0.0218 | | +0.0050 (GR parasitics) | | | | route.rst |
 | route-pre-01 | 74c182a (working copy) | route stage up to the detailed route with repair after global route, all cells free in legalization | 10 | 96,883 | -0.0929 (GR parasitics) | -0.223 | -0.0322 (GR parasitics) | | | | route.rst |
 | route-pre-02 | 07bd812 | the same with every placed cell locked during legalization | 10 | 96,883 | +0.0053 (GR parasitics) | 0 | +0.0050 (GR parasitics) | | | | route.rst |
+| route-pre-03 | ae17e72 (working copy) | route-pre-02 with a slew and capacitance repair (10% margin) first: 20 buffers in 14 nets | 10 | 96,883 | +0.0053 (GR parasitics) | 0 | +0.0050 (GR parasitics) | | | | route.rst |
 | eco-05 | b6f5e4b | ECO reading the route stage's SPEF on route-06, then the finish stage and GDS: the router's patches kept (211,566 in the final DEF), but 70 nets open (LVS) where the swaps removed their wires | 10 | 96,883 | +0.0129 (extracted, flow report) | 0 | -0.0350 | | 3,972 router markers | 38,688 | eco.rst |
 | eco-06 | b6f5e4b (working copy) | eco-05 without closing the incremental global route: 84 nets of the 29 swapped cells without wires; the ECO stage then stopped making changes | 10 | 96,883 | | | | | | | eco.rst |
 
