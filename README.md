@@ -40,7 +40,7 @@ failing item is listed in signoff/pending with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | func +0.0129 ns at SS (TT +0.2001, FF +0.2639); shift +0.5273 ns at SS | `signoff-01` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | func +0.0129 ns at SS (TT +0.2001, FF +0.2639); shift +0.5273 ns at SS; with eco-04's threshold swaps, which the ECO stage no longer makes (-0.0106 ns at SS without them, flow report) | `signoff-01`, `eco-05` |
 | Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | -0.0292 ns SS, -0.0265 ns TT, -0.0290 ns FF (317 endpoints at FF), both modes; open | `signoff-01` |
 | Hold before the detailed route, with the route stage's repair (flow report) | no negative slack | +0.0067 ns SS, +0.0050 ns FF (global-route parasitics), not yet routed | `route-pre-02` |
 | Throughput, `+test=workload` | >= 99.5% | 88.40% (open, in signoff/pending with its cause; runs/bench.rst, section 2) | `bench-03`, `signoff-01` |
