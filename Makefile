@@ -135,8 +135,15 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/7_grt.hash | $(BUILD_DIR)/6_cts.odb
 	$(TIMED) $(OPENROAD) flow/scripts/grt.tcl > $(BUILD_DIR)/7_grt.log 2>&1
 	@grep -E "^=== |setup: worst|hold: worst|utilization" $(BUILD_DIR)/7_grt.log
 
+# The detailed router runs with jemalloc. At 8 threads and 30% of its first
+# pass it held 35.6 GB with the C library's allocator (route-06, peak
+# 47.8 GB) and 11.0 GB with jemalloc (probe-dr, peak 33 GB), which also got
+# there in 12 min 48 s instead of 16 min 34 s.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.hash | $(BUILD_DIR)/7_grt.odb
-	$(TIMED) $(OPENROAD) flow/scripts/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
+	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(JEMALLOC) $(TIMED) $(OPENROAD) flow/scripts/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
 	@grep -E "^=== |setup: worst|hold: worst|utilization|violations" $(BUILD_DIR)/7_route.log
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.hash | $(BUILD_DIR)/7_route.odb

@@ -125,7 +125,8 @@ lappend chains {*}[order_chains [scan_units $trans_flops] 1]
 # ------------------------------------------------------------------------------
 # scan_out stands tied low in the RTL: its tie cell goes, and the last flop's
 # QN drives the port through a buffer placed at the port, which the tree
-# stage legalizes. SDFH has only QN, so every stage inverts.
+# stage legalizes. scan_in has no load until now and gets its buffer in the
+# same way. SDFH has only QN, so every stage inverts.
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} { error "no port $name" }
@@ -137,12 +138,27 @@ proc port_net {name} {
     return $net
 }
 
+proc place_port_buffer {name bterm} {
+    set buffer [odb::dbInst_create $::block $::port_buffer_master $name]
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xMin], [$::core xMin]), [$::core xMax] - [$::port_buffer_master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$::core yMin]), [$::core yMax] - [$::port_buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    return $buffer
+}
+
 set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 set core [$block getCoreArea]
 set stitched 0
 set chain_index 0
 foreach flops $chains {
-    set previous [port_net "scan_in\[$chain_index\]"]
+    set in_name "scan_in\[$chain_index\]"
+    set in_buffer [place_port_buffer "scan_in_buffer_$chain_index" [$block findBTerm $in_name]]
+    [$in_buffer findITerm A] connect [port_net $in_name]
+    set previous [odb::dbNet_create $block "scan_chain_${chain_index}_in"]
+    [$in_buffer findITerm Y] connect $previous
     foreach inst $flops {
         set si [$inst findITerm SI]
         $si disconnect
@@ -161,17 +177,12 @@ foreach flops $chains {
         }
         if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} { odb::dbNet_destroy $tied }
     }
-    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain_index"]
+    set buffer [place_port_buffer "scan_out_buffer_$chain_index" $out]
     set port_net [odb::dbNet_create $block "scan_out\[$chain_index\]"]
     if {$port_net eq "NULL"} { error "scan: net scan_out\[$chain_index\] exists" }
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     $out connect $port_net
-    set pin [$out getBBox]
-    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     puts [format "scan: chain %2d, %5d flops, last %s" $chain_index [llength $flops] [[lindex $flops end] getName]]
     incr chain_index
 }

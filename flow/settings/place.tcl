@@ -5,3 +5,5 @@
 set place_density          0.60
 set setup_margin_ps        0
 set detail_displacement_um {100 100}
+# Buffer at every port but the clocks, and at the scan ports of the scan stage
+set port_buffer_cell       BUFx4_ASAP7_75t_R

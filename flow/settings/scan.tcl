@@ -7,5 +7,3 @@ set trans_chain       15
 set scan_flop_pattern SDFH*
 # First stage of each synchronizer
 set sync_first        {*.meta$_DFF_P_}
-# Buffer between the last flop of a chain and its scan_out port
-set port_buffer_cell  BUFx4_ASAP7_75t_R
