@@ -842,6 +842,16 @@ module append_reorder_tb;
     push_valid(zone, 2, 2);
     drain();
 
+    // Translation fault inside a data block that ends before the data
+    // Twice as many appends as walkers, back to back, so every walker meets a
+    // fault while it already knows that its list is short.
+    for (int i = 0; i < 2 * WALKERS; i++) begin
+      data = random_addr(12, 32'h10000);
+      mem.fault_page[52'((data >> 12) + 1)] = 1'b1;
+      push_raw(56 + i % 4, 2, 2'd0, data, 24'h1800);
+    end
+    drain();
+
     // Capacity exact fit and overflow
     zone = 68;
     push_write(REG_ZONE_CAP, 64'hFFFF_FFFF_FF00_0040);
@@ -1064,10 +1074,56 @@ module append_reorder_tb;
   // ===========================================================================
   // Slow translations on the zone heads
   // ===========================================================================
+  // A zone head whose translation is held keeps the poisoned appends behind
+  // it, so each step leaves one more tag in use. In step s the append to zone
+  // 0 takes tag s for the second time since reset and the append to zone 2
+  // takes tag s + 1 for the first time, so every tag from 2 to 127 carries
+  // data in both generations. Both resets then drop the held head.
+  task automatic tag_generations();
+    bit [63:0] held_addr;
+    longint    done;
+    longint    start;
+    int        wanted;
+
+    traffic_defaults();
+    held_addr = random_addr(12, 8192);
+    mem.slow_page[52'(held_addr >> 12)] = 1000000;
+    push_raw(1, 1, 2'd0, held_addr, 24'h1000);
+
+    for (int step = 1; step < TAGS; step++) begin
+      done   = cpl_seen;
+      wanted = (step < TAGS - 1) ? 2 : 1;
+      push_valid(0, 1, 0);
+      if (wanted == 2)
+        push_valid(2, 1, 0);
+      start = core_cycle;
+      while (cpl_seen < done + wanted && core_cycle - start < 4000)
+        @(posedge core_clk);
+      if (cpl_seen < done + wanted) begin
+        fail($sformatf("tag generations: step %0d has %0d of %0d completions after 4000 cycles",
+                       step, cpl_seen - done, wanted));
+        break;
+      end
+      cycles(8);
+      if (wanted == 2)
+        push_raw(1, 1, 2'd1, rng.next64(), 24'(rng.next64()));
+    end
+    wait_sent();
+
+    cycles(20);
+    #(0.3);
+    pulse_both();
+    wait_clear();
+    mem.slow_page.delete(52'(held_addr >> 12));
+  endtask
+
   task automatic test_heads();
     longint start;
     longint total;
     int     slow;
+
+    // Every tag with data in both generations
+    tag_generations();
 
     traffic_defaults();
     u_xlat.latency = 2;
@@ -1277,6 +1333,41 @@ module append_reorder_tb;
     end
 
     reset_sweep(1, 210);
+
+    // A request pushed while the reset closes the request FIFO
+    // The first k walkers wait on slow pages, so the append offered during the
+    // reset goes to walker k. Its request is still owed after the reset and
+    // must be sent once. The second page of that append is requested only
+    // after the first page's response, so a repeated request for the first
+    // page would be answered while the walker waits for the second.
+    u_xlat.jitter = 0;
+    for (int k = 0; k < WALKERS; k++) begin
+      longint start;
+      sgl_builder sgl;
+      bit [63:0] held_addr;
+      start = u_xlat.req_count;
+      for (int i = 0; i < k; i++) begin
+        sgl = valid_sgl(1, 1);
+        mem.slow_page[52'(sgl.block_addr[0] >> 12)] = 100;
+        push_append(230 + i, 1, sgl);
+      end
+      while (u_xlat.req_count < start + k)
+        @(posedge core_clk);
+      held_addr = random_addr(12, 32'h10000);
+      mem.slow_page[52'(held_addr >> 12)] = 60;
+      #(0.35);
+      fork
+        pulse_trans();
+        begin
+          #(4.0);
+          push_raw(229, 2, 2'd0, held_addr, 24'h2000);
+        end
+      join
+      drain();
+    end
+    traffic_defaults();
+    u_xlat.latency = 8;
+    u_xlat.jitter  = 16;
 
     // Translation reset through the test-mode bypass
     drain();

@@ -3,7 +3,6 @@
 # ==============================================================================
 source flow/scripts/load.tcl
 load_stage $build_dir/3_pdn.odb
-set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Global placement
@@ -16,23 +15,12 @@ foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout $library/$cell/$port
 }
 
-# Setup repair takes out a port's buffer where the port path is tight, and
-# signoff-01 found 17 ports that met logic directly, so the port buffers are
-# marked dont-touch. Constant outputs and the unloaded scan_in ports get none
-# here, and the scan stage buffers the scan ports.
+# Every port but the clocks gets a buffer, since signoff-01 found 17 that met
+# logic directly. Constant outputs and the unloaded scan_in ports get none
+# here, and the scan stage buffers the scan ports. The buffers cannot be
+# marked dont-touch: the resizer stops when it must buffer a net whose load
+# is one (RSZ-3006).
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $port_buffer_cell} continue
-        $inst setDoNotTouch 1
-        incr port_buffers
-    }
-}
-puts "place: $port_buffers port buffers"
 
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $build_dir/4_global_place.odb

@@ -145,7 +145,6 @@ proc place_port_buffer {name bterm} {
     set y [expr {min(max([$pin yMin], [$::core yMin]), [$::core yMax] - [$::port_buffer_master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     return $buffer
 }
 
