@@ -206,7 +206,10 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      packet, in a last segment and in a segment; unused invalid
                      descriptors; a segment pointing to itself; exactly 8 segments;
                      translation faults mid block, at a second block and on the
-                     first page; capacity exact fit and overflow; reserved packets
+                     first page; 2 x ``WALKERS`` appends back to back whose data
+                     block in the packet is too short and faults on its second
+                     page (status 2 expected); capacity exact fit and overflow;
+                     reserved packets
    config            reset values; unused addresses and fields; writes to read-only  none
                      registers; junk in unused bits; reads and writes interleaved
                      with appends; WP and ZSLBA writes to a busy zone while dout is
@@ -223,7 +226,11 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      translate in 300 trans cycles and the rest in 2 to 4; in two
                      rounds every fourth append is a head, in the third the zones
                      alternate; each round must finish within twice the slow latency
-                     plus its beats plus 3000 cycles
+                     plus its beats plus 3000 cycles; then, after both resets, a
+                     zone 1 head whose translation never returns with poisoned
+                     appends behind it, and page-aligned one-block appends to zone
+                     0 one at a time, so every tag from 1 to 127 carries data in
+                     both generations; both resets end the phase
    core_reset        core reset of 28 cycles in mid traffic, then a read in the      none
                      first ready cycle and an append to a zone that was busy; a
                      reset with dout and cpl held; a translation of 3000 cycles
@@ -235,8 +242,12 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      translation request to 6 ns after its response
    trans_reset       translation reset of 16 trans cycles three times with requests  none
                      outstanding, once twice in a row; the same sweep with
-                     ``trans_rst_n``; one idle translation reset with ``test_mode``
-                     at 1, then 6 appends that need translations
+                     ``trans_rst_n``; for each k below ``WALKERS``, k walkers
+                     waiting on slow pages and a two-page append offered in one
+                     of the last 4 cycles of a translation reset, so walker k
+                     pushes just before the request FIFO opens (4 offers one
+                     core cycle apart); one idle translation reset with
+                     ``test_mode`` at 1, then 6 appends that need translations
    resets_together   both resets together twice in random traffic; the same sweep    none
                      with both resets
    random            40 random items over 8 zones: appends of every SGL shape,       none
@@ -292,6 +303,12 @@ The bench does not check the scan ports, the value of a payload while its
 valid is low, the readiness of ``xlat_rsp_ready`` outside reset, the
 exact cycle at which a counter or ``ZONE_STATE`` changes within the window
 of Section 2, counter wrap at 2^32, or any figure against its goal.
+
+The translation service never answers an ID that it was not asked for,
+because the interface allows no such response, so the block's handling of
+IDs from ``WALKERS`` to 31 is not exercised. The share of data slots held by
+walkers whose append is not yet zone head changes only the rate of host
+reads, and no run measures it.
 
 9. Gate-level simulations
 =========================

@@ -44,10 +44,42 @@ continuous integration runs it, every check passed:
 Two first-draw survivors remain. One only affects translation ID 12, which
 is never requested with 10 walkers. The other inverts the clock of one
 per-tag clock gate in a release lane, and was argued from the RTL, not
-proved, to change no port. Five control-draw survivors remain within the
-bar. A STATUS read during a burst once showed 78 tags in use where the
-model allowed 77; that read was taken out of the bench, and whether the
-block or the model was wrong has not been found.
+proved, to change no port.
+
+In signoff-01 five control-draw survivors remained within the bar (92, 93,
+100, 103 and 107). New stimulus inside three runs catches four of them: in
+errors, 2 x ``WALKERS`` back-to-back appends whose data block is too short
+and faults on its second page (103 reports an SGL error for the fault); in
+heads, after both resets, a zone head whose translation never returns with
+poisoned appends behind it, then page-aligned one-block appends, so that
+every tag carries data in both generations (92 stalls an append, 100 sends
+beats that no append expects); in trans_reset, for each walker an append
+offered in one of the last four cycles of a translation reset (107 requests
+a page twice). The twelve runs take 21.4 s together. On this bench (commit
+after c712b8f) the sign-off command gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 117 s
+   PASS  coverage     3 of 3 items passed, 161 s
+   PASS  mutants      2 of 2 items passed, 660 s
+
+with 28 of 30 caught in the first draw and 19 of 20 in the control draw
+(one proved equivalent). Survivor 93 (``grant_data`` stuck at 1 in the head
+mark of data slot 25) marks a slot as held by a zone head one cycle early
+only when its walker becomes head in the next cycle, which raises the count
+of slots held by non-head walkers by one each time. Data and order stay
+correct and only the read rate falls after about 30 such events, which no
+run brings about, so it remains a survivor.
+
+A STATUS read during a burst once showed 78 tags in use where the model
+allowed 77. STATUS counts appends accepted behind the read up to the cycle
+in which its answer is offered: a scratch copy of the backpressure run that
+placed the read at each of the 126 positions of the burst read 1 to 3 above
+the count in packet order from position 24 on, and never above the appends
+accepted before the answer. The interface specification (section 9.1,
+Global registers) allows this window, the model follows it, and the read stands at
+position 64 of the backpressure run.
 
 The core_reset run used to show the rule for stale translation IDs only as
 a note, because its stimulus did not always give the stale walker a new

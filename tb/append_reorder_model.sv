@@ -14,6 +14,7 @@ package append_reorder_model;
   localparam int        BEAT_BYTES     = 32;
   localparam int        BLOCK_BEATS    = 128;
   localparam int        DATA_TAGS      = 64;
+  localparam int        APPEND_TAGS    = 128;
   localparam int        DESC_TAG_BASE  = 128;
   localparam int        MAX_SEGMENTS   = 8;
   localparam int        ZONES          = 256;

@@ -1075,40 +1075,50 @@ module append_reorder_tb;
   // Slow translations on the zone heads
   // ===========================================================================
   // A zone head whose translation is held keeps the poisoned appends behind
-  // it, so each step leaves one more tag in use. In step s the append to zone
-  // 0 takes tag s for the second time since reset and the append to zone 2
-  // takes tag s + 1 for the first time, so every tag from 2 to 127 carries
-  // data in both generations. Both resets then drop the held head.
+  // it in use, so the tags in use grow by two after each pair of tags. The
+  // block picks its next tag one allocation ahead, so after a free the next
+  // append takes the tag picked before the free and the one after it takes
+  // the freed tag. Four appends one at a time therefore give each tag of the
+  // pair data twice in a row, once in each generation. Each append is one
+  // page-aligned block of eight reads, so its eight reorder entries stay in
+  // the table after it has left. Both resets then drop the held head and the
+  // poisoned appends behind it.
+  task automatic one_append_done();
+    longint done;
+    longint start;
+    done  = cpl_seen;
+    start = core_cycle;
+    push_raw(0, 1, 2'd0, random_addr(12, 8192), 24'h1000);
+    while (cpl_seen == done && core_cycle - start < 4000)
+      @(posedge core_clk);
+    if (cpl_seen == done)
+      fail($sformatf("tag generations: append %0d not completed after 4000 cycles", appends_accepted));
+    cycles(8);
+  endtask
+
   task automatic tag_generations();
     bit [63:0] held_addr;
-    longint    done;
-    longint    start;
-    int        wanted;
+    int        pair;
 
+    // from reset, so that the block picks tag 0 first
     traffic_defaults();
+    cycles(20);
+    #(0.3);
+    pulse_both();
+    wait_clear();
+
     held_addr = random_addr(12, 8192);
     mem.slow_page[52'(held_addr >> 12)] = 1000000;
     push_raw(1, 1, 2'd0, held_addr, 24'h1000);
 
-    for (int step = 1; step < TAGS; step++) begin
-      done   = cpl_seen;
-      wanted = (step < TAGS - 1) ? 2 : 1;
-      push_valid(0, 1, 0);
-      if (wanted == 2)
-        push_valid(2, 1, 0);
-      start = core_cycle;
-      while (cpl_seen < done + wanted && core_cycle - start < 4000)
-        @(posedge core_clk);
-      if (cpl_seen < done + wanted) begin
-        fail($sformatf("tag generations: step %0d has %0d of %0d completions after 4000 cycles",
-                       step, cpl_seen - done, wanted));
-        break;
-      end
-      cycles(8);
-      if (wanted == 2)
+    for (int first = 1; first < APPEND_TAGS && error_count == 0; first += pair) begin
+      pair = (first + 1 < APPEND_TAGS) ? 2 : 1;
+      repeat (2 * pair)
+        one_append_done();
+      repeat (pair)
         push_raw(1, 1, 2'd1, rng.next64(), 24'(rng.next64()));
+      wait_sent();
     end
-    wait_sent();
 
     cycles(20);
     #(0.3);
@@ -1121,9 +1131,6 @@ module append_reorder_tb;
     longint start;
     longint total;
     int     slow;
-
-    // Every tag with data in both generations
-    tag_generations();
 
     traffic_defaults();
     u_xlat.latency = 2;
@@ -1158,6 +1165,9 @@ module append_reorder_tb;
       if (core_cycle - start > 2 * int'(slow * trans_period / core_period) + total + 3000)
         fail($sformatf("heads round %0d: %0d beats took %0d cycles", round, total, core_cycle - start));
     end
+
+    // Every tag with data in both generations
+    tag_generations();
   endtask
 
   // ===========================================================================
@@ -1334,36 +1344,40 @@ module append_reorder_tb;
 
     reset_sweep(1, 210);
 
-    // A request pushed while the reset closes the request FIFO
-    // The first k walkers wait on slow pages, so the append offered during the
-    // reset goes to walker k. Its request is still owed after the reset and
-    // must be sent once. The second page of that append is requested only
-    // after the first page's response, so a repeated request for the first
-    // page would be answered while the walker waits for the second.
+    // A request pushed as the reset ends
+    // The first k walkers wait on slow pages, so the append offered near the
+    // end of the reset goes to walker k. Its request is pushed in one of the
+    // last cycles before the request FIFO opens again, so it is delivered
+    // after the reset and must be sent once. Four offers one core cycle apart
+    // cover the clock phases. The second page of that append is requested
+    // only after the first page's response, so a repeated request for the
+    // first page would be answered while the walker waits for the second.
     u_xlat.jitter = 0;
     for (int k = 0; k < WALKERS; k++) begin
-      longint start;
-      sgl_builder sgl;
-      bit [63:0] held_addr;
-      start = u_xlat.req_count;
-      for (int i = 0; i < k; i++) begin
-        sgl = valid_sgl(1, 1);
-        mem.slow_page[52'(sgl.block_addr[0] >> 12)] = 100;
-        push_append(230 + i, 1, sgl);
-      end
-      while (u_xlat.req_count < start + k)
-        @(posedge core_clk);
-      held_addr = random_addr(12, 32'h10000);
-      mem.slow_page[52'(held_addr >> 12)] = 60;
-      #(0.35);
-      fork
-        pulse_trans();
-        begin
-          #(4.0);
-          push_raw(229, 2, 2'd0, held_addr, 24'h2000);
+      for (int offset = 0; offset < 4; offset++) begin
+        longint     start;
+        sgl_builder sgl;
+        bit [63:0]  held_addr;
+        start = u_xlat.req_count;
+        for (int i = 0; i < k; i++) begin
+          sgl = valid_sgl(1, 1);
+          mem.slow_page[52'(sgl.block_addr[0] >> 12)] = 40;
+          push_append(230 + i, 1, sgl);
         end
-      join
-      drain();
+        while (u_xlat.req_count < start + k)
+          @(posedge core_clk);
+        held_addr = random_addr(12, 32'h10000);
+        mem.slow_page[52'(held_addr >> 12)] = 60;
+        #(0.35);
+        fork
+          pulse_trans();
+          begin
+            #(trans_hold - 12.4 + offset * core_period);
+            push_raw(229, 2, 2'd0, held_addr, 24'h2000);
+          end
+        join
+        drain();
+      end
     end
     traffic_defaults();
     u_xlat.latency = 8;
