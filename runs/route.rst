@@ -308,3 +308,37 @@ over their slew limit at SS (24 of them on one scan-enable net of release
 lane 1). It found 15 violations with the margin and mended them with 20
 buffers in 14 nets and 2 resized cells; the other figures equal
 route-pre-02's, in 22 min 30 s.
+
+
+7. Allocator of the detailed router
+===================================
+
+route-04 and route-06 filled the 47 GB machine in their first detailed-route
+pass at 8 threads and ran their second pass partly from swap. The memory
+grew with the routed share of the die while the threads stayed at 8, and
+the process kept it between passes. probe-dr ran the route stage's global
+route and the first pass again on route-06's saved global-route database,
+at 8 threads, with jemalloc loaded in place of the C library's allocator
+(``LD_PRELOAD``), and was stopped at 30% of the pass. Other runs shared the
+machine during the probe, so its times are upper bounds.
+
+.. table:: First detailed-route pass of route-06's database
+
+   ==================================== ================ ================
+   Figure                               route-06         probe-dr
+   ==================================== ================ ================
+   Allocator                            C library        jemalloc
+   Pin access (elapsed)                 13 min 58 s      8 min 49 s
+   Pin access memory                    4,061 MB         2,223 MB
+   Pass at 10% / 20% / 30%              4:48 / 10:35 /   3:26 / 7:48 /
+                                        16:34            12:48
+   Router's memory figure at 30%        35,607 MB        10,993 MB
+   Resident peak up to 30%              not read         33.3 GB (VmHWM)
+   Markers at 30%                       7,158            7,624
+   ==================================== ================ ================
+
+The route stage now runs with jemalloc, at 10 threads, and goes on with
+the router's repair passes until no marker is left or the 21st pass ends.
+The make rule stops when the library (Debian package libjemalloc2) is
+missing. Whether the routed result depends on the allocator was not
+checked.
