@@ -25,8 +25,8 @@ each finding by its title, with its failing case, severity, fix and cover.
                                                    holding register and a data-in beat, which  reads the bank being written, two read       every beat counted), ``+test=workload``
                                                    has no ready, is lost.                      ports refill the output FIFO.
    2    Followers starve the zone heads   high     Four zones of long appends on 16 walkers:   Slots granted by append age, a reserve of    ``+test=workload`` (throughput_pct),
-        of read slots                              followers take the free slots and each head 34 slots less the heads' own for heads, the  ``+test=heads``, Murphi progress property
-                                                   keeps one slot (about 2% of full rate).     last slot for the oldest head.
+        of read slots                              followers take the free slots and each head 56 slots less their own for heads and next   ``+test=heads``, Murphi progress property
+                                                   keeps one slot (about 2% of full rate).     appends, the last slot for the oldest head.
    3    Release-state read-modify-write   high     Back-to-back appends B and C to one zone    One zone pipeline for every update, with a   ``+test=directed`` (back-to-back appends,
         races                                      both link behind A; an acceptance meeting   same-zone bypass through an eight-entry      acceptance in the cycle of a completion),
                                                    a completion leaves an append with no head. write-back buffer of whole records.          Murphi zone pipeline model
@@ -59,8 +59,8 @@ each finding by its title, with its failing case, severity, fix and cover.
                                                    the macro record.                           record; no eviction of an entry just hit.
    S2   A release lane waiting on one     high     Heads with tags 0, 4, 8 and 12 share lane   A lane serves any head whose next beat has   ``+test=heads``, Murphi message model
         zone's head blocks other heads             0; the lane waits on a head without a slot. arrived and never waits on one.
-   S3   Non-head appends hold the slots   high     Heads miss in translation, followers take   Head reserve of 34 slots less the heads'     ``+test=heads``
-        after translation misses                   all unreserved slots.                       own.
+   S3   Non-head appends hold the slots   high     Heads miss in translation, followers take   Reserve of 56 slots less the heads' and next ``+test=heads``
+        after translation misses                   all unreserved slots.                       appends' own.
    S4   A translation request waiting at  high     Request in the trans_clk port register at a Outstanding bit set at the port register,    ``+test=core_reset``
         the port during a core reset               core reset is not marked stale.             marked stale, held valid until accepted.
    S5   A looping SGL never ends its walk medium   A segment that points to itself keeps the   At most 8 segment descriptors an append,     ``+test=errors``
@@ -78,16 +78,44 @@ fixed. The ordering model document gives the model traces.
    ==== ================================= ======== =========================================== ============================================ ===========================================
    No.  Finding                           Severity Failing case                                Fix                                          Cover
    ==== ================================= ======== =========================================== ============================================ ===========================================
-   I1   Eight segments per append cap     high     Four zones, long appends, 510-cycle round   Open. Proposed: one reorder entry covers two ``+test=workload`` (88.40%, listed in
-        throughput at four zones                   trip: four heads hold 512 beats in flight,  host reads, doubling the beats in flight.    signoff/pending)
-                                                   so the output falls below one beat a cycle.
+   I1   Eight segments per append cap     high     Four zones, long appends, 510-cycle round   Each reorder entry covers two host reads,    ``+test=workload`` (93.37% over the bench
+        throughput at four zones                   trip: four heads hold 512 beats in flight,  16 reads in flight per append. Next appends  window, 99.99% while four zones have
+                                                   so the output falls below one beat a cycle. of a zone draw on a reserve of 56 slots.     appends in flight)
    I2   Issue stage misses the update     high     Two appends to a zone not in the buffer,    The issue stage compares with the update     Murphi zone pipeline model, ``+test=directed``
         two stages ahead                           two cycles apart, get the same LBA.         stage and registers a hit on its entry.
    I3   Dirty buffer entry replaced       high     An update replaces a dirty entry without    In the RTL a request that misses the buffer  Murphi zone pipeline model, ``+test=random``
         without its write                          writing it, and the zone's record is lost.  waits until enough entries are clean, so a
                                                                                                victim is never dirty.
-   I4   Slot reserve counted over heads   medium   With two slots, an older append still       Reserve of 34 slots for heads, at most 30    Murphi message model, ``+test=heads``
-        alone                                      fetching descriptors finds none left.       for non-heads (64 slots).
+   I4   Slot reserve counted over heads   medium   With two slots, an older append still       Reserve of 56 slots for heads and next       Murphi message model, ``+test=heads``
+        alone                                      fetching descriptors finds none left.       appends, at most 8 for the others (64
+                                                                                               slots).
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+
+4. Review of the two-read entries
+=================================
+
+The change that gives each reorder entry two host reads and lets the next
+append of a zone draw on the slot reserve (finding I1) was reviewed in the
+same way before it was accepted, from the requirements, the changed plan
+and the RTL change. The review found no fault in ordering, entry reuse or
+progress, and the cases below.
+
+.. table:: Cases from the review of the two-read entries
+
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   No.  Case                              Severity Failing case                                Fix                                          Cover
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   T1   Throughput falls where fewer than high     The workload reads 93.37% up to its last    Throughput is measured while four or more    ``+test=workload`` (both windows printed)
+        four zones have data                       data-in: the youngest zone finishes last    zones have appends in flight, the
+                                                   and alone, and one zone reaches 44.14%      requirement's condition. Deeper queues per
+                                                   (256 beats against a 525-cycle loop).       append were proposed and not made.
+   T2   Even-read bound stated one too    low      15 untaken reads before an even read: with  The specification allows at most 14, as the  ``+test=random`` (hangs with the stated
+        high                                       reads 1 to 15 untaken, read 16 overwrites   RTL does.                                    bound)
+                                                   read 1 and the append never releases.
+   T3   Round-trip slot need stated twice low      33 slots in one section, 32 in another.     Stated once: 525 cycles, 33 slots.           document only
+   T4   Last slot named for the oldest    low      A younger requesting head takes the last    The specification names the oldest           ``+test=heads``
+        walker                                     slot while the oldest waits on a            requesting walker, as the RTL does.
+                                                   translation; it drains, so no deadlock.
    ==== ================================= ======== =========================================== ============================================ ===========================================
 
 Each cover above names where the case is exercised. Section 3 of the

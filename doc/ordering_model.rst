@@ -11,13 +11,13 @@ append_reorder Ordering Model Checks
 
 The ordering protocol of ``append_reorder`` is checked with two Murphi models
 under rumur. The message model treats the zone pipeline as atomic and follows
-each append through acceptance, headship, walk, slot grant, data arrival,
-release, completion and core reset. The zone pipeline model runs the issue,
-compare and update stages cycle by cycle with the record memory, the
-write-back buffer, the successor table, the head set and the release lane.
-Both start from reset and explore every reachable state.
+each append through acceptance, headship, walk, slot grant, reorder table
+insert, data arrival, release and completion, starting just after a core
+reset. The zone pipeline model runs the issue, compare and update stages
+cycle by cycle with the record memory, the write-back buffer, the successor
+table, the head set and the release lane. Both explore every reachable state.
 
-The following table gives the size of each model and the results of three
+The following table gives the size of each model and the results of its
 runs on 4 threads.
 
 .. list-table::
@@ -28,27 +28,80 @@ runs on 4 threads.
      - States
      - Run time
    * - ``model/messages.m``
-     - 2 zones, 3 tags, 2 walkers, 2 slots, 1 lane shared by the heads of both
-       zones, segments of 1 or 2 beats, appends of 1 to 3 beats, 2 segments
-       in flight per append, 1 core reset
-     - 6,162,637
-     - 147 to 165 s
+     - 2 zones, 3 tags, 2 walkers, 3 slots with a reserve of 2, 1 lane
+       shared by the heads of both zones, reads of 1 or 2 beats, appends of
+       1 or 3 beats, 2 reads in flight per append in 1 reorder entry of two
+       halves, up to 3 slots still owed data at the start
+     - 2,582,560
+     - 117 to 134 s
    * - ``model/zone_pipeline.m``
      - 3 zones, 2 write-back buffer entries, 2 tags, 1 lane, appends of
        1 beat, write pointer kept modulo 2, 1 core reset
      - 4,264,863
-     - 60 to 76 s
-
-A run with 3 slots in the message model, where the limit of 2 segments in
-flight per append binds while a slot is free, found no error in 16,604,026
-states and 587 s. It exceeds the time limit and is not part of the make
-target.
+     - 73 s
 
 Tags, zones and slots of the message model are scalarsets, so symmetry
 reduction merges states that differ only in their names. Fields of idle
 records are undefined, and reading an undefined value stops the checker, so
-a reorder entry, successor entry or slot that is read before it is written
-counts as an error.
+a reorder entry half, successor entry or slot that is read before it is
+written counts as an error.
+
+1.1 Reorder entries
+-------------------
+
+Reads 2n and 2n + 1 of an append share one reorder entry, and bit 0 of the
+read number selects the half. The table has no write mask. An even read
+writes the whole entry, and the odd read writes the even half again from the
+copy that the walker kept, beside its own half. A walker may issue an even
+read only while fewer than ``READS - 1`` reads of its append are untaken, and
+an odd read while fewer than ``READS`` are. The lane takes a read when its
+first beat has arrived, which lowers the walker's count at once, and frees
+the slot after the last beat has left.
+
+The model uses ``READS = 2`` with one entry per tag. It is the smallest size
+at which an even read can meet an untaken odd read of the same entry (read 2
+against read 1), and at which an odd read rewrites an even half that is
+still untaken (read 1 against read 0). The RTL has 16 reads and 8 entries
+per tag, with 15 reads allowed before an even read.
+
+1.2 Slot grants
+---------------
+
+An append is next in its zone when no older append of the zone is still
+walking, that is, in the fetch or read state of a walker. The model computes
+this from the walk state of the older appends, which is what the vector of
+elder walkers recorded at the walker start tracks in the RTL. Heads and next
+appends are reserve users. Slots are granted by age among walkers that are
+ready to issue a data read, under these rules:
+
+- With two or more free slots, the oldest eligible walker wins. A reserve
+  user is always eligible. Any other walker is eligible only while the slots
+  granted to non-reserve users number fewer than ``SLOTS - RESERVE``.
+- With one free slot, only the oldest requesting walker may take it, and only
+  while its append is head.
+
+Each slot records whether it was granted to a reserve user, as the head bit
+of each slot does in ``read_issue``. The model has 3 slots and a reserve of
+2, so other appends hold at most 1 slot against 8 of 64 in the RTL. The
+hazard is kept: without the reserve, other appends could take every slot but
+the last, and the heads and next appends would be left with the single slot
+that the oldest head may take. Two slots are not enough, because the rule of
+two free slots then already limits every non-head to one slot, and next and
+other appends cannot be told apart.
+
+The reserve guards throughput, and neither the deadlock check nor the
+liveness property sees its loss. A variant in which other appends may use the
+reserve, run without the share property, found no error in 3,144,270 states
+and 143 s. Other appends take a slot only while two are free, so they never
+hold the last one, and every other slot belongs to a head or to a next
+append, whose older zone-mates need no further slot. Those slots therefore
+always free up. The share property
+therefore checks the bound that the reserve is sized from, and the variant
+fails on it (``others_use_reserve``). A variant with the earlier rule, in
+which only heads use the reserve, found no deadlock and no failed invariant
+in 2,197,592 states and 49 s. It missed only the coverage property of a next
+append holding a slot beside an other append, which that rule forbids, so
+its liveness proof did not run.
 
 2 Properties
 ============
@@ -63,14 +116,16 @@ needs. The following table lists them.
      - Message model
      - Zone pipeline model
    * - Ownership
-     - A slot with a read outstanding has an owner, a reorder entry is not
-       written again before its segment has left, a tag is allocated only when
-       free, and a zone tail belongs to its zone.
+     - A slot with a read outstanding has an owner, a slot held for an append
+       is named by a live half of its reorder entry or by the lane, no live
+       half is written with other contents, a tag is allocated only when
+       free, and a zone tail belongs to its zone. Slots of appends that are
+       neither head nor next number at most ``SLOTS - RESERVE``.
      - A zone has at most one buffer entry, a registered hit still names the
        zone of its request, and a zone tail belongs to its zone.
    * - Data
      - Every released beat comes from a slot holding the data of that append
-       at that offset.
+       at that offset, and the entry half of the next read names it.
      - The update stage reads the record an atomic pipeline would read, and
        buffer and record memory together hold the current record of every
        zone.
@@ -86,91 +141,126 @@ needs. The following table lists them.
        drain to idle.
      - The liveness property that the block can always drain to idle.
 
-A core reset always leads to idle, so the liveness property is required only
-in states after the single allowed reset. Once its draining slots are free,
-the block is back in its start state, so every state reachable before the
-reset is also reached after it and the check covers the whole state space. The clock rule of the zone pipeline model is always
+A core reset frees every tag and clears every table of the message model.
+The only state it leaves is the set of slots that are still owed read data,
+so the message model starts just after a core reset with 0 to 3 such slots
+and has no reset rule. With none owed, it reaches the idle state after the
+zone records are cleared, and from there every state that a run without a
+reset reaches. The liveness property therefore applies to every state. In
+the zone pipeline model a single core reset is allowed, and the liveness
+property is required only in states after it. Its clock rule is always
 enabled, which leaves rumur's deadlock check without effect there.
 
-Coverage properties in both models must be reached or the run fails. They
-include an append in the compare stage while a completion of the same
-unbuffered zone is in the update stage, back-to-back appends to one unbuffered
-zone, a write pointer write held behind an append in the pipeline, one append
-holding every slot, reuse of a reorder entry index, poisoned beats after a
-walk fault, and slots draining after a core reset.
+Coverage properties in both models must be reached or the run fails. In the
+message model they include every slot held, the read limit binding while a
+slot is free, an even and an odd read of one entry both untaken, reuse of an
+entry, a next append and an other append each holding a slot, a next append
+holding a slot while an other append holds its share, poisoned beats after a
+walk fault, and slots draining after a core reset. In the zone pipeline model
+they include an append in the compare stage while a completion of the same
+unbuffered zone is in the update stage, back-to-back appends to one
+unbuffered zone, and a write pointer write held behind an append in the
+pipeline.
 
 3 Rules for the specification
 =============================
 
 The models needed the following rules, which the specification must state.
-Rules 1, 7 and 8 come from counterexamples on the design as first described.
+Rules 8 and 9 come from counterexamples on the design as first described.
 
-1.  A non-head append receives a slot only if the free slots left after the
-    grant still number at least one for every head and every older unreleased
-    append that still has reads to issue. Counting heads only deadlocks when
-    an older non-head is still fetching descriptors (case 1 in section 5).
+1.  A data read of an append that is not head needs two free slots. The last
+    free slot goes only to the oldest walker that requests a read, and only
+    while its append is head.
 
-2.  Slots are granted in acceptance order among walkers that are ready to
-    issue a read. A walker that is still fetching a descriptor does not hold
-    back younger ones. The slot reserved for the oldest unreleased head is not
-    needed for progress once rule 1 is in place, since a message model run
-    without it found no error in 6,570,442 states.
+2.  An append that is neither head nor next takes a slot only while the
+    slots granted to such appends stay within their share. Rules 1 and 2
+    each prevent the deadlock of case 1 in section 5 on their own. With both
+    removed (``slot_rules_removed``) it is reached.
 
-3.  A lane may keep a head until the segment it has begun has left, since the
-    remaining beats of that segment are already requested. A message model run
-    with such a lane found no error in 6,147,293 states. The lane must not
-    wait for a head's next segment while another of its heads has a beat
-    ready.
+3.  An even read waits until fewer than ``READS - 1`` reads of its append are
+    untaken, so that its whole-entry write never replaces an untaken odd
+    read (``even_read_without_margin``). The odd read writes the even half
+    again from the walker's copy, unchanged (``odd_read_without_copy``).
 
-4.  A tag returns to the free list only when its completion has left and its
+4.  A lane may keep a head until the read it has taken has left, since the
+    remaining beats of that read are already requested. It must not wait for
+    a head's next read while another of its heads has a beat ready.
+
+5.  A tag returns to the free list only when its completion has left and its
     completion update has passed the update stage.
 
-5.  A core reset does not recall issued reads. A slot with beats still
+6.  A core reset does not recall issued reads. A slot with beats still
     outstanding stays owned until they have arrived and is then freed, and
     the arriving beats are dropped. Commands are accepted again once the zone
     records are cleared, while such slots may still drain.
 
-6.  The written count of a tag is cleared at allocation, and the release
-    engine reads a reorder entry only below that count. Entries and successor
-    entries left from before a core reset are never read.
+7.  The written count of a tag is cleared at allocation, and the release
+    engine reads a reorder entry half only below that count. Entries and
+    successor entries left from before a core reset are never read.
 
-7.  The issue stage, which registers the hit vector, also compares its zone
+8.  The issue stage, which registers the hit vector, also compares its zone
     with the zone in the update stage. On a match it registers a hit on the
     buffer entry that the update writes in that cycle.
 
-8.  When the update stage must replace a dirty buffer entry, it writes that
+9.  When the update stage must replace a dirty buffer entry, it writes that
     entry to the record memory in the same cycle, and a request in the issue
     stage that needs a record read waits one cycle. The victim is an invalid
     entry if there is one, else a clean entry, else a dirty one, and never the
     entry that the issue stage hits in that cycle.
 
-9.  The compare stage selects the record of the update stage when the zones
+10. The compare stage selects the record of the update stage when the zones
     match, else the entry of its registered hit, else the record memory data.
     It reads the buffer before the update of the same cycle is written.
 
-10. The command port holds a write pointer write of a zone while the zone's
+11. The command port holds a write pointer write of a zone while the zone's
     count is not zero or an append of that zone is in the compare or update
     stage. The count is seen through one busy bit per zone that the update
     stage writes.
 
-11. A core reset clears the valid bit of every write-back buffer entry.
+12. A core reset clears the valid bit of every write-back buffer entry.
 
-12. After a walk fault, the poisoned zero beats follow the last segment that
+13. After a walk fault, the poisoned zero beats follow the last read that
     was written, at the expected offset, and the completion follows them as
     for a normal append.
 
-4 Limits
-========
+4 Decisions and limits
+======================
+
+The message model was reduced as follows to finish inside the time limit,
+each choice keeping the hazard it was made for.
+
+- The copy that an even read leaves in the second half is never read, so it
+  is held undefined. A half whose read has been taken is also undefined, and
+  the odd read's rewrite leaves such a half undefined. The walker's copy is
+  dropped once its even read is taken. A write to a live half with other
+  contents stops the checker.
+- The beats still owed to a slot at a core reset arrive as one event, since
+  only the end of the drain is seen by the rest of the block.
+- Appends are 1 or 3 beats long. Every read pattern of a 2-beat append except
+  a single 2-beat read also occurs in a 3-beat append. With appends of 1 to
+  3 beats the model has 7,347,708 states, and its liveness proof was still
+  far from done when the run was stopped after 280 s.
+- Slots granted to an append are counted by its state at the grant. An append
+  never stops being head or next, so the count also bounds the slots of the
+  appends that are others now, which the share property checks. Slots that
+  drain after a core reset are not counted.
+- Walkers fetch descriptors outside the slot arbitration, so a descriptor
+  request never makes the oldest requesting walker a non-head.
 
 The message model does not hold absolute LBAs, write pointer values or the
 generation bit. The zone pipeline is atomic there, so LBA assignment is
 checked only in the zone pipeline model. The written count and the undefined
-state of unwritten entries take the place of the generation compare, which
+state of unused halves take the place of the generation compare, which
 guards the RTL timing between the entry write and the count and is not
-modelled. It has one lane, no translation-side reset, no zone-full or command
-errors, and at most three appends in flight. With 2 slots the limit of
-segments in flight per append never binds (see the 3-slot run in section 1).
-The slot rule for heads uses one slot per head, not a round trip's worth.
+modelled. The lookup of an even read in the cycle of the odd insert is
+atomic in the model. The model has one lane, no translation-side reset, no
+zone-full or command errors, at most three appends in flight and one
+reorder entry per tag, so the entry index modulo the number of entries is
+not exercised. Only an append of three 1-beat reads reaches the read
+limit, so a take at the first beat frees room no earlier than the last beat
+would, and that timing is not exercised either. The one-cycle delay of the
+registered next flag is not modelled. The reserve is a fixed share as in the RTL, and the model says
+nothing about the throughput that its size of 56 slots is chosen for.
 
 The zone pipeline model has no walkers or slots. The data of an append
 arrives as one event at any time after its acceptance, and each append is one
@@ -183,7 +273,7 @@ after a core reset, and a write pointer write sets the pointer to 0.
 ==================
 
 Each counterexample below is stated as a test for the ``append_reorder``
-testbench. Cases 1, 9 and 10 are real counterexamples against the design as
+testbench. Cases 12 and 13 are real counterexamples against the design as
 first described. The others come from broken variants that
 ``make -C model model-faults`` builds under ``build/model/faults`` and
 expects to fail. The first table lists the message model cases.
@@ -194,48 +284,61 @@ expects to fail. The first table lists the message model cases.
    * - Case
      - Stimulus
      - Expected outcome
-   * - 1 Slot grant to a non-head
-     - Zone A receives append 1, append 2 and a multi-segment append 3. Append
-       1 ends its walk with an SGL error, append 2 is slow to fetch its first
-       descriptor, and append 3 has enough segments to fill every slot. Zone B
-       then receives an append.
-     - Append 3 stops taking slots while one is needed for append 2. All four
-       appends complete, zone A in order 1, 2, 3. With the heads-only count
-       (``slot_rule_heads_only``) append 3 holds every slot and the block
-       hangs.
-   * - 2 Lane held across a segment
+   * - 1 Slots taken by younger appends
+     - Zone A receives append 1 of one read, which is slow to fetch its
+       descriptor, then append 2 of one read and append 3 of three reads,
+       which walk at once.
+     - Appends 2 and 3 leave a slot for append 1, and all three complete in
+       order. Without both slot rules (``slot_rules_removed``) appends 2 and
+       3 hold every slot and the block hangs.
+   * - 2 Share of other appends
+     - Zone A receives append 1, which is slow to fetch its descriptor, and
+       append 2 of three reads, which are ready at once.
+     - Append 2 holds at most one slot until append 1 has finished its walk
+       (``others_use_reserve``).
+   * - 3 Even read after an untaken odd read
+     - An append of three 1-beat reads. The first read leaves before the
+       second has been taken.
+     - The third read waits until the second has been taken
+       (``even_read_without_margin``).
+   * - 4 Odd read beside an untaken even read
+     - An append of two or more reads, whose first read has no data yet when
+       the second is issued.
+     - The first read is released with its own offset and slot
+       (``odd_read_without_copy``).
+   * - 5 Lane held across a read
      - The heads of zones A and B share a lane. Head B starts releasing and
-       its next segment waits for a slot, while the older head A fills every
-       slot with arrived data.
+       its next read waits for a slot, while the older head A and a younger
+       append fill every slot with arrived data.
      - The lane serves head A and its slots free up, and head B then
        completes. A lane that stays with head B to the end of its append
        (``lane_holds_head``) deadlocks. With deadlock detection off, the
        liveness property fails instead (``lane_holds_head_liveness``).
-   * - 3 Reads outstanding at core reset
+   * - 6 Reads outstanding at core reset
      - An append issues a read and a core reset follows before its data
        returns. New appends then take slots.
      - The slot of the old read is not granted until its beats have arrived,
        and those beats are dropped (``reset_without_drain``).
-   * - 4 Slot freed on data arrival
-     - A head's segment has all its data in the slot and another walker waits
+   * - 7 Slot freed on data arrival
+     - A head's read has all its data in the slot and another walker waits
        for a slot.
-     - The slot stays owned until the segment's last beat has left, and every
+     - The slot stays owned until the read's last beat has left, and every
        beat carries the data of its own append and offset
        (``slot_freed_on_arrival``).
-   * - 5 Reorder entry index
-     - An append of three segments of 2, 1 and 1 beats.
-     - Entries are indexed by segment sequence, not beat offset, and none is
-       overwritten before its segment has left (``entry_indexed_by_offset``).
-   * - 6 Second append to a zone
+   * - 8 Reorder entry index
+     - An append of two reads of 2 and 1 beats.
+     - Entries are indexed by read number, not beat offset, and no live half
+       is overwritten (``entry_indexed_by_offset``).
+   * - 9 Second append to a zone
      - Two appends to one zone, back to back.
      - Only the first is head. The second becomes head at the first one's
        completion update (``head_at_count_one``).
-   * - 7 Write pointer write to a busy zone
+   * - 10 Write pointer write to a busy zone
      - An append to a zone followed by a write pointer write to the same
        zone.
      - The write waits at the command port until the append's completion
        update has passed (``configuration_not_held``).
-   * - 8 Completion leaves before its update
+   * - 11 Completion leaves before its update
      - An append with a walk fault completes, its completion leaves at once,
        and two more appends arrive, one to the same zone and one to the other
        zone.
@@ -254,44 +357,44 @@ eight other zones first.
    * - Case
      - Stimulus
      - Expected outcome
-   * - 9 Appends two cycles apart
+   * - 12 Appends two cycles apart
      - Two appends to one unbuffered zone, the second issued one idle cycle
        after the first.
      - The second LBA is the first LBA plus the first length, and only the
-       first append is head. Without rule 7 (``issue_misses_update``) both get
+       first append is head. Without rule 8 (``issue_misses_update``) both get
        the same LBA.
-   * - 10 Dirty entry replaced
+   * - 13 Dirty entry replaced
      - Appends to zones X and Y, then a write pointer write to zone Z, with the
        completion of the zone X append entering the issue stage while the
        write updates. The buffer holds X and Y, and Y is dirty.
      - The record of zone Y is written to the record memory and a later append
-       to Y gets the next LBA. Without rule 8 (``dirty_entry_dropped``) the
+       to Y gets the next LBA. Without rule 9 (``dirty_entry_dropped``) the
        update of Y is lost.
-   * - 11 Back-to-back appends
+   * - 14 Back-to-back appends
      - Two appends to one unbuffered zone in consecutive cycles.
      - Contiguous LBAs and one head. Without same-cycle forwarding
        (``no_forwarding`` and ``no_forwarding_lba``) both get the same LBA.
-   * - 12 Append behind a completion
+   * - 15 Append behind a completion
      - The only append of a zone completes, and the next append to that zone
        is in the compare stage while the completion is in the update stage.
      - The new append becomes head at once with the next LBA. Forwarding only
        from appends (``no_forwarding_head``) links it behind the finished tag
        and it never becomes head.
-   * - 13 Buffer entry hit by the issue stage
+   * - 16 Buffer entry hit by the issue stage
      - The buffer holds a clean entry for zone X and a dirty entry for zone Y.
        A completion for zone X enters the issue stage while a write pointer
        write to zone Z updates.
      - The update does not replace the entry of zone X (``hit_entry_replaced``).
-   * - 14 Core reset with a buffered zone
+   * - 17 Core reset with a buffered zone
      - An append to a zone, then a core reset, then an append to the same
        zone.
      - The second append gets LBA 0 and is head (``buffer_kept_over_reset``).
-   * - 15 Write pointer write behind an append
+   * - 18 Write pointer write behind an append
      - An append to a zone, and in the next cycle a write pointer write to
        the same zone while the append is still in the compare stage.
      - The write waits until the append has completed
        (``configuration_behind_append``).
-   * - 16 Headship passing
+   * - 19 Headship passing
      - Two appends to one zone, the first completing.
      - The second becomes head and completes. If the completion update does
        not pass headship (``headship_not_passed``), the liveness property
@@ -304,5 +407,5 @@ eight other zones first.
 ``cc -O2 -mcx16`` and runs it on 4 threads with a limit of 300 s. It fails on
 an error trace, an unreached coverage property or a time-out.
 ``make -C model model-faults`` applies each script in ``model/faults`` to a
-copy of its model and fails unless the named property fails. All 18 variants
-failed as expected, in 6 min 30 s to 7 min 21 s in total.
+copy of its model and fails unless the named property fails. All 21
+variants failed as expected in each of two runs, which took 466 s and 514 s.

@@ -23,7 +23,9 @@ on ASAP7 with the restricted (yield-approved) libraries at 850 MHz, with 18
 SRAM macros. The sizing parameter is ``WALKERS`` (10 to 24 accepted). It is
 10 in this build, the value nearest the planned 50,000 placed cells. The
 first synthesis gave 96,911 cells at 10 walkers and about 102,500 at 16,
-most of them the per-tag release state and the walker contexts. Ports, packets and registers
+most of them the per-tag release state and the walker contexts. With two
+reads in each reorder entry and the next-append rule of Section 4.3, the
+synthesis gave 99,919 cells at 10 walkers. Ports, packets and registers
 are given in the Interface Specification. This document gives the
 structure, the ordering rules, the memories and the physical plan.
 
@@ -174,41 +176,87 @@ lines for 17 to 24). A walker fetches its SGL into its lines, parses data
 block, segment and last segment descriptors, translates each 4 KiB page,
 and issues data reads of at most 16 beats (512 bytes) that never cross a
 page. Each read is one segment. When a read is issued, the walker takes a
-data slot (16 beats) and writes the segment entry. A walker keeps at most 8
-entries of its append that a release lane has not yet taken, because the
-segment number has 3 bits. A lane takes an entry when the segment's first
-beat has arrived and it is next in its append, and the walker may then
-reuse the number. A walk follows at most 8 segment descriptors, so an SGL
-that loops ends with an SGL error.
+data slot (16 beats) and writes the read into the reorder table. Reads are
+numbered modulo 16 within their append, and reads 2n and 2n + 1 share one
+reorder entry. A walker keeps at most 16 reads of its append that a release
+lane has not yet taken. It issues an even read only while at most 14 are
+untaken, because an even read writes the whole entry and would otherwise
+overwrite the odd read that used the entry 16 reads before. A lane takes a read when
+its first beat has arrived and it is next in its append, and the walker may
+then reuse the number. A walk follows at most 8 segment descriptors, so an
+SGL that loops ends with an SGL error.
 
 4.3 Read slots
 --------------
 
-read_issue grants data slots to walkers by append age, oldest first. Two
-reserves keep the heads supplied. A slot goes to a walker whose append is
-not head only while the free slots that remain cover 34 minus the slots
-held by heads, which is one host round trip of data for the heads. The last
-free slot goes only to the oldest walker, and only when its append is head.
+read_issue grants data slots to walkers by append age, oldest first. An
+append is next in its zone when no older append of the zone is still
+walking, so every read that the zone needs before the append's own has
+been issued. Two reserves keep the heads and next appends supplied. A
+slot goes to any other walker only while the free slots that remain cover
+56 minus the slots held by heads and next appends, so the other appends
+hold at most 8 slots in all. The last free slot goes only to the oldest
+requesting walker, and only when its append is head.
+
+Four zones at full rate need one host round trip of reads in flight (510
+cycles plus about 15 of issue and release, or 33 slots), and more slots
+hold data that waits for release. At the hand-over from one append of a
+zone to the next, the head's last reads and the next append's first reads
+are in flight together, so that the zone's data does not stop for a round
+trip. Data of other appends cannot leave until their zone reaches them,
+and their reads take host return cycles from those of the heads. The
+reserve of 56 was chosen from workload runs with reserves of 34, 44, 48,
+56 and 60 slots (eight seeds each), which gave at least 97.38%, 99.03%,
+99.35%, 99.83% and 99.85% of full rate while four zones had appends in
+flight. The value therefore rests on that workload.
+
 Without the first reserve, followers that hit in translation while the
 heads miss would take every slot, and the zones would fall to the oldest
 head's single slot. The reserve also covers an older append that is still
-fetching its first descriptor: non-head appends can hold at most 30 slots
-in all, so such an append always finds a slot once it becomes head. The
-message model, with two slots, showed that a reserve counted over heads
-alone deadlocks there, so its rule also counts older appends. The RTL
-keeps the head reserve of 34 slots, which the model at two slots cannot
-represent.
+fetching its first descriptor. Appends that are neither head nor next can
+hold at most 8 slots. A next append's slots return once the older appends
+of its zone have left, and those need no further slot because they have
+issued every read. Such an append therefore always finds a slot once it
+becomes head. The message model represents this rule at three slots with
+a reserve of two. With the reserve and the last-slot rule both removed it
+deadlocks: the next appends of a zone take every slot while its head is
+still fetching its first descriptor. The size of the reserve serves
+throughput, which the model does not judge.
 
-4.4 Segments
-------------
+4.4 Reorder entries
+-------------------
 
-A reorder entry holds the zone, the offset of the segment in its append (in
-beats), the length, the slot, a last-in-append flag and the tag's
-generation bit, which flips at every allocation of the tag. The table is
-indexed by append tag and segment sequence (7 + 3 bits), so no entry search
-or free list is needed. The bank is the tag modulo 4. A lane uses an entry
-only when its generation, zone and offset all match those of the append,
-and only after the walker's insert has been written.
+A reorder entry covers two consecutive reads (two data slots) of one
+append. Each half holds one read with the zone, the offset of the read in
+its append (in beats), the length, the slot, a last-in-append flag and the
+tag's generation bit, which flips at every allocation of the tag. The
+table is indexed by append tag and entry number (7 + 3 bits), and bit 0 of
+the read number selects the half, so no entry search or free list is
+needed. The bank is the tag modulo 4.
+
+The entry format is given below.
+
+.. table:: Reorder entry
+
+   ====== ============ ==================================================
+   Bits   Field        Meaning
+   ====== ============ ==================================================
+   63:32  second       read 2n + 1, in the layout of bits 31:0
+   31     gen          generation bit of the tag
+   30:23  zone         zone of the append
+   22:11  offset       offset of read 2n in its append, in beats
+   10:7   beats_m1     length of the read in beats, minus one
+   6:1    slot         data slot
+   0      last         last read of the append
+   ====== ============ ==================================================
+
+The macros have no write mask, so every insert writes the whole entry. The
+walker keeps the offset, length and slot of its last even read, and the odd
+read writes them again beside its own, unchanged. A lookup of the even read
+that meets the odd insert therefore still finds it. Until the odd read is
+written, the second half holds a copy of the even read and is not used. A
+lane uses a read only when its generation, zone and offset all match
+those of the append, and only after the walker's insert has been written.
 
 4.5 Data path
 -------------
@@ -246,7 +294,9 @@ serves any of its heads whose next segment has been written and whose first
 beat has arrived, and never waits on one head while another is ready. It
 looks up the next segment while the current one is being read, so a switch
 costs no output cycle. The path from a reorder bank through the compare to
-the staging read address is registered at the macro output.
+the staging read address is registered at the macro output. The half of
+the entry is selected in front of that register by bit 0 of the read
+number, which is registered with the lookup.
 
 When an append's last beat has been accepted on the data-out port, the
 release engine sends a completion update into the zone pipeline, which
@@ -289,14 +339,15 @@ testbench.
   order, with a same-zone bypass, so no two updates of one zone overtake
   each other.
 - Full rate assumes a host read round trip of at most 600 ns (510 cycles)
-  with 512-byte reads. That needs 510 beats, or 32 slots, in flight, and
-  the 64 slots hold that and as much again waiting for release. Each
-  append, however, keeps at most 8 segments (128 beats) ahead of its lane,
-  so four zone heads cover only 512 beats against the round trip plus the
-  issue and release loop of about 15 cycles. With exactly four zones this
-  limits throughput to about 97%, below the requirement. A reorder entry
-  that covers two host reads would double the beats in flight per append
-  without a larger table.
+  with 512-byte reads. With about 15 cycles of issue and release that
+  needs 525 beats, or 33 slots, in flight, and the 64 slots hold that and
+  as much again waiting for release. Each
+  append keeps at most 16 reads (256 beats) ahead of its lane, against the
+  round trip plus the issue and release loop of about 15 cycles. One zone
+  alone therefore reaches about half of full rate, and full rate needs
+  appends in flight over at least three zones. The requirement's four
+  zones leave a margin for the hand-over from one append of a zone to the
+  next.
 - A configuration write to a zone register is held at the command port
   until the zone has no append in flight.
 
@@ -344,7 +395,9 @@ BUFx2.
 
 The outline is a rectangle 1.3 times taller than wide. Its core area is
 (synthesized standard-cell area + macro area) / 0.52, from the synthesis at
-RTL freeze. The macro area is 19,284 um2.
+RTL freeze, which gave a core of 223.938 x 291.600 um. The macro area is
+19,284 um2. The outline stays fixed after freeze, so the two-read reorder
+entries (Section 4.4) start the placement at 52.6%.
 
 Every fakeram has all its signal pins on M4 along its west edge in R0, so
 macros are mirrored in pairs to share a pin channel. Two macro rows, 84 um

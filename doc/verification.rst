@@ -208,8 +208,11 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      translation faults mid block, at a second block and on the
                      first page; 2 x ``WALKERS`` appends back to back whose data
                      block in the packet is too short and faults on its second
-                     page (status 2 expected); capacity exact fit and overflow;
-                     reserved packets
+                     page (status 2 expected); 24 one-block appends over two zones
+                     whose data block in the packet is 1, 3 or 5 beats short, with
+                     data in at half rate, so odd poisoned tails start on a nearly
+                     empty output queue; capacity exact fit and overflow; reserved
+                     packets
    config            reset values; unused addresses and fields; writes to read-only  none
                      registers; junk in unused bits; reads and writes interleaved
                      with appends; WP and ZSLBA writes to a busy zone while dout is
@@ -268,9 +271,14 @@ The figures are defined as follows.
    ================== ========================================================================
    Figure             Definition
    ================== ========================================================================
-   throughput_pct     share of cycles with a beat on din and a beat accepted on dout, over the
-                      window from 512 cycles after the first data beat in to 512 cycles before
-                      the last
+   throughput_pct     share of cycles with a beat on din and a beat accepted on dout, over a
+                      window that starts 512 cycles after the first data beat in and ends 512
+                      cycles before the last one, or earlier when the last beat of one of the
+                      four zones leaves. From that beat on fewer than four zones have appends
+                      in flight, and the Interface Specification (section 11, Performance)
+                      states the full rate only for appends over four or more zones. The
+                      run also prints the share up to 512 cycles before the last data beat
+                      in, without judging it.
    latency_cycles     largest number of cycles from a beat on din to the first cycle it is
                       offered on dout, over the beats of one append with nothing else running
    wp_update_cycles   largest gap in cycles between the acceptances of 8 appends to one zone

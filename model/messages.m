@@ -6,17 +6,19 @@ const
   ZONES         : 2;
   TAGS          : 3;
   WALKERS       : 2;
-  SLOTS         : 2;
-  SEQUENCES     : 2;
+  SLOTS         : 3;
+  RESERVE       : 2;
+  READS         : 2;
+  ENTRIES       : READS / 2;
   SEGMENT_BEATS : 2;
   APPEND_BEATS  : 3;
-  RESETS        : 1;
 
 type
   zone_t        : scalarset(ZONES);
   tag_t         : scalarset(TAGS);
   slot_t        : scalarset(SLOTS);
-  sequence_t    : 0..SEQUENCES-1;
+  index_t       : 0..ENTRIES-1;
+  half_t        : 0..1;
   beat_offset_t : 0..APPEND_BEATS-1;
   length_t      : 1..APPEND_BEATS;
   offset_t      : 0..APPEND_BEATS;
@@ -24,7 +26,6 @@ type
   beat_t        : 0..SEGMENT_BEATS;
   count_t       : 0..TAGS;
   position_t    : 0..TAGS-1;
-  reset_t       : 0..RESETS;
 
   zone_record_t : record
     tail  : tag_t;
@@ -32,6 +33,22 @@ type
   end;
 
   walk_t : enum { WALK_QUEUED, WALK_FETCH, WALK_READY, WALK_DONE, WALK_FAULT };
+
+  -- one read in a half of a reorder entry
+  read_record_t : record
+    zone   : zone_t;
+    offset : beat_offset_t;
+    length : segment_t;
+    slot   : slot_t;
+    last   : boolean;
+  end;
+
+  -- last even read, kept by the walker for the odd read's rewrite
+  copy_t : record
+    offset : beat_offset_t;
+    length : segment_t;
+    slot   : slot_t;
+  end;
 
   -- tag table, walk state and release state of one append
   tag_record_t : record
@@ -41,20 +58,16 @@ type
     walk            : walk_t;
     issued          : offset_t;
     written         : offset_t;
-    consumed        : offset_t;
+    taken           : offset_t;
     expected        : offset_t;
+    held            : slot_t;
+    copy            : copy_t;
     head            : boolean;
     update_pending  : boolean;
     completion_left : boolean;
   end;
 
-  entry_t : record
-    zone   : zone_t;
-    offset : beat_offset_t;
-    length : segment_t;
-    slot   : slot_t;
-    last   : boolean;
-  end;
+  entry_t : array [half_t] of read_record_t;
 
   owner_t : enum { SLOT_FREE, SLOT_APPEND, SLOT_DRAIN };
 
@@ -65,13 +78,14 @@ type
     beats       : segment_t;
     arrived     : beat_t;
     left        : beat_t;
+    reserve     : boolean;
   end;
 
 var
   zone             : array [zone_t] of zone_record_t;
   successor        : array [tag_t] of tag_t;
   tags             : array [tag_t] of tag_record_t;
-  entry            : array [tag_t] of array [sequence_t] of entry_t;
+  entry            : array [tag_t] of array [index_t] of entry_t;
   slots            : array [slot_t] of slot_record_t;
   outstanding      : array [slot_t] of beat_t;
   order            : array [position_t] of tag_t;
@@ -79,7 +93,6 @@ var
   completion       : array [position_t] of tag_t;
   completion_count : count_t;
   clearing         : boolean;
-  resets_done      : reset_t;
 
 -- =============================================================================
 -- Helpers
@@ -170,13 +183,51 @@ begin
 end;
 
 -- =============================================================================
+-- Reorder entries
+-- =============================================================================
+
+-- Reads 2n and 2n + 1 of an append share entry n modulo ENTRIES.
+function entry_index(number: offset_t): index_t;
+begin
+  return (number / 2) % ENTRIES;
+end;
+
+function entry_half(number: offset_t): half_t;
+begin
+  return number % 2;
+end;
+
+function read_matches(t: tag_t; number: offset_t): boolean;
+begin
+  alias
+    append: tags[t];
+    e: entry[t][entry_index(number)][entry_half(number)]
+  do
+    return e.zone = append.zone
+         & e.offset = append.expected;
+  endalias;
+end;
+
+-- =============================================================================
 -- Slot grant policy
 -- =============================================================================
 
-function reads_left(t: tag_t): boolean;
+function walking(t: tag_t): boolean;
 begin
-  return tags[t].busy
-       & (tags[t].walk = WALK_QUEUED | tags[t].walk = WALK_FETCH | tags[t].walk = WALK_READY);
+  return tags[t].busy & (tags[t].walk = WALK_FETCH | tags[t].walk = WALK_READY);
+end;
+
+-- no older append of the zone is still walking
+function next_in_zone(t: tag_t): boolean;
+begin
+  return !exists u: tag_t do
+    u != t & walking(u) & tags[u].zone = tags[t].zone & older(u, t)
+  endexists;
+end;
+
+function reserve_user(t: tag_t): boolean;
+begin
+  return tags[t].head | next_in_zone(t);
 end;
 
 function free_slots(): 0..SLOTS;
@@ -192,93 +243,79 @@ begin
   return free;
 end;
 
--- appends that reach headship no later than t and still have reads to issue
-function needs_ahead(t: tag_t): count_t;
+function others_held(): 0..SLOTS;
 var
-  needs: count_t;
+  held: 0..SLOTS;
 begin
-  needs := 0;
-  for u: tag_t do
-    if u != t & reads_left(u) then
-      if tags[u].head | older(u, t) then
-        needs := needs + 1;
-      endif;
+  held := 0;
+  for s: slot_t do
+    if slots[s].owner = SLOT_APPEND & !slots[s].reserve then
+      held := held + 1;
     endif;
   endfor;
-  return needs;
+  return held;
+end;
+
+-- An even read rewrites both halves of its entry, so it waits until the odd
+-- read that used the entry READS reads before has been taken.
+function read_room(t: tag_t): boolean;
+begin
+  alias append: tags[t] do
+    if entry_half(append.written) = 0 then
+      return append.written - append.taken < READS - 1;
+    else
+      return append.written - append.taken < READS;
+    endif;
+  endalias;
 end;
 
 function requesting(t: tag_t): boolean;
 begin
-  return tags[t].busy
-       & tags[t].walk = WALK_READY
-       & tags[t].written - tags[t].consumed < SEQUENCES;
+  return tags[t].busy & tags[t].walk = WALK_READY & read_room(t);
 end;
 
--- One slot stays free for the oldest unreleased append while it is a head
--- with reads left. A non-head leaves one free slot for every head and every
--- older append that still has reads to issue, because those older appends
--- become heads first and the non-head's slots return only after them.
-function policy_allows(t: tag_t): boolean;
+function main_eligible(t: tag_t): boolean;
+begin
+  return requesting(t) & (reserve_user(t) | others_held() < SLOTS - RESERVE);
+end;
+
+-- Other data reads need two free slots. The last one goes to the oldest
+-- requesting walker, and only while its append is head.
+function may_grant(t: tag_t): boolean;
 var
-  free   : 0..SLOTS;
-  oldest : tag_t;
+  free: 0..SLOTS;
 begin
   free := free_slots();
-  if free = 0 then
-    return false;
+  if free >= 2 then
+    return main_eligible(t)
+         & !exists u: tag_t do u != t & older(u, t) & main_eligible(u) endexists;
+  elsif free = 1 then
+    return requesting(t) & tags[t].head
+         & !exists u: tag_t do u != t & older(u, t) & requesting(u) endexists;
   endif;
-
-  oldest := order[0];
-  if oldest != t & tags[oldest].head & reads_left(oldest) & free < 2 then
-    return false;
-  endif;
-
-  if !tags[t].head & free - 1 < needs_ahead(t) then
-    return false;
-  endif;
-
-  return true;
-end;
-
-function may_grant(t: tag_t): boolean;
-begin
-  if !(requesting(t) & policy_allows(t)) then
-    return false;
-  endif;
-  return !exists u: tag_t do
-    u != t & older(u, t) & requesting(u) & policy_allows(u)
-  endexists;
+  return false;
 end;
 
 -- =============================================================================
 -- Release readiness
 -- =============================================================================
 
-function entry_matches(t: tag_t): boolean;
-begin
-  alias
-    append: tags[t];
-    e: entry[t][append.consumed % SEQUENCES]
-  do
-    return e.zone = append.zone
-         & e.offset = append.expected;
-  endalias;
-end;
-
+-- The lane takes a read once its first beat has arrived and then holds the
+-- slot, so the entry is not read again.
 function beat_ready(t: tag_t): boolean;
 begin
   alias append: tags[t] do
     if !(append.busy & append.head & append.expected < append.length) then
       return false;
     endif;
-    if append.consumed < append.written then
-      if !entry_matches(t) then
+    if !isundefined(append.held) then
+      return slots[append.held].left < slots[append.held].arrived;
+    endif;
+    if append.taken < append.written then
+      if !read_matches(t, append.taken) then
         return false;
       endif;
-      alias s: slots[entry[t][append.consumed % SEQUENCES].slot] do
-        return s.left < s.arrived;
-      endalias;
+      return slots[entry[t][entry_index(append.taken)][entry_half(append.taken)].slot].arrived > 0;
     endif;
     return append.walk = WALK_FAULT;
   endalias;
@@ -288,39 +325,62 @@ end;
 -- Start state
 -- =============================================================================
 
-startstate "idle"
-begin
-  for z: zone_t do
-    zone[z].count := 0;
-    undefine zone[z].tail;
-  endfor;
+-- A core reset frees every tag and clears every table, and the only state
+-- it leaves behind is the set of slots still owed read data. The checker
+-- therefore starts just after a core reset with any number of such slots.
+-- With none, the block reaches its idle state one step later, and from there
+-- every state that a run without a reset reaches.
+ruleset owed: 0..SLOTS do
+  startstate "after a core reset"
+  var
+    draining: 0..SLOTS;
+  begin
+    for z: zone_t do
+      zone[z].count := 0;
+      undefine zone[z].tail;
+    endfor;
 
-  for t: tag_t do
-    undefine tags[t];
-    tags[t].busy := false;
-    undefine successor[t];
-    undefine entry[t];
-  endfor;
+    for t: tag_t do
+      undefine tags[t];
+      tags[t].busy := false;
+      undefine successor[t];
+      undefine entry[t];
+    endfor;
 
-  for s: slot_t do
-    undefine slots[s];
-    slots[s].owner := SLOT_FREE;
-    outstanding[s] := 0;
-  endfor;
+    -- reads already issued cannot be recalled, so their slots drain
+    -- The beats still owed to a draining slot arrive as one event, because
+    -- only the end of the drain is seen by the rest of the block.
+    draining := 0;
+    for s: slot_t do
+      undefine slots[s];
+      if draining < owed then
+        slots[s].owner   := SLOT_DRAIN;
+        slots[s].beats   := 1;
+        slots[s].arrived := 0;
+        outstanding[s]   := 1;
+        draining := draining + 1;
+      else
+        slots[s].owner := SLOT_FREE;
+        outstanding[s] := 0;
+      endif;
+    endfor;
 
-  undefine order;
-  order_count := 0;
-  undefine completion;
-  completion_count := 0;
-  clearing := false;
-  resets_done := 0;
-end;
+    undefine order;
+    order_count := 0;
+    undefine completion;
+    completion_count := 0;
+    clearing := true;
+  end;
+endruleset;
 
 -- =============================================================================
 -- Command port and zone pipeline
 -- =============================================================================
 
-ruleset z: zone_t; n: length_t do
+-- Appends are 1 or APPEND_BEATS beats long to keep the run inside its time
+-- limit. Every read pattern of a 2-beat append except a single 2-beat read
+-- also occurs in a 3-beat append.
+ruleset z: zone_t; long: boolean do
   rule "accept append"
     !clearing & exists u: tag_t do !tags[u].busy endexists
   ==>
@@ -334,11 +394,11 @@ ruleset z: zone_t; n: length_t do
     do
       append.busy            := true;
       append.zone            := z;
-      append.length          := n;
+      append.length          := (long ? APPEND_BEATS : 1);
       append.walk            := WALK_QUEUED;
       append.issued          := 0;
       append.written         := 0;
-      append.consumed        := 0;
+      append.taken           := 0;
       append.expected        := 0;
       append.update_pending  := false;
       append.completion_left := false;
@@ -433,20 +493,20 @@ ruleset t: tag_t do
 endruleset;
 
 ruleset t: tag_t; n: segment_t do
-  rule "segment written"
+  rule "read written"
     tags[t].busy & tags[t].walk = WALK_READY & tags[t].issued + n <= tags[t].length & may_grant(t)
   ==>
   var
-    s: slot_t;
+    s    : slot_t;
+    read : read_record_t;
   begin
     s := free_slot();
     alias
       append: tags[t];
-      e: entry[t][tags[t].written % SEQUENCES];
+      e: entry[t][entry_index(tags[t].written)];
       slot: slots[s]
     do
       assert outstanding[s] = 0 "slot granted with a read outstanding";
-      assert isundefined(e.zone) "reorder entry overwritten before release";
 
       slot.owner       := SLOT_APPEND;
       slot.data_tag    := t;
@@ -454,18 +514,48 @@ ruleset t: tag_t; n: segment_t do
       slot.beats       := n;
       slot.arrived     := 0;
       slot.left        := 0;
+      slot.reserve     := reserve_user(t);
       outstanding[s]   := n;
 
-      e.zone   := append.zone;
-      e.offset := append.issued;
-      e.length := n;
-      e.slot   := s;
-      e.last   := append.issued + n = append.length;
+      read.zone   := append.zone;
+      read.offset := append.issued;
+      read.length := n;
+      read.slot   := s;
+      read.last   := append.issued + n = append.length;
+
+      -- whole-entry write
+      -- The copy that an even read leaves in the second half is never read,
+      -- so it is kept undefined. A half whose read was taken is undefined too,
+      -- and the odd read's rewrite leaves it so.
+      if entry_half(append.written) = 0 then
+        assert isundefined(e[0].zone) & isundefined(e[1].zone) "reorder entry overwritten before release";
+        e[0] := read;
+        append.copy.offset := read.offset;
+        append.copy.length := read.length;
+        append.copy.slot   := read.slot;
+      else
+        if !isundefined(e[0].zone) then
+          assert e[0].zone = append.zone
+               & e[0].offset = append.copy.offset
+               & e[0].length = append.copy.length
+               & e[0].slot = append.copy.slot
+               & !e[0].last
+            "reorder entry overwritten before release";
+          e[0].offset := append.copy.offset;
+          e[0].length := append.copy.length;
+          e[0].slot   := append.copy.slot;
+          e[0].last   := false;
+        endif;
+        assert isundefined(e[1].zone) "reorder entry overwritten before release";
+        e[1] := read;
+        undefine append.copy;
+      endif;
 
       append.written := append.written + 1;
       append.issued  := append.issued + n;
       if append.issued = append.length then
         append.walk := WALK_DONE;
+        undefine append.copy;
       else
         append.walk := WALK_FETCH;
       endif;
@@ -489,6 +579,7 @@ ruleset t: tag_t do
   ==>
   begin
     tags[t].walk := WALK_FAULT;
+    undefine tags[t].copy;
   endrule;
 endruleset;
 
@@ -533,29 +624,36 @@ ruleset t: tag_t do
   rule "release beat"
     beat_ready(t)
   ==>
-  var
-    s: slot_t;
   begin
     alias append: tags[t] do
       assert oldest_in_zone(append.zone) = t "beat released ahead of an older append";
 
-      if append.consumed < append.written then
-        s := entry[t][append.consumed % SEQUENCES].slot;
-        alias
-          e: entry[t][append.consumed % SEQUENCES];
-          slot: slots[s]
-        do
-          assert slot.owner = SLOT_APPEND & slot.data_tag = t & slot.data_offset = e.offset
+      -- take the next read
+      -- The walker copy of an even read is dropped once the read is taken,
+      -- because the odd read's rewrite then goes to a half that is not read.
+      if isundefined(append.held) & append.taken < append.written then
+        alias e: entry[t][entry_index(append.taken)][entry_half(append.taken)] do
+          assert e.last = (append.expected + e.length = append.length) "last flag disagrees with length";
+          append.held  := e.slot;
+          if entry_half(append.taken) = 0 then
+            undefine append.copy;
+          endif;
+          append.taken := append.taken + 1;
+          undefine e;
+        endalias;
+      endif;
+
+      if !isundefined(append.held) then
+        alias slot: slots[append.held] do
+          assert slot.owner = SLOT_APPEND & slot.data_tag = t & slot.data_offset = append.expected
             "beat belongs to another append or offset";
 
           slot.left := slot.left + 1;
           if slot.left = slot.beats then
-            assert e.last = (append.expected + slot.beats = append.length) "last flag disagrees with length";
             append.expected := append.expected + slot.beats;
-            append.consumed := append.consumed + 1;
-            undefine e;
             undefine slot;
             slot.owner := SLOT_FREE;
+            undefine append.held;
           endif;
         endalias;
       else
@@ -596,38 +694,6 @@ endrule;
 -- Core reset
 -- =============================================================================
 
-rule "core reset"
-  resets_done < RESETS & !clearing
-==>
-begin
-  for t: tag_t do
-    if tags[t].busy then
-      tag_free(t);
-    endif;
-    undefine entry[t];
-  endfor;
-
-  -- reads already issued cannot be recalled, so their slots drain
-  for s: slot_t do
-    if outstanding[s] > 0 then
-      slots[s].owner := SLOT_DRAIN;
-      undefine slots[s].data_tag;
-      undefine slots[s].data_offset;
-      undefine slots[s].left;
-    else
-      undefine slots[s];
-      slots[s].owner := SLOT_FREE;
-    endif;
-  endfor;
-
-  undefine order;
-  order_count := 0;
-  undefine completion;
-  completion_count := 0;
-  clearing := true;
-  resets_done := resets_done + 1;
-endrule;
-
 rule "zone records cleared"
   clearing
 ==>
@@ -648,25 +714,58 @@ invariant "slot ownership"
     (slots[s].owner = SLOT_FREE -> outstanding[s] = 0)
     & (slots[s].owner = SLOT_APPEND ->
          tags[slots[s].data_tag].busy
-         & exists q: sequence_t do
-             !isundefined(entry[slots[s].data_tag][q].slot)
-             & entry[slots[s].data_tag][q].slot = s
-           endexists)
+         & ((!isundefined(tags[slots[s].data_tag].held) & tags[slots[s].data_tag].held = s)
+            | exists i: index_t do
+                exists h: half_t do
+                  !isundefined(entry[slots[s].data_tag][i][h].slot)
+                  & entry[slots[s].data_tag][i][h].slot = s
+                endexists
+              endexists))
   endforall;
 
 invariant "entry ownership"
   forall t: tag_t do
-    tags[t].busy & tags[t].expected < tags[t].length & tags[t].consumed < tags[t].written
-    -> entry_matches(t)
-       & slots[entry[t][tags[t].consumed % SEQUENCES].slot].owner = SLOT_APPEND
-       & slots[entry[t][tags[t].consumed % SEQUENCES].slot].data_tag = t
+    tags[t].busy & tags[t].expected < tags[t].length
+    & isundefined(tags[t].held) & tags[t].taken < tags[t].written
+    -> read_matches(t, tags[t].taken)
+       & slots[entry[t][entry_index(tags[t].taken)][entry_half(tags[t].taken)].slot].owner = SLOT_APPEND
+       & slots[entry[t][entry_index(tags[t].taken)][entry_half(tags[t].taken)].slot].data_tag = t
   endforall;
 
-invariant "in-flight segments"
+invariant "held read"
+  forall t: tag_t do
+    tags[t].busy & !isundefined(tags[t].held)
+    -> slots[tags[t].held].owner = SLOT_APPEND
+       & slots[tags[t].held].data_tag = t
+       & slots[tags[t].held].data_offset = tags[t].expected
+  endforall;
+
+invariant "in-flight reads"
   forall t: tag_t do
     tags[t].busy & tags[t].expected < tags[t].length
-    -> tags[t].written - tags[t].consumed <= SEQUENCES
+    -> tags[t].written - tags[t].taken <= READS
   endforall;
+
+-- Grants are counted by the state of the append at the grant. An append
+-- never stops being next, so the count also bounds the slots of the appends
+-- that are neither head nor next now.
+function others_now(): 0..SLOTS;
+var
+  held: 0..SLOTS;
+begin
+  held := 0;
+  for s: slot_t do
+    if slots[s].owner = SLOT_APPEND then
+      if !reserve_user(slots[s].data_tag) then
+        held := held + 1;
+      endif;
+    endif;
+  endfor;
+  return held;
+end;
+
+invariant "others within their share"
+  others_now() <= SLOTS - RESERVE;
 
 invariant "one head per zone"
   forall a: tag_t do
@@ -707,31 +806,58 @@ begin
 end;
 
 liveness "drains"
-  resets_done < RESETS | quiescent();
+  quiescent();
 
 -- =============================================================================
 -- Coverage
 -- =============================================================================
 
-cover "one append holds every slot"
+cover "every slot held"
+  forall s: slot_t do slots[s].owner = SLOT_APPEND endforall;
+
+cover "read limit binds with a slot free"
   exists t: tag_t do
-    forall s: slot_t do slots[s].owner = SLOT_APPEND & slots[s].data_tag = t endforall
+    tags[t].busy & tags[t].walk = WALK_READY & !read_room(t) & free_slots() > 0
+  endexists;
+
+cover "even and odd read of one entry untaken"
+  exists t: tag_t do
+    exists i: index_t do
+      !isundefined(entry[t][i][0].zone) & !isundefined(entry[t][i][1].zone)
+    endexists
   endexists;
 
 cover "reorder entry index reused"
-  exists t: tag_t do tags[t].busy & tags[t].written = 3 & tags[t].consumed >= 1 endexists;
+  exists t: tag_t do tags[t].busy & tags[t].written = 3 & tags[t].taken >= 1 endexists;
 
 cover "poisoned beats after a walk fault"
   exists t: tag_t do
-    tags[t].busy & tags[t].walk = WALK_FAULT & tags[t].consumed = tags[t].written
+    tags[t].busy & tags[t].walk = WALK_FAULT & tags[t].taken = tags[t].written
     & tags[t].expected > 0 & tags[t].expected < tags[t].length
   endexists;
 
 cover "slot draining after a core reset"
   exists s: slot_t do slots[s].owner = SLOT_DRAIN endexists;
 
-cover "non-head holds a slot"
-  exists s: slot_t do slots[s].owner = SLOT_APPEND & !tags[slots[s].data_tag].head endexists;
+cover "next append holds a slot"
+  exists s: slot_t do
+    slots[s].owner = SLOT_APPEND & !tags[slots[s].data_tag].head & next_in_zone(slots[s].data_tag)
+  endexists;
+
+cover "other append holds a slot"
+  exists s: slot_t do
+    slots[s].owner = SLOT_APPEND & !reserve_user(slots[s].data_tag)
+  endexists;
+
+cover "next append takes a slot past the share of others"
+  exists a: tag_t do
+    exists b: tag_t do
+      a != b & tags[a].busy & tags[b].busy
+      & !tags[a].head & next_in_zone(a) & !reserve_user(b)
+      & (exists s: slot_t do slots[s].owner = SLOT_APPEND & slots[s].data_tag = a endexists)
+      & (exists s: slot_t do slots[s].owner = SLOT_APPEND & slots[s].data_tag = b endexists)
+    endexists
+  endexists;
 
 cover "head waits for a walker"
   exists t: tag_t do tags[t].busy & tags[t].head & tags[t].walk = WALK_QUEUED endexists;

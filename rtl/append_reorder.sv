@@ -148,6 +148,7 @@ module append_reorder
   logic [WALKERS-1:0][63:0] read_request_address;
   logic [WALKERS-1:0][3:0]  read_request_beats_m1;
   logic [WALKERS-1:0]       read_request_head;
+  logic [WALKERS-1:0]       read_request_next;
   logic                     walker_start_valid;
   logic [WALKER_W-1:0]      walker_start_index;
   logic                     grant_valid;
@@ -179,14 +180,15 @@ module append_reorder
   logic                insert_ready;
   logic [TAG_W-1:0]    insert_tag;
   logic [SEQ_W-1:0]    insert_seq;
-  segment_entry_t      insert_entry;
+  reorder_entry_t      insert_entry;
   logic                written_valid;
   logic [TAG_W-1:0]    written_tag;
   logic [3:0]               lookup_valid;
   logic [3:0]               lookup_ready;
   logic [3:0][7:0]          lookup_address;
+  logic [3:0]               lookup_second;
   logic [3:0]               lookup_data_valid;
-  logic [3:0][63:0]         lookup_data;
+  segment_entry_t [3:0]     lookup_data;
 
   // walk ends and released segments
   logic                walk_end_valid;
@@ -320,6 +322,7 @@ module append_reorder
     .read_request_address    (read_request_address),
     .read_request_beats_m1   (read_request_beats_m1),
     .read_request_head       (read_request_head),
+    .read_request_next       (read_request_next),
     .walker_start_valid      (walker_start_valid),
     .walker_start_index      (walker_start_index),
     .grant_valid             (grant_valid),
@@ -364,6 +367,7 @@ module append_reorder
     .read_request_address    (read_request_address),
     .read_request_beats_m1   (read_request_beats_m1),
     .read_request_head       (read_request_head),
+    .read_request_next       (read_request_next),
     .walker_start_valid      (walker_start_valid),
     .walker_start_index      (walker_start_index),
     .grant_valid             (grant_valid),
@@ -459,6 +463,7 @@ module append_reorder
     .lookup_valid      (lookup_valid),
     .lookup_ready      (lookup_ready),
     .lookup_address    (lookup_address),
+    .lookup_second     (lookup_second),
     .lookup_data_valid (lookup_data_valid),
     .lookup_data       (lookup_data)
   );
@@ -488,6 +493,7 @@ module append_reorder
     .lookup_valid       (lookup_valid),
     .lookup_ready       (lookup_ready),
     .lookup_address     (lookup_address),
+    .lookup_second      (lookup_second),
     .lookup_data_valid  (lookup_data_valid),
     .lookup_data        (lookup_data),
     .arrived_count      (arrived_count),

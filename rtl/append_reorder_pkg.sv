@@ -17,7 +17,7 @@ package append_reorder_pkg;
   localparam int WP_W       = 24;
   localparam int NLB_W      = 5;
   localparam int OFFSET_W   = 12;   // beats within one append (32 blocks x 128)
-  localparam int SEQ_W      = 3;    // segments of one append in flight
+  localparam int SEQ_W      = 4;    // reads of one append in flight, two an entry
   localparam int SLOT_BEATS = 16;
   localparam logic [23:0] CAP_RESET = 24'h080000;
   localparam int MAX_SEGMENTS = 8;
@@ -122,9 +122,8 @@ package append_reorder_pkg;
     logic [23:0]       sgl_len;
   } append_job_t;
 
-  // reorder table entry, one per segment
+  // one host read (segment) of a reorder entry
   typedef struct packed {
-    logic [31:0]         unused;
     logic                gen;
     logic [ZONE_W-1:0]   zone;
     logic [OFFSET_W-1:0] offset;
@@ -132,6 +131,12 @@ package append_reorder_pkg;
     logic [SLOT_W-1:0]   slot;
     logic                last;
   } segment_entry_t;
+
+  // reorder table entry, two consecutive reads of one append
+  typedef struct packed {
+    segment_entry_t second;
+    segment_entry_t first;
+  } reorder_entry_t;
 
   // staging bank and address of beat k of slot s
   function automatic logic [1:0] staging_bank(input logic [SLOT_W-1:0] slot, input logic [3:0] beat);

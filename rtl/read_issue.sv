@@ -16,6 +16,7 @@ module read_issue
   input  logic [WALKERS-1:0][63:0] read_request_address,
   input  logic [WALKERS-1:0][3:0]  read_request_beats_m1,
   input  logic [WALKERS-1:0]       read_request_head,
+  input  logic [WALKERS-1:0]       read_request_next,
   input  logic                     walker_start_valid,
   input  logic [4:0]               walker_start_index,
 
@@ -32,8 +33,8 @@ module read_issue
   output logic [95:0]              hreq_data
 );
 
-  // slots kept for appends that are head of their zone
-  localparam int HEAD_RESERVE  = 34;
+  // slots kept for appends that are head or next in their zone
+  localparam int HEAD_RESERVE  = 56;
   localparam int NONHEAD_LIMIT = SLOTS - HEAD_RESERVE;
 
   // ---------------------------------------------------------------------------
@@ -114,6 +115,7 @@ module read_issue
   // ---------------------------------------------------------------------------
   logic [WALKERS-1:0] descriptor_request;
   logic [WALKERS-1:0] data_request;
+  logic [WALKERS-1:0] reserve_user;
   logic [WALKERS-1:0] main_eligible;
   logic [WALKERS-1:0] main_winner;
   logic [WALKERS-1:0] oldest_request;
@@ -123,11 +125,13 @@ module read_issue
 
   // The last free slot goes to the oldest requesting walker, and only while
   // it is head. Other data reads need two free slots, and a walker that is
-  // not head must also leave the head reserve untouched.
+  // neither head nor next in its zone must also leave the head reserve
+  // untouched.
   assign descriptor_request = read_request_valid & read_request_descriptor;
   assign data_request       = read_request_valid & ~read_request_descriptor;
+  assign reserve_user       = read_request_head | read_request_next;
   assign main_eligible      = descriptor_request
-                            | (data_request & (read_request_head | {WALKERS{nonhead_room}}) & {WALKERS{free_two}});
+                            | (data_request & (reserve_user | {WALKERS{nonhead_room}}) & {WALKERS{free_two}});
   assign main_winner        = oldest(main_eligible, ahead);
   assign oldest_request     = oldest(read_request_valid, ahead);
   assign take_last          = free_one & |(oldest_request & data_request & read_request_head);
@@ -189,7 +193,7 @@ module read_issue
   assign grant_walker     = stage_walker;
   assign grant_slot       = stage_slot;
   assign grant_data       = grant_valid & ~stage_descriptor;
-  assign grant_head       = |(stage_select & read_request_head);
+  assign grant_head       = |(stage_select & reserve_user);
   assign slot_alloc_valid = grant_data;
   assign slot_alloc_slot  = stage_slot;
 

@@ -31,8 +31,9 @@ module release_engine
   output logic [3:0]            lookup_valid,
   input  logic [3:0]            lookup_ready,
   output logic [3:0][7:0]       lookup_address,
+  output logic [3:0]            lookup_second,
   input  logic [3:0]            lookup_data_valid,
-  input  logic [3:0][63:0]      lookup_data,
+  input  segment_entry_t [3:0]  lookup_data,
 
   input  logic [SLOTS-1:0][4:0] arrived_count,
   input  logic                  stage_write_valid,
@@ -168,6 +169,7 @@ module release_engine
       .lookup_valid      (lookup_valid[lane]),
       .lookup_ready      (lookup_ready[lane]),
       .lookup_address    (lookup_address[lane]),
+      .lookup_second     (lookup_second[lane]),
       .lookup_data_valid (lookup_data_valid[lane]),
       .lookup_data       (lookup_data[lane]),
       .arrived_count     (arrived_count),

@@ -31,6 +31,7 @@ module release_lane
   output logic                  lookup_valid,
   input  logic                  lookup_ready,
   output logic [7:0]            lookup_address,
+  output logic                  lookup_second,
   input  logic                  lookup_data_valid,
   input  segment_entry_t        lookup_data,
 
@@ -98,15 +99,15 @@ module release_lane
   logic [LANE_TAGS-1:0][NLB_W-1:0]    tag_nlb_m1;
   logic [LANE_TAGS-1:0]               tag_gen;
   logic [LANE_TAGS-1:0][OFFSET_W-1:0] tag_expected;
-  logic [LANE_TAGS-1:0][3:0]          tag_consumed;
-  logic [LANE_TAGS-1:0][3:0]          tag_written;
+  logic [LANE_TAGS-1:0][SEQ_W:0]      tag_consumed;
+  logic [LANE_TAGS-1:0][SEQ_W:0]      tag_written;
   logic [LANE_TAGS-1:0]               tag_error;
   logic [LANE_TAGS-1:0][OFFSET_W-1:0] tag_error_offset;
   logic [LANE_TAGS-1:0]               entry_ready;
   logic [LANE_TAGS-1:0]               poison_ready;
 
   logic [OFFSET_W-1:0]                progress_expected;
-  logic [3:0]                         progress_consumed;
+  logic [SEQ_W:0]                     progress_consumed;
 
   for (genvar index = 0; index < LANE_TAGS; index++) begin : g_tag
     logic                info_clk;
@@ -117,7 +118,7 @@ module release_lane
     logic [NLB_W-1:0]    nlb_m1;
     logic                gen;
     logic [OFFSET_W-1:0] expected;
-    logic [3:0]          consumed;
+    logic [SEQ_W:0]      consumed;
     logic                error;
     logic [OFFSET_W-1:0] error_offset_q;
 
@@ -176,7 +177,7 @@ module release_lane
       if (accept_hit[index]) begin
         tag_written[index] <= '0;
       end else if (written_hit[index]) begin
-        tag_written[index] <= tag_written[index] + 4'd1;
+        tag_written[index] <= tag_written[index] + (SEQ_W + 1)'(1);
       end
     end
 
@@ -213,7 +214,7 @@ module release_lane
   logic [NLB_W-1:0]    info_nlb_m1;
   logic                info_gen;
   logic [OFFSET_W-1:0] info_expected;
-  logic [3:0]          info_consumed;
+  logic [SEQ_W:0]      info_consumed;
 
   logic [SLOT_W-1:0]   held_slot;
   logic [OFFSET_W-1:0] held_count_m1;
@@ -370,8 +371,8 @@ module release_lane
   logic [NLB_W-1:0]    selected_nlb_m1;
   logic                selected_gen;
   logic [OFFSET_W-1:0] selected_expected;
-  logic [3:0]          selected_consumed;
-  logic [3:0]          selected_written;
+  logic [SEQ_W:0]      selected_consumed;
+  logic [SEQ_W:0]      selected_written;
 
   // and-or read with the one-hot tag select
   always_comb begin
@@ -388,21 +389,22 @@ module release_lane
       selected_nlb_m1   = selected_nlb_m1 | (tag_nlb_m1[index] & {NLB_W{own[index]}});
       selected_gen      = selected_gen | (tag_gen[index] & own[index]);
       selected_expected = selected_expected | (tag_expected[index] & {OFFSET_W{own[index]}});
-      selected_consumed = selected_consumed | (tag_consumed[index] & {4{own[index]}});
-      selected_written  = selected_written | (tag_written[index] & {4{own[index]}});
+      selected_consumed = selected_consumed | (tag_consumed[index] & {(SEQ_W + 1){own[index]}});
+      selected_written  = selected_written | (tag_written[index] & {(SEQ_W + 1){own[index]}});
     end
   end
 
   // further entries of the tag in hand after this segment
   always_ff @(posedge clk) begin
-    own_more <= ~poison_q & (selected_written != info_consumed + 4'd1);
+    own_more <= ~poison_q & (selected_written != info_consumed + (SEQ_W + 1)'(1));
   end
 
   // ---------------------------------------------------------------------------
   // Lookup
   // ---------------------------------------------------------------------------
   assign lookup_valid   = (state == LOOKUP) & ~poison_q;
-  assign lookup_address = {index_q, selected_consumed[SEQ_W-1:0]};
+  assign lookup_address = {index_q, selected_consumed[SEQ_W-1:1]};
+  assign lookup_second  = selected_consumed[0];
 
   clock_gate u_info_gate (
     .clk         (clk),
@@ -444,7 +446,7 @@ module release_lane
   // the progress bus resets an accepted tag, so a commit waits for a cycle
   // without an accept of this lane
   assign progress_expected = accept_here ? '0 : info_expected + held_count_m1 + OFFSET_W'(1);
-  assign progress_consumed = accept_here ? '0 : info_consumed + 4'd1;
+  assign progress_consumed = accept_here ? '0 : info_consumed + (SEQ_W + 1)'(1);
 
   assign commit_hit        = own & {LANE_TAGS{commit & ~poison_q}};
   assign poison_commit_hit = own & {LANE_TAGS{commit & poison_q}};
@@ -461,9 +463,5 @@ module release_lane
   assign segment_last     = poison_q | held_last;
   assign segment_poison   = poison_q;
   assign segment_nlb_m1   = info_nlb_m1;
-
-  logic unused_entry_bits;
-
-  assign unused_entry_bits = ^lookup_data.unused;
 
 endmodule

@@ -5,27 +5,25 @@
 module reorder_table
   import append_reorder_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst,
+  input  logic                 clk,
+  input  logic                 rst,
 
-  input  logic              insert_valid,
-  output logic              insert_ready,
-  input  logic [TAG_W-1:0]  insert_tag,
-  input  logic [SEQ_W-1:0]  insert_seq,
-  input  segment_entry_t    insert_entry,
+  input  logic                 insert_valid,
+  output logic                 insert_ready,
+  input  logic [TAG_W-1:0]     insert_tag,
+  input  logic [SEQ_W-1:0]     insert_seq,
+  input  reorder_entry_t       insert_entry,
 
-  output logic              written_valid,
-  output logic [TAG_W-1:0]  written_tag,
+  output logic                 written_valid,
+  output logic [TAG_W-1:0]     written_tag,
 
-  input  logic [3:0]        lookup_valid,
-  output logic [3:0]        lookup_ready,
-  input  logic [3:0][7:0]   lookup_address,
-  output logic [3:0]        lookup_data_valid,
-  output logic [3:0][63:0]  lookup_data
+  input  logic [3:0]           lookup_valid,
+  output logic [3:0]           lookup_ready,
+  input  logic [3:0][7:0]      lookup_address,
+  input  logic [3:0]           lookup_second,
+  output logic [3:0]           lookup_data_valid,
+  output segment_entry_t [3:0] lookup_data
 );
-
-  // fields below the spare bits of segment_entry_t
-  localparam int FIELD_W = 32;
 
   // ---------------------------------------------------------------------------
   // Insert register
@@ -33,7 +31,7 @@ module reorder_table
   logic               insert_q_valid;
   logic [TAG_W-1:0]   insert_q_tag;
   logic [SEQ_W-1:0]   insert_q_seq;
-  logic [FIELD_W-1:0] insert_q_fields;
+  reorder_entry_t     insert_q_entry;
 
   assign insert_ready = ~rst;
 
@@ -48,7 +46,7 @@ module reorder_table
   always_ff @(posedge clk) begin
     insert_q_tag    <= insert_tag;
     insert_q_seq    <= insert_seq;
-    insert_q_fields <= insert_entry[FIELD_W-1:0];
+    insert_q_entry  <= insert_entry;
   end
 
   // the entry is in the macro one cycle after the insert register
@@ -67,26 +65,29 @@ module reorder_table
   // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
-  logic [3:0][63:0] bank_data;
+  // The odd read of an entry writes the even read again unchanged, so a
+  // lookup of the even read that meets the odd insert still finds it.
+  reorder_entry_t [3:0] bank_data;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic               insert_hit;
-    logic               lookup_taken;
-    logic [7:0]         address;
-    logic               read_pending;
-    logic [FIELD_W-1:0] data_q;
+    logic           insert_hit;
+    logic           lookup_taken;
+    logic [7:0]     address;
+    logic           read_pending;
+    logic           second_pending;
+    segment_entry_t data_q;
 
     assign insert_hit         = insert_q_valid & (insert_q_tag[1:0] == 2'(bank));
     assign lookup_ready[bank] = ~insert_hit;
     assign lookup_taken       = lookup_valid[bank] & ~insert_hit;
-    assign address            = insert_hit ? {insert_q_tag[TAG_W-1:2], insert_q_seq} : lookup_address[bank];
+    assign address            = insert_hit ? {insert_q_tag[TAG_W-1:2], insert_q_seq[SEQ_W-1:1]} : lookup_address[bank];
 
     sram_256x64 u_ram (
       .clk          (clk),
       .chip_enable  (insert_hit | lookup_taken),
       .write_enable (insert_hit),
       .address      (address),
-      .write_data   ({32'd0, insert_q_fields}),
+      .write_data   (insert_q_entry),
       .read_data    (bank_data[bank])
     );
 
@@ -102,19 +103,17 @@ module reorder_table
     end
 
     always_ff @(posedge clk) begin
-      data_q <= bank_data[bank][FIELD_W-1:0];
+      if (lookup_taken) begin
+        second_pending <= lookup_second[bank];
+      end
     end
 
-    assign lookup_data[bank] = {32'd0, data_q};
+    // half select between the macro and its output register
+    always_ff @(posedge clk) begin
+      data_q <= second_pending ? bank_data[bank].second : bank_data[bank].first;
+    end
+
+    assign lookup_data[bank] = data_q;
   end
-
-  // ---------------------------------------------------------------------------
-  // Spare entry bits
-  // ---------------------------------------------------------------------------
-  logic unused_entry_bits;
-
-  assign unused_entry_bits = ^{insert_entry.unused,
-                               bank_data[0][63:FIELD_W], bank_data[1][63:FIELD_W],
-                               bank_data[2][63:FIELD_W], bank_data[3][63:FIELD_W]};
 
 endmodule

@@ -71,7 +71,7 @@ module sgl_walker
 
   localparam int INDEX_W   = LINE_W + 1;
   localparam int DESCS     = 1 << INDEX_W;
-  localparam int IN_FLIGHT = 8;
+  localparam int IN_FLIGHT = 16;
 
   typedef enum logic [3:0] {
     STATE_IDLE,
@@ -103,7 +103,7 @@ module sgl_walker
   logic               fetch_final;
   logic [INDEX_W-1:0] fetch_beats;
   logic [INDEX_W-1:0] arrived;
-  logic [3:0]         in_flight;
+  logic [4:0]         in_flight;
 
   // ---------------------------------------------------------------------------
   // Events
@@ -282,6 +282,14 @@ module sgl_walker
   // Requests to the arbiters
   // ---------------------------------------------------------------------------
 
+  // Reads 2n and 2n + 1 share a reorder entry, and an even read rewrites
+  // both halves of its entry. It therefore waits until the odd read that
+  // used the entry 16 reads before has been taken, which leaves 15 reads of
+  // an append in flight before an even read and 16 before an odd one.
+  logic read_room;
+
+  assign read_room = seq[0] ? (in_flight < 5'(IN_FLIGHT)) : (in_flight < 5'(IN_FLIGHT - 1));
+
   // Each request is registered from the state, one cycle after the state is
   // entered, and drops in the cycle after its grant.
   always_ff @(posedge clk) begin
@@ -291,7 +299,7 @@ module sgl_walker
       push_request  <= 1'b0;
       end_request   <= 1'b0;
     end else begin
-      request_valid <= ((in_read & (in_flight < 4'(IN_FLIGHT))) | in_fetch) & ~grant;
+      request_valid <= ((in_read & read_room) | in_fetch) & ~grant;
       parse_request <= in_parse & (arrived > {1'b0, index[INDEX_W-1:1]}) & ~parse_grant;
       push_request  <= in_push & ~push_grant;
       end_request   <= in_finish & (arrived == fetch_beats) & ~end_grant;
@@ -370,7 +378,7 @@ module sgl_walker
         seq    <= seq + SEQ_W'(1);
       end
 
-      in_flight <= in_flight + 4'(in_step) - 4'(segment_done);
+      in_flight <= in_flight + 5'(in_step) - 5'(segment_done);
 
       if (parse_segment) begin
         segment_count <= segment_count + 4'd1;

@@ -22,6 +22,7 @@ module walker_array
   output logic [WALKERS-1:0][63:0] read_request_address,
   output logic [WALKERS-1:0][3:0]  read_request_beats_m1,
   output logic [WALKERS-1:0]       read_request_head,
+  output logic [WALKERS-1:0]       read_request_next,
   output logic                     walker_start_valid,
   output logic [4:0]               walker_start_index,
   input  logic                     grant_valid,
@@ -46,7 +47,7 @@ module walker_array
   input  logic                     insert_ready,
   output logic [TAG_W-1:0]         insert_tag,
   output logic [SEQ_W-1:0]         insert_seq,
-  output segment_entry_t           insert_entry,
+  output reorder_entry_t           insert_entry,
 
   output logic                     walk_end_valid,
   output logic [TAG_W-1:0]         walk_end_tag,
@@ -497,6 +498,33 @@ module walker_array
   end
 
   // ---------------------------------------------------------------------------
+  // Next in zone
+  // ---------------------------------------------------------------------------
+
+  // An append is next in its zone once no older append of the zone is still
+  // walking. Its reads then draw on the head reserve, so the zone's data
+  // keeps coming while its head drains. Walkers start in acceptance order,
+  // so the walkers busy on the zone at a start are the older ones.
+  for (genvar walker = 0; walker < WALKERS; walker++) begin : g_next
+    logic [WALKERS-1:0] elder;
+    logic [WALKERS-1:0] elder_next;
+
+    for (genvar other = 0; other < WALKERS; other++) begin : g_other
+      if (other == walker) begin : g_self
+        assign elder_next[other] = 1'b0;
+      end else begin : g_pair
+        assign elder_next[other] = walker_busy[other]
+                                 & (start[walker] ? (walker_zone[other] == queue_head.zone) : elder[other]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      elder                     <= elder_next;
+      read_request_next[walker] <= ~|elder_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Walkers
   // ---------------------------------------------------------------------------
   for (genvar walker = 0; walker < WALKERS; walker++) begin : g_walker
@@ -671,12 +699,22 @@ module walker_array
   logic [OFFSET_W-1:0] selected_offset;
   logic [3:0]          selected_beats_m1;
   logic                selected_last;
+  logic [OFFSET_W-1:0] selected_first_offset;
+  logic [3:0]          selected_first_beats_m1;
+  logic [SLOT_W-1:0]   selected_first_slot;
   logic                insert_gen;
   logic [ZONE_W-1:0]   insert_zone;
   logic [OFFSET_W-1:0] insert_offset;
   logic [3:0]          insert_beats_m1;
   logic [SLOT_W-1:0]   insert_slot;
   logic                insert_last;
+  logic [OFFSET_W-1:0] insert_first_offset;
+  logic [3:0]          insert_first_beats_m1;
+  logic [SLOT_W-1:0]   insert_first_slot;
+
+  logic [WALKERS-1:0][OFFSET_W-1:0] first_offset;
+  logic [WALKERS-1:0][3:0]          first_beats_m1;
+  logic [WALKERS-1:0][SLOT_W-1:0]   first_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -700,6 +738,9 @@ module walker_array
     selected_offset   = '0;
     selected_beats_m1 = '0;
     selected_last     = 1'b0;
+    selected_first_offset   = '0;
+    selected_first_beats_m1 = '0;
+    selected_first_slot     = '0;
     for (int walker = 0; walker < WALKERS; walker++) begin
       selected_tag      = selected_tag      | (inserting[walker] ? walker_tag[walker]            : '0);
       selected_gen      = selected_gen      | (inserting[walker] & walker_gen[walker]);
@@ -708,7 +749,37 @@ module walker_array
       selected_offset   = selected_offset   | (inserting[walker] ? walker_offset[walker]         : '0);
       selected_beats_m1 = selected_beats_m1 | (inserting[walker] ? read_request_beats_m1[walker] : '0);
       selected_last     = selected_last     | (inserting[walker] & request_last[walker]);
+
+      selected_first_offset   = selected_first_offset   | (inserting[walker] ? first_offset[walker]   : '0);
+      selected_first_beats_m1 = selected_first_beats_m1 | (inserting[walker] ? first_beats_m1[walker] : '0);
+      selected_first_slot     = selected_first_slot     | (inserting[walker] ? first_slot[walker]     : '0);
     end
+  end
+
+  // Each walker keeps its last even read, because the odd read writes the
+  // whole entry again.
+  for (genvar walker = 0; walker < WALKERS; walker++) begin : g_first
+    logic                first_clk;
+    logic [OFFSET_W-1:0] offset;
+    logic [3:0]          beats_m1;
+    logic [SLOT_W-1:0]   slot;
+
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (inserting[walker] & ~walker_seq[walker][0]),
+      .test_enable (test_enable),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      offset   <= walker_offset[walker];
+      beats_m1 <= read_request_beats_m1[walker];
+      slot     <= inserting_slot;
+    end
+
+    assign first_offset[walker]   = offset;
+    assign first_beats_m1[walker] = beats_m1;
+    assign first_slot[walker]     = slot;
   end
 
   always_ff @(posedge clk) begin
@@ -737,10 +808,14 @@ module walker_array
     insert_beats_m1 <= selected_beats_m1;
     insert_slot     <= inserting_slot;
     insert_last     <= selected_last;
+
+    insert_first_offset   <= selected_first_offset;
+    insert_first_beats_m1 <= selected_first_beats_m1;
+    insert_first_slot     <= selected_first_slot;
   end
 
-  assign insert_entry = '{
-    unused:   '0,
+  // entry pair, with the odd read in the second half
+  assign insert_entry.second = '{
     gen:      insert_gen,
     zone:     insert_zone,
     offset:   insert_offset,
@@ -748,6 +823,15 @@ module walker_array
     slot:     insert_slot,
     last:     insert_last
   };
+
+  assign insert_entry.first = insert_seq[0] ? '{
+    gen:      insert_gen,
+    zone:     insert_zone,
+    offset:   insert_first_offset,
+    beats_m1: insert_first_beats_m1,
+    slot:     insert_first_slot,
+    last:     1'b0
+  } : insert_entry.second;
 
   // ---------------------------------------------------------------------------
   // Walk end register

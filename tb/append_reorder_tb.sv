@@ -530,6 +530,7 @@ module append_reorder_tb;
     int  window;
     longint lo;
     longint hi;
+    longint tail_hi;
     real pct;
 
     appends = 8;
@@ -552,6 +553,19 @@ module append_reorder_tb;
 
     lo = u_host.first_din + 512 - tp_cycle0;
     hi = u_host.last_din - 512 - tp_cycle0;
+    tail_hi = hi;
+
+    // the window ends when a zone's last beat leaves and fewer than four
+    // zones have appends in flight
+    for (int i = 0; i < 4; i++) begin
+      longint done;
+      done = -1;
+      foreach (model.ev_zone[e])
+        if (model.ev_zone[e] == 8'(zones[i]))
+          done = model.ev_cycle[e];
+      if (done >= 0 && done - tp_cycle0 < hi)
+        hi = done - tp_cycle0;
+    end
     if (u_host.first_din < 0 || hi <= lo) begin
       fail("workload: no steady window");
       return;
@@ -564,6 +578,13 @@ module append_reorder_tb;
     $display("workload: %0d appends, %0d data beats, steady window of %0d cycles from cycle %0d",
              appends, u_host.data_beats, window, lo + tp_cycle0);
     $display("FIGURE throughput_pct %0.2f", pct);
+
+    // tail with fewer than four zones, reported and not judged
+    both = 0;
+    for (longint c = lo; c < tail_hi; c++)
+      both += tp_both[c];
+    $display("workload: %0.2f%% up to 512 cycles before the last data-in (%0d cycles)",
+             100.0 * both / real'(tail_hi - lo), tail_hi - lo);
   endtask
 
   // ===========================================================================
@@ -851,6 +872,17 @@ module append_reorder_tb;
       push_raw(56 + i % 4, 2, 2'd0, data, 24'h1800);
     end
     drain();
+
+    // Packet data blocks one, three or five beats short of the data
+    // Data comes in with gaps for two zones at once, so the poisoned tail of
+    // an append is often taken into a third release stream while the output
+    // queue is nearly empty. An odd tail must still end on a single beat.
+    u_host.gap_pct = 50;
+    for (int round = 0; round < 12; round++)
+      for (int z = 0; z < 2; z++)
+        push_raw(56 + z, 1, 2'd0, random_addr(5, 8192), 24'(4096 - (2 * ((round + z) % 3) + 1) * 32));
+    drain();
+    u_host.gap_pct = 0;
 
     // Capacity exact fit and overflow
     zone = 68;

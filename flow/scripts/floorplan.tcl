@@ -29,13 +29,12 @@ foreach inst [$block getInsts] {
 foreach library [[ord::get_db] getLibs] {
     if {[set found [$library findSite $site]] ne "NULL"} { set site_object $found }
 }
-set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
-# The height is a multiple of both the row (0.27 um) and the macros' M4 pin
-# pitch (0.048 um), so that macros against the top edge stay on track and flush.
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area * $aspect_ratio) / $height_step_um) * $height_step_um}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# The outline was fixed at RTL freeze, from 52% of that synthesis's cell and
+# macro area at an aspect of 1.3. The height is a multiple of both the row
+# (0.27 um) and the macros' M4 pin pitch (0.048 um), so that macros against
+# the top edge stay on track and flush.
+lassign $core_size_um core_width core_height
 
 # The margin keeps the outer rails and their vias inside the die
 set margin $core_margin_um

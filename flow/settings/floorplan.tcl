@@ -3,10 +3,12 @@
 # ==============================================================================
 
 set site             asap7sc7p5t
-set height_step_um   2.16
 set core_margin_um   2.16
 set utilization      0.52
 set aspect_ratio     1.3
+# Core width and height fixed at RTL freeze (place-03), which the checks hold
+# to the two targets above
+set core_size_um     {223.938 291.600}
 set macro_row_height 84.0
 set channel_um       12.0
 set pair_gap_um      4.0

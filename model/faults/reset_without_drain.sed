@@ -4,4 +4,4 @@
 # model:   messages
 # expect:  invariant "slot ownership" failed
 
-s/^    if outstanding\[s\] > 0 then$/    if false then/
+s/^        slots\[s\].owner   := SLOT_DRAIN;$/        slots[s].owner   := SLOT_FREE;/

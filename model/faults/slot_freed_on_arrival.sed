@@ -8,3 +8,4 @@
 s/^      slot.arrived   := slot.arrived + 1;$/&\n      if slot.arrived = slot.beats \& slot.owner = SLOT_APPEND then slot.owner := SLOT_FREE; endif;/
 /^invariant "slot ownership"/,/^  endforall;/d
 /^invariant "entry ownership"/,/^  endforall;/d
+/^invariant "held read"/,/^  endforall;/d
