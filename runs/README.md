@@ -41,6 +41,9 @@ area from the flow's report.
 | route-pre-03 | ae17e72 (working copy) | route-pre-02 with a slew and capacitance repair (10% margin) first: 20 buffers in 14 nets | 10 | 96,883 | +0.0053 (GR parasitics) | 0 | +0.0050 (GR parasitics) | | | | route.rst |
 | eco-05 | b6f5e4b | ECO reading the route stage's SPEF on route-06, then the finish stage and GDS: the router's patches kept (211,566 in the final DEF), but 70 nets open (LVS) where the swaps removed their wires | 10 | 96,883 | +0.0129 (extracted, flow report) | 0 | -0.0350 | | 3,972 router markers | 38,688 | eco.rst |
 | eco-06 | b6f5e4b (working copy) | eco-05 without closing the incremental global route: 84 nets of the 29 swapped cells without wires; the ECO stage then stopped making changes | 10 | 96,883 | | | | | | | eco.rst |
+| probe-dr | f557520 (working copy) | route-06's global route and first detailed-route pass with jemalloc, stopped at 30% (11.0 GB against 35.6 GB) | 10 | 96,883 | | | | | 7,624 markers at 30% | | route.rst |
+| bench-04 | 185da67 | bench, coverage and mutants on the RTL with two reads per reorder entry | 10 | 99,919 | | | | | | | bench.rst |
+| tp-place | 185da67's RTL, outline from its own synthesis | placement of the bench-04 RTL, as a timing probe | 10 | 99,919 | -0.021 | -0.171 | not run | not run | not run | 36,929 | bench.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
