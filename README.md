@@ -102,7 +102,9 @@ release state (128 tags) and the walker contexts.
 The project needs these tools on the PATH: `signoff` (the sign-off command),
 `yosys` with `read_slang`, `openroad`, `sta`, `verilator`, `iverilog`,
 `klayout`, and ORFS's ASAP7 platform and utilities in `$FLOW_HOME`. `rumur`
-(Debian package) is needed only for `make model`.
+(Debian package) is needed only for `make model`, and jemalloc (Debian
+package libjemalloc2) only for the route stage, whose detailed router runs
+with it to keep its memory within the machine.
 
 | Command | What it does |
 |---|---|
