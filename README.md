@@ -31,12 +31,14 @@ came from the ECO stage: its extraction had removed the router's patches
 and its threshold swaps the wires of 70 nets. In this OpenROAD no change
 can be made on the routed database without a new route of the whole die,
 so the ECO stage now only reports, and timing is repaired in the route
-stage before its detailed route. Without the ECO, route-06 leaves 98 shorts
-(LVS) and 104 judged DRC markers from its 3,972 router markers after two
-detailed-route passes. The scan-port constraints, the scan stage (port
-buffers) and the route stage (repair before the detailed route) changed
-after route-06, so make rebuilds every stage from the floorplan on. Each
-failing item is listed in signoff/pending with its figure and cause.
+stage before its detailed route, whose router now runs its repair passes
+until no marker is left or the 21st pass ends. Every port but the clocks
+now gets a buffer. Since signoff-01 the RTL has changed for the throughput
+goal (two host reads in each reorder entry), so no routed database of the
+current RTL exists yet, and make rebuilds every stage from synthesis.
+route-07, the first run of the new route stage, ran on the RTL before that
+change. Each failing item is listed in signoff/pending with its figure and
+cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
