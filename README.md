@@ -44,7 +44,7 @@ cause.
 |---|---|---|---|
 | Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | func +0.0129 ns at SS (TT +0.2001, FF +0.2639); shift +0.5273 ns at SS; with eco-04's threshold swaps, which the ECO stage no longer makes (-0.0106 ns at SS without them, flow report) | `signoff-01`, `eco-05` |
 | Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | -0.0292 ns SS, -0.0265 ns TT, -0.0290 ns FF (317 endpoints at FF), both modes; open | `signoff-01` |
-| Hold before the detailed route, with the route stage's repair (flow report) | no negative slack | +0.0067 ns SS, +0.0050 ns FF (global-route parasitics), not yet routed | `route-pre-02` |
+| Hold before the detailed route, with the route stage's repair (flow report) | no negative slack | +0.0104 ns SS, +0.0046 ns FF (global-route parasitics, 1,212 hold buffers), RTL before the two-read entries | `route-07` |
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain); 88.40% on the RTL before the two-read entries | `bench-04`, `signoff-01` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03`, `signoff-01` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03`, `signoff-01` |
