@@ -342,3 +342,48 @@ the router's repair passes until no marker is left or the 21st pass ends.
 The make rule stops when the library (Debian package libjemalloc2) is
 missing. Whether the routed result depends on the allocator was not
 checked.
+
+
+8. Route stage with the repair before the detailed route
+========================================================
+
+route-07 is the first run of the current route stage, on a rebuild from the
+floorplan with the port buffers of the placement and scan stages, on the
+RTL before the two-read reorder entries. The grt stage ended at +5.4 ps of
+SS setup and +9.0 ps and +5.0 ps of hold at SS and FF. The route stage
+moved 5 registers to a nearer leaf buffer, routed globally with no overflow
+(1,327,571 um), and repaired with its own global-route parasitics before
+the detailed route:
+
+.. code-block:: text
+
+   === global route
+   SS setup: worst slack -18.7 ps, total negative slack -247.7 ps
+   SS hold: worst slack -4.8 ps
+   FF hold: worst slack -32.1 ps
+   [INFO RSZ-0038] Inserted 36 buffers in 22 nets.
+   [INFO RSZ-0032] Inserted 1212 hold buffers.
+   === repair after global route
+   Design area 38883 um^2 60% utilization.
+   SS setup: worst slack 5.3 ps, total negative slack 0.0 ps
+   SS hold: worst slack 10.4 ps
+   FF hold: worst slack 4.6 ps
+
+The detailed router ran with jemalloc at 10 threads while other runs shared
+the machine. Its pin access took 8 min 19 s, and its first pass 1 h 18 min
+(route-06: 2 h 02 min at 8 threads), with 35,693 markers, about as many as
+route-06's 34,801:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    460      0    454      0     64      0     55      0
+   Metal Spacing      479      0    662      0   1554      0    438      0    606      0    219      0     69
+   Recheck              9      0   6608      0   4782      0   1433      0    370      0     84      0      8
+   Short                2      2   2022     99   1035     40    322     81    406     27    202      8     14
+   eolKeepOut           0      0   8967      0   1094      0    943      0    141      0     51      0      6
+   [INFO DRT-0267] cpu time = 12:39:10, elapsed time = 01:18:08, memory = 6899.52 (MB), peak = 45497.37 (MB)
+
+The router's memory figure is the process size; the machine's used memory
+stayed under 40 GB with two other flows running, and no swap was used.
+The repair passes were still running when this record was written.
