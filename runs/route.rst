@@ -384,6 +384,20 @@ route-06's 34,801:
    eolKeepOut           0      0   8967      0   1094      0    943      0    141      0     51      0      6
    [INFO DRT-0267] cpu time = 12:39:10, elapsed time = 01:18:08, memory = 6899.52 (MB), peak = 45497.37 (MB)
 
-The router's memory figure is the process size; the machine's used memory
-stayed under 40 GB with two other flows running, and no swap was used.
-The repair passes were still running when this record was written.
+The router's memory figure is the process size. The machine's used memory
+stayed under 40 GB with two other flows running, and swap use stayed under
+4 GB. The second pass took 2 h 10 min with the machine shared and left
+3,975 markers, as route-06's did (3,972):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0    138      0     69      0     20      0     14      0
+   EOL                  0    184     45      0     35      0      6      0      0      0      0
+   Metal Spacing      143     59    453      0     64      0     49      0     24      0      4
+   Recheck              7    567    478      0     72      0      1      0      0      0      0
+   Short                2     59    126      0     36      0      5      0      1      0      0
+   eolKeepOut           0    954    191      0    148      0     21      0      0      0      0
+   [INFO DRT-0267] cpu time = 21:00:09, elapsed time = 02:10:44, memory = 3363.31 (MB), peak = 45497.37 (MB)
+
+The further repair passes were still running when this record was written.
