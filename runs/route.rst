@@ -400,4 +400,32 @@ stayed under 40 GB with two other flows running, and swap use stayed under
    eolKeepOut           0    954    191      0    148      0     21      0      0      0      0
    [INFO DRT-0267] cpu time = 21:00:09, elapsed time = 02:10:44, memory = 3363.31 (MB), peak = 45497.37 (MB)
 
-The further repair passes were still running when this record was written.
+The third pass took 1 h 20 min and left 2,346 markers, most of them still
+on M2 and M3 at the cell pins:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     79      0     43      0     20      0      8      0
+   EOL                  0     75      0     24      0     13      0      1      0      0      0      0
+   Metal Spacing      101     37      0    293      0     33      0     23      0     17      0      1
+   Recheck              6    444      0    362      0     47      0      0      0      0      0      0
+   Short                2     24      2     97      0     18      0      2      0      0      0      0
+   eolKeepOut           0    414      0    100      0     57      0      3      0      0      0      0
+   [INFO DRT-0267] cpu time = 12:20:39, elapsed time = 01:19:36, memory = 3192.67 (MB), peak = 45497.37 (MB)
+
+.. table:: route-07 detailed-route passes
+
+   ====== ========== ===============================
+   Pass   Markers    Elapsed (machine shared)
+   ====== ========== ===============================
+   1      35,693     1 h 18 min
+   2      3,975      2 h 10 min
+   3      2,346      1 h 20 min
+   ====== ========== ===============================
+
+Each repair pass removed about two fifths of the markers left and took more
+than an hour, so at that pace the stage's 21 passes would take most of a
+day. The run was stopped in its fourth pass. The markers that route-06 left stood mostly in the
+eastern half of the logic band (section 5), so the next step is to lower
+the cell density there before the route, rather than to add passes.

@@ -44,7 +44,7 @@ area from the flow's report.
 | probe-dr | f557520 (working copy) | route-06's global route and first detailed-route pass with jemalloc, stopped at 30% (11.0 GB against 35.6 GB) | 10 | 96,883 | | | | | 7,624 markers at 30% | | route.rst |
 | bench-04 | 185da67 | bench, coverage and mutants on the RTL with two reads per reorder entry | 10 | 99,919 | | | | | | | bench.rst |
 | tp-place | 185da67's RTL, outline from its own synthesis | placement of the bench-04 RTL, as a timing probe | 10 | 99,919 | -0.021 | -0.171 | not run | not run | not run | 36,929 | bench.rst |
-| route-07 | c712b8f | rebuild from the floorplan with port buffers; route stage with repair after its global route (1,212 hold buffers) and jemalloc; 35,693 markers after the first detailed-route pass (1 h 18 min), 3,975 after the second, further passes running | 10 | 96,883 | +0.0053 (GR parasitics) | 0 | +0.0046 (GR parasitics) | 0 | 3,975 after pass 2 | 38,883 | route.rst |
+| route-07 | c712b8f | rebuild from the floorplan with port buffers; route stage with repair after its global route (1,212 hold buffers) and jemalloc; 35,693 markers after the first detailed-route pass (1 h 18 min), 3,975 after the second, 2,346 after the third (1 h 20 min); stopped in the fourth | 10 | 96,883 | +0.0053 (GR parasitics) | 0 | +0.0046 (GR parasitics) | 0 | 2,346 after pass 3 | 38,883 | route.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
