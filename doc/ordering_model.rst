@@ -276,7 +276,11 @@ Each counterexample below is stated as a test for the ``append_reorder``
 testbench. Cases 12 and 13 are real counterexamples against the design as
 first described. The others come from broken variants that
 ``make -C model model-faults`` builds under ``build/model/faults`` and
-expects to fail. The first table lists the message model cases.
+expects to fail. The Bench run column names the run of the testbench
+(append_reorder Verification, section 5), the part of it that produces the
+situation, and the port check that would see the broken rule. The share
+check and the untaken-read check are those of section 4 of that document.
+The first table lists the message model cases.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +288,7 @@ expects to fail. The first table lists the message model cases.
    * - Case
      - Stimulus
      - Expected outcome
+     - Bench run
    * - 1 Slots taken by younger appends
      - Zone A receives append 1 of one read, which is slow to fetch its
        descriptor, then append 2 of one read and append 3 of three reads,
@@ -291,21 +296,29 @@ expects to fail. The first table lists the message model cases.
      - Appends 2 and 3 leave a slot for append 1, and all three complete in
        order. Without both slot rules (``slot_rules_removed``) appends 2 and
        3 hold every slot and the block hangs.
+     - heads, rounds 0 to 2, whose heads wait 300 trans cycles for their
+       pages. The progress limit and the share check see the hang.
    * - 2 Share of other appends
      - Zone A receives append 1, which is slow to fetch its descriptor, and
        append 2 of three reads, which are ready at once.
      - Append 2 holds at most one slot until append 1 has finished its walk
        (``others_use_reserve``).
+     - heads, rounds 0 to 2, reads of the other appends before the first head
+       read. Seen by the share check.
    * - 3 Even read after an untaken odd read
      - An append of three 1-beat reads. The first read leaves before the
        second has been taken.
      - The third read waits until the second has been taken
        (``even_read_without_margin``).
+     - directed, 3-block append to zone 54 whose second read returns late.
+       Seen by the untaken-read check.
    * - 4 Odd read beside an untaken even read
      - An append of two or more reads, whose first read has no data yet when
        the second is issued.
      - The first read is released with its own offset and slot
        (``odd_read_without_copy``).
+     - directed, head append alone, and every other append of two or more
+       reads. Seen by the progress limit.
    * - 5 Lane held across a read
      - The heads of zones A and B share a lane. Head B starts releasing and
        its next read waits for a slot, while the older head A and a younger
@@ -314,30 +327,42 @@ expects to fail. The first table lists the message model cases.
        completes. A lane that stays with head B to the end of its append
        (``lane_holds_head``) deadlocks. With deadlock detection off, the
        liveness property fails instead (``lane_holds_head_liveness``).
+     - heads, round 1, whose heads all use lane 0. Seen by the round time
+       limit.
    * - 6 Reads outstanding at core reset
      - An append issues a read and a core reset follows before its data
        returns. New appends then take slots.
      - The slot of the old read is not granted until its beats have arrived,
        and those beats are dropped (``reset_without_drain``).
+     - None. The front end drops its reads at a core reset (Interface
+       Specification, section 10), so no beat of an older read arrives.
    * - 7 Slot freed on data arrival
      - A head's read has all its data in the slot and another walker waits
        for a slot.
      - The slot stays owned until the read's last beat has left, and every
        beat carries the data of its own append and offset
        (``slot_freed_on_arrival``).
+     - Every run, whenever a freed slot is granted again. Seen by the hreq
+       tag check.
    * - 8 Reorder entry index
      - An append of two reads of 2 and 1 beats.
      - Entries are indexed by read number, not beat offset, and no live half
        is overwritten (``entry_indexed_by_offset``).
+     - directed, one-beat data blocks, and appends with data blocks of 32 to
+       6144 bytes in most runs. Left to the dout offset and data checks.
    * - 9 Second append to a zone
      - Two appends to one zone, back to back.
      - Only the first is head. The second becomes head at the first one's
        completion update (``head_at_count_one``).
+     - heads, round 0, four appends in turn to each zone behind a held head.
+       Seen by the dout order check.
    * - 10 Write pointer write to a busy zone
      - An append to a zone followed by a write pointer write to the same
        zone.
      - The write waits at the command port until the append's completion
        update has passed (``configuration_not_held``).
+     - config, appends interleaved with ZSLBA writes to zones 100 to 105.
+       Seen by the command hold check.
    * - 11 Completion leaves before its update
      - An append with a walk fault completes, its completion leaves at once,
        and two more appends arrive, one to the same zone and one to the other
@@ -346,6 +371,8 @@ expects to fail. The first table lists the message model cases.
        update has passed. Freeing it earlier lets a new append take the tag
        while the zone record still names it as the tail
        (``tag_freed_before_update``).
+     - directed, three appends to zone 15 offered as the zone 14 completion
+       leaves. Seen by the dout order check.
 
 The second table lists the zone pipeline cases. Unbuffered means that the
 zone is in no write-back buffer entry, which the testbench reaches by updating
@@ -357,12 +384,15 @@ eight other zones first.
    * - Case
      - Stimulus
      - Expected outcome
+     - Bench run
    * - 12 Appends two cycles apart
      - Two appends to one unbuffered zone, the second issued one idle cycle
        after the first.
      - The second LBA is the first LBA plus the first length, and only the
        first append is head. Without rule 8 (``issue_misses_update``) both get
        the same LBA.
+     - directed, 132 appends alternating over the fresh zones 40 and 41. Seen
+       by the dout LBA check.
    * - 13 Dirty entry replaced
      - Appends to zones X and Y, then a write pointer write to zone Z, with the
        completion of the zone X append entering the issue stage while the
@@ -370,35 +400,50 @@ eight other zones first.
      - The record of zone Y is written to the record memory and a later append
        to Y gets the next LBA. Without rule 9 (``dirty_entry_dropped``) the
        update of Y is lost.
+     - config, 32 appends in pairs over zones 113 to 120, with dirty entries
+       written back. Seen by the ZONE_STATE reads.
    * - 14 Back-to-back appends
      - Two appends to one unbuffered zone in consecutive cycles.
      - Contiguous LBAs and one head. Without same-cycle forwarding
        (``no_forwarding`` and ``no_forwarding_lba``) both get the same LBA.
+     - directed, 8 back-to-back appends to the fresh zone 11, and heads,
+       round 0. Seen by the dout LBA and data checks.
    * - 15 Append behind a completion
      - The only append of a zone completes, and the next append to that zone
        is in the compare stage while the completion is in the update stage.
      - The new append becomes head at once with the next LBA. Forwarding only
        from appends (``no_forwarding_head``) links it behind the finished tag
        and it never becomes head.
+     - directed, append accepted in the cycle of zone 12's last beat. The
+       completion update passes beside the pipeline, and no run has it in the
+       update stage.
    * - 16 Buffer entry hit by the issue stage
      - The buffer holds a clean entry for zone X and a dirty entry for zone Y.
        A completion for zone X enters the issue stage while a write pointer
        write to zone Z updates.
      - The update does not replace the entry of zone X (``hit_entry_replaced``).
+     - config, 32 appends in pairs over zones 113 to 120. Seen by the dout
+       LBA check.
    * - 17 Core reset with a buffered zone
      - An append to a zone, then a core reset, then an append to the same
        zone.
      - The second append gets LBA 0 and is head (``buffer_kept_over_reset``).
+     - core_reset, append to zone 1 after the reset in mid traffic. Seen by
+       the ZONE_STATE read.
    * - 18 Write pointer write behind an append
      - An append to a zone, and in the next cycle a write pointer write to
        the same zone while the append is still in the compare stage.
      - The write waits until the append has completed
        (``configuration_behind_append``).
+     - config, WP write to zone 110 right behind its appends. Seen by the
+       command hold check.
    * - 19 Headship passing
      - Two appends to one zone, the first completing.
      - The second becomes head and completes. If the completion update does
        not pass headship (``headship_not_passed``), the liveness property
        fails.
+     - directed, 8 back-to-back appends to zone 11. Seen by the progress
+       limit.
 
 6 Running the checks
 ====================

@@ -106,7 +106,8 @@ widened check passes at all 126 positions, and fails on an RTL copy whose
 The host front end accepts read requests with a programmable ready and
 answers each read after a programmable round trip, at most one beat a
 cycle. Beats of different reads are interleaved at random or returned in
-request order. Data beats carry a fixed hash of their host address, so no
+request order, and a read at a chosen address can be answered a given number
+of cycles late. Data beats carry a fixed hash of their host address, so no
 data is stored. Descriptor fetches return the SGL segments that the test
 wrote into the host memory. Memory that was never written reads as a type 1
 descriptor. The front end drops every read when ``core_rst_n`` is asserted.
@@ -179,6 +180,21 @@ The checks below run in every test.
                           pending; at most 150000 cycles per run
    ====================== =========================================================
 
+Two further checks run only in the parts of Section 5 that set them up. Both
+assign host reads to appends by the address of their data.
+
+- In each round of the heads run, every append that is not the first of its
+  zone is neither head nor next while its zone head waits for its
+  translation, and none of its data can leave. Its reads therefore still hold
+  their slots when the first head read is issued. Until then the reads of
+  such appends must number exactly 8, the 64 slots less the reserve of 56.
+- In the directed run, the reads of one append are numbered in issue order,
+  and the first beat of each is noted on ``din_tag``. A lane takes a read only
+  after its first beat has arrived and every earlier read of the append has
+  been taken, so every read from the first one without a beat onwards is
+  untaken. An even read may be issued with at most 14 untaken reads and an
+  odd read with at most 15.
+
 5. Runs
 =======
 
@@ -194,11 +210,16 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      order, no backpressure
    directed          head append alone; 8 back-to-back appends to one zone; an       latency_cycles,
                      append accepted in the cycle of its zone's last beat and in the wp_update_cycles
-                     cycle of its zone's completion; 12 zones busy with appends and
+                     cycle of its zone's completion; three appends to another zone
+                     offered as the completion of an append with an SGL error
+                     leaves, with a slow append behind the failed one, so the freed
+                     tag is taken again at once; 12 zones busy with appends and
                      completions interleaving on one; 132 appends over two fresh
                      zones so every tag is reused; one zone rewound to WP 0 three
                      times; one-beat data blocks and interleaved reads, every beat
-                     counted
+                     counted; a 3-block append of 24 reads whose second read
+                     returns 400 cycles late, so that read 16 must wait for it
+                     (Section 4)
    errors            type 1 in the packet and types 1, 5 and 15 in a segment;        none
                      misaligned data block and segment addresses; lengths not a
                      multiple of 32 or 16; zero lengths; segment descriptor not
@@ -229,11 +250,13 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      translate in 300 trans cycles and the rest in 2 to 4; in two
                      rounds every fourth append is a head, in the third the zones
                      alternate; each round must finish within twice the slow latency
-                     plus its beats plus 3000 cycles; then, after both resets, a
-                     zone 1 head whose translation never returns with poisoned
-                     appends behind it, and page-aligned one-block appends to zone
-                     0 one at a time, so every tag from 1 to 127 carries data in
-                     both generations; both resets end the phase
+                     plus its beats plus 3000 cycles, and the other appends must
+                     issue exactly 8 reads before the first head read (Section 4);
+                     then, after both resets, a zone 1 head whose translation never
+                     returns with poisoned appends behind it, and page-aligned
+                     one-block appends to zone 0 one at a time, so every tag from 1
+                     to 127 carries data in both generations; both resets end the
+                     phase
    core_reset        core reset of 28 cycles in mid traffic, then a read in the      none
                      first ready cycle and an append to a zone that was busy; a
                      reset with dout and cpl held; a translation of 3000 cycles
@@ -315,8 +338,8 @@ of Section 2, counter wrap at 2^32, or any figure against its goal.
 The translation service never answers an ID that it was not asked for,
 because the interface allows no such response, so the block's handling of
 IDs from ``WALKERS`` to 31 is not exercised. The share of data slots held by
-walkers whose append is not yet zone head changes only the rate of host
-reads, and no run measures it.
+appends that are neither head nor next in their zone is checked only in the
+rounds of the heads run (Section 4).
 
 9. Gate-level simulations
 =========================

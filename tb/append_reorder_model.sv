@@ -20,6 +20,8 @@ package append_reorder_model;
   localparam int        ZONES          = 256;
   localparam int        CLEAR_CYCLES   = 256;
   localparam int        READ_SLACK     = 16;
+  localparam int        READ_AHEAD     = 16;
+  localparam int        OTHER_SLOTS    = 8;
 
   localparam bit [51:0] XLAT_MASK      = 52'hC3A9_96E1_0F4B_5;
 

@@ -175,6 +175,22 @@ module append_reorder_tb;
   longint      lat_max           = -1;
   int          lat_count         = 0;
 
+  bit          watch_on          = 1'b0;
+  bit [63:0]   watch_lo          = '0;
+  bit [63:0]   watch_hi          = '0;
+  int          watch_reads       = 0;
+  int          watch_open        = 0;
+  int          watch_tag_read[int];
+  bit          watch_arrived[$];
+  longint      watch_issue_cycle[$];
+  longint      watch_first_cycle[$];
+
+  bit          share_on          = 1'b0;
+  bit          share_head_page[bit [51:0]];
+  bit          share_other_page[bit [51:0]];
+  bit          share_head_read   = 1'b0;
+  int          share_other_reads = 0;
+
   prng         noise             = new(64'h434F_5245);
   string       test_name         = "directed";
   int          seed              = 1;
@@ -205,6 +221,53 @@ module append_reorder_tb;
     return 1'b1;
   endfunction
 
+  // Data reads of a watched append and of appends behind held heads
+  // A read is taken only after its first beat has arrived and every earlier
+  // read of its append has been taken, so the reads from the first one
+  // without a beat onwards are all untaken.
+  function automatic void watch_read(logic [95:0] request);
+    bit [63:0] vaddr;
+    bit [51:0] page;
+    int        limit;
+    vaddr = virt_addr(request[63:0]);
+    page  = vaddr[63:12];
+
+    if (share_on) begin
+      if (share_head_page.exists(page)) begin
+        share_head_read = 1'b1;
+      end else if (share_other_page.exists(page) && !share_head_read) begin
+        share_other_reads++;
+        if (share_other_reads > OTHER_SLOTS)
+          fail($sformatf("hreq 0x%024h: read %0d of appends behind held heads, at most %0d may hold slots",
+                         request, share_other_reads, OTHER_SLOTS));
+      end
+    end
+
+    if (watch_on && vaddr >= watch_lo && vaddr < watch_hi) begin
+      limit = (watch_reads % 2 == 0) ? READ_AHEAD - 2 : READ_AHEAD - 1;
+      if (watch_reads - watch_open > limit)
+        fail($sformatf("hreq 0x%024h: read %0d issued with reads %0d to %0d untaken, at most %0d allowed",
+                       request, watch_reads, watch_open, watch_reads - 1, limit));
+      watch_tag_read[int'(request[95:88])] = watch_reads;
+      watch_arrived.push_back(1'b0);
+      watch_issue_cycle.push_back(core_cycle);
+      watch_first_cycle.push_back(-1);
+      watch_reads++;
+    end
+  endfunction
+
+  function automatic void watch_beat(int tag);
+    int read;
+    if (!watch_tag_read.exists(tag))
+      return;
+    read = watch_tag_read[tag];
+    watch_tag_read.delete(tag);
+    watch_arrived[read]     = 1'b1;
+    watch_first_cycle[read] = core_cycle;
+    while (watch_open < watch_reads && watch_arrived[watch_open])
+      watch_open++;
+  endfunction
+
   always @(posedge core_clk) begin : core_side
     bit  cmd_fire;
     bit  dout_fire;
@@ -229,6 +292,8 @@ module append_reorder_tb;
         model.reset();
         cmd_q.delete();
         sync_mode = 0;
+        watch_on  = 1'b0;
+        share_on  = 1'b0;
       end
       core_reset_edges++;
       if (core_reset_edges >= 4 && (cmd_ready || hreq_valid || cpl_valid || dout_valid))
@@ -279,6 +344,12 @@ module append_reorder_tb;
         last_progress = core_cycle;
         model.completion(cpl_data, core_cycle, cpl_offer_cycle);
       end
+
+      // Watched reads
+      if (din_valid)
+        watch_beat(int'(din_tag));
+      if (hreq_valid && hreq_ready && hreq_data[95:88] < 8'(DATA_TAGS))
+        watch_read(hreq_data);
 
       // Commands
       if (cmd_fire) begin
@@ -442,6 +513,18 @@ module append_reorder_tb;
     return descriptor(DT_DATA, addr, len, 28'(rng.next64()));
   endfunction
 
+  function automatic void watch_append(bit [63:0] addr, longint unsigned bytes);
+    watch_on    = 1'b1;
+    watch_lo    = addr;
+    watch_hi    = addr + bytes;
+    watch_reads = 0;
+    watch_open  = 0;
+    watch_tag_read.delete();
+    watch_arrived.delete();
+    watch_issue_cycle.delete();
+    watch_first_cycle.delete();
+  endfunction
+
   task automatic wait_sent(int limit = 20000);
     longint start;
     start = core_cycle;
@@ -591,11 +674,13 @@ module append_reorder_tb;
   // Directed
   // ===========================================================================
   task automatic test_directed();
-    int     zone;
-    int     tag_appends;
-    longint gap;
-    longint first;
-    int     base;
+    int         zone;
+    int         tag_appends;
+    longint     gap;
+    longint     first;
+    int         base;
+    sgl_builder sgl;
+    bit [63:0]  held_addr;
 
     traffic_defaults();
 
@@ -651,6 +736,30 @@ module append_reorder_tb;
     push_read(REG_COMPLETION_COUNT);
     drain();
 
+    // Tag of a failed append reused at once
+    // Zone 14 holds an append with an SGL error and one behind it whose page is
+    // slow. Three appends to zone 15 are offered as the failed append's
+    // completion leaves, so one of them takes the freed tag and the next one
+    // links behind it. Headship in both zones stays right only if the
+    // completion update of the failed append passed before its tag was freed.
+    held_addr = random_addr(12, 8192);
+    mem.slow_page[52'(held_addr >> 12)] = 400;
+    push_raw(14, 1, 2'd1, rng.next64(), 24'(rng.next64()));
+    push_raw(14, 1, 2'd0, held_addr, 24'h1000);
+    wait_sent();
+    sync_zone   = 14;
+    sync_result = 0;
+    for (int i = 0; i < 3; i++)
+      push_valid(15, 1, 0);
+    sync_mode = 2;
+    drain();
+    mem.slow_page.delete(52'(held_addr >> 12));
+    if (sync_result != 1)
+      fail("append to zone 15 not accepted in the cycle of the zone 14 completion");
+    push_zone_reads(14);
+    push_zone_reads(15);
+    drain();
+
     // Twelve zones busy, completions and appends interleaving on zone 20
     for (int round = 0; round < 2; round++)
       for (int z = 20; z < 32; z++)
@@ -701,6 +810,32 @@ module append_reorder_tb;
     if (u_host.data_beats - first != 6 * BLOCK_BEATS)
       fail($sformatf("one-beat blocks: %0d data beats returned, expected %0d",
                      u_host.data_beats - first, 6 * BLOCK_BEATS));
+
+    // Even read behind an untaken odd read
+    // Read 1 of a 24-read append returns 400 cycles late, so read 0 leaves and
+    // reads 2 to 15 wait behind it. Read 16 shares the entry of read 1 and may
+    // be issued only once read 1 has been taken.
+    u_host.round_trip = 16;
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    sgl = valid_sgl(3, 5);
+    watch_append(sgl.block_addr[0], 3 * BLOCK_BYTES);
+    u_host.read_delay[phys_addr(sgl.block_addr[0] + 64'd512)] = 400;
+    push_append(54, 3, sgl);
+    drain();
+    watch_on = 1'b0;
+    u_host.read_delay.delete();
+    if (watch_reads != 24)
+      fail($sformatf("read limit: %0d reads of the 3-block append, expected 24", watch_reads));
+    else if (watch_first_cycle[1] < watch_issue_cycle[15])
+      fail($sformatf("read limit: read 1 arrived in cycle %0d before read 15 was issued in cycle %0d",
+                     watch_first_cycle[1], watch_issue_cycle[15]));
+    else if (watch_issue_cycle[16] <= watch_first_cycle[1])
+      fail($sformatf("read limit: read 16 issued in cycle %0d, read 1 arrived in cycle %0d",
+                     watch_issue_cycle[16], watch_first_cycle[1]));
+    else
+      $display("read limit: reads 2 to 15 issued by cycle %0d, read 1 arrived in cycle %0d, read 16 issued in cycle %0d",
+               watch_issue_cycle[15], watch_first_cycle[1], watch_issue_cycle[16]);
   endtask
 
   // ===========================================================================
@@ -1174,6 +1309,11 @@ module append_reorder_tb;
     for (int round = 0; round < 3; round++) begin
       start = core_cycle;
       total = 0;
+      share_head_page.delete();
+      share_other_page.delete();
+      share_head_read   = 1'b0;
+      share_other_reads = 0;
+      share_on          = 1'b1;
       for (int n = 0; n < 16; n++) begin
         sgl_builder sgl;
         int         blocks;
@@ -1183,17 +1323,29 @@ module append_reorder_tb;
         head   = (round == 2) ? n < 4 : n % 4 == 0;
         blocks = rng.range(1, 2);
         sgl    = valid_sgl(blocks, (round == 1) ? 4 : 5);
-        if (head)
-          foreach (sgl.block_addr[b]) begin
-            longint unsigned used;
-            used = (sgl.block_len[b] > 32'h8000) ? 64'h8000 : 64'(sgl.block_len[b]);
-            for (longint unsigned a = sgl.block_addr[b] >> 12; a <= (sgl.block_addr[b] + used - 1) >> 12; a++)
-              mem.slow_page[52'(a)] = slow;
-          end
+        foreach (sgl.block_addr[b]) begin
+          longint unsigned used;
+          used = (sgl.block_len[b] > 32'h8000) ? 64'h8000 : 64'(sgl.block_len[b]);
+          for (longint unsigned a = sgl.block_addr[b] >> 12; a <= (sgl.block_addr[b] + used - 1) >> 12; a++)
+            if (head) begin
+              mem.slow_page[52'(a)]   = slow;
+              share_head_page[52'(a)] = 1'b1;
+            end else begin
+              share_other_page[52'(a)] = 1'b1;
+            end
+        end
         push_append(70 + zone, blocks, sgl);
         total += blocks * BLOCK_BEATS;
       end
       drain();
+      share_on = 1'b0;
+
+      // Until a head reads, every other append is neither head nor next, and
+      // none of its data can leave, so each of its reads still holds a slot.
+      $display("heads round %0d: %0d reads of other appends before the first head read", round, share_other_reads);
+      if (share_other_reads != OTHER_SLOTS)
+        fail($sformatf("heads round %0d: %0d reads of other appends before the first head read, expected %0d",
+                       round, share_other_reads, OTHER_SLOTS));
       if (core_cycle - start > 2 * int'(slow * trans_period / core_period) + total + 3000)
         fail($sformatf("heads round %0d: %0d beats took %0d cycles", round, total, core_cycle - start));
     end

@@ -24,6 +24,7 @@ module host_frontend (
   longint ready_hold_until = 0;
   bit     interleave       = 1'b0;
   int     gap_pct          = 0;
+  int     read_delay[bit [63:0]];
 
   // ===========================================================================
   // State
@@ -107,6 +108,8 @@ module host_frontend (
     rd.beats = beats;
     rd.sent  = 0;
     rd.due   = cycle + round_trip + (jitter > 0 ? noise.range(0, jitter) : 0);
+    if (read_delay.exists(addr))
+      rd.due += read_delay[addr];
     reads.push_back(rd);
   endfunction
 
