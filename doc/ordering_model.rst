@@ -414,9 +414,12 @@ eight other zones first.
      - The new append becomes head at once with the next LBA. Forwarding only
        from appends (``no_forwarding_head``) links it behind the finished tag
        and it never becomes head.
-     - directed, append accepted in the cycle of zone 12's last beat. The
-       completion update passes beside the pipeline, and no run has it in the
-       update stage.
+     - directed, appends accepted -2 to 6 cycles from the last beat of every
+       ninth zone from 60 to 132, each pushed out of the buffer by held
+       appends to the eight zones above it. At offsets 1 and 2 the append is
+       in the compare stage while the completion update is in the update
+       stage. Seen by the progress limit, which stops the RTL with
+       ``no_forwarding_head`` applied at offset 1.
    * - 16 Buffer entry hit by the issue stage
      - The buffer holds a clean entry for zone X and a dirty entry for zone Y.
        A completion for zone X enters the issue stage while a write pointer

@@ -219,7 +219,10 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      times; one-beat data blocks and interleaved reads, every beat
                      counted; a 3-block append of 24 reads whose second read
                      returns 400 cycles late, so that read 16 must wait for it
-                     (Section 4)
+                     (Section 4); for each offset from -2 to 6 cycles, an append
+                     accepted that many cycles after the last beat of a fresh
+                     zone's only append, which held appends to eight more fresh
+                     zones have pushed out of the write-back buffer
    errors            type 1 in the packet and types 1, 5 and 15 in a segment;        none
                      misaligned data block and segment addresses; lengths not a
                      multiple of 32 or 16; zero lengths; segment descriptor not

@@ -165,6 +165,7 @@ module append_reorder_tb;
   int          sync_count        = 0;
   longint      sync_fire_cycle   = -1;
   int          sync_result       = 0;
+  int          sync_offset       = 0;
 
   bit          tp_record         = 1'b0;
   longint      tp_cycle0         = -1;
@@ -404,6 +405,17 @@ module append_reorder_tb;
       hit = core_rst_n && dout_valid && dout_last && dout_zone == 8'(sync_zone);
     else if (sync_mode == 2)
       hit = core_rst_n && cpl_valid && cpl_data[127:126] == 2'd0 && cpl_data[109:102] == 8'(sync_zone);
+
+    // A positive offset offers the packet that many cycles after the held beat
+    // or completion is let go. A negative one, used only with the last beat,
+    // holds that beat for as many cycles after the packet is offered.
+    if (hit && sync_offset > 0) begin
+      cmd_release_cycle = core_cycle + sync_offset;
+      sync_mode         = 0;
+      hit               = 1'b0;
+    end else if (hit && sync_offset < 0) begin
+      dout_hold_until = core_cycle - sync_offset;
+    end
 
     if (cmd_fire || !cmd_valid) begin
       if (cmd_q.size() != 0 && core_cycle >= cmd_release_cycle &&
@@ -681,6 +693,10 @@ module append_reorder_tb;
     int         base;
     sgl_builder sgl;
     bit [63:0]  held_addr;
+    prng        saved_rng;
+    bit [51:0]  held_pages[$];
+    longint     last_beat;
+    string      offsets;
 
     traffic_defaults();
 
@@ -836,6 +852,56 @@ module append_reorder_tb;
     else
       $display("read limit: reads 2 to 15 issued by cycle %0d, read 1 arrived in cycle %0d, read 16 issued in cycle %0d",
                watch_issue_cycle[15], watch_first_cycle[1], watch_issue_cycle[16]);
+
+    // Append behind a completion update in the pipeline
+    // The only append of a fresh zone is held at its translation while eight
+    // more fresh zones take one held append each. With every buffer entry
+    // busy the zone is evicted, so its completion update takes the pipeline
+    // and not the side path. Its page is held longer than the others so that
+    // it completes after all of them have been applied. The next append to
+    // the zone is accepted at each offset from -2 to 6 cycles around the
+    // zone's last beat. The part draws on its own random sequence, so earlier
+    // parts do not change its packets.
+    saved_rng         = rng;
+    rng               = new(64'd15);
+    u_host.round_trip = 16;
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    u_xlat.jitter     = 0;
+    zone              = 60;
+    for (int offset = -2; offset <= 6; offset++) begin
+      cycles(16);
+      for (int i = 0; i < 9; i++) begin
+        sgl = valid_sgl(1, 0);
+        held_pages.push_back(52'(sgl.block_addr[0] >> 12));
+        mem.slow_page[held_pages[$]] = (i == 0) ? 250 : 100;
+        push_append(zone + i, 1, sgl);
+      end
+      wait_sent();
+
+      sync_zone   = zone;
+      sync_limit  = BLOCK_BEATS - 1;
+      sync_count  = 0;
+      sync_offset = offset;
+      push_valid(zone, 1, 0);
+      sync_mode   = 1;
+      drain();
+      push_zone_reads(zone);
+      drain();
+
+      last_beat = -1;
+      foreach (model.ev_zone[e])
+        if (model.ev_zone[e] == 8'(zone) && last_beat < 0)
+          last_beat = model.ev_cycle[e];
+      offsets = $sformatf("%s %0d", offsets, accept_cycle_q[$] - last_beat);
+      foreach (held_pages[i])
+        mem.slow_page.delete(held_pages[i]);
+      held_pages.delete();
+      zone += 9;
+    end
+    sync_offset = 0;
+    rng         = saved_rng;
+    $display("append behind a completion: accepted%s cycles after the zone's last beat", offsets);
   endtask
 
   // ===========================================================================
