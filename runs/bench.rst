@@ -186,3 +186,45 @@ RTL (section 1). A new stimulus in the errors run (one-block
 appends one to five beats short, with gaps in the host data) catches a
 poisoned stream that issued one beat past its append.
 
+
+4. Ordering-model cases in the bench
+====================================
+
+Every case of the ordering model (Ordering Models, section 5) now names the
+bench run that reaches it and the port check that sees it broken. Three
+situations had no run: the share that appends behind held heads take
+(case 2), an even read issued behind an untaken odd read (case 3), and an
+append in the compare stage while its zone's completion is in the update
+stage (case 15). The bench gained two port checks, counted from the host
+read and data-in traffic, and three directed parts:
+
+.. table:: Bench additions
+
+   ============================= ============================================== ==============================================
+   Case                          Stimulus and check                             Broken copy of the RTL
+   ============================= ============================================== ==============================================
+   2 Share of other appends      heads rounds: exactly 8 reads of the other     ``read 9 of appends behind held heads, at most
+                                 appends before the first head read             8``
+   3 Even read                   directed: a 24-read append to zone 54 whose    ``read 16 issued with reads 1 to 15 untaken,
+                                 second read returns 400 cycles late;           at most 14 allowed``
+                                 at most 14 untaken before an even read
+   11 Completion before update   directed: three appends to zone 15 offered     dout order fails in zone 15
+                                 as zone 14's failed append completes
+   15 Append behind a completion directed: nine trials, an append offered      watchdog: no transfer for 6000 cycles
+                                 -2 to 6 cycles after its zone's last beat,
+                                 zone pushed out of the write-back buffer
+   ============================= ============================================== ==============================================
+
+Each broken copy was built only for this test and is not kept. Case 6
+(reads outstanding at a core reset) has no bench run, because the host
+front end drops its reads at a core reset, so no beat of an older read can
+arrive. The offsets of case 15 are printed, not checked, so a timing
+change in the zone pipeline could move the trials off the case without a
+failure.
+
+bench-05 ran the sign-off command's lock, design, bench, coverage and
+mutant checks on this bench (``--only``, 12 min 22 s at ``-j 4``). All
+passed: lines 98.3% and branches 97.6% covered, 28 of 30 and 19 of 20
+mutants caught, with survivors 6, 14 and 93 as before (section 1). The
+figures are unchanged: throughput_pct 99.99, latency 6 cycles,
+write-pointer update 1 cycle. The twelve runs take 41 s in all.
