@@ -190,7 +190,8 @@ poisoned stream that issued one beat past its append.
 4. Ordering-model cases in the bench
 ====================================
 
-Every case of the ordering model (Ordering Models, section 5) now names the
+Every case of the ordering models (append_reorder Ordering Model Checks,
+section 5) now names the
 bench run that reaches it and the port check that sees it broken. Three
 situations had no run: the share that appends behind held heads take
 (case 2), an even read issued behind an untaken odd read (case 3), and an

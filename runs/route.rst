@@ -429,3 +429,116 @@ than an hour, so at that pace the stage's 21 passes would take most of a
 day. The run was stopped in its fourth pass. The markers that route-06 left stood mostly in the
 eastern half of the logic band (section 5), so the next step is to lower
 the cell density there before the route, rather than to add passes.
+
+9. Route stage of the two-read RTL
+==================================
+
+route-08 is the route stage on the grt stage of the current RTL (the
+two-read reorder entries), whose placement started from the frozen outline.
+The grt stage ended at +12.1 ps of SS setup and +9.2 ps and +5.0 ps of hold
+at SS and FF, after 5,523 hold buffers. The route stage moved 2 registers to
+a nearer leaf buffer, routed globally with no overflow (1,371,408 um) and
+repaired with its own global-route parasitics:
+
+.. code-block:: text
+
+   === global route
+   SS setup: worst slack -7.4 ps, total negative slack -7.4 ps
+   SS hold: worst slack 7.3 ps
+   FF hold: worst slack -11.7 ps
+   [INFO RSZ-0038] Inserted 68 buffers in 42 nets.
+   [INFO RSZ-0032] Inserted 408 hold buffers.
+   === repair after global route
+   Design area 39337 um^2 60% utilization.
+   SS setup: worst slack 5.5 ps, total negative slack 0.0 ps
+   SS hold: worst slack 10.5 ps
+   FF hold: worst slack 3.5 ps
+
+The detailed router ran two passes (route_end_iteration 1) with jemalloc at
+10 threads, beside another flow at 4 threads. The first pass took 1 h 37 min
+and left 35,785 markers, as many as route-06 and route-07:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    413      0    548      0     94      0     40      0
+   EOL                  0   1368      0    362      0    194      0     23      0      8      0      1
+   Metal Spacing      514    650      0   1560      0    429      0    593      0    212      0     35
+   Recheck             19   6529      0   4654      0   1314      0    286      0     61      0      6
+   Short                0   2097     91   1008     35    289     75    417     25    187      6     18
+   eolKeepOut           0   9270      0   1208      0    963      0    135      0     42      0      6
+   [INFO DRT-0267] cpu time = 14:49:08, elapsed time = 01:37:21, memory = 6506.55 (MB), peak = 45750.58 (MB)
+
+SECOND_PASS
+
+Where the markers stand
+-----------------------
+
+The 3,972 markers that route-06 left were counted in 20 um squares, beside
+the standard-cell area of the same squares on the current grt database
+(tap and filler cells left out). The markers spread over the whole logic
+band (y 80 to 200 um) and not only over its eastern half, as section 8
+assumed. The band's cells fill 31 to 74% of a square, most of them between 50 and
+70%, against 10 to 40% in the macro rows.
+
+.. code-block:: text
+
+   y (um)   markers per 20 um square, x = 0 to 220 um
+   180        22   50   28   53   24   49  106   67   73   71   40    1
+   160        14   31   55   24   47   75   97   53   56   56   24    0
+   140         1   31   56   29   30   64   36   62   41   50   13   18
+   120        12   16   44   49   62   45  137   52   47   50   27    1
+   100        43   32   22   44   50   60   65   40  137   73   45    0
+    80        47   46   21   20   22   36  123   30   39  108   23    0
+
+   y (um)   cell area in % of the square (grt database)
+   180        32   47   55   53   53   63   69   69   70   71   51    5
+   160        15   38   64   55   53   63   59   69   65   62   52    3
+   140        11   33   65   57   52   63   55   61   55   56   58   12
+   120        32   41   55   59   58   61   62   59   59   62   61   17
+   100        57   43   53   56   50   55   69   68   71   74   53    7
+    80        49   48   47   41   45   31   53   57   38   55   32    1
+
+10. Cell padding
+================
+
+dens-01 placed the same synthesis with one free site on each side of every
+cell (``cell_padding_sites``), in global placement, in the detailed
+placement of the placement, tree and route stages, and in the legalization
+of the route stage's repair. It ran in a separate checkout at 4 threads,
+up to the route stage's repair before the detailed route, and was ended at
+the router's pin access, since a detailed-route pass at 4 threads would not
+have ended within the session.
+
+Padding lowered the cell area in the logic band's squares from 47.1% to
+43.6% on average (placement databases, 20 um squares, x 0 to 220 um, y 80
+to 200 um) and from 59.3% to 53.2% at most, and moved cells into the macro
+rows. Every cell also keeps one free site to each side. The table compares the
+two runs.
+
+.. table:: Cell padding against the current flow
+
+   ======================================== ================ ================
+   Figure                                   route-08         dens-01
+   ======================================== ================ ================
+   placement, SS setup                      -13.0 ps         -4.0 ps
+   grt stage, SS setup                      +12.1 ps         +25.6 ps
+   grt stage, hold SS / FF                  +9.2 / +5.0 ps   +16.6 / +5.0 ps
+   grt stage, hold buffers                  5,523            4,382
+   grt stage, wire length                   1,364,574 um     1,425,736 um
+   grt stage, M2 / M3 use                   44.9 / 46.4%     47.8 / 49.3%
+   route stage global route, SS setup       -7.4 ps          -140.4 ps
+   route stage global route, hold FF        -11.7 ps         -60.0 ps
+   after the route stage's repair, setup    +5.5 ps          +0.5 ps
+   after the route stage's repair, hold FF  +3.5 ps          -39.9 ps
+   area after that repair                   39,337 um2       39,501 um2
+   ======================================== ================ ================
+
+The padded run's hold repair in the route stage stopped after 40 buffers
+with RSZ-0064 (worst endpoint an input of the write-pointer macro), because
+the setup slack of the same paths was used up. The route stage's global
+route read 140 ps of setup that the grt stage's placement parasitics had
+not shown, where route-08 read 7 ps. The cause of that step was not found
+in this session, so padding is not yet part of the flow, and its effect on
+the router's markers is not measured. The padded run's databases stay in its
+build folder for the next attempt.
