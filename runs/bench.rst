@@ -191,8 +191,8 @@ poisoned stream that issued one beat past its append.
 ====================================
 
 Every case of the ordering models (append_reorder Ordering Model Checks,
-section 5) now names the
-bench run that reaches it and the port check that sees it broken. Three
+section 5) now names the bench run that reaches it and the port check that
+sees it broken. Three
 situations had no run: the share that appends behind held heads take
 (case 2), an even read issued behind an untaken odd read (case 3), and an
 append in the compare stage while its zone's completion is in the update
