@@ -469,7 +469,34 @@ and left 35,785 markers, as many as route-06 and route-07:
    eolKeepOut           0   9270      0   1208      0    963      0    135      0     42      0      6
    [INFO DRT-0267] cpu time = 14:49:08, elapsed time = 01:37:21, memory = 6506.55 (MB), peak = 45750.58 (MB)
 
-SECOND_PASS
+The second pass took 2 h 17 min and left 4,234 markers (route-07: 3,975),
+still mostly on M2 and M3 at the cell pins. The stage then wrote its
+database and extracted the SPEF for the ECO; it took 4 h 16 min in all.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    131      0     59      0     41      0      9      0
+   EOL                  0    159      0     67      0     44      0      1      0      0      0      0
+   Metal Spacing      172     50      0    514      0     70      0     49      0     47      0      4
+   Recheck             11    647      0    527      0     68      0      0      0      0      0      0
+   Short                0     73      2    131      0     44      0      5      0      1      0      0
+   eolKeepOut           0    858      0    242      0    195      0     12      0      0      0      0
+   [INFO DRT-0267] cpu time = 22:04:44, elapsed time = 02:16:57, memory = 4199.70 (MB), peak = 45750.58 (MB)
+
+.. table:: Detailed-route passes of route-06 to route-08
+
+   ====== ========== ========== ==========
+   Pass   route-06   route-07   route-08
+   ====== ========== ========== ==========
+   1      34,801     35,693     35,785
+   2      3,972      3,975      4,234
+   3                 2,346
+   ====== ========== ========== ==========
+
+The database of route-08 is the one that the sign-off run signoff-02
+reads, with its markers.
 
 Where the markers stand
 -----------------------
