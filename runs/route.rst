@@ -565,7 +565,25 @@ The padded run's hold repair in the route stage stopped after 40 buffers
 with RSZ-0064 (worst endpoint an input of the write-pointer macro), because
 the setup slack of the same paths was used up. The route stage's global
 route read 140 ps of setup that the grt stage's placement parasitics had
-not shown, where route-08 read 7 ps. The cause of that step was not found
-in this session, so padding is not yet part of the flow, and its effect on
-the router's markers is not measured. The padded run's databases stay in its
-build folder for the next attempt.
+not shown, where route-08 read 7 ps. A report on the padded grt database,
+after the same legalization and global route, names the zone pipeline's
+write-pointer loop:
+
+.. code-block:: text
+
+   Startpoint: u_zone.apply_select[1]$_SDFF_PP0_
+   Endpoint: u_zone.g_queue[3].stored_entry[48]$_DFF_P_
+       18   37.5   35.5   35.1  672.8 v place15800/Y (BUFx5_ASAP7_75t_SL)
+        1    0.7   22.0  169.7  842.5 v _123371_/Y (OA21x2_ASAP7_75t_R)
+        1   16.3  118.0   44.3  930.9 ^ _123374_/Y (NAND2x1p5_ASAP7_75t_SL)
+        2   17.2   76.8   40.4 1087.1 v _123490_/Y (AO31x2_ASAP7_75t_SL)
+                              -140.4   slack (VIOLATED)
+
+The select register's buffer drives 18 loads, and 170 ps of the path lie
+in the wire from it to one of them, with two more nets of 16 to 17 fF
+further on. Padding spread the loop's cells, and the global route's
+parasitics show the longer wires that the placement estimate did not. The
+next attempt keeps the padding away from the zone pipeline, or repairs with
+global-route parasitics before the hold buffers go in. Padding is not yet
+part of the flow, and its effect on the router's markers is not measured.
+The padded run's databases stay in its build folder.
