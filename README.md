@@ -21,37 +21,29 @@ them, and M6 runs over the staging macros.
 ## Targets and results
 
 Each figure names the run that produced it; runs/README.md has the table of
-runs. **The design is not signed off.** The first full sign-off run
-(`signoff-01`, runs/signoff.rst) read route-06's routed database after the
-ECO stage (threshold swaps only) and the finish stage. It passed 20 checks,
-among them the bench, coverage, mutants, equivalence, gate-level
-simulation, crossings, grid, power and IR drop, and failed routing, DRC,
-LVS, parasitics, hold, clock-pin slew and port buffers. Most layout markers
-came from the ECO stage: its extraction had removed the router's patches
-and its threshold swaps the wires of 70 nets. In this OpenROAD no change
-can be made on the routed database without a new route of the whole die,
-so the ECO stage now only reports, and timing is repaired in the route
-stage before its detailed route, whose router now runs its repair passes
-until no marker is left or the 21st pass ends. Every port but the clocks
-now gets a buffer. Since signoff-01 the RTL has changed for the throughput
-goal (two host reads in each reorder entry), so no routed database of the
-current RTL exists yet, and make rebuilds every stage from synthesis.
-route-07, the first run of the new route stage, ran on the RTL before that
-change. Each failing item is listed in signoff/pending with its figure and
+runs. **The design is not signed off.** The current RTL, with two host
+reads in each reorder entry, was routed in `route-08`. Its detailed router
+ran two passes and left 4,234 markers, mostly at cell pins on M2 and M3,
+because each further pass takes more than an hour and removes only about
+two fifths of the markers left (route-07). The ECO stage narrowed one
+register that the route stage's repair had upsized into its neighbour, and
+the finish stage wrote the final database and GDS. The full sign-off run on
+that database is `signoff-02` (runs/signoff.rst). The first full run,
+`signoff-01`, read route-06's database on the RTL before the two-read
+entries. Each failing item is listed in signoff/pending with its figure and
 cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | func +0.0129 ns at SS (TT +0.2001, FF +0.2639); shift +0.5273 ns at SS; with eco-04's threshold swaps, which the ECO stage no longer makes (-0.0106 ns at SS without them, flow report) | `signoff-01`, `eco-05` |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | -0.0292 ns SS, -0.0265 ns TT, -0.0290 ns FF (317 endpoints at FF), both modes; open | `signoff-01` |
-| Hold before the detailed route, with the route stage's repair (flow report) | no negative slack | +0.0104 ns SS, +0.0046 ns FF (global-route parasitics, 1,212 hold buffers), RTL before the two-read entries | `route-07` |
-| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain); 88.40% on the RTL before the two-read entries | `bench-04`, `signoff-01` |
-| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-03`, `signoff-01` |
-| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-03`, `signoff-01` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | func +0.0129 ns at SS (TT +0.2001, FF +0.2639), shift +0.5273 ns at SS, on route-06 with eco-04's threshold swaps; +0.0065 ns at SS on route-08 (flow report, extracted) | `signoff-01`, `route-08` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | -0.0292 ns SS, -0.0290 ns FF on route-06; -0.0242 ns SS and -0.0130 ns FF on route-08 (flow report, extracted, after +0.0105 and +0.0035 ns on global-route parasitics); open | `signoff-01`, `route-08` |
+| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05` |
+| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05` |
+| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05` |
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-01` |
 | SLVT share of instances | <= 35% | 8.6% synthesized, 3.0% routed and after the ECO, 2.3% final with fillers | `signoff-01` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% (core 223.9 x 291.6 um) | `place-03` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 70 open nets and 199 shorts in the sign-off routing check | `signoff-01` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 4,234 router markers after two passes | `route-08` |
 | Static IR drop per rail | <= 3% | 0.76% VDD, 0.69% VSS (SRAM power at the specification's estimates) | `signoff-01` |
 
 ## Sign-off
@@ -111,7 +103,7 @@ with it to keep its memory within the machine.
 | Command | What it does |
 |---|---|
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
-| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: timing report on the routed, extracted database, which it passes on unchanged) |
+| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: narrows a cell that the route stage's repair grew into its neighbour, then reports timing on the routed, extracted database) |
 | `make bench` | runs the twelve bench runs on the RTL with Verilator |
 | `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL |
 | `make model` | runs the Murphi ordering models (outside CI) |
