@@ -12,11 +12,12 @@ macros.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture shows the signal wires of run `route-06` after its second
-detailed-route pass (M2 light blue, M3 green, M4 ochre, M5 red, M6 violet,
-M7 black; power grid hidden), made by `make image IMAGE_STAGE=7_route`. The
-macro rows lie along the north and south edges with the logic band between
-them, and M6 runs over the staging macros.
+The picture shows the signal wires of run `route-08` in the final database
+(M2 light blue, M3 green, M4 ochre, M5 red, M6 violet, M7 black; power straps
+hidden), drawn by scripts/layout_image.py from the finish stage's DEF, as
+`make image IMAGE_STAGE=8_final` does. The macro rows lie along the north
+and south edges with the logic band between them, and M6 runs over the
+staging macros.
 
 ## Targets and results
 
