@@ -135,16 +135,34 @@ foreach corner $repair_corners {
 # cells are legalized with their nets routed again. Every placed cell is
 # locked first, because a legalization that also moved the tree and the
 # registers to make room left hold at -32.2 ps at FF again.
+set placed_masters {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    dict set placed_masters [$inst getName] [[$inst getMaster] getName]
 }
 # Slew and capacitance get a margin, since route-06's extraction put 28
 # scan-enable and data pins over their slew limit at SS
 repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
 repair_timing -setup -setup_margin $route_setup_margin_ps
 repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $route_hold_buffer_pct
+
+# A resized cell must be free to move: a locked register upsized by one
+# site overlapped its neighbour through the detailed route (route-08).
+# Cells are found again by name, since the repair also removes buffers.
+set resized 0
+dict for {name master} $placed_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
+}
+puts "route: $resized resized cells free to move"
 global_route -start_incremental
 detailed_placement -max_displacement $route_repair_displacement_um
+check_placement -verbose
 global_route -end_incremental
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
