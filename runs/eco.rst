@@ -159,3 +159,43 @@ Timing is repaired in the route stage before its detailed route (route.rst,
 section 6). The threshold swaps of eco-04 and eco-05 are dropped with it,
 so route-06's SS setup of -10.6 ps after extraction would remain on that
 database.
+
+6. Overlap after the route stage's repair
+=========================================
+
+The finish stage stopped on route-08's database at its placement check:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    u_zone.entry_dirty\[3\]$_SDFF_PP0_ (SDFHx2_ASAP7_75t_L) overlaps place12550 (BUFx2_ASAP7_75t_L)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The route stage locks every placed cell before its repair. Its setup repair
+upsized the register from SDFHx1 (25 sites) to SDFHx2 (26 sites) in place,
+so the register grew one site into the buffer beside it, and the
+legalization, which moves no locked cell, left the overlap to the detailed
+route. The route stage now frees every cell whose master the repair
+changed before it legalizes, and runs check_placement after (route.rst,
+section 9).
+
+For route-08 itself, the ECO stage (eco-07) finds overlapping neighbours in
+each row and swaps the left cell to the widest drive of its family that
+fits, with the same signal pins, by a master swap alone, which keeps the
+wires. The router's vias on the register's pins were read from the
+database before the swap: each lies on a pin shape that SDFHx1 also has
+(QN at x 1.309 to 1.337 um inside SDFHx1's bar at 1.314 to 1.332 um, D, SI
+and CLK on shapes common to both cells).
+
+.. code-block:: text
+
+   eco: u_zone.entry_dirty\[3\]$_SDFF_PP0_ SDFHx2_ASAP7_75t_L -> SDFHx1_ASAP7_75t_L, clear of place12550
+   eco: 1 cells narrowed, 0 overlaps left
+   === routed, extracted
+   SS setup: worst slack 6.5 ps, total negative slack 0.0 ps
+   SS hold: worst slack -24.2 ps
+   FF hold: worst slack -13.0 ps
+
+The finish stage then passed its placement check and wrote the final
+database, netlist, SPEF and GDS in 11 min together with the ECO stage, and
+the sign-off command's placement check passed on it (signoff-02).
