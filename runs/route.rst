@@ -496,7 +496,14 @@ database and extracted the SPEF for the ECO; it took 4 h 16 min in all.
    ====== ========== ========== ==========
 
 The database of route-08 is the one that the sign-off run signoff-02
-reads, with its markers.
+reads, with its markers. Its finish stage first stopped on one overlap that
+the route stage's repair had made by upsizing a locked register (eco.rst,
+section 6). The route stage now frees every cell whose master the repair
+changed before it legalizes, and checks the placement after. A test of the
+changed stage on route-08's grt database, up to the incremental global
+route at 4 threads, freed 45 cells (3 upsized, 42 threshold swaps),
+legalized 550 and passed check_placement. route-08 itself was routed
+before that change.
 
 Where the markers stand
 -----------------------
