@@ -29,23 +29,23 @@ because each further pass takes more than an hour and removes only about
 two fifths of the markers left (route-07). The ECO stage narrowed one
 register that the route stage's repair had upsized into its neighbour, and
 the finish stage wrote the final database and GDS. The full sign-off run on
-that database is `signoff-02` (runs/signoff.rst). The first full run,
-`signoff-01`, read route-06's database on the RTL before the two-read
-entries. Each failing item is listed in signoff/pending with its figure and
-cause.
+that database, `signoff-02` (runs/signoff.rst), ended in SIGNOFF FAIL: 21
+checks passed, and routing, DRC, LVS and hold stay open, with one input pin
+over the slew limit at SS. Each failing item is listed in signoff/pending
+with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | func +0.0129 ns at SS (TT +0.2001, FF +0.2639), shift +0.5273 ns at SS, on route-06 with eco-04's threshold swaps; +0.0065 ns at SS on route-08 (flow report, extracted) | `signoff-01`, `route-08` |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | -0.0292 ns SS, -0.0290 ns FF on route-06; -0.0242 ns SS and -0.0130 ns FF on route-08 (flow report, extracted, after +0.0105 and +0.0035 ns on global-route parasitics); open | `signoff-01`, `route-08` |
-| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05` |
-| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05` |
-| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05` |
-| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-01` |
-| SLVT share of instances | <= 35% | 8.6% synthesized, 3.0% routed and after the ECO, 2.3% final with fillers | `signoff-01` |
-| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% (core 223.9 x 291.6 um) | `place-03` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 4,234 router markers after two passes | `route-08` |
-| Static IR drop per rail | <= 3% | 0.76% VDD, 0.69% VSS (SRAM power at the specification's estimates) | `signoff-01` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0065 ns at SS in both modes | `signoff-02` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | -0.0192 ns SS, -0.0128 ns TT, -0.0110 ns FF (2 endpoints at SS, 78 at FF), both modes; open | `signoff-02` |
+| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-02` |
+| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-02` |
+| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-02` |
+| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-02` |
+| SLVT share of instances | <= 35% | 8.3% synthesized, 3.6% placed, 3.1% tree, routed and after the ECO, 2.4% final with fillers | `signoff-02` |
+| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 52.6% with the current RTL | `place-03`, `signoff-02` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 4,234 router markers after two passes, 26 of 29 rule items fail in the routing check, 97 shorts in LVS | `route-08`, `signoff-02` |
+| Static IR drop per rail | <= 3% | 0.70% VDD, 0.79% VSS (SRAM power at the specification's estimates) | `signoff-02` |
 
 ## Sign-off
 

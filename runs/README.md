@@ -47,6 +47,7 @@ area from the flow's report.
 | route-07 | c712b8f | rebuild from the floorplan with port buffers; route stage with repair after its global route (1,212 hold buffers) and jemalloc; 35,693 markers after the first detailed-route pass (1 h 18 min), 3,975 after the second, 2,346 after the third (1 h 20 min); stopped in the fourth | 10 | 96,883 | +0.0053 (GR parasitics) | 0 | +0.0046 (GR parasitics) | 0 | 2,346 after pass 3 | 38,883 | route.rst |
 | route-08 | 7a45086 | route stage of the current RTL on its grt stage (5,523 hold buffers there, 408 more after the route stage's global route); two detailed-route passes: 35,785 markers after the first (1 h 37 min), 4,234 after the second (2 h 17 min) | 10 | 99,919 | +0.0055 (GR parasitics) | 0 | +0.0035 (GR parasitics) | 0 | 4,234 router markers | 39,337 | route.rst |
 | eco-07 | b0bec06 | ECO stage on route-08: one register narrowed from SDFHx2 to SDFHx1 where the route stage's repair had grown it into its neighbour, then the finish stage and GDS | 10 | 99,919 | +0.0065 (extracted, flow report) | 0 | -0.0242 (extracted, flow report) | | 4,234 router markers | 39,337 | eco.rst |
+| signoff-02 | b0bec06 (make signoff with SIGNOFF_FLAGS=--record) | full sign-off run on route-08 with eco-07 and the finish stage: 21 checks pass; routing, DRC, LVS and hold open, one slew miss at SS, two pending rows stale | 10 | 99,901 | +0.0065 | 0 | -0.0192 | | 26 of 29 routing rule items, 9 DRC rule classes, 97 LVS shorts | 19,823 (sign-off) | signoff.rst |
 | bench-05 | 1377076 | bench, coverage and mutants with every ordering-model case mapped to a run | 10 | 99,919 | | | | | | | bench.rst |
 | dens-01 | 7a45086 with one site of cell padding (separate checkout) | placement to the route stage's repair before the detailed route, ended at pin access | 10 | 99,919 | +0.0005 (GR parasitics) | 0 | -0.0399 (GR parasitics) | 0 | | 39,501 | route.rst |
 
