@@ -130,3 +130,10 @@ max = 8
 [[goal]]
 figure = "bench_wp_update_cycles"
 max = 1
+
+# Outline fixed at RTL freeze: core 223.938 x 291.600 um (aspect 1.302, 52.0%
+# starting utilization) with a 2.16 um core margin, 228.258 x 295.920 um of die
+[[goal]]
+figure = "die_area_um2"
+min = 67545.0
+max = 67547.0
