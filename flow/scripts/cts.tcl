@@ -157,6 +157,130 @@ dict for {name net_name} $macro_clocks {
 global_connect
 
 # ------------------------------------------------------------------------------
+# Scan chains ordered by clock leaf
+# ------------------------------------------------------------------------------
+# The chains were stitched by location before the tree, so neighbours in a
+# chain mostly hang on different leaf buffers. A QN to SI hop has no logic to
+# absorb the skew between two leaves, and in route-08 such hops took 19,919 of
+# the 23,321 hold buffers. Each chain keeps its flops and its ports, but its
+# flops are regrouped by leaf buffer, so that all but the hops between groups
+# share their clock path. Groups follow the old chain order by their mean
+# position, and inside a group each next flop is the nearest one left. A
+# synchronizer's two stages stay together as one unit, first stage first.
+source flow/settings/scan.tcl
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+
+proc clock_leaf {inst} {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    return [expr {$driver eq "NULL" ? "" : [$driver getName]}]
+}
+
+# Units of one chain in chain order, each {position leaf x y members}
+proc chain_units {index} {
+    set net [output_net [$::block findInst "scan_in_buffer_$index"]]
+    set out_buffer [$::block findInst "scan_out_buffer_$index"]
+    set units {}
+    set first ""
+    set position 0
+    while {1} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+        }
+        if {$next eq "NULL"} break
+        if {$first ne ""} {
+            lappend units [list $position [clock_leaf $first] {*}[location $first] [list $first $next]]
+            set first ""
+        } elseif {[string match $::sync_first [$next getName]]} {
+            set first $next
+        } else {
+            lappend units [list $position [clock_leaf $next] {*}[location $next] [list $next]]
+        }
+        incr position
+        set net [[$next findITerm QN] getNet]
+    }
+    if {$first ne ""} { error "cts: chain $index ends on a synchronizer's first stage" }
+    if {[[$out_buffer findITerm A] getNet] ne $net} { error "cts: chain $index does not end at scan_out_buffer_$index" }
+    return $units
+}
+
+proc leaf_order {units start} {
+    set groups [dict create]
+    foreach unit $units { dict lappend groups [lindex $unit 1] $unit }
+    set keyed {}
+    dict for {leaf members} $groups {
+        set sum 0
+        foreach unit $members { incr sum [lindex $unit 0] }
+        lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    lassign $start last_x last_y
+    set ordered {}
+    foreach group [lsort -real -index 0 $keyed] {
+        set left [lindex $group 1]
+        while {[llength $left]} {
+            set best 0
+            set best_distance {}
+            set index 0
+            foreach unit $left {
+                set distance [expr {abs([lindex $unit 2] - $last_x) + abs([lindex $unit 3] - $last_y)}]
+                if {$best_distance eq {} || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set unit [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend ordered $unit
+            set last_x [lindex $unit 2]
+            set last_y [lindex $unit 3]
+        }
+    }
+    return $ordered
+}
+
+proc shared_hops {units} {
+    set shared 0
+    for {set index 1} {$index < [llength $units]} {incr index} {
+        if {[lindex $units $index 1] eq [lindex $units [expr {$index - 1}] 1]} { incr shared }
+    }
+    return $shared
+}
+
+set chain_file [open $build_dir/6_cts_chains.txt w]
+set hops_before 0
+set hops_after 0
+set hop_count 0
+for {set index 0} {$index < $core_chains + 1} {incr index} {
+    set units [chain_units $index]
+    set in_buffer [$block findInst "scan_in_buffer_$index"]
+    set ordered [leaf_order $units [location $in_buffer]]
+    incr hops_before [shared_hops $units]
+    incr hops_after [shared_hops $ordered]
+    incr hop_count [expr {[llength $units] - 1}]
+
+    set out_pin [[$block findInst "scan_out_buffer_$index"] findITerm A]
+    $out_pin disconnect
+    set previous [output_net $in_buffer]
+    foreach unit $ordered {
+        foreach inst [lindex $unit 4] {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            puts $chain_file "$index [$inst getName]"
+        }
+    }
+    $out_pin connect $previous
+}
+close $chain_file
+puts "cts: scan hops that share a leaf buffer, $hops_before of $hop_count before, $hops_after after"
+
+# ------------------------------------------------------------------------------
 # Constraints with the tree
 # ------------------------------------------------------------------------------
 source flow/scripts/tree_constraints.tcl

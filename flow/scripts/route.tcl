@@ -145,7 +145,17 @@ foreach inst [$block getInsts] {
 # scan-enable and data pins over their slew limit at SS
 repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
 repair_timing -setup -setup_margin $route_setup_margin_ps
-repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $route_hold_buffer_pct
+
+# A chain's first flop shares no clock path with its scan input, so its hold
+# moves with that flop's own clock wire at extraction. The repair here takes
+# the scan inputs earlier than sign-off does, by scan_in_hold_ps.
+set core_reference  [at_mean_arrival core_clk]
+set trans_reference [at_mean_arrival trans_clk]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set reference [expr {$chain == 15 ? $trans_reference : $core_reference}]
+    set_input_delay {*}$reference -min [expr {-$scan_in_hold_ps}] [get_ports "scan_in\[$chain\]"]
+}
+repair_timing -hold -hold_margin $route_stage_hold_ps -max_buffer_percent $route_hold_buffer_pct
 
 # A resized cell must be free to move: a locked register upsized by one
 # site overlapped its neighbour through the detailed route (route-08).
@@ -178,7 +188,7 @@ write_db $build_dir/7_global_route.odb
 # Detailed route
 # ------------------------------------------------------------------------------
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $build_dir/7_route_drc.rpt -verbose 1
 
 # ASAP7's technology LEF states no antenna rules, so the check is expected
 # to find nothing; a finding stops the stage.

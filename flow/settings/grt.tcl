@@ -9,8 +9,6 @@ set clock_layers           M5-M7
 # of the first pass's markers (route-04), so global routing uses less of it
 set layer_adjustment       {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations  50
-set route_slew_margin_pct  10
-set route_setup_margin_ps  5
 set route_hold_margin_ps   5
 set route_hold_buffer_pct  40
 # Reach of a repair cell's legalization among the locked cells (one of
