@@ -3,7 +3,10 @@
 # ==============================================================================
 .PHONY: hold-buffers
 
-# Hold buffers of a stage database by path class (HOLD_STAGE)
+# Hold buffers of a stage database by path class. The database is never a
+# prerequisite, so that the report reruns no stage.
 HOLD_STAGE ?= 7_route
-hold-buffers: $(BUILD_DIR)/$(HOLD_STAGE).odb
-	HOLD_ODB=$< openroad -no_init -exit scripts/hold_buffers.tcl 2>&1 | grep -E "^(hold buffers|Class|scan hops|register|logic|port|SRAM)" | tee $(BUILD_DIR)/$(HOLD_STAGE)_hold_buffers.txt
+hold-buffers:
+	@test -f $(BUILD_DIR)/$(HOLD_STAGE).odb || { echo "hold-buffers: FAIL: $(BUILD_DIR)/$(HOLD_STAGE).odb is not built"; exit 1; }
+	HOLD_ODB=$(BUILD_DIR)/$(HOLD_STAGE).odb openroad -no_init -exit scripts/hold_buffers.tcl > $(BUILD_DIR)/$(HOLD_STAGE)_hold_buffers.log 2>&1
+	@grep -E "^(hold buffers|Class|scan hops|register|logic|port|SRAM)" $(BUILD_DIR)/$(HOLD_STAGE)_hold_buffers.log
