@@ -146,9 +146,21 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
 repair_timing -setup -setup_margin $route_setup_margin_ps
 
-# A chain's first flop shares no clock path with its scan input, so its hold
-# moves with that flop's own clock wire at extraction. The repair here takes
-# the scan inputs earlier than sign-off does, by scan_in_hold_ps.
+# Flow-only hold margins where extraction moves hold most (step-01): the
+# SRAM inputs, whose clock buffers drive long wires, and a chain's first
+# flop, which shares no clock path with its scan input. The sign-off
+# constraints do not change.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        lappend sram_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+}
+if {[llength $sram_clock_pins] != $macro_count} { error "route: [llength $sram_clock_pins] SRAM clock pins found" }
+set_clock_uncertainty -hold $sram_hold_uncertainty_ps $sram_clock_pins
 set core_reference  [at_mean_arrival core_clk]
 set trans_reference [at_mean_arrival trans_clk]
 for {set chain 0} {$chain < 16} {incr chain} {

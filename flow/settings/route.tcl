@@ -4,14 +4,18 @@
 
 # A register further than a clock cluster's diameter from its leaf buffer
 set clock_sink_reach_um    40
-# Margins of the repair on global-route parasitics, from route-08's step
-# to extraction (step-01). Hold at the register and port endpoints fell by
-# more than 20 ps at 44 SI and 113 D pins of 38,000 at SS, and by up to
-# 43 ps at the first flop of a chain, which has no common clock path with
-# its scan input. One input's slew rose 3% past a 10% margin (signoff-02).
+# Margins of the repair on global-route parasitics, from route-08's hold
+# step to extraction (step-01). A margin of 20 ps everywhere put 17,220
+# endpoints below it (route-09a), nearly all at FF, where only SRAM inputs
+# and scan hops fail at extraction. Those get their own margins: SRAM clock
+# pins take 25 ps of hold uncertainty more than the clocks' 8 ps, and scan
+# inputs a budget 45 ps earlier than sign-off's, since a chain's first flop
+# has no clock path in common with its port. One input's slew rose 3% past
+# a 10% margin (signoff-02).
 set route_slew_margin_pct  20
 set route_setup_margin_ps  5
-set route_stage_hold_ps    20
+set route_stage_hold_ps    8
+set sram_hold_uncertainty_ps 33
 set scan_in_hold_ps        45
 # jemalloc's peak at 8 threads was 33 GB in probe-dr
 set route_threads          8
