@@ -20,14 +20,57 @@ append's data has left.
 
 The block is one flat level with top module ``append_reorder``. It is built
 on ASAP7 with the restricted (yield-approved) libraries at 850 MHz, with 18
-SRAM macros. The sizing parameter is ``WALKERS`` (10 to 24 accepted). It is
-10 in this build, the value nearest the planned 50,000 placed cells. The
-first synthesis gave 96,911 cells at 10 walkers and about 102,500 at 16,
-most of them the per-tag release state and the walker contexts. With two
-reads in each reorder entry and the next-append rule of Section 4.3, the
-synthesis gave 99,919 cells at 10 walkers. Ports, packets and registers
-are given in the Interface Specification. This document gives the
-structure, the ordering rules, the memories and the physical plan.
+SRAM macros. Ports, packets and registers are given in the Interface
+Specification. This document gives the structure, the ordering rules, the
+memories and the physical plan.
+
+1.1 Size
+--------
+
+The requirements estimated the block at about 50,000 placed cells. That
+figure is an estimate and does not set the size. The sizing parameter is
+``WALKERS`` (10 to 24 accepted), and it is 10 in this build because 10 is
+the accepted value nearest the estimate. No function was removed and none
+was added to reach a size, so the planned size is the sum of the units at
+``WALKERS`` = 10.
+
+The sizes by unit below come from a synthesis that keeps every unit as a
+level of its own (``yosys -c scripts/unit_size.tcl``, which writes the
+table to build/size_units/unit_size.txt). It reads the RTL, the restricted
+libraries and the dont-use list of the flat synthesis judged in signoff-02.
+Cells and area count standard cells only, and share is the unit's part of
+all cells. The macros of each unit are listed in Section 3.
+
+.. table:: Size by unit at WALKERS = 10
+
+   ===================== ========= ======= ========== ========== =====
+   Unit                  Instances Cells   Flip-flops Area (um2) Share
+   ===================== ========= ======= ========== ========== =====
+   command_ingress               1     689        259      107.4  0.7%
+   zone_allocator                1  20,792      4,197    2,815.2 19.8%
+   config_registers              1   1,230        312      171.8  1.2%
+   walker_array                  1  21,189      4,668    2,928.8 20.2%
+   of which sgl_walker          10  14,940      3,010    1,975.1 14.2%
+   read_issue                    1   2,108        289      259.5  2.0%
+   translation_bridge            1   1,915        692      317.4  1.8%
+   data_router                   1   3,427        854      445.0  3.3%
+   staging_buffer                1   3,342          4      327.1  3.2%
+   reorder_table                 1     823        223      107.5  0.8%
+   release_engine                1  46,018     14,660    7,538.7 43.8%
+   of which release_lane         4  35,490     12,344    6,086.1 33.8%
+   completion_unit               1   3,421        694      444.0  3.3%
+   top level glue                .      11          4        1.7  0.0%
+   Total                         . 104,965     26,856   15,464.1  100%
+   ===================== ========= ======= ========== ========== =====
+
+The release engine holds 44% of the cells, most of them the per-tag release
+state of its four lanes. The zone allocator and the walker array hold about
+a fifth each, the walkers 1,474 to 1,497 cells apiece. The planned size is
+therefore 104,965 cells and 15,464 um2 of standard cells. The flat synthesis
+of the build (signoff-02) maps the same design to 99,901 cells, 26,830
+flip-flops and 15,078 um2, which is 5.1% fewer cells and 2.6% less area,
+because it optimizes across the unit ports and maps the whole netlist at
+once. The flow itself builds the flat netlist.
 
 2. Clocks, resets and modes
 ===========================
@@ -222,6 +265,70 @@ a reserve of two. With the reserve and the last-slot rule both removed it
 deadlocks: the next appends of a zone take every slot while its head is
 still fetching its first descriptor. The size of the reserve serves
 throughput, which the model does not judge.
+
+4.3.1 Rate under translation misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Interface Specification (Section 11) asks that full rate hold through
+translation misses in proportion to the walkers in flight. A walker
+translates its data one 4 KiB page at a time, with its own index as the
+translation ID, so it has at most one translation outstanding. It asks for
+the next page only after the grant of its last read of the current page,
+and it issues no read while the translation is outstanding. Reads that it
+has already issued stay in flight, and their data keeps arriving and
+leaving. A page of a page-aligned data block is 8 reads of 16 beats, or 128
+beats.
+
+For each page, a walker therefore needs the longer of two times. The first
+is its own loop, which is the translation latency t plus 48 cycles. The
+latency t runs from the acceptance of the request on ``xlat_req_*`` to the
+acceptance of the response on ``xlat_rsp_*``. Of the 48 cycles, about 20
+lie between the grant of the last read of a page and the grant of the first
+read of the next (push register, both crossings, read request), and the 7
+further reads of the page take 4 cycles each. The second is the read
+window. An append has at most 16 reads, or two pages, that no lane has
+taken, and a read is taken one host read loop R after its grant, which is
+the round trip plus about 15 cycles. A page therefore takes at least R / 2.
+
+When a share m of the translations misses with latency t_miss and the rest
+hit with latency t_hit, the mean time per page of one walker, in core_clk
+cycles, and the rate as a share of full rate are::
+
+   P    = m x max(t_miss + 48, R / 2) + (1 - m) x max(t_hit + 48, R / 2)
+   rate = min(1, 128 x N / P)
+
+Only the data of a head append can leave, so N counts the walkers whose
+appends are head of their zone. N is the number of zones with appends in
+flight, and at most ``WALKERS``. The rate thus grows in proportion to these
+walkers until it reaches full rate.
+
+The example below uses the settings of the miss measurement of the
+testbench, with half of the translations missing.
+
+.. table:: Rate under misses, example
+
+   ====================== ====================================== =============
+   Quantity               Basis                                  Value
+   ====================== ====================================== =============
+   t_hit                  21 to 29 trans_clk cycles, mean 25     43 cycles
+   t_miss                 2,001 trans_clk cycles (4.0 us)        3,403 cycles
+   R / 2                  (510 + 15) / 2                         262.5 cycles
+   hit page               max(43 + 48, 262.5)                    262.5 cycles
+   miss page              3,403 + 48                             3,451 cycles
+   P                      m = 0.5                                1,857 cycles
+   rate, N = 4            128 x 4 / 1,857                        27.6%
+   rate, N = 10           128 x 10 / 1,857                       68.9%
+   rate, N = 16           128 x 16 / 1,857 = 1.10                full rate
+   rate, N = 24           128 x 24 / 1,857 = 1.65                full rate
+   ====================== ====================================== =============
+
+The formula counts every hit page at R / 2, although a hit that follows a
+miss needs only its own loop, so well below full rate the block tends to do
+slightly better. Close to full rate the block does worse. Misses of several
+walkers coincide at random, and a walker can run at most two pages ahead to
+make up for them, so the rate bends below the formula before it reaches
+full rate. With ``WALKERS`` = 16 and the settings above, the testbench's
+random run with seed 1 measured 90.91%.
 
 4.4 Reorder entries
 -------------------
@@ -486,9 +593,16 @@ stage. The scan ports stand in the RTL, with scan_out tied low there.
 Each chain takes the flops of one stripe of the die, cut by x so that the
 chains have equal length (1,719 to 1,727 flops on core_clk and 380 on
 trans_clk in run scan-01), and runs south down the western half of its
-stripe and north
-up the eastern half, so both of its ends lie near the scan ports on the
-north edge. A synchronizer's two stages follow each other in their chain.
+stripe and north up the eastern half, so both of its ends lie near the scan
+ports on the north edge. A synchronizer's two stages follow each other in
+their chain.
+
+Once the clock tree is built, each chain is regrouped by clock leaf. It
+keeps its flops and its ports, but flops on one leaf buffer follow each
+other, so that a QN to SI hop between them has a common clock path and
+needs no hold buffer. Only the hops between two groups cross leaves (3,575
+of 26,798 in cts-04, against 22,573 before the regrouping, which took most
+of the 17,390 hold buffers of the tree stage in route-08).
 scan_in[n] feeds chain n and scan_out[n] is driven by its last flop. The
 scan flop (SDFH) has only an inverted output, so a pattern leaves a chain
 inverted once for every flop in it.

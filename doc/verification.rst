@@ -279,10 +279,11 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      ``test_mode`` at 1, then 6 appends that need translations
    resets_together   both resets together twice in random traffic; the same sweep    none
                      with both resets
-   random            40 random items over 8 zones: appends of every SGL shape,       none
-                     type 1 SGLs, faults, register reads and writes, ZONE_CAP
+   random            40 random items over 8 zones: appends of every SGL shape,       miss_throughput_pct
+                     type 1 SGLs, faults, register reads and writes, ZONE_CAP        (seed 1)
                      changes, reserved packets, resets, stalls; random host,
-                     translation and sink settings (seeds 1 to 3)
+                     translation and sink settings (seeds 1 to 3); with seed 1,
+                     then the translation miss measurement of Section 6
    ================= =============================================================== ==================
 
 Every run also prints ``FIGURE cycles`` with its length in core cycles.
@@ -294,24 +295,34 @@ The figures are defined as follows.
 
 .. table:: Figures
 
-   ================== ========================================================================
-   Figure             Definition
-   ================== ========================================================================
-   throughput_pct     share of cycles with a beat on din and a beat accepted on dout, over a
-                      window that starts 512 cycles after the first data beat in and ends 512
-                      cycles before the last one, or earlier when the last beat of one of the
-                      four zones leaves. From that beat on fewer than four zones have appends
-                      in flight, and the Interface Specification (section 11, Performance)
-                      states the full rate only for appends over four or more zones. The
-                      run also prints the share up to 512 cycles before the last data beat
-                      in, without judging it.
-   latency_cycles     largest number of cycles from a beat on din to the first cycle it is
-                      offered on dout, over the beats of one append with nothing else running
-   wp_update_cycles   largest gap in cycles between the acceptances of 8 appends to one zone
-                      offered back to back
-   ================== ========================================================================
+   ===================== ========================================================================
+   Figure                Definition
+   ===================== ========================================================================
+   throughput_pct        share of cycles with a beat on din and a beat accepted on dout, over a
+                         window that starts 512 cycles after the first data beat in and ends 512
+                         cycles before the last one, or earlier when the last beat of one of the
+                         four zones leaves. From that beat on fewer than four zones have appends
+                         in flight, and the Interface Specification (section 11, Performance)
+                         states the full rate only for appends over four or more zones. The
+                         run also prints the share up to 512 cycles before the last data beat
+                         in, without judging it.
+   latency_cycles        largest number of cycles from a beat on din to the first cycle it is
+                         offered on dout, over the beats of one append with nothing else running
+   wp_update_cycles      largest gap in cycles between the acceptances of 8 appends to one zone
+                         offered back to back
+   miss_throughput_pct   share of cycles with a beat accepted on dout over 16,000 cycles that
+                         start 4,000 cycles after one append of 24 blocks has been queued for
+                         each walker, each to a zone of its own from zone 128 on, at the end of
+                         the random run with seed 1. Half of the translation requests, drawn
+                         from the seed, get a latency of 2000 trans cycles and the rest 20 to
+                         28. The round trip is 510 cycles with reads in order and no
+                         backpressure. The window ends early when an append of these zones
+                         leaves. The run fails when the figure is more than 5 points below the
+                         rate that the Design Specification (section 4.3.1) gives for the share
+                         of misses among the requests of the window.
+   ===================== ========================================================================
 
-The figures are reported and not judged by the bench.
+Only miss_throughput_pct is judged by the bench. The other figures are reported.
 
 7. Readings of the specification
 ================================

@@ -176,6 +176,12 @@ module append_reorder_tb;
   longint      lat_max           = -1;
   int          lat_count         = 0;
 
+  bit          miss_record       = 1'b0;
+  longint      miss_cycle0       = -1;
+  bit          miss_beat[$];
+  longint      miss_requests[$];
+  longint      miss_taken[$];
+
   bit          watch_on          = 1'b0;
   bit [63:0]   watch_lo          = '0;
   bit [63:0]   watch_hi          = '0;
@@ -380,6 +386,13 @@ module append_reorder_tb;
         if (tp_cycle0 < 0)
           tp_cycle0 = core_cycle;
         tp_both.push_back(din_valid && dout_fire);
+      end
+      if (miss_record) begin
+        if (miss_cycle0 < 0)
+          miss_cycle0 = core_cycle;
+        miss_beat.push_back(dout_fire);
+        miss_requests.push_back(u_xlat.req_count);
+        miss_taken.push_back(u_xlat.miss_count);
       end
       if (lat_measure) begin
         if (din_valid && din_tag < 8'(DATA_TAGS))
@@ -680,6 +693,114 @@ module append_reorder_tb;
       both += tp_both[c];
     $display("workload: %0.2f%% up to 512 cycles before the last data-in (%0d cycles)",
              100.0 * both / real'(tail_hi - lo), tail_hi - lo);
+  endtask
+
+  // ===========================================================================
+  // Translation misses
+  // ===========================================================================
+  // One long append per walker, each in a zone of its own, so that every
+  // walker is a head. Every walker stays busy through the window, and the
+  // rest of the data drains with hits only.
+  task automatic test_misses();
+    int     blocks;
+    int     settle;
+    int     span;
+    int     share_pct;
+    int     miss_trans;
+    real    page_fixed;
+    real    tolerance;
+    int     lo;
+    int     hi;
+    int     beats;
+    longint requests;
+    longint misses;
+    real    share;
+    real    ratio;
+    real    loop;
+    real    hit_page;
+    real    miss_page;
+    real    page;
+    real    expected;
+    real    pct;
+
+    blocks     = 24;
+    settle     = 4000;
+    span       = 16000;
+    share_pct  = 50;
+    miss_trans = 2000;
+    page_fixed = 48.0;
+    tolerance  = 5.0;
+
+    traffic_defaults();
+    u_host.round_trip = 510;
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    u_xlat.latency    = 20;
+    u_xlat.jitter     = 8;
+    dout_hold_until   = 0;
+    cpl_hold_until    = 0;
+    u_xlat.set_misses(share_pct, miss_trans, 64'(seed) ^ 64'h4D49_5353_0000_0000);
+
+    miss_cycle0 = -1;
+    miss_beat.delete();
+    miss_requests.delete();
+    miss_taken.delete();
+    miss_record = 1'b1;
+    for (int i = 0; i < WALKERS; i++)
+      push_valid(128 + i, blocks, 5);
+    cycles(settle + span);
+    miss_record = 1'b0;
+    u_xlat.miss_pct = 0;
+    drain(200000);
+
+    // window ends early if a zone's append has already left
+    lo = settle;
+    hi = miss_beat.size();
+    foreach (model.ev_zone[e])
+      if (model.ev_zone[e] >= 8'd128 && model.ev_zone[e] < 8'(128 + WALKERS) &&
+          model.ev_cycle[e] - miss_cycle0 < hi)
+        hi = int'(model.ev_cycle[e] - miss_cycle0);
+    if (hi - lo < span / 2) begin
+      fail($sformatf("misses: window of %0d cycles, a zone finished at cycle %0d", hi - lo, hi + miss_cycle0));
+      return;
+    end
+
+    beats = 0;
+    for (int c = lo; c < hi; c++)
+      beats += miss_beat[c];
+    requests = miss_requests[hi - 1] - miss_requests[lo];
+    misses   = miss_taken[hi - 1] - miss_taken[lo];
+    if (requests == 0) begin
+      fail("misses: no translation in the window");
+      return;
+    end
+    share = real'(misses) / real'(requests);
+    pct   = 100.0 * beats / real'(hi - lo);
+
+    // Page times in core cycles. A walker needs at least half a read loop
+    // for each page, because it keeps at most two pages of reads untaken.
+    ratio     = trans_period / core_period;
+    loop      = u_host.round_trip + 15.0;
+    hit_page  = (u_xlat.latency + u_xlat.jitter / 2.0 + 1.0) * ratio + page_fixed;
+    miss_page = (miss_trans + 1.0) * ratio + page_fixed;
+    page      = share * ((miss_page > loop / 2.0) ? miss_page : loop / 2.0)
+              + (1.0 - share) * ((hit_page > loop / 2.0) ? hit_page : loop / 2.0);
+    expected  = 100.0 * WALKERS * BLOCK_BEATS / page;
+    if (expected > 100.0)
+      expected = 100.0;
+
+    $display("misses: walkers %0d, one append of %0d blocks in each of zones %0d to %0d",
+             WALKERS, blocks, 128, 128 + WALKERS - 1);
+    $display("misses: miss share %0.1f%% of %0d translations (set %0d%%)", 100.0 * share, requests, share_pct);
+    $display("misses: miss latency %0d trans cycles, hit latency %0d to %0d trans cycles",
+             miss_trans, u_xlat.latency, u_xlat.latency + u_xlat.jitter);
+    $display("misses: host round trip %0d cycles", u_host.round_trip);
+    $display("misses: window of %0d cycles from cycle %0d", hi - lo, lo + miss_cycle0);
+    $display("misses: expected %0.2f%%, page %0.1f cycles, tolerance %0.1f points", expected, page, tolerance);
+    $display("FIGURE miss_throughput_pct %0.2f", pct);
+    if (pct < expected - tolerance)
+      fail($sformatf("misses: %0.2f%% of full rate, expected at least %0.2f%% less %0.1f points",
+                     pct, expected, tolerance));
   endtask
 
   // ===========================================================================
@@ -1795,7 +1916,12 @@ module append_reorder_tb;
       "core_reset":      test_core_reset();
       "trans_reset":     test_trans_reset();
       "resets_together": test_resets_together();
-      "random":          test_random();
+      "random": begin
+        test_random();
+        // miss rate, measured once
+        if (seed == 1)
+          test_misses();
+      end
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

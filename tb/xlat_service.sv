@@ -26,6 +26,8 @@ module xlat_service (
   int     ready_pct        = 100;
   longint ready_hold_until = 0;
   bit     reorder          = 1'b1;
+  int     miss_pct         = 0;
+  int     miss_latency     = 0;
 
   // ===========================================================================
   // State
@@ -42,6 +44,7 @@ module xlat_service (
   longint       req_count     = 0;
   longint       rsp_count     = 0;
   longint       fault_count   = 0;
+  longint       miss_count    = 0;
   int           reset_edges   = 0;
   bit           in_reset      = 1'b1;
   int           last_req_id   = -1;
@@ -60,6 +63,7 @@ module xlat_service (
   logic [51:0]  addr_q        = '0;
   logic         fault_q       = 1'b0;
   prng          noise         = new(64'h5452_414E);
+  prng          miss_noise    = new(64'h4D49_5353);
 
   assign req_ready = ready_q;
   assign rsp_valid = valid_q;
@@ -79,9 +83,20 @@ module xlat_service (
     return requests.size();
   endfunction
 
+  // Misses draw on their own generator, so other runs keep their stimulus
+  function automatic void set_misses(int pct, int cycles, bit [63:0] seed);
+    miss_pct     = pct;
+    miss_latency = cycles;
+    miss_noise   = new(seed);
+  endfunction
+
   function automatic int page_latency(bit [51:0] page);
     if (mem.slow_page.exists(page))
       return mem.slow_page[page];
+    if (miss_pct > 0 && miss_noise.chance(miss_pct)) begin
+      miss_count++;
+      return miss_latency;
+    end
     return latency + (jitter > 0 ? noise.range(0, jitter) : 0);
   endfunction
 
