@@ -1,125 +1,331 @@
 .. =============================================================================
-.. integration.rst  Notes for integrating append_reorder
+.. integration.rst  Integration datasheet of append_reorder
 .. =============================================================================
 
 =====================================================
-append_reorder Integration Notes
+append_reorder Integration Datasheet
 =====================================================
 
-1. Placement at the top
-=======================
+1. Block
+========
 
-The block is one flat level. Its command, host read, data-in and completion
-pins sit on the west edge and face the NVMe front end. The data-out pins
-sit on the east edge and face the NAND write staging. The translation port
-and trans_clk sit on the south edge under the completion macros, and the
-test pins, core_clk and core_rst_n on the north edge. The outline is a
-rectangle 1.3 times taller than wide, sized at 52% starting utilization
-from the synthesized area. Signals use M1 to M7. M8 and M9 carry only the
-block's power straps, and the block's supply pins are on M9.
+``append_reorder`` is a hard block with one instance on the host write path
+of the controller. Its command, host read, data-in and completion pins face
+the NVMe front end on the west edge, and its data-out pins face the NAND
+write staging on the east edge. The translation port and trans_clk are on
+the south edge, and core_clk, core_rst_n and the test pins on the north
+edge. The block is built on ASAP7 with the restricted libraries of the
+Design Specification, Section 7. Its main figures are listed below.
 
-2. Clocks and resets
-====================
+.. table:: Block figures
 
-core_clk (850 MHz) and trans_clk (500 MHz) are asynchronous to each other
-and meet only inside the translation bridge. Both resets are asynchronous
-inputs, each synchronized in its own clock, and each must be held low for
-at least 32 ns. Their effect on the ports is given in the Interface
-Specification, section 10. The front end must be reset with core_rst_n and
-the translation service with trans_rst_n, because the block relies on no
-beat returning for a read issued before a core reset and no response
-returning for a request issued before a translation reset.
+   ============== =================================================
+   Figure         Value
+   ============== =================================================
+   Outline        228.258 x 295.920 um
+   Core           223.938 x 291.600 um, 2.16 um inside the outline
+   Clocks         core_clk 850 MHz, trans_clk 500 MHz, asynchronous
+   Macros         18 SRAMs (fakeram), inside the core
+   Standard cells 99,901 after synthesis, 26,830 of them flip-flops
+   Supply         VDD and VSS, 0.7 V, pins on M9
+   Metal layers   M1 to M9 over the whole outline
+   ============== =================================================
 
-After core_rst_n is released, ``cmd_ready`` stays low for the 256-cycle
-zone clear. Firmware should wait for ``cmd_ready`` rather than count cycles.
+The outline has its origin at the south-west corner. The cell count is
+that of the synthesis judged in signoff-02. The design is not signed off
+yet (Section 10).
 
-3. Port timing
-==============
-
-The external delays of the specification are set against the mean clock
-arrival at the block's port registers, with a BUFx4 driver and a 10 fF load
-on every port. The RTL registers its outputs and takes its inputs into
-flip-flops close to the ports, and the constraints hold each port path to
-its budget.
-
-.. table:: Port budgets
-
-   ================== ===== ========= ====================
-   Interface          Edge  Clock     External delay (ns)
-   ================== ===== ========= ====================
-   Command in         West  core_clk  0.53
-   Host read request  West  core_clk  0.53
-   Data in            West  core_clk  0.47
-   Completion out     West  core_clk  0.59
-   Data out           East  core_clk  0.47
-   Translation        South trans_clk 1.0
-   Scan (shift mode)  North both      2.0
-   ================== ===== ========= ====================
-
-4. Test
+2. Pins
 =======
 
-scan_en and test_mode must be 0 in functional use. In test_mode the reset
-ports drive the internal resets directly, so scan capture controls reset.
-Every clock gate has its test enable on scan_en. The 16 scan chains (0 to
-14 on core_clk, 15 on trans_clk) are stitched after placement, so the
-scan_out ports are tied low in the RTL and in the netlists up to placement.
+Every signal pin lies on the outline, 0.2 um deep, on one of two layers per
+edge (M4 and M6 on the west and east edges, M5 and M7 on the north and
+south edges). Neighbouring pins alternate between the two layers. The
+positions below are pin centres along the edge, measured from the south end
+of the west and east edges and from the west end of the north and south
+edges. They are taken from the hand-off abstract of the final database.
+Bit 0 of every bus lies at the low end of its range.
 
-5. Status of the views
-======================
+.. table:: Signal pins
 
-The hand-off views (GDS, routed netlist, SPEF, Liberty timing models, LEF
-abstract) are not built yet, because the block has not been routed. The
-synthesized and placed databases are built by ``make place``. Every figure
-so far rests on typical-only SRAM timing with a 10% derate, so it is an
-estimate. The open items are listed in signoff/pending, and the README
-gives each target against its measured result.
+   =================== === ===== ====== ================== ====================
+   Pins                Dir Side  Layer  Position (um)      Interface
+   =================== === ===== ====== ================== ====================
+   cmd_valid           in  West  M4     51.132             command
+   cmd_ready           out West  M6     51.408             command
+   cmd_data[127:0]     in  West  M4, M6 51.756 to 91.280   command
+   hreq_valid          out West  M4     91.596             host read
+   hreq_ready          in  West  M6     91.920             host read
+   hreq_data[95:0]     out West  M4, M6 92.220 to 121.808  host read
+   din_valid           in  West  M4     122.124            data in
+   din_tag[7:0]        in  West  M4, M6 122.448 to 124.620 data in
+   din_data[255:0]     in  West  M4, M6 124.944 to 204.300 data in
+   cpl_valid           out West  M6     204.624            completion
+   cpl_ready           in  West  M4     204.924            completion
+   cpl_data[127:0]     out West  M4, M6 205.264 to 244.812 completion
+   dout_valid          out East  M4     88.332             data out
+   dout_ready          in  East  M6     88.720             data out
+   dout_last           out East  M4     89.100             data out
+   dout_poison         out East  M6     89.488             data out
+   dout_beat[6:0]      out East  M4, M6 89.868 to 92.124   data out
+   dout_zone[7:0]      out East  M4, M6 92.496 to 95.196   data out
+   dout_lba[39:0]      out East  M4, M6 95.568 to 110.364  data out
+   dout_data[255:0]    out East  M4, M6 110.736 to 207.564 data out
+   xlat_req_valid      out South M5     37.644             translation request
+   xlat_req_ready      in  South M7     38.096             translation request
+   xlat_req_id[4:0]    out South M5, M7 38.508 to 40.284   translation request
+   xlat_req_addr[51:0] out South M5, M7 40.720 to 63.468   translation request
+   trans_clk           in  South M7     63.888             translation clock
+   trans_rst_n         in  South M5     64.380             translation reset
+   xlat_rsp_valid      in  South M7     64.784             translation response
+   xlat_rsp_ready      out South M5     65.244             translation response
+   xlat_rsp_fault      in  South M7     65.680             translation response
+   xlat_rsp_id[4:0]    in  South M5, M7 66.156 to 67.932   translation response
+   xlat_rsp_addr[51:0] in  South M5, M7 68.368 to 91.068   translation response
+   scan_in[15:0]       in  North M5, M7 132.972 to 139.920 test
+   scan_en             in  North M5     140.364            test
+   test_mode           in  North M7     140.816            test
+   core_rst_n          in  North M5     141.276            core reset
+   core_clk            in  North M7     141.712            core clock
+   scan_out[15:0]      out North M5, M7 142.188 to 149.136 test
+   =================== === ===== ====== ================== ====================
 
-6. Hand-off views
+The function of every port is given in the Interface Specification,
+Section 2.
+
+3. Clocks and resets
+====================
+
+The two clocks are asynchronous to each other and meet only at the two
+Gray-pointer FIFOs of the translation bridge. Every path between them is
+bounded to 1.176 ns and has no hold check. The clocks are given in the
+following table.
+
+.. table:: Clocks
+
+   ========= ================== =============== =================
+   Clock     Functional mode    Shift mode      Setup uncertainty
+   ========= ================== =============== =================
+   core_clk  1.176 ns (850 MHz) 10 ns (100 MHz) 35 ps
+   trans_clk 2.0 ns (500 MHz)   10 ns (100 MHz) 60 ps
+   ========= ================== =============== =================
+
+Hold uncertainty is 8 ps on both clocks. trans_clk clocks only the
+translation side of the bridge, 380 flip-flops in all.
+
+Both resets are active low and asynchronous at the pin. Each passes a
+two-stage synchronizer in its own clock, takes effect at the third rising
+edge after the pin falls and is released at the third rising edge after it
+rises. Each must be held low for at least 32 ns, which is 16 trans_clk or
+28 core_clk cycles. The resets are listed below.
+
+.. table:: Resets
+
+   =========== ========= =========== ============================================
+   Reset       Clock     Minimum low Outputs held low in reset
+   =========== ========= =========== ============================================
+   core_rst_n  core_clk  32 ns       cmd_ready, hreq_valid, cpl_valid, dout_valid
+   trans_rst_n trans_clk 32 ns       xlat_req_valid, xlat_rsp_ready
+   =========== ========= =========== ============================================
+
+Either reset may be asserted alone or with the other, at any time. A core
+reset alone discards every packet, append, read and completion in flight.
+After its release the block clears the records of all 256 zones with
+``cmd_ready`` low, so firmware must wait for ``cmd_ready`` rather than
+count cycles. The NVMe front end must be reset with core_rst_n, because the
+block expects no data beat for a read issued before a core reset. The
+translation service is not reset, and its responses to requests made
+before the core reset are dropped. A translation reset alone loses only
+the translations in flight. The service must be reset with trans_rst_n,
+and each walker whose translation was lost asks for it again after the
+release. The full behaviour is given in the Design Specification,
+Section 2.2, and the Interface Specification, Section 10.
+
+4. Port timing
+==============
+
+Each port is timed against the clock of its interface, with its external
+delay set against the mean clock arrival at the block's port registers. The
+delay in the table is the maximum input or output delay, and the minimum
+is 0. The constraints drive every input with a BUFx4 (BUFx4_ASAP7_75t_R)
+and load every output with 10 fF. The budgets by mode are as follows.
+
+.. table:: Port budgets (external delay)
+
+   ============================= ===== ========= =============== ==========
+   Ports                         Side  Clock     Functional (ps) Shift (ps)
+   ============================= ===== ========= =============== ==========
+   cmd_*                         West  core_clk              530        530
+   hreq_*                        West  core_clk              530        530
+   din_*                         West  core_clk              470        470
+   cpl_*                         West  core_clk              590        590
+   dout_*                        East  core_clk              470        470
+   xlat_req_*, xlat_rsp_*        South trans_clk           1,000      1,000
+   scan_in[14:0], scan_out[14:0] North core_clk              530      2,000
+   scan_in[15], scan_out[15]     North trans_clk             530      2,000
+   ============================= ===== ========= =============== ==========
+
+The path from each reset pin is bounded to 1.176 ns in both modes, with no
+input delay and no hold check. scan_en and test_mode are set to 0 by the
+functional-mode constraints and to 1 by the shift-mode constraints, so
+neither pin is timed in sign-off. Cell and net delays carry a 5% derate
+early and late, and the SRAMs twice that (Section 8). The project's
+constraints find the register nearest the mean clock arrival with a
+procedure of the sign-off tool, so the hand-off folder carries each mode
+written out with that register named instead (Section 9).
+
+5. Power
+========
+
+The block has one supply pair, VDD and VSS, with its pins on M9. The pins
+are vertical straps 1.6 um wide over the full height of the outline, 13 for
+each net at a pitch of 17.28 um. The first VSS strap starts at x = 5.68 um
+and the first VDD strap at x = 7.68 um. The parent grid must join every M9
+strap. Inside the block, M8 straps run east to west at the same pitch, M5
+to M7 straps join them to the cell rails on M1 and M2, and M5 straps join
+the supply pins of the macros.
+
+The static IR drop of signoff-02 is given in the next table, against the
+limit of 3% per rail. It rests on the power of that run (123.5 mW), in
+which the SRAMs draw the specification's estimates: 4 mW per 256x128, 2.5
+mW per 256x64 or 64x256, and 1.5 mW per 128x64.
+
+.. table:: Static IR drop (signoff-02)
+
+   ==== =========== =====
+   Rail Static drop Limit
+   ==== =========== =====
+   VDD        0.70%    3%
+   VSS        0.79%    3%
+   ==== =========== =====
+
+6. Keep-outs and routing layers
+===============================
+
+The block uses every metal layer over its whole outline. Signals route on
+M2 to M7 and the clock trees on M5 to M7. M8 and M9 carry the power grid
+only. The parent must therefore route no signal across the outline on any
+layer. The abstract obstructs the block's shapes on M1 to M7 and gives the
+grid on M5 to M9 as shapes of the supply pins.
+
+7. Test
+=======
+
+scan_en and test_mode must be 0 in functional use. With test_mode at 1 the
+reset pins drive the internal resets directly, bypassing the synchronizers,
+so scan capture controls reset. scan_en selects the scan input of every
+scan flop and enables every clock gate. In shift mode both clocks run at
+100 MHz.
+
+The block has 16 scan chains, stitched by location after placement and
+regrouped by clock leaf after the clock tree. Chain
+n starts at scan_in[n], and its last flop drives scan_out[n]. Chains 0 to
+14 shift on core_clk and chain 15 on trans_clk, so no chain crosses a clock
+domain. The scan flop (SDFH) has only an inverted output, so data leaves a
+chain inverted once for every flop in it. The chain lengths of the build
+judged in signoff-02 are listed below.
+
+.. table:: Scan chains
+
+   ======================== ========= ====================
+   Chains                   Clock     Flip-flops per chain
+   ======================== ========= ====================
+   0, 5, 10                 core_clk                 1,762
+   1 to 3, 6 to 9, 11 to 14 core_clk                 1,763
+   4                        core_clk                 1,771
+   15                       trans_clk                  380
+   ======================== ========= ====================
+
+The chains hold 26,450 core_clk and 380 trans_clk flip-flops. At 100 MHz
+the longest chain loads in 17.71 us.
+
+8. Estimates
+============
+
+The SRAM macros have typical views only, with a clock-to-output delay of
+218 ps and 50 ps of setup and hold. The constraints derate them by 10%
+early and late at every corner. Every timing figure on a path through an
+SRAM, including the timing models of Section 9, is therefore an estimate.
+The SRAM power is an estimate as well, and so are the total power and the
+IR drop of Section 5.
+
+9. Hand-off views
 =================
 
-The hand-off views are made from the final database by ``make handoff``,
-which writes them to build/handoff together with a MANIFEST that names each
-file and the step that made it. The target fails while the final database,
-netlist or GDS is missing. Every view is written in an OpenROAD session of
-its own. The files are listed in the following table.
+``make handoff`` writes the views from the final database into
+build/handoff, with a MANIFEST that names each file and the step that made
+it. The files are listed below.
 
 .. table:: Hand-off files
 
-   ========================== ============================================ ====================================
-   File                       Content                                      Made by
-   ========================== ============================================ ====================================
-   append_reorder.lef         Abstract with pins, obstructions and supply  write_abstract_lef
-   append_reorder_SS.lib      Timing model, SS corner                      write_timing_model
-   append_reorder_TT.lib      Timing model, TT corner                      write_timing_model
-   append_reorder_FF.lib      Timing model, FF corner                      write_timing_model
-   append_reorder.spef        Extracted parasitics for every corner        extract_parasitics
-   append_reorder.v           Routed netlist                               finish stage
-   append_reorder.gds         Layout                                       finish stage
-   constraints/\*.sdc         Functional and scan shift mode constraints   copied from constraints/
-   restricted_libs.tcl        Script that derives the restricted libraries copied from scripts/
-   ========================== ============================================ ====================================
+   ========================= =========================================================
+   File                      Content
+   ========================= =========================================================
+   append_reorder.lef        abstract with pins, obstructions and supply pins
+   append_reorder_SS.lib     timing model at SS, functional mode
+   append_reorder_TT.lib     timing model at TT, functional mode
+   append_reorder_FF.lib     timing model at FF, functional mode
+   append_reorder.spef       extracted parasitics, one RC corner for every corner
+   append_reorder.v          routed netlist with tap and filler cells
+   append_reorder_logical.v  routed netlist without physical-only cells
+   append_reorder.gds        layout, with the fakeram macros as empty cells
+   constraints/func.sdc      functional mode constraints, self-contained
+   constraints/shift.sdc     scan shift mode constraints, self-contained
+   restricted_libs.tcl       script that derives the restricted libraries from the kit
+   ========================= =========================================================
 
-Each timing model is written with the libraries of its own corner alone,
-because with several corners loaded the fast model takes the slow corner's
-clock-to-output delays. It times the functional mode with the clock tree
-built, so the port budgets count from the mean clock arrival at the
-registers, and it reads the extracted SPEF. ASAP7 has one RC set, so the
-one SPEF serves every corner. The SRAMs inside the models carry the
-typical-only timing with its 10% derate.
+The kit's extraction rules hold a single model, so one SPEF serves SS, TT
+and FF, and no minimum or maximum RC corner exists. Each timing model is
+written with the libraries of its own corner alone and with the extracted
+parasitics, and without the constraints' driving cell, so the parent gives
+the driver of the block's inputs in its own constraints. The constraint
+files are each mode read on the final database and written out, with every
+port budget counted from the clock pin of the register that lay nearest
+the mean clock arrival, so they hold for this netlist only. The fakeram
+cells in the GDS are empty, so the layout holds no SRAM geometry.
 
-write_timing_model counts the clock port's driving cell into every arc. The
-models are therefore written from a run-time copy of the constraints with
-the set_driving_cell line removed, and the run fails if a driving cell is
-still set after the constraints are read. The parent level must give the
-driver of the block's inputs in its own constraints. On the clock tree
-database at TT, with wires estimated from placement, the BUFx4 driving cell
-added 12 to 23 ps to every clock-to-output arc. In the same database a FF
-model written with the SS libraries also loaded took clock-to-output delays
-94 to 304 ps longer than the FF model written alone, close to the SS values.
+``make handoff-check`` reads each view back in a session of its own, and
+``make test-handoff-check`` shows that each read-back refuses a damaged
+copy of its view. The read-backs are listed below.
 
-The routed netlist contains the tap, filler and decap cells as instances
-without pins, and no supply pins. Before it is copied, its instances are
-compared with those of the final database. The constraints source
-/opt/signoff/sdc.tcl, which sets the port budgets against the mean clock
-arrival, so that file must be present where they are read.
+.. table:: Read-back of the hand-off views
+
+   ====================== ========= ==============================================================
+   Target                 Tool      Check
+   ====================== ========= ==============================================================
+   handoff-check-lef      OpenROAD  the LEF with the kit's views, and the netlist linked against it;
+                                    every LEF pin is a port of the netlist with its direction
+   handoff-check-liberty  OpenSTA   each model reads, and its pins are the netlist's ports
+   handoff-check-timing   OpenSTA   the logical netlist, SPEF and functional constraints give the
+                                    worst setup at SS and hold at FF of the final database, timed
+                                    in OpenROAD with the project's constraints, within 1 ps
+   handoff-check-sdc      OpenSTA   the shift mode constraints read on the netlist without warning
+   handoff-check-model    OpenSTA   the SS model's slack at every constrained port against the
+                                    flat netlist's, within 50 ps (output hold reported only)
+   ====================== ========= ==============================================================
+
+On the final database of route-08 with eco-07, the hand-off timing equalled
+the database's (SS setup +6.47 ps, FF hold -10.99 ps in functional mode).
+The SS model read up to 42.7 ps more slack than the flat netlist at an
+input (24.6 ps on average), up to 19.9 ps more at an output for setup, and
+up to 76.3 ps more at an output for hold, because a model holds one
+clock-to-output arc for early and late paths. At TT and FF the differences
+are smaller. The parent should therefore close the block's port paths with
+the margin of the table below, or time them flat.
+
+.. table:: Timing model against flat timing at the ports (route-08, model minus flat slack, worst)
+
+   ====== =========== ========== ============ ===========
+   Corner Input setup Input hold Output setup Output hold
+   ====== =========== ========== ============ ===========
+   SS     42.66 ps    32.00 ps   19.91 ps     76.28 ps
+   TT     28.82 ps    23.86 ps   15.96 ps     54.19 ps
+   FF     21.51 ps    19.14 ps   13.57 ps     41.78 ps
+   ====== =========== ========== ============ ===========
+
+10. Open items
+==============
+
+The design is not signed off. The last full sign-off run, signoff-02, left
+routing, DRC, LVS and hold open, with one input pin over the slew limit at
+SS. The current state of each of these items is kept in signoff/pending.
