@@ -110,3 +110,61 @@ tree builder's clustering had left 45 to 102 um from their leaf buffer.
 The eco stage moves each of them to the nearest leaf at the same depth below
 the same gate, where that leaf is at most half as far. Port registers on
 core_clk lay within 37 ps of the mean arrival at SS.
+
+5. Scan chains regrouped by clock leaf
+======================================
+
+route-08 ended with 23,321 hold buffers, one cell in six of its routed
+netlist. ``make hold-buffers`` (scripts/hold_buffers.tcl) follows each tree
+of hold buffers from the net above it to the pins that it feeds, and sorts
+the buffers by the kind of source and loads. On route-08's tree database:
+
+.. code-block:: text
+
+   hold buffers in build/route08/6_cts.odb: 17390 on 16901 nets
+   Class (source to loads)                           Buffers   Share
+   register to register SI                             14718   84.6%
+   register to logic, register SI                        879    5.1%
+   logic to register D                                   572    3.3%
+   port to logic                                         527    3.0%
+   register to logic                                     388    2.2%
+   logic to logic                                        161    0.9%
+   logic to SRAM input                                   136    0.8%
+   scan hops: 14718 buffers between flops on different clock leaves, 0 on one leaf
+
+Nearly all of them sit on scan hops, QN of one flop straight into SI of the
+next, and every such hop joins two flops on different leaf buffers. The
+chains are stitched by location before the tree, while the tree builder
+clusters the sinks on its own, so only 4,225 of the 26,798 hops shared a
+leaf. A hop has no logic to absorb the skew between two leaves.
+
+The clock tree stage now regroups each chain after the tree is built
+(flow/scripts/cts.tcl). A chain keeps its flops and its ports. Its flops
+are grouped by leaf buffer, the groups follow the old chain order by their
+mean position, and inside a group each next flop is the nearest one left.
+The synchronizer pairs stay together. In cts-04, from route-08's scan
+database, 23,223 of the 26,798 hops share a leaf.
+
+.. table:: Clock tree stage before and after the regrouping
+
+   ============================== =================== ===================
+   Figure                         route-08 (cts)      cts-04
+   ============================== =================== ===================
+   Hops on one leaf               4,225 of 26,798     23,223 of 26,798
+   SS setup before repair         -90.4 ps            -188.8 ps
+   SS setup after repair          +2.7 ps             +1.7 ps
+   Hold after repair, SS / FF     -42.2 / -36.1 ps    +10.5 / +7.5 ps
+   Hold buffers (instances)       17,390              5,553
+   of which on scan hops          15,597              2,618
+   Design area                    38,881 um2          38,019 um2
+   ============================== =================== ===================
+
+The tree stage of route-08 stopped at its 20% buffer limit with hold still
+failing, and the grt stage added 5,523 more. After cts-04 the grt stage
+(grt-09) found hold met and added 2 buffers, and read +12.2 ps of SS setup
+(route-08's grt stage: +12.1 ps) on 38,070 um2 (39,294 um2).
+
+Setup before the repair is worse, because the regrouped hops are longer
+than the hops between neighbours and load the flops' QN nets, which also
+drive functional logic. The repair recovers it. The hop wires are longer
+too, which the first detailed-route pass of route-09 judges.

@@ -594,3 +594,62 @@ next attempt keeps the padding away from the zone pipeline, or repairs with
 global-route parasitics before the hold buffers go in. Padding is not yet
 part of the flow, and its effect on the router's markers is not measured.
 The padded run's databases stay in its build folder.
+
+11. Hold from global route to extraction
+========================================
+
+signoff-02 failed hold on route-08 by 19.2 ps at SS and 11.0 ps at FF,
+although the route stage's repair had left +10.5 ps and +3.5 ps on
+global-route parasitics. step-01 measured that step on route-08 endpoint by
+endpoint. One OpenROAD session read the database saved after the route
+stage's repair (7_global_route.odb), routed it globally again with the grt
+stage's settings, and listed the hold slack of every endpoint at FF and SS
+(``report_checks -path_delay min -group_path_count 40000 -format end``).
+It then read the route stage's extracted SPEF for both corners and listed
+them again. The session took 11 minutes and 4.6 GB.
+
+.. code-block:: text
+
+   grt FF hold -11.655815248479623
+   grt SS hold 7.080447367839008
+   spef FF hold -12.988693506019274
+   spef SS hold -24.15156972959564
+
+The fresh global route reads FF hold 15 ps worse than the route stage's
+own incremental one did, on the same netlist. The table below gives the
+change of each endpoint's slack from global route to extraction, by the
+kind of pin, at SS, where the change is largest. SE pins are timed only in
+the flow, where scan_en is free, and every sign-off mode holds scan_en
+constant.
+
+.. table:: Hold slack change from global route to extraction at SS, step-01
+
+   ============ ========= ======= ========= ======= ============ ============
+   Pin          Endpoints Mean    1% worst  Worst   Below -20 ps Below -25 ps
+   ============ ========= ======= ========= ======= ============ ============
+   register SI  26,828    -1.2 ps -13.3 ps  -42.7   44           13
+   register D   11,921    -3.7 ps -19.6 ps  -33.3   113          29
+   SRAM input   1,030     -9.2 ps -33.3 ps  -43.3   197          98
+   output port  245       -8.2 ps -19.7 ps  -24.0   1            0
+   register SE  536       -34.5   -49.6     -53.9   460          407
+   ============ ========= ======= ========= ======= ============ ============
+
+At FF the means are smaller (SI -0.4 ps, D -1.4 ps, SRAM -5.5 ps) and the
+worst SI and SRAM steps are -38.1 and -43.8 ps. The four largest SI steps,
+-30 to -43 ps at both corners, are all at the first flop of a chain, fed
+from its scan input port. Such a path has no clock path in common with its
+launch, so the change of the capturing flop's own clock wire at extraction
+goes straight into its slack. signoff-02's worst path (scan_in[12] to
+error_offset_q[11]) is one of them (+16.7 ps at FF on global route, -13.0
+ps extracted).
+
+The route stage's hold margin of 5 ps therefore cannot hold. From this
+measurement the route stage now repairs hold to 20 ps on global-route
+parasitics, which covers the change at all but about 160 register pins of
+38,000 at SS, and repairs the scan inputs against a budget 45 ps earlier
+than sign-off's (set in the stage only; the sign-off constraints do not
+change). SRAM inputs keep a wider tail, because their clock buffers drive
+long wires whose extraction differs most from the estimate. Whatever the
+extraction leaves goes to the ECO stage. The slew margin of the same
+repair goes from 10% to 20%, since signoff-02's one slew miss (place15359/A)
+was 2.6% over the limit after a 10% margin.

@@ -50,6 +50,10 @@ area from the flow's report.
 | signoff-02 | b0bec06 (make signoff with SIGNOFF_FLAGS=--record) | full sign-off run on route-08 with eco-07 and the finish stage: 21 checks pass; routing, DRC, LVS and hold open, one slew miss at SS, two pending rows stale | 10 | 99,901 | +0.0065 | 0 | -0.0192 | | 26 of 29 routing rule items, 9 DRC rule classes, 97 LVS shorts | 19,823 (sign-off) | signoff.rst |
 | bench-05 | 1377076 | bench, coverage and mutants with every ordering-model case mapped to a run | 10 | 99,919 | | | | | | | bench.rst |
 | dens-01 | 7a45086 with one site of cell padding (separate checkout) | placement to the route stage's repair before the detailed route, ended at pin access | 10 | 99,919 | +0.0005 (GR parasitics) | 0 | -0.0399 (GR parasitics) | 0 | | 39,501 | route.rst |
+| step-01 | 40fd77b's parent (route-08 databases) | hold of every endpoint on route-08 after a fresh global route and with the route stage's extracted SPEF, FF and SS | 10 | 99,919 | | | -0.0117 FF (GR), -0.0130 FF and -0.0242 SS (extracted) | | | | route.rst |
+| cts-04 | 40fd77b | clock tree stage with the scan chains regrouped by clock leaf, from route-08's scan database (5,553 hold buffers against 17,390) | 10 | 99,919 | +0.0017 | 0 | +0.0075 | | | 38,019 | cts.rst |
+| grt-09 | 40fd77b | grt stage after cts-04: 2 hold buffers | 10 | 99,919 | +0.0122 | 0 | +0.0071 | 0 | | 38,070 | cts.rst |
+| route-09a | 40fd77b | route stage on grt-09 with a 20 ps hold margin everywhere: 17,220 endpoints below the margin, stopped in the hold repair | 10 | 99,919 | -0.1895 at global route, before repair | -0.73 | -0.0087 FF (GR) | | | 38,070 | route.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
