@@ -1724,6 +1724,14 @@ module append_reorder_tb;
     // only after the first page's response, so a repeated request for the
     // first page would be answered while the walker waits for the second.
     u_xlat.jitter = 0;
+
+    // Each k moves k + 2 blocks through the data-out port four times, so
+    // this part grows with the square of WALKERS. The run limit is set for
+    // 10 walkers and is raised for every k above them by twice the data-out
+    // time of its blocks.
+    for (int k = 10; k < WALKERS; k++)
+      max_cycles += 4 * 2 * (k + 2) * BLOCK_BEATS;
+
     for (int k = 0; k < WALKERS; k++) begin
       for (int offset = 0; offset < 4; offset++) begin
         longint     start;
