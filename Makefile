@@ -217,7 +217,7 @@ test-check-flow: $(BUILD_DIR)/bad_floorplan.odb
 ci-flow: test-checks place check-cells check-floorplan check-flow test-check-floorplan test-check-flow scan scan-trace test-scan-trace
 
 early: $(BUILD_DIR)/4_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb -j $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Bench on the RTL
@@ -288,7 +288,38 @@ signoff-bench: libs
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci: signoff-bench ci-flow early
+# The bench runs beside the stages up to placement on a quarter of THREADS,
+# and the flow takes the rest. The checks on the placed database then share
+# all of THREADS, CI_JOBS at a time.
+CI_JOBS := 5
+
+# The scan stage writes its netlist beside its database and no rule names the
+# netlist, so the chain trace's bad case reaches it through the stage
+$(BUILD_DIR)/5_scan.v: | $(BUILD_DIR)/5_scan.odb
+
+# The libraries are made first and the bench's make is told to leave them,
+# because both makes would otherwise rewrite libs.hash at the same time
+ci: libs
+	@mkdir -p build/ci
+	@bench_threads=$$(( ($(THREADS) + 3) / 4 )); \
+	flow_threads=$$(( $(THREADS) - bench_threads )); \
+	check_threads=$$(( $(THREADS) / $(CI_JOBS) )); \
+	[ $$flow_threads -ge 1 ] || flow_threads=1; \
+	[ $$check_threads -ge 1 ] || check_threads=1; \
+	failed=""; \
+	$(MAKE) -o $(LIB_DIR)/dont_use.txt signoff-bench THREADS=$$bench_threads > build/ci/bench.log 2>&1 & bench=$$!; \
+	if $(MAKE) place THREADS=$$flow_threads; then \
+	  placed=1; \
+	else \
+	  placed=0; failed="$$failed place"; \
+	fi; \
+	wait $$bench || failed="$$failed bench"; \
+	cat build/ci/bench.log; \
+	if [ $$placed = 1 ]; then \
+	  $(MAKE) -j $(CI_JOBS) -O ci-flow early THREADS=$$check_threads || failed="$$failed checks"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
+	echo "make ci: every part passed"
 
 # ------------------------------------------------------------------------------
 # Full sign-off
