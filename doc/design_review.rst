@@ -41,9 +41,9 @@ each finding by its title, with its failing case, severity, fix and cover.
         more than 16 walkers                       walkers and 192 at 24.                      above 128 / WALKERS.
    8    Macro rows wider than the core    high     Each row held 150.3 um of macro and seven   WP over RS and CPL0 over CPL1 stacked,       floorplan and placement runs,
                                                    channels, 206 to 226 um against 197 um.     macros mirrored in pairs, 189.6 um a row.    ``scripts/check_floorplan.tcl``
-   9    Hold at the SRAM inputs (note)    cost     50 ps of hold on 2,222 SRAM inputs needs    SRAM clock pins advanced by a buffer of      hold buffers: 16,422 after the tree
-                                                   about 6,700 BUFx2 with a balanced tree.     their own, fed two tree levels above the     (cts-02) and 6,052 more at global route
-                                                                                               register leaves.                             (route-04), for every hold path
+   9    Hold at the SRAM inputs (note)    cost     50 ps of hold on 2,222 SRAM inputs needs    SRAM clock pins advanced by a buffer of      ``make hold-buffers``: 135 of the 5,553
+                                                   about 6,700 BUFx2 with a balanced tree.     their own, fed two tree levels above the     hold buffers after the tree feed SRAM
+                                                                                               register leaves.                             inputs (cts-04)
    ==== ================================= ======== =========================================== ============================================ ===========================================
 
 2. Second review cases
@@ -116,6 +116,42 @@ progress, and the cases below.
    T4   Last slot named for the oldest    low      A younger requesting head takes the last    The specification names the oldest           ``+test=heads``
         walker                                     slot while the oldest waits on a            requesting walker, as the RTL does.
                                                    translation; it drains, so no deadlock.
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+
+5. Review of the closure runs
+=============================
+
+The first full sign-off run (signoff-02) was reviewed against the flow's
+settings and run records before closure. The review found the cases below.
+
+.. table:: Cases from the review of the closure runs
+
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   No.  Case                              Severity Failing case                                Fix                                          Cover
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   R1   Detailed router capped at two     high     route-08 stopped the router after two       The cap is removed, and the router runs to   route-09: first pass 38,345 markers in
+        passes                                     passes with 4,234 markers, and signoff-02   convergence in the route stage. Open: the    2 h 14 min; the later passes had not
+                                                   failed routing, DRC and LVS on them.        stage saves nothing until the router ends.   ended when this table was written
+   R2   Markers across a dense logic band high     The first pass left about 35,000 markers in The hold buffers of R3 were cut, and the     route-09 against route-08 (runs/route.rst,
+                                                   every run since route-06, where cells fill  first pass kept as many markers, so they     section 12). Open
+                                                   50 to 74% of each 20 um square and the      are not the cause. Padding cost the zone
+                                                   macro rows 10 to 40%.                       loop 140 ps (dens-01). Next: M2 pin access
+                                                                                               and the grid's via stacks at M3.
+   R3   Hold buffers one cell in six      high     route-08 held 23,321 hold buffers, 19,919   Scan chains are regrouped by clock leaf      ``make hold-buffers``, cts-04 (5,553 at
+                                                   of them on scan hops between flops on       after the tree, so that a hop shares its     the tree stage against 17,390), grt-09
+                                                   different leaf buffers.                     clock path.                                  (2 more against 5,523)
+   R4   Hold margin below the step to     high     The route stage repaired to 5 ps on global  Margins by class from the measured step:     step-01, route-09 and its sign-off run
+        extraction                                 route, and extraction took up to 43 ps      8 ps in general, 25 ps more at the SRAM
+                                                   (signoff-02: -19.2 ps SS, -11.0 ps FF).     clock pins, scan inputs 45 ps early.
+   R5   ECO stage repairs nothing         medium   The ECO stage only narrows overlapping      None yet. Repair with incremental routing    open (signoff/pending)
+                                                   cells and reports, so a miss left after     on the routed database is planned and not
+                                                   extraction stays to sign-off.               yet tried on this design.
+   R6   CI far above its 20 minute aim    medium   CI took about 67 minutes on a clean clone.  The bench part runs beside the flow, and     CI on a clean clone: 2,876 s at 8 threads
+                                                                                               the placed-database checks five at a time.   (not met: timing-driven global placement
+                                                                                               Placement's timing work stays in CI.         takes 1,507 s)
+   R7   Size taken from the estimate      low      The specification sized the block from the  Size by unit from a synthesis that keeps     ``scripts/unit_size.tcl``, the
+                                                   requirements' 50,000 cells, against 99,901  the units, and the planned size derived      specification's size table
+                                                   synthesized at 10 walkers.                  from it.
    ==== ================================= ======== =========================================== ============================================ ===========================================
 
 Each cover above names where the case is exercised. Section 3 of the

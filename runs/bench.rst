@@ -211,7 +211,7 @@ read and data-in traffic, and three directed parts:
                                  at most 14 untaken before an even read
    11 Completion before update   directed: three appends to zone 15 offered     dout order fails in zone 15
                                  as zone 14's failed append completes
-   15 Append behind a completion directed: nine trials, an append offered      watchdog: no transfer for 6000 cycles
+   15 Append behind a completion directed: nine trials, an append offered       watchdog: no transfer for 6000 cycles
                                  -2 to 6 cycles after its zone's last beat,
                                  zone pushed out of the write-back buffer
    ============================= ============================================== ==============================================
@@ -229,3 +229,59 @@ passed: lines 98.3% and branches 97.6% covered, 28 of 30 and 19 of 20
 mutants caught, with survivors 6, 14 and 93 as before (section 1). The
 figures are unchanged: throughput_pct 99.99, latency 6 cycles,
 write-pointer update 1 cycle. The twelve runs take 41 s in all.
+
+5. Rate under translation misses
+================================
+
+The requirements ask that full rate hold through translation misses in
+proportion to the walkers in flight, and no run measured it. The
+specification (section 4.3.1) now states the expected rate for a miss
+share, a miss latency and a walker count, and the random run with seed 1
+ends with a phase that measures it: one 24-block append per walker, each in
+a zone of its own, half of the translations missing by 2,000 trans_clk
+cycles, the others 20 to 28, and a 510-cycle host round trip. The rate is
+taken over 16,000 cycles after 4,000 cycles of settling, and the run fails
+if it is more than 5 points below the formula at the miss share seen in
+that window. The phase was seen to fail on a copy of the RTL whose walker
+read window was cut from 16 reads to 6 (51.10% against 59.38% expected).
+
+bench-06 (``--only lock,design,bench,coverage,mutants`` at 83727ab, 3
+threads) passed every check:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 251 s
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 273 s
+   PASS  mutants      2 of 2 items passed, 936 s
+   figures: bench_throughput_pct=99.99 bench_cycles=20571 bench_latency_cycles=6 bench_wp_update_cycles=1 bench_miss_throughput_pct=66.27
+
+Lines and branches stay at 98.3% and 97.6%, and the mutants at 28 of 30
+and 19 of 20 with survivors 6, 14 and 93. The miss phase measured 66.27%
+of full rate against 66.86% expected (51.8% of 83 translations missed).
+It lengthens the random run with seed 1 from 18,396 to 57,175 cycles, and
+the twelve runs took 46 s in all on the loaded machine (21.7 s before at
+low load).
+
+The same bench at other walker counts (``make bench-walkers``) gives the
+rate below. At 16 walkers the formula gives full rate, but misses of
+several walkers coincide and a walker runs at most two pages ahead, so the
+block reaches 90.91%, below the 5-point tolerance. The run stays failing
+and is listed in signoff/pending.
+
+.. table:: Rate under misses by walker count, random run with seed 1
+
+   ======= =========== ==========
+   WALKERS Expected    Measured
+   ======= =========== ==========
+   10      66.86%      66.27%
+   16      100%        90.91%
+   24      100%        99.64%
+   ======= =========== ==========
+
+At 16 and 24 walkers the run ``+test=trans_reset`` also ended at the
+bench's 150,000-cycle limit while still moving data: its reset-end loop
+grows with the square of the walker count (183,723 and 292,232 cycles with
+the limit lifted). The limit now grows with the walkers above 10, and the
+run was seen to fail on a copy of the RTL whose walkers above 9 missed the
+reissue after a translation reset.

@@ -653,3 +653,87 @@ long wires whose extraction differs most from the estimate. Whatever the
 extraction leaves goes to the ECO stage. The slew margin of the same
 repair goes from 10% to 20%, since signoff-02's one slew miss (place15359/A)
 was 2.6% over the limit after a 10% margin.
+
+12. Route stage after the regrouped chains
+==========================================
+
+route-09 runs the route stage on grt-09 (runs/cts.rst, section 5) with the
+margins of section 11 and no cap on the detailed router's passes, at 8
+threads. Its first try, route-09a, repaired hold to 20 ps everywhere and
+found 17,220 endpoints below that margin, nearly all at FF, where step-01
+shows that only SRAM inputs and the first flops of the chains fail at
+extraction. It was stopped in the hold repair. The stage now keeps 8 ps in
+general, gives the SRAM clock pins 25 ps of hold uncertainty more than the
+clocks' 8 ps, and takes the scan inputs 45 ps earlier than sign-off. These
+margins hold only in the stage's own session.
+
+.. table:: Route stage before the detailed route
+
+   ========================================= ================ ================
+   Figure                                    route-08         route-09
+   ========================================= ================ ================
+   global route, SS setup                    -7.4 ps          -189.5 ps
+   global route, hold SS / FF                +7.3 / -11.7 ps  +7.0 / -8.7 ps
+   slew repair                               20 buffers       286 buffers in
+                                                              162 nets
+   endpoints below the hold margin           404              859
+   hold buffers inserted                     408              1,271
+   after repair, SS setup                    +5.5 ps          +1.3 ps
+   after repair, hold SS / FF (flow margins) +10.5 / +3.5 ps  +11.3 / +7.5 ps
+   design area after repair                  39,337 um2       38,219 um2
+   global route demand, M2 to M7             1,947,486        2,112,372
+   ========================================= ================ ================
+
+The global route read -189.5 ps of setup before the repair, on 208 pins
+over their slew limit, which the slew repair with its 20% margin buffered.
+The regrouped scan hops are longer than hops between neighbours, and the
+global route's demand rose by 8.5%, most on M3 (+11%), M5 (+25%) and M7,
+while M2 fell by 5%.
+
+The detailed router's first pass of route-09 ended with more markers than
+route-08's, not fewer:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38345.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    455      0    669      0    129      0    236      0
+   EOL                  0   1313      0    367      0    202      0     71      0     23      0      7
+   Metal Spacing      512    701      0   1688      0    441      0    806      0    314      0     79
+   Recheck             19   6701      0   4732      0   1431      0    376      0     97      0     19
+   Short                0   2249     93   1119     44    316     91    585     38    287     27    179
+   eolKeepOut           0   9219      0   1224      0   1044      0    331      0     90      0     21
+   [INFO DRT-0267] cpu time = 16:58:07, elapsed time = 02:14:33, memory = 5126.59 (MB), peak = 43186.27 (MB)
+   Total wire length = 1212597 um.
+
+.. table:: First detailed-route pass
+
+   ============================== ================ ================
+   Figure                         route-08         route-09
+   ============================== ================ ================
+   hold buffers in the netlist    23,321           6,826
+   markers after the first pass   35,785           38,345
+   of which on M1 and M2          20,447           20,714
+   of which M2 end-of-line        9,270 keep-out,  9,219 keep-out,
+                                  1,368 EOL        1,313 EOL
+   of which on M5 to M7           2,195            3,715
+   wire length                    1,117,421 um     1,212,597 um
+   pass time, threads             1 h 37 min, 10   2 h 14 min, 8
+   memory peak                    45.7 GB          43.2 GB
+   ============================== ================ ================
+
+The M2 markers at the cell pins, most of the count, did not move with
+17,000 fewer hold buffers, so the density of hold buffers is not their
+cause. The longer scan hops added 95 mm of wire and the markers on the
+upper layers. The pass ran beside a CI run on a shared machine, which
+slowed it. Two causes remain to be judged. The first is pin access on M2
+in the dense rows. The second is the power grid's via stacks: in route-08's
+final report 374 of the 514 M3 spacing markers and 101 of the 131 M3 shorts
+touch VSS or VDD, along the M5 straps (for example at x = 25.13 to
+25.16 um). The router can drop grid vias that break a rule
+(``detailed_route -repair_pdn_vias``), which has not been tried. Within a
+group, the scan chain order can also follow a shorter path.
+
+The route stage saves its database only when the router ends, and the
+router's later passes did not end within this run's time, so route-09 has
+no routed database yet.

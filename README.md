@@ -34,6 +34,15 @@ checks passed, and routing, DRC, LVS and hold stay open, with one input pin
 over the slew limit at SS. Each failing item is listed in signoff/pending
 with its figure and cause.
 
+Since signoff-02 the clock tree stage regroups each scan chain by clock
+leaf, which cut the hold buffers from 23,321 to 6,826 (runs/cts.rst), and
+the route stage repairs hold with margins measured from route-08's step to
+extraction (runs/route.rst, section 11). The detailed router now runs to
+convergence. Its first pass on that database (`route-09`) left 38,345
+markers, as many as before, so the router's markers are not caused by the
+hold buffers. route-09 has no routed database yet, and signoff-02 remains
+the last sign-off run, whose figures the table gives.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0065 ns at SS in both modes | `signoff-02` |
@@ -41,11 +50,24 @@ with its figure and cause.
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-02` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-02` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-02` |
+| Rate through translation misses, in proportion to the walkers in flight | the specification's formula, within 5 points | 66.27% against 66.86% at 10 walkers (half the translations missing by 4 us); at 16 walkers 90.91% where the formula gives full rate, open | `bench-06` |
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-02` |
 | SLVT share of instances | <= 35% | 8.3% synthesized, 3.6% placed, 3.1% tree, routed and after the ECO, 2.4% final with fillers | `signoff-02` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 52.6% with the current RTL | `place-03`, `signoff-02` |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 4,234 router markers after two passes, 26 of 29 rule items fail in the routing check, 97 shorts in LVS | `route-08`, `signoff-02` |
 | Static IR drop per rail | <= 3% | 0.70% VDD, 0.79% VSS (SRAM power at the specification's estimates) | `signoff-02` |
+
+## Hand-off
+
+`make handoff` writes the views from the final database into
+build/handoff, and `make handoff-check` reads each one back. On route-08's
+final database the hand-off netlist, SPEF and functional SDC gave the
+database's own worst setup and hold (SS +6.47 ps, FF -10.99 ps) within
+1 ps. The SS timing model read up to 42.7 ps more slack than flat timing
+at an input, 19.9 ps at an output for setup and 76.3 ps at an output for
+hold, because a model has one clock-to-output arc for early and late
+paths. The integration notes give these by corner. The views carry
+the open items of the database that they come from.
 
 ## Sign-off
 
@@ -86,11 +108,12 @@ stage now takes that outline as a setting, and the changed RTL starts at
 ## Size
 
 `WALKERS` is 10, the value in the accepted range (10 to 24) that comes
-nearest the estimate of 50,000 placed cells. Synthesis gave 96,911 cells at
-10 walkers against about 102,500 at 16, so no setting comes near 50,000 and
-none of the function was cut to try. The two-read reorder entries brought
-the synthesis to 99,919 cells. Most of the cells are the per-tag
-release state (128 tags) and the walker contexts.
+nearest the requirements' estimate of 50,000 placed cells. No function was
+cut or added to reach a size. The flat synthesis gives 99,901 cells (26,830
+flip-flops), and a synthesis that keeps the units (`scripts/unit_size.tcl`)
+gives 104,965, of which the release engine holds 44% (its per-tag release
+state) and the zone allocator and the walker array a fifth each. The
+specification's size section has the table by unit.
 
 ## Build
 
@@ -106,12 +129,14 @@ with it to keep its memory within the machine.
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
 | `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: narrows a cell that the route stage's repair grew into its neighbour, then reports timing on the routed, extracted database) |
 | `make bench` | runs the twelve bench runs on the RTL with Verilator |
-| `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL |
+| `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL (at 16, the translation-miss rate of the random run with seed 1 falls short; see signoff/pending) |
 | `make model` | runs the Murphi ordering models (outside CI) |
 | `make signoff-bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | every stage to GDS, the full sign-off run and the project's checks (hours) |
-| `make handoff` | the hand-off views in build/handoff: LEF, one Liberty model a corner, SPEF, SDC, netlist, GDS |
+| `make handoff` | the hand-off views in build/handoff: LEF, one Liberty model a corner, SPEF, self-contained SDC per mode, netlist with and without physical cells, GDS, restricted-library script |
+| `make handoff-check` | reads each hand-off view back (LEF and netlist in OpenROAD, models and SDC in OpenSTA, the netlist timed with its SPEF and SDC against the database, a model against flat timing at the ports); `test-handoff-check` shows each read-back refusing a damaged view |
+| `make hold-buffers HOLD_STAGE=6_cts` | counts the hold buffers of a stage database by path class |
 | `make image IMAGE_STAGE=8_final` | the layout picture of a stage |
 | `make ci` | everything that continuous integration runs |
 
@@ -121,6 +146,18 @@ mutant checks, the flow through placement and scan stitching with its own
 checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, removed cells and SLVT share, floorplan
 targets, the chain trace), and `signoff run --early` on the placed database.
+The sign-off bench part runs beside the flow up to placement on a quarter
+of the threads, and the checks on the placed database then run five at a
+time. `.ci/run` gives `make ci` every core (`CI_THREADS` caps it).
+
+CI does not meet its aim of 20 minutes. On a clean clone it took 2,876 s
+(48 min) with 8 threads on a loaded machine, and 3,518 s (59 min) with 6
+threads beside a detailed route (`ci-02`, at 8c2c639), against 4,107 s for
+the earlier serial order measured part by part at 6 threads. Placement is most
+of it (1,851 s, of which timing-driven global placement 1,507 s, which uses
+little more than one core), and the placed-database checks take about 600
+s. On an idle machine with 15 cores about 43 to 45 minutes is expected
+(an estimate from the phase times, not measured).
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a folder elsewhere, so results survive a clean checkout.
