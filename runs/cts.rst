@@ -168,3 +168,9 @@ Setup before the repair is worse, because the regrouped hops are longer
 than the hops between neighbours and load the flops' QN nets, which also
 drive functional logic. The repair recovers it. The hop wires are longer
 too, which the first detailed-route pass of route-09 judges.
+
+The regrouped chains were traced and shifted on cts-04's netlist
+(``make scan-sim NETLIST=...6_cts.v``, written from the tree stage's
+database): all 16 chains pass, with the lengths of the scan stage (1,762
+to 1,771 flops on core_clk, 380 on trans_clk), none crossing a clock
+domain or ending on a synchronizer's first stage.
