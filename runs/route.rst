@@ -737,3 +737,34 @@ group, the scan chain order can also follow a shorter path.
 The route stage saves its database only when the router ends, and the
 router's later passes did not end within this run's time, so route-09 has
 no routed database yet.
+
+To find which cells the markers on the lowest layers sit on,
+``make marker-cells`` (scripts/marker_cells.py) places each marker of
+route-08's final report on M1, M2 and V2 in its cell row of the final DEF
+and counts the cell families under it, against each family's share of the
+logic cells:
+
+.. code-block:: text
+
+   marker_cells: 1972 markers on M1, M2 and V2 over cell rows, 128587 logic cells
+   Family        Markers   Share   Cells  Ratio
+   SDFH              735   37.3%   20.9%   1.79
+   OA22              242   12.3%    4.3%   2.84
+   OA211             231   11.7%    2.0%   5.97
+   AO21              190    9.6%   10.0%   0.96
+   OAI22             174    8.8%    2.8%   3.13
+   BUF               129    6.5%   27.4%   0.24
+   OR3                97    4.9%    2.5%   1.97
+   AOI22              15    0.8%    0.2%   3.66
+
+Buffers, most of them hold buffers in route-08, carry a quarter of their
+share of the markers, which agrees with route-09's first pass. The markers
+gather on a few families whose pins are hard to reach on M2: OA211 six
+times its share, AOI22, OAI22 and OA22 about three times, and the scan flop
+nearly twice. These are the markers that the router's later passes repair
+slowly. A placement padding of one site on these masters alone, as the
+kit's notes give for cells that break a rule beside their neighbours,
+would leave room at their pins without spreading the zone pipeline, and is
+the next change to judge at the first detailed-route pass. The table comes
+from the markers left after two passes, so the first pass's mix may
+differ.
