@@ -768,3 +768,15 @@ would leave room at their pins without spreading the zone pipeline, and is
 the next change to judge at the first detailed-route pass. The table comes
 from the markers left after two passes, so the first pass's mix may
 differ.
+
+pad-01 is a probe of that padding, in a separate checkout of this
+revision: the four families (24 masters over the three flavours) get one
+site each side through ``set_placement_padding -masters`` in every stage's
+session, from the power-grid database on. Global placement came out
+exactly as without padding (SS -175.1 ps, the same total negative slack),
+so the global placer does not read per-master padding, and only the
+legalization moved the padded cells apart. Placement read SS -14.2 ps
+against -13.0 ps, and the tree stage +1.1 ps of SS setup and +10.6 / +6.1
+ps of hold with 4,325 hold buffers inserted (cts-04: +1.7 ps, +10.5 /
++7.5 ps, 4,452). Its effect on the markers needs a detailed-route pass,
+which did not run.
