@@ -778,5 +778,7 @@ so the global placer does not read per-master padding, and only the
 legalization moved the padded cells apart. Placement read SS -14.2 ps
 against -13.0 ps, and the tree stage +1.1 ps of SS setup and +10.6 / +6.1
 ps of hold with 4,325 hold buffers inserted (cts-04: +1.7 ps, +10.5 /
-+7.5 ps, 4,452). Its effect on the markers needs a detailed-route pass,
-which did not run.
++7.5 ps, 4,452). The grt stage read +12.0 ps of SS setup and +9.7 / +6.1
+ps of hold with 3 hold buffers on 38,065 um2 (grt-09: +12.2 ps, 2 buffers,
+38,070 um2), so the padding costs no timing. Its effect on the markers
+needs a detailed-route pass, which did not run.
