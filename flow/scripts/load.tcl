@@ -46,8 +46,20 @@ proc set_parasitics_estimate {} {
 }
 
 # A database holds its LEF views, so later stages read only the database
+proc pad_hard_cells {} {
+    set masters {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp "^([join $::pad_families |])x" [$master getName]]} { lappend masters [$master getName] }
+        }
+    }
+    set_placement_padding -masters $masters -left $::pad_sites -right $::pad_sites
+    puts "padding: [llength $masters] masters"
+}
+
 proc load_stage {odb} {
     read_db $odb
+    pad_hard_cells
     read_timing $::repair_corners
     read_constraints
     set_parasitics_estimate

@@ -7,3 +7,7 @@ set setup_margin_ps        0
 set detail_displacement_um {100 100}
 # Buffer at every port but the clocks, and at the scan ports of the scan stage
 set port_buffer_cell       BUFx4_ASAP7_75t_R
+# Cell families whose pins the detailed router reaches on M2 only with
+# difficulty (make marker-cells on route-08), padded by one site each side
+set pad_families           {OA211 OA22 OAI22 AOI22}
+set pad_sites              1

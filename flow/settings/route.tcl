@@ -17,7 +17,9 @@ set route_setup_margin_ps  5
 set route_stage_hold_ps    8
 set sram_hold_uncertainty_ps 33
 set scan_in_hold_ps        45
-# jemalloc's peak at 8 threads was 33 GB in probe-dr
-set route_threads          8
+# jemalloc's peak was 33 GB at 8 threads in probe-dr and 43.2 GB in
+# route-09; the first pass took 17 CPU hours there, so the stage runs alone
+# on the machine with 12 of its 15 cores
+set route_threads          12
 # Extraction rules for the SPEF that the ECO reads
 set rcx_rules              $platform/rcx_patterns.rules
