@@ -734,9 +734,22 @@ touch VSS or VDD, along the M5 straps (for example at x = 25.13 to
 (``detailed_route -repair_pdn_vias``), which has not been tried. Within a
 group, the scan chain order can also follow a shorter path.
 
-The route stage saves its database only when the router ends, and the
-router's later passes did not end within this run's time, so route-09 has
-no routed database yet.
+The route stage saves its database only when the router ends. route-09's
+second pass had covered 70% of the die after 2 h 24 min, with 19,854
+markers counted so far, when the working session ended and stopped it, so
+route-09 has no routed database:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 50% with 19880 violations.
+       elapsed time = 01:44:55, memory = 4610.77 (MB).
+       Completing 70% with 19854 violations.
+       elapsed time = 02:23:34, memory = 37136.14 (MB).
+
+Its second pass is slower than route-08's (2 h 17 min in all at 10
+threads), and at 8 threads the route stage would have needed more than
+one working session.
 
 To find which cells the markers on the lowest layers sit on,
 ``make marker-cells`` (scripts/marker_cells.py) places each marker of

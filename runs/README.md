@@ -55,7 +55,7 @@ area from the flow's report.
 | grt-09 | 40fd77b | grt stage after cts-04: 2 hold buffers | 10 | 99,919 | +0.0122 | 0 | +0.0071 | 0 | | 38,070 | cts.rst |
 | bench-06 | 83727ab | bench, coverage and mutants with the translation-miss phase (miss_throughput_pct 66.27 against 66.86 expected) | 10 | 99,919 | | | | | | | bench.rst |
 | route-09a | 40fd77b | route stage on grt-09 with a 20 ps hold margin everywhere: 17,220 endpoints below the margin, stopped in the hold repair | 10 | 99,919 | -0.1895 at global route, before repair | -0.73 | -0.0087 FF (GR) | | | 38,070 | route.rst |
-| route-09 | 3c5f868 | route stage on grt-09 with hold margins by class (1,271 hold buffers) and no cap on the router; first detailed-route pass: 38,345 markers (2 h 14 min at 8 threads, 43.2 GB peak); later passes still running when this table was written | 10 | 99,919 | +0.0013 (GR parasitics) | 0 | +0.0075 (GR parasitics, flow margins) | 0 | 38,345 after the first pass | 38,219 | route.rst |
+| route-09 | 3c5f868 | route stage on grt-09 with hold margins by class (1,271 hold buffers) and no cap on the router; first detailed-route pass: 38,345 markers (2 h 14 min at 8 threads, 43.2 GB peak); stopped by the end of the session at 70% of the second pass (19,854 markers counted), no routed database | 10 | 99,919 | +0.0013 (GR parasitics) | 0 | +0.0075 (GR parasitics, flow margins) | 0 | 38,345 after the first pass | 38,219 | route.rst |
 | ci-02 | 8c2c639 (clean clone, CI_THREADS=6, beside route-09's router) | `.ci/run`: every part passed in 3,518 s | 10 | 99,901 | | | | | | | README |
 | pad-01 | 05e08f0's parent with one site of padding on the OA211, OA22, OAI22 and AOI22 masters (separate checkout) | placement to the grt stage; global placement unchanged by the padding, grt stage as grt-09 | 10 | 99,919 | +0.0120 | 0 | +0.0061 | 0 | | 38,065 | route.rst |
 
