@@ -199,3 +199,79 @@ and CLK on shapes common to both cells).
 The finish stage then passed its placement check and wrote the final
 database, netlist, SPEF and GDS in 11 min together with the ECO stage, and
 the sign-off command's placement check passed on it (signoff-02).
+
+7. Incremental detailed route on a routed database
+==================================================
+
+eco-08 probed once more whether a detailed route can mend a routed
+database after buffer insertion, on route-08 in a separate build folder at
+3 threads. The session read the route stage's SPEF, opened an incremental
+global route, repaired hold to 3 ps with at most 2% new buffers, legalized
+the new cells with every other cell locked, closed the global route and
+started the detailed router:
+
+.. code-block:: text
+
+   eco: 187 cells added
+   eco: 376 nets without wires, 90 s
+   #stdCellPinCnt         = 460640
+   [INFO DRT-0267] cpu time = 01:28:18, elapsed time = 00:29:29, memory = 5148.53 (MB), peak = 5222.52 (MB)
+   [INFO DRT-0184] Done with 626791 vertical wires in 8 frboxes and 473708 horizontal wires in 11 frboxes.
+
+The router gave access to every pin of the die and assigned tracks to as
+many wires as route-09's fresh route (601,779 and 462,569), so it routes
+the whole die again rather than the 376 open nets. The probe was stopped
+at 11 GB, early in its first pass, to keep memory for route-10. Buffers and
+new sizes therefore stay in the route stage, before its detailed route.
+
+8. Threshold swaps on the database
+==================================
+
+A threshold swap made with odb's swapMaster, with no global route open in
+the session, keeps every wire: the flavours share one layout apart from the
+implant layers. The ECO stage now swaps flavours that way (eco-09, on
+route-08 with its SPEF, 3 threads, about 5 min):
+
+* hold: every cell of each path below 2 ps, both registers included, takes
+  the next slower flavour where setup has 20 ps of room at its pins;
+* setup: the same with the next faster flavour, where hold has the room;
+* slew: the driver of each pin over its limit takes the next faster
+  flavour.
+
+A swap that takes a path of the other check below 2 ps is undone. A first
+version that tried one cell at a time and timed each swap had not finished
+its first round after 20 min, and then crashed on paths read before a swap
+(``sta::Path::vertex``); the stage now reads every path out before it
+swaps.
+
+.. code-block:: text
+
+   eco: 131 min endpoints below 2 ps, 256 swaps kept, 0 undone
+   eco: 0 max endpoints below 2 ps, 0 swaps kept, 0 undone
+   eco: 1 drivers of slew misses, 1 pins still over
+   SS setup: worst slack 6.5 ps, total negative slack 0.0 ps
+   SS hold: worst slack -17.8 ps
+   FF hold: worst slack -9.1 ps
+
+All 256 swaps went from L to R (172 scan flops, 84 buffers), and the
+database still has a wire on every net. The capturing register counts:
+without it the worst hold stayed at -24.2 ps, since that path runs from
+scan_in[12] through one port buffer that is already of the R flavour, and
+an SDFH of the R flavour has a shorter hold time. The slew pin
+(place15359/A) kept its miss, because its driver has no faster flavour
+that leaves hold the room.
+
+.. table:: Flow report on route-08 before and after eco-09 (extracted, scan pins free)
+
+   ================ ============ ============
+   Figure           Before       After
+   ================ ============ ============
+   SS setup WNS     +6.5 ps      +6.5 ps
+   SS hold WNS      -24.2 ps     -17.8 ps
+   FF hold WNS      -13.0 ps     -9.1 ps
+   R instances      93,871       94,127
+   L instances      38,432       38,176
+   ================ ============ ============
+
+The remaining hold misses sit on paths whose cells have no slower flavour
+left, so they have to be met by the route stage's repair.
