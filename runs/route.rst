@@ -795,3 +795,49 @@ ps of hold with 4,325 hold buffers inserted (cts-04: +1.7 ps, +10.5 /
 ps of hold with 3 hold buffers on 38,065 um2 (grt-09: +12.2 ps, 2 buffers,
 38,070 um2), so the padding costs no timing. Its effect on the markers
 needs a detailed-route pass, which did not run.
+
+13. Padding at the first pass (route-10)
+========================================
+
+route-10 runs the route stage of 6e01486 (one site of padding on the
+OA211, OA22, OAI22 and AOI22 masters, the router on 12 threads) on
+pad-01's grt database, in pad-01's checkout. Its repair on global-route
+parasitics read as route-09's:
+
+.. code-block:: text
+
+   === global route
+   SS setup: worst slack -193.4 ps, total negative slack -656.3 ps
+   [INFO RSZ-0038] Inserted 302 buffers in 170 nets.
+   [INFO RSZ-0046] Found 942 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1396 hold buffers.
+   === repair after global route
+   Design area 38225 um^2 59% utilization.
+   SS setup: worst slack 5.6 ps, total negative slack 0.0 ps
+   SS hold: worst slack 12.1 ps
+   FF hold: worst slack 6.9 ps
+
+The router's first pass took 1 h 28 min at 12 threads against route-09's
+2 h 14 min at 8, for the same 16.8 to 17.0 CPU hours, and peaked at
+46.0 GB, so nothing large can run beside it. It left nearly as many
+markers, in the same classes:
+
+.. table:: Markers after the first pass, route-09 against route-10
+
+   ======================== ========== ==========
+   Class and layer          route-09   route-10
+   ======================== ========== ==========
+   eolKeepOut M2            9,219      9,114
+   Recheck M2               6,701      6,636
+   Recheck M3               4,732      4,805
+   Short M2                 2,249      2,268
+   Metal spacing M3         1,688      1,656
+   EOL M2                   1,313      1,352
+   All classes              38,345     37,523
+   Wire length              1,212,597  1,215,899 um
+   ======================== ========== ==========
+
+The padding therefore does not touch the first pass's markers. The cell
+families of make marker-cells came from the markers left after two passes,
+which are the ones that the later passes mend slowly, so the padding is
+judged again at the end of the second pass.
