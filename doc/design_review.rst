@@ -143,9 +143,12 @@ settings and run records before closure. The review found the cases below.
    R4   Hold margin below the step to     high     The route stage repaired to 5 ps on global  Margins by class from the measured step:     step-01, route-09 and its sign-off run
         extraction                                 route, and extraction took up to 43 ps      8 ps in general, 25 ps more at the SRAM
                                                    (signoff-02: -19.2 ps SS, -11.0 ps FF).     clock pins, scan inputs 45 ps early.
-   R5   ECO stage repairs nothing         medium   The ECO stage only narrows overlapping      None yet. Repair with incremental routing    open (signoff/pending)
-                                                   cells and reports, so a miss left after     on the routed database is planned and not
-                                                   extraction stays to sign-off.               yet tried on this design.
+   R5   ECO stage repairs nothing         medium   The ECO stage only narrowed overlapping     Threshold swaps through odb, which keep      eco-09 on route-08: 256 swaps, hold -24.2 /
+                                                   cells and reported, so a miss left after    every wire: hold paths to slower flavours,   -13.0 ps to -17.8 / -9.1 ps SS / FF, every
+                                                   extraction stayed to sign-off.              setup and slew to faster ones. A detailed    net wired
+                                                                                               route on the routed database routes the
+                                                                                               whole die (eco-08), so buffers stay in the
+                                                                                               route stage.
    R6   CI far above its 20 minute aim    medium   CI took about 67 minutes on a clean clone.  The bench part runs beside the flow, and     CI on a clean clone: 2,876 s at 8 threads
                                                                                                the placed-database checks five at a time.   (not met: timing-driven global placement
                                                                                                Placement's timing work stays in CI.         takes 1,507 s)
