@@ -841,3 +841,12 @@ The padding therefore does not touch the first pass's markers. The cell
 families of make marker-cells came from the markers left after two passes,
 which are the ones that the later passes mend slowly, so the padding is
 judged again at the end of the second pass.
+
+The second pass had covered 70% of the die after 1 h 24 min with 19,577
+markers counted (route-09: 19,854 after 2 h 24 min at 8 threads). Since
+the route stage saves nothing until the router ends, and route-07 showed
+each later pass taking more than an hour for two fifths of the markers
+left, route-10 would not have ended within the session. It was stopped
+there, and route-10b runs the same detailed route on route-10's saved
+database after its repair (7_global_route.odb) with the probe setting
+``-droute_end_iter 1``, so that two passes end with a database.
