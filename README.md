@@ -127,7 +127,7 @@ with it to keep its memory within the machine.
 | Command | What it does |
 |---|---|
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
-| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: narrows a cell that the route stage's repair grew into its neighbour, then reports timing on the routed, extracted database) |
+| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: narrows a cell that the route stage's repair grew into its neighbour, then swaps threshold flavours on hold, setup and slew misses of the routed, extracted database, which keeps every wire) |
 | `make bench` | runs the twelve bench runs on the RTL with Verilator |
 | `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL (at 16, the translation-miss rate of the random run with seed 1 falls short; see signoff/pending) |
 | `make model` | runs the Murphi ordering models (outside CI) |
@@ -151,8 +151,10 @@ of the threads, and the checks on the placed database then run five at a
 time. `.ci/run` gives `make ci` every core (`CI_THREADS` caps it).
 
 CI does not meet its aim of 20 minutes. On a clean clone it took 2,876 s
-(48 min) with 8 threads on a loaded machine, and 3,518 s (59 min) with 6
-threads beside a detailed route (`ci-02`, at 8c2c639), against 4,107 s for
+(48 min) with 8 threads on a loaded machine, 3,518 s (59 min) with 6
+threads beside a detailed route (`ci-02`, at 8c2c639), and 3,222 s (54 min)
+with 3 threads beside a 12-thread detailed route (`ci-03`, at f600ac8),
+against 4,107 s for
 the earlier serial order measured part by part at 6 threads. Placement is most
 of it (1,851 s, of which timing-driven global placement 1,507 s, which uses
 little more than one core), and the placed-database checks take about 600
