@@ -850,3 +850,45 @@ left, route-10 would not have ended within the session. It was stopped
 there, and route-10b runs the same detailed route on route-10's saved
 database after its repair (7_global_route.odb) with the probe setting
 ``-droute_end_iter 1``, so that two passes end with a database.
+
+14. Lower placement density (dens-02)
+=====================================
+
+The first pass leaves about 37,000 markers whatever the hold buffers and
+the padding of four families, and the logic band is the densest part of
+the die. dens-02 places the same synthesis with a target density of 0.50
+instead of 0.60, with the padding of 6e01486, in a separate checkout at 3
+threads beside route-10b, through the grt stage. ``make cell-density``
+(scripts/cell_density.tcl) gives the cell area share of the 20 um squares
+that are at least half free of macros:
+
+.. table:: Target density 0.60 (pad-01) against 0.50 (dens-02)
+
+   ========================================= ================ ================
+   Figure                                    pad-01 (0.60)    dens-02 (0.50)
+   ========================================= ================ ================
+   placement, SS setup                       -14.2 ps         -6.4 ps
+   placement, 90th percentile / largest      55.7 / 58.9%     47.8 / 49.2%
+   tree stage, SS setup after repair         +1.1 ps          +0.3 ps
+   tree stage, hold SS / FF                  +10.6 / +6.1 ps  +10.9 / +7.6 ps
+   tree stage, hold buffers                  4,325            5,794
+   grt stage global route, SS setup          -82.5 ps         -217.0 ps
+   grt stage global route, SS TNS            -5,499 ps        -40,244 ps
+   grt stage wire length                     1,463,726 um     1,613,408 um
+   grt stage M2 / M3 use                     42.9 / 51.3%     48.4 / 58.2%
+   grt stage after repair, SS setup          +12.0 ps         +23.4 ps
+   grt stage after repair, hold SS / FF      +9.7 / +6.1 ps   +6.8 / +6.7 ps
+   grt database, 90th percentile / largest   60.4 / 65.8%     51.8 / 56.9%
+   grt database, squares above 60%           14               0
+   area after the grt stage                  38,065 um2       38,201 um2
+   ========================================= ================ ================
+
+The lower density takes ten points off the densest squares and none is
+above 60% after the grt stage, for 10% more wire and 1,469 more hold
+buffers at the tree. The grt stage's global route read 217 ps of setup
+that its repair then met, as in dens-01, whose route stage read 140 ps at
+the zone pipeline's write-pointer loop. Whether the route stage's own
+global route and repair hold timing here, and whether the first
+detailed-route pass leaves fewer markers, has not been run, because
+route-10b's router held the machine's memory. Its databases stay in the
+separate checkout's build folder.
