@@ -37,11 +37,16 @@ with its figure and cause.
 Since signoff-02 the clock tree stage regroups each scan chain by clock
 leaf, which cut the hold buffers from 23,321 to 6,826 (runs/cts.rst), and
 the route stage repairs hold with margins measured from route-08's step to
-extraction (runs/route.rst, section 11). The detailed router now runs to
-convergence. Its first pass on that database (`route-09`) left 38,345
-markers, as many as before, so the router's markers are not caused by the
-hold buffers. route-09 has no routed database yet, and signoff-02 remains
-the last sign-off run, whose figures the table gives.
+extraction (runs/route.rst, section 11). The ECO stage swaps threshold
+flavours on the routed database, which keeps every wire (runs/eco.rst,
+section 8). The detailed router now runs to convergence, but its first pass
+leaves about 37,000 markers with or without the hold buffers (`route-09`)
+and with padding on the four cell families that hold most of the final
+markers (`route-10`), and each later pass takes more than an hour. No run
+of the current flow has a routed database, so signoff-02 remains the last
+sign-off run, whose figures the table gives. A lower placement density
+(`dens-02`) takes the densest squares of the logic band below 60% and
+meets timing at the grt stage; its detailed route has not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -137,6 +142,7 @@ with it to keep its memory within the machine.
 | `make handoff` | the hand-off views in build/handoff: LEF, one Liberty model a corner, SPEF, self-contained SDC per mode, netlist with and without physical cells, GDS, restricted-library script |
 | `make handoff-check` | reads each hand-off view back (LEF and netlist in OpenROAD, models and SDC in OpenSTA, the netlist timed with its SPEF and SDC against the database, a model against flat timing at the ports); `test-handoff-check` shows each read-back refusing a damaged view |
 | `make hold-buffers HOLD_STAGE=6_cts` | counts the hold buffers of a stage database by path class |
+| `make cell-density DENSITY_STAGE=4_place` | the cell area share of the 20 um squares between the macros in a stage database |
 | `make image IMAGE_STAGE=8_final` | the layout picture of a stage |
 | `make ci` | everything that continuous integration runs |
 
