@@ -129,14 +129,17 @@ settings and run records before closure. The review found the cases below.
    ==== ================================= ======== =========================================== ============================================ ===========================================
    No.  Case                              Severity Failing case                                Fix                                          Cover
    ==== ================================= ======== =========================================== ============================================ ===========================================
-   R1   Detailed router capped at two     high     route-08 stopped the router after two       The cap is removed, and the router runs to   route-09: first pass 38,345 markers in
-        passes                                     passes with 4,234 markers, and signoff-02   convergence in the route stage. Open: the    2 h 14 min; the later passes had not
-                                                   failed routing, DRC and LVS on them.        stage saves nothing until the router ends.   ended when this table was written
-   R2   Markers across a dense logic band high     The first pass left about 35,000 markers in The hold buffers of R3 were cut, and the     route-09 against route-08 (runs/route.rst,
-                                                   every run since route-06, where cells fill  first pass kept as many markers, so they     section 12). Open
-                                                   50 to 74% of each 20 um square and the      are not the cause. Padding cost the zone
-                                                   macro rows 10 to 40%.                       loop 140 ps (dens-01). Next: M2 pin access
-                                                                                               and the grid's via stacks at M3.
+   R1   Detailed router capped at two     high     route-08 stopped the router after two       The cap is removed, and the router runs to   route-09 and route-10: first pass 38,345
+        passes                                     passes with 4,234 markers, and signoff-02   convergence in the route stage. Open: the    and 37,523 markers, both stopped in the
+                                                   failed routing, DRC and LVS on them.        stage saves nothing until the router ends,   second pass; route-10b (two passes, probe)
+                                                                                               and the later passes take more than an hour  saves a database. Open
+                                                                                               each.
+   R2   Markers across a dense logic band high     The first pass left about 35,000 markers in The hold buffers of R3 were cut and four     route-09, route-10 and dens-02
+                                                   every run since route-06, where cells fill  cell families padded, and the first pass     (runs/route.rst, sections 12 to 14), ``make
+                                                   50 to 74% of each 20 um square and the      kept as many markers. A target density of    cell-density``. Open
+                                                   macro rows 10 to 40%.                       0.50 takes every square below 60% and meets
+                                                                                               timing at the grt stage (dens-02). Next: its
+                                                                                               route stage and first pass.
    R3   Hold buffers one cell in six      high     route-08 held 23,321 hold buffers, 19,919   Scan chains are regrouped by clock leaf      ``make hold-buffers``, cts-04 (5,553 at
                                                    of them on scan hops between flops on       after the tree, so that a hop shares its     the tree stage against 17,390), grt-09
                                                    different leaf buffers.                     clock path.                                  (2 more against 5,523)
