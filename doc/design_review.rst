@@ -132,7 +132,7 @@ settings and run records before closure. The review found the cases below.
    R1   Detailed router capped at two     high     route-08 stopped the router after two       The cap is removed, and the router runs to   route-09 and route-10: first pass 38,345
         passes                                     passes with 4,234 markers, and signoff-02   convergence in the route stage. Open: the    and 37,523 markers, both stopped in the
                                                    failed routing, DRC and LVS on them.        stage saves nothing until the router ends,   second pass; route-10b (two passes, probe)
-                                                                                               and the later passes take more than an hour  saves a database. Open
+                                                                                               and the later passes take more than an hour  is to save a database. Open
                                                                                                each.
    R2   Markers across a dense logic band high     The first pass left about 35,000 markers in The hold buffers of R3 were cut and four     route-09, route-10 and dens-02
                                                    every run since route-06, where cells fill  cell families padded, and the first pass     (runs/route.rst, sections 12 to 14), ``make
