@@ -849,7 +849,10 @@ each later pass taking more than an hour for two fifths of the markers
 left, route-10 would not have ended within the session. It was stopped
 there, and route-10b runs the same detailed route on route-10's saved
 database after its repair (7_global_route.odb) with the probe setting
-``-droute_end_iter 1``, so that two passes end with a database.
+``-droute_end_iter 1``, so that two passes end with a database. Its global
+route was run again on the loaded database, and its first pass left 37,733
+markers in 1 h 14 min (44.2 GB peak); the second pass was still running
+when this record was written.
 
 14. Lower placement density (dens-02)
 =====================================
