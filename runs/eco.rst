@@ -275,3 +275,56 @@ that leaves hold the room.
 
 The remaining hold misses sit on paths whose cells have no slower flavour
 left, so they have to be met by the route stage's repair.
+
+9. ECO and finish on route-10b
+==============================
+
+eco-10 ran the ECO stage of bcd9759 and then the finish stage on
+route-10b's database and SPEF (route.rst, section 13), in its separate
+build folder at 4 threads. The route stage's repair had left hold at
++12.1 / +6.9 ps SS / FF on global-route parasitics with its own margins.
+With the extracted SPEF the flow's report read:
+
+.. code-block:: text
+
+   === routed, extracted
+   Design area 38225 um^2 59% utilization.
+   SS setup: worst slack -28.0 ps, total negative slack -235.5 ps
+   SS hold: worst slack 0.1 ps
+   FF hold: worst slack -6.6 ps
+   eco: 11 min endpoints below 2 ps, 23 swaps kept, 0 undone
+   eco: 40 max endpoints below 2 ps, 332 swaps kept, 0 undone
+   eco: 14 drivers of slew misses, 24 pins still over
+   eco: 4 drivers swapped for slew
+   eco: 359 threshold swaps in all
+   === after the ECO
+   SS setup: worst slack 12.0 ps, total negative slack 0.0 ps
+   SS hold: worst slack 13.2 ps
+   FF hold: worst slack -1.2 ps
+
+The swaps were 271 R to L and 61 L to SL for setup, 23 L to R for hold,
+and 4 for slew. The finish stage placed 798,317 fillers and wrote the
+final database, netlist, DEF and SPEF, whose report equals the ECO's.
+
+.. table:: Flow report on route-10b before and after eco-10 (extracted, scan pins free)
+
+   ================ ============ ============
+   Figure           Before       After
+   ================ ============ ============
+   SS setup WNS     -28.0 ps     +12.0 ps
+   SS setup TNS     -235.5 ps    0
+   SS hold WNS      +0.1 ps      +13.2 ps
+   FF hold WNS      -6.6 ps      -1.2 ps
+   Slew pins over   49           24
+   ================ ============ ============
+
+The route stage's hold margins by class (route.rst, section 11) left a
+step to extraction of -6.6 ps at FF, against -13.0 ps on route-08 with a
+5 ps margin everywhere. The worst slew pins sit on nets that the detailed
+router took far from their global route. The net of _147814_/A (569 ps
+against 320 ps) has a bounding box of 122 um and 360 um of wire, 217 um
+of it on M3, and the net of _118778_/A (475 ps) has 95 um and 305 um. A
+flavour swap cannot mend a threefold detour, so these misses go with the
+markers of the congested band. A third miss, _143661_/A2 (350 ps), is a
+register output that drives 111 um on M7 with an SDFHx1, which the route
+stage's slew repair passed on global-route parasitics.

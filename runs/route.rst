@@ -851,8 +851,27 @@ there, and route-10b runs the same detailed route on route-10's saved
 database after its repair (7_global_route.odb) with the probe setting
 ``-droute_end_iter 1``, so that two passes end with a database. Its global
 route was run again on the loaded database, and its first pass left 37,733
-markers in 1 h 14 min (44.2 GB peak); the second pass was still running
-when this record was written.
+markers in 1 h 14 min (44.2 GB peak). The second pass took 2 h 01 min
+and left 4,501 markers (route-08: 4,234), in the classes of route-08:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4501.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    129      0    101      0     39      0     10      0
+   EOL                  0    176      0     54      0     36      0      8      0      2      0      1
+   Metal Spacing      166     61      0    564      0     74      0     71      0     40      0      3
+   Recheck              6    717      0    586      0     82      0      1      0      0      0      0
+   Short                0     65      2    173      0     38      0      6      0      0      0      1
+   eolKeepOut           0    882      0    213      0    155      0     30      0      6      0      3
+   [INFO DRT-0267] cpu time = 23:12:21, elapsed time = 02:01:15, memory = 5221.72 (MB), peak = 44390.02 (MB)
+   Total wire length = 1215192 um.
+
+So the padding lowers the markers left after two passes no more than
+after one. The router reports each end-of-line keep-out three times (the
+marker's area and its two edges), so 882 M2 keep-out entries stand for
+about 294 places. The routed database and its SPEF are the input of eco-10
+(eco.rst, section 9).
 
 14. Lower placement density (dens-02)
 =====================================

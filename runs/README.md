@@ -63,7 +63,8 @@ area from the flow's report.
 | route-10 | 6e01486 (pad-01's checkout and databases) | route stage with one site of padding on four cell families, router on 12 threads: first pass 37,523 markers in 1 h 28 min (46.0 GB peak); stopped at 70% of the second pass (19,577 counted) | 10 | 99,919 | +0.0056 (GR parasitics) | 0 | +0.0069 FF (GR parasitics, flow margins) | 0 | 37,523 after the first pass | 38,225 | route.rst |
 | ci-03 | f600ac8 (clean clone, CI_THREADS=3, beside route-10's router) | `.ci/run`: every part passed in 3,222 s | 10 | 99,901 | | | | | | | README |
 | dens-02 | 6e01486 with a target density of 0.50 (separate checkout) | placement to the grt stage: densest 20 um squares 51.8 / 56.9% (90th percentile / largest) against 60.4 / 65.8%, 10% more wire, -217 ps SS at the grt stage's global route before its repair | 10 | 99,919 | +0.0234 | 0 | +0.0067 | 0 | | 38,201 | route.rst |
-| route-10b | 6e01486 with the probe setting `-droute_end_iter 1` (pad-01's checkout, route-10's database after its repair) | detailed route of two passes that saves a database: first pass 37,733 markers in 1 h 14 min at 12 threads (44.2 GB peak); second pass still running when this table was written | 10 | 99,919 | +0.0056 (GR parasitics) | 0 | +0.0069 FF (GR parasitics, flow margins) | 0 | 37,733 after the first pass | 38,225 | route.rst |
+| route-10b | 6e01486 with the probe setting `-droute_end_iter 1` (pad-01's checkout, route-10's database after its repair) | detailed route of two passes that saves a database: 37,733 markers after the first pass (1 h 14 min at 12 threads, 44.2 GB peak), 4,501 after the second (2 h 01 min) | 10 | 99,919 | +0.0056 (GR parasitics) | 0 | +0.0069 FF (GR parasitics, flow margins) | 0 | 4,501 router markers | 38,225 | route.rst |
+| eco-10 | bcd9759 (route-10b's checkout and databases) | ECO stage and finish stage on route-10b: 359 threshold swaps, 24 slew pins still over | 10 | 99,919 | +0.0120 (extracted, flow report) | 0 | -0.0012 FF (extracted, flow report) | | 4,501 router markers | 38,225 | eco.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
