@@ -185,18 +185,18 @@ strap. Inside the block, M8 straps run east to west at the same pitch, M5
 to M7 straps join them to the cell rails on M1 and M2, and M5 straps join
 the supply pins of the macros.
 
-The static IR drop of signoff-02 is given in the next table, against the
-limit of 3% per rail. It rests on the power of that run (123.5 mW), in
+The static IR drop of signoff-03 is given in the next table, against the
+limit of 3% per rail. It rests on the power of that run (123.8 mW), in
 which the SRAMs draw the specification's estimates: 4 mW per 256x128, 2.5
 mW per 256x64 or 64x256, and 1.5 mW per 128x64.
 
-.. table:: Static IR drop (signoff-02)
+.. table:: Static IR drop (signoff-03)
 
    ==== =========== =====
    Rail Static drop Limit
    ==== =========== =====
    VDD        0.70%    3%
-   VSS        0.79%    3%
+   VSS        0.70%    3%
    ==== =========== =====
 
 6. Keep-outs and routing layers
@@ -304,21 +304,22 @@ copy of its view. The read-backs are listed below.
                                     flat netlist's, within 50 ps (output hold reported only)
    ====================== ========= ==============================================================
 
-On the final database of route-08 with eco-07, the hand-off timing equalled
-the database's (SS setup +6.47 ps, FF hold -10.99 ps in functional mode).
-The SS model read up to 42.7 ps more slack than the flat netlist at an
-input (24.6 ps on average), up to 19.9 ps more at an output for setup, and
-up to 76.3 ps more at an output for hold, because a model holds one
-clock-to-output arc for early and late paths. At TT and FF the differences
-are smaller. The parent should therefore close the block's port paths with
+On the final database of eco-10 (route-10b with its ECO), the hand-off
+timing equalled the database's (SS setup +11.95 ps, FF hold -1.24 ps in
+functional mode). The SS model read up to 42.5 ps more slack than the
+flat netlist at an input (25.6 ps on average), up to 22.6 ps more at an
+output for setup, and up to 79.6 ps more at an output for hold, because a
+model holds one clock-to-output arc for early and late paths. The TT and
+FF models were compared on route-08's final database only, where the
+differences were smaller than at SS. The parent should therefore close the block's port paths with
 the margin of the table below, or time them flat.
 
-.. table:: Timing model against flat timing at the ports (route-08, model minus flat slack, worst)
+.. table:: Timing model against flat timing at the ports (model minus flat slack, worst; SS on eco-10, TT and FF on route-08)
 
    ====== =========== ========== ============ ===========
    Corner Input setup Input hold Output setup Output hold
    ====== =========== ========== ============ ===========
-   SS     42.66 ps    32.00 ps   19.91 ps     76.28 ps
+   SS     42.48 ps    37.35 ps   22.56 ps     79.60 ps
    TT     28.82 ps    23.86 ps   15.96 ps     54.19 ps
    FF     21.51 ps    19.14 ps   13.57 ps     41.78 ps
    ====== =========== ========== ============ ===========
@@ -326,6 +327,7 @@ the margin of the table below, or time them flat.
 10. Open items
 ==============
 
-The design is not signed off. The last full sign-off run, signoff-02, left
-routing, DRC, LVS and hold open, with one input pin over the slew limit at
-SS. The current state of each of these items is kept in signoff/pending.
+The design is not signed off. The last sign-off run, signoff-03 on eco-10's
+final database, left routing, DRC and LVS open at the router's markers,
+one scan hop 1.2 ps short of hold at FF, and 24 pins over the slew limit
+at SS. The current state of each of these items is kept in signoff/pending.

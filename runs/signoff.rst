@@ -214,3 +214,61 @@ their bad cases) except test-check-outline, whose expected finding named
 the utilization figure of the synthesis before the two-read entries (53.6%
 against 54.2% now). The test now expects the finding without the figure
 and passed when run alone after the sign-off run.
+
+7. Run on the current flow's database
+=====================================
+
+signoff-03 is ``signoff run signoff/append_reorder.toml -j 10`` with its
+own output folder on the final database of eco-10 (route-10b, its ECO and
+finish stage, runs/eco.rst, section 9), in a separate checkout of dbd704e's
+parent whose build folder links that database. It is not a ``make
+signoff`` from a clean checkout, and it ran without ``--record``. The
+command took 2 h 03 min, the routing check 2 h 02 min of it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL append_reorder (not signed off): 23 passed; failed: record; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+   fail hold/func/FF: -0.001242 ns (at least 0), u_release.g_lane[3].u_lane.g_tag[17].lba[14]$_DFF_P_/QN to u_release.g_lane[3].u_lane.g_tag[9].lba[14]$_DFF_P_/SI; 1 of 56280 endpoints miss
+   fail slew/func/SS: 24 pins over; worst _147814_/A 0.5611 ns (at most 0.32), _118778_/A 0.4705 ns (at most 0.32)
+   fail shorts: 101 shorts
+   fail cell_area_um2: 18711, recorded as 19823 (within 396)
+   fail wire_length_um: 1.2152e+06, recorded as 1.1137e+06 (within 2.23e+04)
+
+The record check compares the figures with runs/signoff.csv, which holds
+signoff-02's, and fails because the run was not recorded. Every other
+failing item stands under a pending row. The table compares it with
+signoff-02.
+
+.. table:: Sign-off runs on route-08 and route-10b
+
+   ================= ========================================== ==========================================
+   Figure            signoff-02 (route-08, eco-07)              signoff-03 (route-10b, eco-10)
+   ================= ========================================== ==========================================
+   setup, SS         +0.0065 ns                                 +0.0120 ns
+   hold, SS / TT/ FF -0.0192 / -0.0128 / -0.0110 ns             +0.0132 / +0.0078 / -0.0012 ns
+   hold endpoints    2 at SS, 78 at FF                          1 at FF
+   slew, SS          1 pin over                                 24 pins over, worst 0.561 ns
+   routing check     26 of 29 rule items fail                   31 of 34 rule items fail
+   LVS               97 shorts                                  101 shorts
+   DRC               nine classes beyond a stock block's        nine classes beyond a stock block's
+                                                                (45 V4.S.1-2-3, 30 M4.S.2, 28 M4.AUX.3)
+   clock-pin slew TT none over 60 ps                            57.3 ps worst, none over
+   port skew, SS     passes                                     51.9 ps against 58.8 ps (core_clk)
+   IR drop VDD / VSS 0.70 / 0.79%                               0.70 / 0.70%
+   power (TT)        123.5 mW                                   123.8 mW
+   cell area         19,823 um2                                 18,711 um2
+   wire length       1,113,700 um                               1,215,200 um
+   ================= ========================================== ==========================================
+
+The route stage's hold margins by class leave one scan hop 1.2 ps short
+at FF, where both flops already have the slowest flavour that the
+restricted libraries keep, so the ECO's swaps cannot reach it. The slew
+misses sit on nets that the router took up to three times their bounding
+box (runs/eco.rst, section 9). The routing, DRC and LVS findings are the
+4,501 markers that route-10b's two passes left. Of the project's own
+checks, check-netlists ran on the same build folder and passed: no removed
+cell in the synthesized, placed, tree, routed, ECO and final netlists, and
+SLVT at 8.3%, 3.6%, 3.4%, 3.5%, 3.5% and 2.8% of their instances. scan-sim,
+xcheck, check-outline and check-floorplan were not run on this database,
+since their Verilator and OpenROAD sessions would have shared the machine
+with a detailed route.

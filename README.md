@@ -22,57 +22,55 @@ staging macros.
 ## Targets and results
 
 Each figure names the run that produced it; runs/README.md has the table of
-runs. **The design is not signed off.** The current RTL, with two host
-reads in each reorder entry, was routed in `route-08`. Its detailed router
-ran two passes and left 4,234 markers, mostly at cell pins on M2 and M3,
-because each further pass takes more than an hour and removes only about
-two fifths of the markers left (route-07). The ECO stage narrowed one
-register that the route stage's repair had upsized into its neighbour, and
-the finish stage wrote the final database and GDS. The full sign-off run on
-that database, `signoff-02` (runs/signoff.rst), ended in SIGNOFF FAIL: 21
-checks passed, and routing, DRC, LVS and hold stay open, with one input pin
-over the slew limit at SS. Each failing item is listed in signoff/pending
-with its figure and cause.
+runs. **The design is not signed off.** The last sign-off run, `signoff-03`
+(runs/signoff.rst, section 7), read the final database of the current flow:
+`route-10b` (the route stage with its detailed router stopped after two
+passes, a probe setting), the ECO stage's threshold swaps (`eco-10`) and
+the finish stage. It ended in SIGNOFF FAIL with 23 checks passing. Setup
+holds at every corner in both modes. One scan hop misses hold at FF by
+1.2 ps, 24 pins are over the slew limit at SS on nets that the router took
+far from their global route, and routing, DRC and LVS hold the 4,501
+markers that the two passes left, mostly at cell pins on M2 and M3. That
+run was a `signoff run` on a database built in a separate checkout, not a
+`make signoff` from a clean checkout. Each open item is listed in
+signoff/pending with its figure and cause.
 
-Since signoff-02 the clock tree stage regroups each scan chain by clock
-leaf, which cut the hold buffers from 23,321 to 6,826 (runs/cts.rst), and
-the route stage repairs hold with margins measured from route-08's step to
-extraction (runs/route.rst, section 11). The ECO stage swaps threshold
-flavours on the routed database, which keeps every wire (runs/eco.rst,
-section 8). The detailed router now runs to convergence, but its first pass
-leaves about 37,000 markers with or without the hold buffers (`route-09`)
-and with padding on the four cell families that hold most of the final
-markers (`route-10`), and each later pass takes more than an hour. No run
-of the current flow has a routed database, so signoff-02 remains the last
-sign-off run, whose figures the table gives. A lower placement density
-(`dens-02`) takes the densest squares of the logic band below 60% and
-meets timing at the grt stage; its detailed route has not run.
+The detailed router's first pass leaves about 37,000 markers, and every
+later pass takes more than an hour, so no uncapped route stage has ended
+within a working session (`route-09`, `route-10`). Cutting the hold
+buffers from 23,321 to 6,826 (runs/cts.rst) and padding the four cell
+families that hold most of the final markers changed neither the first
+pass nor the second. A lower placement density (`dens-02`) takes the
+densest squares of the logic band below 60%, and its route stage, with the
+router's pin access ahead of the global route as the stock flow does it,
+met setup and hold on global-route parasitics (runs/route.rst, section 15).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0065 ns at SS in both modes | `signoff-02` |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | -0.0192 ns SS, -0.0128 ns TT, -0.0110 ns FF (2 endpoints at SS, 78 at FF), both modes; open | `signoff-02` |
-| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-02` |
-| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-02` |
-| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-02` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0120 ns at SS in both modes | `signoff-03` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0132 ns SS, +0.0078 ns TT, -0.0012 ns FF (1 endpoint, a scan hop), both modes; open | `signoff-03` |
+| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-03` |
+| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-03` |
+| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-03` |
 | Rate through translation misses, in proportion to the walkers in flight | the specification's formula, within 5 points | 66.27% against 66.86% at 10 walkers (half the translations missing by 4 us); at 16 walkers 90.91% where the formula gives full rate, open | `bench-06` |
-| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-02` |
-| SLVT share of instances | <= 35% | 8.3% synthesized, 3.6% placed, 3.1% tree, routed and after the ECO, 2.4% final with fillers | `signoff-02` |
+| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-03` |
+| SLVT share of instances | <= 35% | 8.3% synthesized, 3.6% placed, 3.4% tree, 3.5% routed and after the ECO, 2.8% final with fillers | `signoff-03` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 52.6% with the current RTL | `place-03`, `signoff-02` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 4,234 router markers after two passes, 26 of 29 rule items fail in the routing check, 97 shorts in LVS | `route-08`, `signoff-02` |
-| Static IR drop per rail | <= 3% | 0.70% VDD, 0.79% VSS (SRAM power at the specification's estimates) | `signoff-02` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 4,501 router markers after two passes, 31 of 34 rule items fail in the routing check, 101 shorts in LVS, nine DRC classes beyond a stock block's | `route-10b`, `signoff-03` |
+| Static IR drop per rail | <= 3% | 0.70% VDD, 0.70% VSS (SRAM power at the specification's estimates) | `signoff-03` |
 
 ## Hand-off
 
 `make handoff` writes the views from the final database into
-build/handoff, and `make handoff-check` reads each one back. On route-08's
+build/handoff, and `make handoff-check` reads each one back. On eco-10's
 final database the hand-off netlist, SPEF and functional SDC gave the
-database's own worst setup and hold (SS +6.47 ps, FF -10.99 ps) within
-1 ps. The SS timing model read up to 42.7 ps more slack than flat timing
-at an input, 19.9 ps at an output for setup and 76.3 ps at an output for
-hold, because a model has one clock-to-output arc for early and late
-paths. The integration notes give these by corner. The views carry
-the open items of the database that they come from.
+database's own worst setup and hold (SS +11.95 ps, FF -1.24 ps) with no
+difference, and every read-back passed. The SS timing model read up to
+42.5 ps more slack than flat timing at an input, 22.6 ps at an output for
+setup and 79.6 ps at an output for hold, because a model has one
+clock-to-output arc for early and late paths. The integration notes give
+these by corner. The views carry the open items of the database that they
+come from.
 
 ## Sign-off
 
@@ -160,7 +158,8 @@ CI does not meet its aim of 20 minutes. On a clean clone it took 2,876 s
 (48 min) with 8 threads on a loaded machine, 3,518 s (59 min) with 6
 threads beside a detailed route (`ci-02`, at 8c2c639), and 3,222 s (54 min)
 with 3 threads beside a 12-thread detailed route (`ci-03`, at f600ac8),
-against 4,107 s for
+and 3,064 s (51 min) with 4 threads beside a sign-off run (`ci-04`, at
+dbd704e), against 4,107 s for
 the earlier serial order measured part by part at 6 threads. Placement is most
 of it (1,851 s, of which timing-driven global placement 1,507 s, which uses
 little more than one core), and the placed-database checks take about 600

@@ -65,6 +65,8 @@ area from the flow's report.
 | dens-02 | 6e01486 with a target density of 0.50 (separate checkout) | placement to the grt stage: densest 20 um squares 51.8 / 56.9% (90th percentile / largest) against 60.4 / 65.8%, 10% more wire, -217 ps SS at the grt stage's global route before its repair | 10 | 99,919 | +0.0234 | 0 | +0.0067 | 0 | | 38,201 | route.rst |
 | route-10b | 6e01486 with the probe setting `-droute_end_iter 1` (pad-01's checkout, route-10's database after its repair) | detailed route of two passes that saves a database: 37,733 markers after the first pass (1 h 14 min at 12 threads, 44.2 GB peak), 4,501 after the second (2 h 01 min) | 10 | 99,919 | +0.0056 (GR parasitics) | 0 | +0.0069 FF (GR parasitics, flow margins) | 0 | 4,501 router markers | 38,225 | route.rst |
 | eco-10 | bcd9759 (route-10b's checkout and databases) | ECO stage and finish stage on route-10b: 359 threshold swaps, 24 slew pins still over | 10 | 99,919 | +0.0120 (extracted, flow report) | 0 | -0.0012 FF (extracted, flow report) | | 4,501 router markers | 38,225 | eco.rst |
+| signoff-03 | 2a3784b (separate checkout, eco-10's databases) | `signoff run` on eco-10's final database: 23 checks pass; routing, DRC, LVS, hold (one scan hop at FF) and slew (24 pins at SS) open; check-netlists passed | 10 | 99,901 | +0.0120 | 0 | -0.0012 | | 31 of 34 routing rule items, 9 DRC rule classes, 101 LVS shorts | 18,711 (sign-off) | signoff.rst |
+| ci-04 | dbd704e (clean clone, CI_THREADS=4, beside signoff-03) | `.ci/run`: every part passed in 3,064 s | 10 | 99,901 | | | | | | | README |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
