@@ -40,10 +40,12 @@ later pass takes more than an hour, so no uncapped route stage has ended
 within a working session (`route-09`, `route-10`). Cutting the hold
 buffers from 23,321 to 6,826 (runs/cts.rst) and padding the four cell
 families that hold most of the final markers changed neither the first
-pass nor the second. A lower placement density (`dens-02`) takes the
+pass nor the second. A lower placement density (`dens-02`) took the
 densest squares of the logic band below 60%, and its route stage, with the
 router's pin access ahead of the global route as the stock flow does it,
-met setup and hold on global-route parasitics (runs/route.rst, section 15).
+met setup and hold on global-route parasitics, but its first pass still
+left 36,892 markers (`dens-03`, runs/route.rst, section 15). Neither change
+is in the flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
