@@ -129,27 +129,29 @@ settings and run records before closure. The review found the cases below.
    ==== ================================= ======== =========================================== ============================================ ===========================================
    No.  Case                              Severity Failing case                                Fix                                          Cover
    ==== ================================= ======== =========================================== ============================================ ===========================================
-   R1   Detailed router capped at two     high     route-08 stopped the router after two       The cap is removed, and the router runs to   route-09 and route-10: first pass 38,345
-        passes                                     passes with 4,234 markers, and signoff-02   convergence in the route stage. Open: the    and 37,523 markers, both stopped in the
-                                                   failed routing, DRC and LVS on them.        stage saves nothing until the router ends,   second pass; route-10b (two passes, probe)
-                                                                                               and the later passes take more than an hour  is to save a database. Open
-                                                                                               each.
-   R2   Markers across a dense logic band high     The first pass left about 35,000 markers in The hold buffers of R3 were cut and four     route-09, route-10 and dens-02
-                                                   every run since route-06, where cells fill  cell families padded, and the first pass     (runs/route.rst, sections 12 to 14), ``make
-                                                   50 to 74% of each 20 um square and the      kept as many markers. A target density of    cell-density``. Open
-                                                   macro rows 10 to 40%.                       0.50 takes every square below 60% and meets
-                                                                                               timing at the grt stage (dens-02). Next: its
-                                                                                               route stage and first pass.
+   R1   Detailed router capped at two     high     route-08 stopped the router after two       The cap is removed, and the router runs to   route-09 and route-10 (stopped in the
+        passes                                     passes with 4,234 markers, and signoff-02   convergence in the route stage. Open: the    second pass), route-10b (two passes, probe:
+                                                   failed routing, DRC and LVS on them.        stage saves nothing until the router ends,   4,501 markers) and its sign-off run
+                                                                                               and the later passes take more than an hour  signoff-03. Open
+                                                                                               each, so no uncapped route has ended in a
+                                                                                               session.
+   R2   Markers across a dense logic band high     The first pass left about 35,000 markers in The hold buffers of R3 were cut, four cell   route-09, route-10, dens-02 and dens-03
+                                                   every run since route-06, where cells fill  families padded, and a target density of     (runs/route.rst, sections 12 to 15), ``make
+                                                   50 to 74% of each 20 um square and the      0.50 with pin access ahead of the global     cell-density``. Open
+                                                   macro rows 10 to 40%.                       route tried (dens-03). Each kept the first
+                                                                                               pass within 2% of 37,000 markers, so density
+                                                                                               is not the cause, and the padding and
+                                                                                               density stay out of the flow.
    R3   Hold buffers one cell in six      high     route-08 held 23,321 hold buffers, 19,919   Scan chains are regrouped by clock leaf      ``make hold-buffers``, cts-04 (5,553 at
                                                    of them on scan hops between flops on       after the tree, so that a hop shares its     the tree stage against 17,390), grt-09
                                                    different leaf buffers.                     clock path.                                  (2 more against 5,523)
-   R4   Hold margin below the step to     high     The route stage repaired to 5 ps on global  Margins by class from the measured step:     step-01, route-09 and its sign-off run
-        extraction                                 route, and extraction took up to 43 ps      8 ps in general, 25 ps more at the SRAM
-                                                   (signoff-02: -19.2 ps SS, -11.0 ps FF).     clock pins, scan inputs 45 ps early.
-   R5   ECO stage repairs nothing         medium   The ECO stage only narrowed overlapping     Threshold swaps through odb, which keep      eco-09 on route-08: 256 swaps, hold -24.2 /
-                                                   cells and reported, so a miss left after    every wire: hold paths to slower flavours,   -13.0 ps to -17.8 / -9.1 ps SS / FF, every
-                                                   extraction stayed to sign-off.              setup and slew to faster ones. A detailed    net wired
-                                                                                               route on the routed database routes the
+   R4   Hold margin below the step to     high     The route stage repaired to 5 ps on global  Margins by class from the measured step: 8   step-01, route-09, route-10b and signoff-03
+        extraction                                 route, and extraction took up to 43 ps      ps in general, 25 ps more at the SRAM clock  (hold +13.2 ps SS, -1.2 ps at one scan hop
+                                                   (signoff-02: -19.2 ps SS, -11.0 ps FF).     pins, scan inputs 45 ps early.               at FF). Open at FF
+   R5   ECO stage repairs nothing         medium   The ECO stage only narrowed overlapping     Threshold swaps through odb, which keep      eco-09 on route-08: hold -24.2 / -13.0 ps
+                                                   cells and reported, so a miss left after    every wire: hold paths to slower flavours,   to -17.8 / -9.1 ps SS / FF; eco-10 on
+                                                   extraction stayed to sign-off.              setup and slew to faster ones. A detailed    route-10b: setup -28.0 to +12.0 ps, FF hold
+                                                                                               route on the routed database routes the      -6.6 to -1.2 ps, every net wired
                                                                                                whole die (eco-08), so buffers stay in the
                                                                                                route stage.
    R6   CI far above its 20 minute aim    medium   CI took about 67 minutes on a clean clone.  The bench part runs beside the flow, and     CI on a clean clone: 2,876 s at 8 threads
