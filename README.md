@@ -160,8 +160,9 @@ CI does not meet its aim of 20 minutes. On a clean clone it took 2,876 s
 (48 min) with 8 threads on a loaded machine, 3,518 s (59 min) with 6
 threads beside a detailed route (`ci-02`, at 8c2c639), and 3,222 s (54 min)
 with 3 threads beside a 12-thread detailed route (`ci-03`, at f600ac8),
-and 3,064 s (51 min) with 4 threads beside a sign-off run (`ci-04`, at
-dbd704e), against 4,107 s for
+3,064 s (51 min) with 4 threads beside a sign-off run (`ci-04`, at
+dbd704e) and 2,825 s (47 min) with 3 threads beside a 12-thread detailed
+route (`ci-05`, at 4aa8cdd), against 4,107 s for
 the earlier serial order measured part by part at 6 threads. Placement is most
 of it (1,851 s, of which timing-driven global placement 1,507 s, which uses
 little more than one core), and the placed-database checks take about 600
