@@ -158,7 +158,7 @@ time. `.ci/run` gives `make ci` every core (`CI_THREADS` caps it).
 
 CI does not meet its aim of 20 minutes. On a clean clone it took 2,876 s
 (48 min) with 8 threads on a loaded machine, 3,518 s (59 min) with 6
-threads beside a detailed route (`ci-02`, at 8c2c639), and 3,222 s (54 min)
+threads beside a detailed route (`ci-02`, at 8c2c639), 3,222 s (54 min)
 with 3 threads beside a 12-thread detailed route (`ci-03`, at f600ac8),
 3,064 s (51 min) with 4 threads beside a sign-off run (`ci-04`, at
 dbd704e) and 2,825 s (47 min) with 3 threads beside a 12-thread detailed
