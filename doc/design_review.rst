@@ -154,9 +154,10 @@ settings and run records before closure. The review found the cases below.
                                                                                                route on the routed database routes the      -6.6 to -1.2 ps, every net wired
                                                                                                whole die (eco-08), so buffers stay in the
                                                                                                route stage.
-   R6   CI far above its 20 minute aim    medium   CI took about 67 minutes on a clean clone.  The bench part runs beside the flow, and     CI on a clean clone: 2,876 s at 8 threads
-                                                                                               the placed-database checks five at a time.   (not met: timing-driven global placement
-                                                                                               Placement's timing work stays in CI.         takes 1,507 s)
+   R6   CI far above its 20 minute aim    medium   CI took about 67 minutes on a clean clone.  The bench part runs beside the flow, and the CI on a clean clone: 2,876 s at 8 threads,
+                                                                                               placed-database checks five at a time.       2,825 s at 3 threads beside a detailed
+                                                                                               Placement's timing work stays in CI.         route (ci-05). Not met: timing-driven
+                                                                                                                                            global placement takes 1,507 s
    R7   Size taken from the estimate      low      The specification sized the block from the  Size by unit from a synthesis that keeps     ``scripts/unit_size.tcl``, the
                                                    requirements' 50,000 cells, against 99,901  the units, and the planned size derived      specification's size table
                                                    synthesized at 10 walkers.                  from it.
