@@ -44,8 +44,9 @@ pass nor the second. A lower placement density (`dens-02`) took the
 densest squares of the logic band below 60%, and its route stage, with the
 router's pin access ahead of the global route as the stock flow does it,
 met setup and hold on global-route parasitics, but its first pass still
-left 36,892 markers (`dens-03`, runs/route.rst, section 15). Neither change
-is in the flow.
+left 36,892 markers (`dens-03`, runs/route.rst, section 15). Its second
+pass left 3,580 markers in 1 h 44 min against route-10b's 4,501 in 2 h 01
+min. Neither change is in the flow yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

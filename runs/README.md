@@ -67,7 +67,7 @@ area from the flow's report.
 | eco-10 | bcd9759 (route-10b's checkout and databases) | ECO stage and finish stage on route-10b: 359 threshold swaps, 24 slew pins still over | 10 | 99,919 | +0.0120 (extracted, flow report) | 0 | -0.0012 FF (extracted, flow report) | | 4,501 router markers | 38,225 | eco.rst |
 | signoff-03 | 2a3784b (separate checkout, eco-10's databases) | `signoff run` on eco-10's final database: 23 checks pass; routing, DRC, LVS, hold (one scan hop at FF) and slew (24 pins at SS) open; check-netlists passed | 10 | 99,901 | +0.0120 | 0 | -0.0012 | | 31 of 34 routing rule items, 9 DRC rule classes, 101 LVS shorts | 18,711 (sign-off) | signoff.rst |
 | ci-04 | dbd704e (clean clone, CI_THREADS=4, beside signoff-03) | `.ci/run`: every part passed in 3,064 s | 10 | 99,901 | | | | | | | README |
-| dens-03 | 6e01486 with a target density of 0.50, pin access ahead of the route stage's global route and the probe setting `-droute_end_iter 1` (dens-02's checkout) | route stage on dens-02's grt database: stopped by DRT-0222 on a leaf buffer without loads, then a probe session without the ten cells that drove nothing; first pass 36,892 markers in 1 h 08 min (43.7 GB peak); second pass running when this table was written | 10 | 99,919 | +0.0054 (GR parasitics) | 0 | +0.0007 FF (GR parasitics, flow margins) | 0 | 36,892 after the first pass | 38,374 | route.rst |
+| dens-03 | 6e01486 with a target density of 0.50, pin access ahead of the route stage's global route and the probe setting `-droute_end_iter 1` (dens-02's checkout) | route stage on dens-02's grt database: stopped by DRT-0222 on a leaf buffer without loads, then a probe session without the ten cells that drove nothing; first pass 36,892 markers in 1 h 08 min (43.7 GB peak), second pass 3,580 in 1 h 44 min | 10 | 99,919 | +0.0054 (GR parasitics) | 0 | +0.0007 FF (GR parasitics, flow margins) | 0 | 3,580 router markers | 38,374 | route.rst |
 | ci-05 | 4aa8cdd (clean clone, CI_THREADS=3, beside dens-03's router) | `.ci/run`: every part passed in 2,825 s | 10 | 99,901 | | | | | | | README |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
