@@ -139,9 +139,10 @@ settings and run records before closure. The review found the cases below.
                                                    every run since route-06, where cells fill  families padded, and a target density of     (runs/route.rst, sections 12 to 15), ``make
                                                    50 to 74% of each 20 um square and the      0.50 with pin access ahead of the global     cell-density``. Open
                                                    macro rows 10 to 40%.                       route tried (dens-03). Each kept the first
-                                                                                               pass within 2% of 37,000 markers, so density
-                                                                                               is not the cause, and the padding and
-                                                                                               density stay out of the flow.
+                                                                                               pass within 2% of 37,000 markers. The lower
+                                                                                               density left a fifth fewer markers after the
+                                                                                               second pass (3,580 against 4,501) in 14%
+                                                                                               less time, and is not yet in the flow.
    R3   Hold buffers one cell in six      high     route-08 held 23,321 hold buffers, 19,919   Scan chains are regrouped by clock leaf      ``make hold-buffers``, cts-04 (5,553 at
                                                    of them on scan hops between flops on       after the tree, so that a hop shares its     the tree stage against 17,390), grt-09
                                                    different leaf buffers.                     clock path.                                  (2 more against 5,523)
