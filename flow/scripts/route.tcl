@@ -110,57 +110,15 @@ foreach move $moved_sinks {
 puts "route: [llength $moved_sinks] registers moved to a nearer leaf buffer"
 
 # ------------------------------------------------------------------------------
-# Cells that drive nothing
-# ------------------------------------------------------------------------------
-# A leaf buffer whose registers have all moved, or a repair buffer whose
-# loads went to other buffers, keeps a net with its driver alone. The global
-# router skips such a net and leaves it the guides of the grt stage, which
-# the detailed router then stops on (DRT-0222 in dens-03). These cells are
-# removed, and so is a driver that only fed them.
-proc drives_nothing {inst} {
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        incr outputs
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getBTerms]]} { return 0 }
-        foreach other [$net getITerms] {
-            if {[$other isInputSignal]} { return 0 }
-        }
-    }
-    return [expr {$outputs > 0}]
-}
-
-set unloaded 0
-while {1} {
-    set idle {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} continue
-        if {[drives_nothing $inst]} { lappend idle $inst }
-    }
-    if {![llength $idle]} break
-    foreach inst $idle {
-        puts "route: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-        }
-        odb::dbInst_destroy $inst
-        foreach net $nets { odb::dbNet_destroy $net }
-        incr unloaded
-    }
-}
-puts "route: $unloaded cells without loads removed"
-
-# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Pin access ahead of the global route, as in the kit's stock flow, so that
+# the global router reaches each pin where the detailed router can
+pin_access
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $build_dir/7_congestion.rpt -verbose
 
@@ -239,13 +197,60 @@ report_stage "repair after global route"
 foreach corner $repair_corners {
     puts [format "%s hold: worst slack %.1f ps" $corner [sta::worst_slack -min -corner $corner]]
 }
+
+# ------------------------------------------------------------------------------
+# Cells that drive nothing
+# ------------------------------------------------------------------------------
+# A leaf buffer whose registers have all moved, or a repair buffer whose
+# loads went to other buffers, keeps a net with its driver alone, which has
+# no guide of this stage's global route and stops the detailed router
+# (DRT-0222 in dens-03). These cells are removed after the repair, so that
+# its own leftovers go too, and so is a driver that only fed them.
+proc drives_nothing {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 0 }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { return 0 }
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set unloaded 0
+while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {[drives_nothing $inst]} { lappend idle $inst }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        puts "route: [$inst getName] ([[$inst getMaster] getName]) drives nothing and is removed"
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets { odb::dbNet_destroy $net }
+        incr unloaded
+    }
+}
+puts "route: $unloaded cells without loads removed"
+
 write_db $build_dir/7_global_route.odb
 
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/7_route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/7_route_drc.rpt -verbose 1 \
+    -droute_end_iter $route_end_iteration
 
 # ASAP7's technology LEF states no antenna rules, so the check is expected
 # to find nothing; a finding stops the stage.

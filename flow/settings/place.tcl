@@ -2,7 +2,10 @@
 # place.tcl  Placement and repair settings
 # ==============================================================================
 
-set place_density          0.60
+# 0.60 filled the logic band's densest squares to 66% after the grt stage,
+# 0.50 to 57% (dens-02), and the router's second pass then left a fifth
+# fewer markers in a fifth less time (dens-03)
+set place_density          0.50
 set setup_margin_ps        0
 set detail_displacement_um {100 100}
 # Buffer at every port but the clocks, and at the scan ports of the scan stage

@@ -21,5 +21,11 @@ set scan_in_hold_ps        45
 # route-09; the first pass took 17 CPU hours there, so the stage runs alone
 # on the machine with 12 of its 15 cores
 set route_threads          12
+# Detailed-route passes, the first being 0. The passes after the first take
+# one to two hours each on this die, and a route started on a routed
+# database from disk routes the die again from its first pass (resume-01),
+# so an uncapped route does not end within one working session. The stage
+# stops after two passes, and the markers left are open items.
+set route_end_iteration    1
 # Extraction rules for the SPEF that the ECO reads
 set rcx_rules              $platform/rcx_patterns.rules
