@@ -328,3 +328,37 @@ flavour swap cannot mend a threefold detour, so these misses go with the
 markers of the congested band. A third miss, _143661_/A2 (350 ps), is a
 register output that drives 111 um on M7 with an SDFHx1, which the route
 stage's slew repair passed on global-route parasitics.
+
+10. ECO and finish on dens-03 (eco-11)
+======================================
+
+The ECO stage of 2a3784b first ran on dens-03's routed database and SPEF
+in dens-02's checkout at 8 threads. With the extracted SPEF the flow's
+report read:
+
+.. code-block:: text
+
+   === routed, extracted
+   SS setup: worst slack -6.0 ps, total negative slack -38.9 ps
+   SS hold: worst slack -0.0 ps
+   FF hold: worst slack -0.9 ps
+   eco: 29 min endpoints below 2 ps, 32 swaps kept, 0 undone
+   eco: 12 max endpoints below 2 ps, 141 swaps kept, 0 undone
+   eco: 4 drivers of slew misses, 9 pins still over
+   eco: 1 drivers swapped for slew
+   eco: 174 threshold swaps in all
+   === after the ECO
+   SS setup: worst slack -1104.0 ps, total negative slack -70512.8 ps
+   FF setup: worst slack -833.8 ps, total negative slack -46959.2 ps
+
+The report after the swaps was wrong. A fresh session that read the saved
+database and the same SPEF gave +2.5 ps at SS, and so did the finish
+stage. Two reruns of the same stage on the same inputs, at 4 and at 8
+threads, made the same 174 swaps and reported +2.5 ps after them, and a
+full timing update from scratch in the same session changed nothing, so
+the wrong figure was not repeated and its cause was not found. The stage
+now finds the timing again from scratch before its last report, so that
+the report rests on a complete update.
+
+eco-11 is that stage (the commit after 76f3fdf) in the main build folder
+on dens-03's routed database, followed by the finish stage and the GDS.

@@ -247,6 +247,12 @@ puts "eco: $slew_swaps drivers swapped for slew"
 close $swap_report
 puts "eco: $swap_count threshold swaps in all ($build_dir/7_eco_swaps.txt)"
 
+# Timing is found again from scratch before the report, because one run on
+# dens-03 reported -1,104 ps at SS after its swaps, where a fresh session
+# on the saved database read +2.5 ps (eco-11); two reruns of the same
+# swaps did not repeat it.
+sta::delays_invalid
+sta::find_timing -full_update
 report_stage "after the ECO"
 foreach corner $repair_corners {
     puts [format "%s hold: worst slack %.1f ps" $corner [sta::worst_slack -min -corner $corner]]
