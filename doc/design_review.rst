@@ -129,20 +129,24 @@ settings and run records before closure. The review found the cases below.
    ==== ================================= ======== =========================================== ============================================ ===========================================
    No.  Case                              Severity Failing case                                Fix                                          Cover
    ==== ================================= ======== =========================================== ============================================ ===========================================
-   R1   Detailed router capped at two     high     route-08 stopped the router after two       The cap is removed, and the router runs to   route-09 and route-10 (stopped in the
-        passes                                     passes with 4,234 markers, and signoff-02   convergence in the route stage. Open: the    second pass), route-10b (two passes, probe:
-                                                   failed routing, DRC and LVS on them.        stage saves nothing until the router ends,   4,501 markers) and its sign-off run
-                                                                                               and the later passes take more than an hour  signoff-03. Open
-                                                                                               each, so no uncapped route has ended in a
-                                                                                               session.
+   R1   Detailed router capped at two     high     route-08 stopped the router after two       The cap was removed, and the router ran to   route-09 and route-10 (stopped in the
+        passes                                     passes with 4,234 markers, and signoff-02   convergence in the route stage, but its      second pass), route-10b and dens-03 (two
+                                                   failed routing, DRC and LVS on them.        passes after the first take one to two hours passes: 4,501 and 3,580 markers),
+                                                                                               each and a route started on a routed         resume-01, signoff-04. Open
+                                                                                               database begins again at the first pass
+                                                                                               (resume-01). No uncapped route fits a
+                                                                                               session, so the stage stops after two passes
+                                                                                               as the stated setting route_end_iteration.
+                                                                                               Open.
    R2   Markers across a dense logic band high     The first pass left about 35,000 markers in The hold buffers of R3 were cut, four cell   route-09, route-10, dens-02 and dens-03
                                                    every run since route-06, where cells fill  families padded, and a target density of     (runs/route.rst, sections 12 to 15), ``make
-                                                   50 to 74% of each 20 um square and the      0.50 with pin access ahead of the global     cell-density``. Open
+                                                   50 to 74% of each 20 um square and the      0.50 with pin access ahead of the global     cell-density``, signoff-04. Open
                                                    macro rows 10 to 40%.                       route tried (dens-03). Each kept the first
                                                                                                pass within 2% of 37,000 markers. The lower
                                                                                                density left a fifth fewer markers after the
                                                                                                second pass (3,580 against 4,501) in 14%
-                                                                                               less time, and is not yet in the flow.
+                                                                                               less time and is the flow since 76f3fdf.
+                                                                                               Open after these three attempts.
    R3   Hold buffers one cell in six      high     route-08 held 23,321 hold buffers, 19,919   Scan chains are regrouped by clock leaf      ``make hold-buffers``, cts-04 (5,553 at
                                                    of them on scan hops between flops on       after the tree, so that a hop shares its     the tree stage against 17,390), grt-09
                                                    different leaf buffers.                     clock path.                                  (2 more against 5,523)
@@ -152,9 +156,9 @@ settings and run records before closure. The review found the cases below.
    R5   ECO stage repairs nothing         medium   The ECO stage only narrowed overlapping     Threshold swaps through odb, which keep      eco-09 on route-08: hold -24.2 / -13.0 ps
                                                    cells and reported, so a miss left after    every wire: hold paths to slower flavours,   to -17.8 / -9.1 ps SS / FF; eco-10 on
                                                    extraction stayed to sign-off.              setup and slew to faster ones. A detailed    route-10b: setup -28.0 to +12.0 ps, FF hold
-                                                                                               route on the routed database routes the      -6.6 to -1.2 ps, every net wired
-                                                                                               whole die (eco-08), so buffers stay in the
-                                                                                               route stage.
+                                                                                               route on the routed database routes the      -6.6 to -1.2 ps; eco-11 on dens-03: setup
+                                                                                               whole die (eco-08), so buffers stay in the   -6.0 to +2.5 ps, FF hold -0.9 to -0.1 ps
+                                                                                               route stage.                                 (flow report), every net wired
    R6   CI far above its 20 minute aim    medium   CI took about 67 minutes on a clean clone.  The bench part runs beside the flow, and the CI on a clean clone: 2,876 s at 8 threads,
                                                                                                placed-database checks five at a time.       2,825 s at 3 threads beside a detailed
                                                                                                Placement's timing work stays in CI.         route (ci-05). Not met: timing-driven

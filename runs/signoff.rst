@@ -168,7 +168,7 @@ grid's via arrays), all beside route-06's router markers. The open nets
 follow the ECO's threshold swaps, which removed the wires of the nets on
 the swapped cells (eco.rst, section 5), and the shorts are route-06's own.
 
-6. Full run on the current RTL
+5. Full run on the current RTL
 ==============================
 
 signoff-02 is ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on route-08
@@ -215,7 +215,7 @@ the utilization figure of the synthesis before the two-read entries (53.6%
 against 54.2% now). The test now expects the finding without the figure
 and passed when run alone after the sign-off run.
 
-7. Run on the current flow's database
+6. Run on the current flow's database
 =====================================
 
 signoff-03 is ``signoff run signoff/append_reorder.toml -j 10`` with its

@@ -12,7 +12,7 @@ macros.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture shows the signal wires of run `route-10b` with `eco-10` in the final database
+The picture shows the signal wires of run `dens-03` with `eco-11` in the final database
 (M2 light blue, M3 green, M4 ochre, M5 red, M6 violet, M7 black; power straps
 hidden), drawn by scripts/layout_image.py from the finish stage's DEF, as
 `make image IMAGE_STAGE=8_final` does. The macro rows lie along the north

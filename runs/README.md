@@ -71,6 +71,7 @@ area from the flow's report.
 | ci-05 | 4aa8cdd (clean clone, CI_THREADS=3, beside dens-03's router) | `.ci/run`: every part passed in 2,825 s | 10 | 99,901 | | | | | | | README |
 | resume-01 | 2a3784b (dens-02's checkout, dens-03's routed database) | detailed router started on a routed database: pin access and track assignment again, no marker at 10% of its first pass after 5 min (22.9 GB), as on a fresh route; stopped | 10 | 99,919 | | | | | | | route.rst |
 | eco-11 | 76f3fdf with the ECO stage's timing update (main build folder, dens-02's and dens-03's databases) | ECO stage, finish stage and GDS on dens-03: 174 threshold swaps, 9 slew pins still over | 10 | 99,919 | +0.0025 (extracted, flow report) | 0 | -0.0001 FF (extracted, flow report) | | 3,580 router markers | 38,373 | eco.rst |
+| ci-06 | 76f3fdf (clean clone, CI_THREADS=4, beside signoff-04 and the ECO, finish and hand-off runs) | `.ci/run`: every part passed in 3,679 s | 10 | 99,901 | | | | | | | README |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
