@@ -151,8 +151,9 @@ settings and run records before closure. The review found the cases below.
                                                    of them on scan hops between flops on       after the tree, so that a hop shares its     the tree stage against 17,390), grt-09
                                                    different leaf buffers.                     clock path.                                  (2 more against 5,523)
    R4   Hold margin below the step to     high     The route stage repaired to 5 ps on global  Margins by class from the measured step: 8   step-01, route-09, route-10b and signoff-03
-        extraction                                 route, and extraction took up to 43 ps      ps in general, 25 ps more at the SRAM clock  (hold +13.2 ps SS, -1.2 ps at one scan hop
-                                                   (signoff-02: -19.2 ps SS, -11.0 ps FF).     pins, scan inputs 45 ps early.               at FF). Open at FF
+        extraction                                 route, and extraction took up to 43 ps      ps in general, 25 ps more at the SRAM clock  (-1.2 ps at one scan hop at FF), dens-03
+                                                   (signoff-02: -19.2 ps SS, -11.0 ps FF).     pins, scan inputs 45 ps early.               and signoff-04 (hold +4.3 / +7.8 / +2.2 ps
+                                                                                                                                            SS / TT / FF, met in both modes)
    R5   ECO stage repairs nothing         medium   The ECO stage only narrowed overlapping     Threshold swaps through odb, which keep      eco-09 on route-08: hold -24.2 / -13.0 ps
                                                    cells and reported, so a miss left after    every wire: hold paths to slower flavours,   to -17.8 / -9.1 ps SS / FF; eco-10 on
                                                    extraction stayed to sign-off.              setup and slew to faster ones. A detailed    route-10b: setup -28.0 to +12.0 ps, FF hold
@@ -161,8 +162,10 @@ settings and run records before closure. The review found the cases below.
                                                                                                route stage.                                 (flow report), every net wired
    R6   CI far above its 20 minute aim    medium   CI took about 67 minutes on a clean clone.  The bench part runs beside the flow, and the CI on a clean clone: 2,876 s at 8 threads,
                                                                                                placed-database checks five at a time.       2,825 s at 3 threads beside a detailed
-                                                                                               Placement's timing work stays in CI.         route (ci-05). Not met: timing-driven
-                                                                                                                                            global placement takes 1,507 s
+                                                                                               Placement's timing work stays in CI.         route (ci-05), 3,679 s at 4 threads beside
+                                                                                                                                            a sign-off run (ci-06). Not met:
+                                                                                                                                            timing-driven global placement takes 1,507
+                                                                                                                                            s
    R7   Size taken from the estimate      low      The specification sized the block from the  Size by unit from a synthesis that keeps     ``scripts/unit_size.tcl``, the
                                                    requirements' 50,000 cells, against 99,901  the units, and the planned size derived      specification's size table
                                                    synthesized at 10 walkers.                  from it.

@@ -32,8 +32,8 @@ Design Specification, Section 7. Its main figures are listed below.
    ============== =================================================
 
 The outline has its origin at the south-west corner. The cell count is
-that of the synthesis judged in signoff-02. The design is not signed off
-yet (Section 10).
+that of the synthesis judged in signoff-04. The design is not signed off
+(Section 10).
 
 2. Pins
 =======
@@ -185,17 +185,17 @@ strap. Inside the block, M8 straps run east to west at the same pitch, M5
 to M7 straps join them to the cell rails on M1 and M2, and M5 straps join
 the supply pins of the macros.
 
-The static IR drop of signoff-03 is given in the next table, against the
-limit of 3% per rail. It rests on the power of that run (123.8 mW), in
+The static IR drop of signoff-04 is given in the next table, against the
+limit of 3% per rail. It rests on the power of that run (124.5 mW), in
 which the SRAMs draw the specification's estimates: 4 mW per 256x128, 2.5
 mW per 256x64 or 64x256, and 1.5 mW per 128x64.
 
-.. table:: Static IR drop (signoff-03)
+.. table:: Static IR drop (signoff-04)
 
    ==== =========== =====
    Rail Static drop Limit
    ==== =========== =====
-   VDD        0.70%    3%
+   VDD        1.17%    3%
    VSS        0.70%    3%
    ==== =========== =====
 
@@ -222,22 +222,23 @@ regrouped by clock leaf after the clock tree. Chain
 n starts at scan_in[n], and its last flop drives scan_out[n]. Chains 0 to
 14 shift on core_clk and chain 15 on trans_clk, so no chain crosses a clock
 domain. The scan flop (SDFH) has only an inverted output, so data leaves a
-chain inverted once for every flop in it. The chain lengths of the build
-judged in signoff-02 are listed below.
+chain inverted once for every flop in it. The chain lengths of the final
+netlist traced by scan-sim in signoff-04 are listed below.
 
 .. table:: Scan chains
 
    ======================== ========= ====================
    Chains                   Clock     Flip-flops per chain
    ======================== ========= ====================
-   0, 5, 10                 core_clk                 1,762
-   1 to 3, 6 to 9, 11 to 14 core_clk                 1,763
-   4                        core_clk                 1,771
+   0, 10                    core_clk                 1,762
+   1 to 4, 7 to 9, 11 to 14 core_clk                 1,763
+   6                        core_clk                 1,764
+   5                        core_clk                 1,769
    15                       trans_clk                  380
    ======================== ========= ====================
 
 The chains hold 26,450 core_clk and 380 trans_clk flip-flops. At 100 MHz
-the longest chain loads in 17.71 us.
+the longest chain loads in 17.69 us.
 
 8. Estimates
 ============
@@ -304,30 +305,33 @@ copy of its view. The read-backs are listed below.
                                     flat netlist's, within 50 ps (output hold reported only)
    ====================== ========= ==============================================================
 
-On the final database of eco-10 (route-10b with its ECO), the hand-off
-timing equalled the database's (SS setup +11.95 ps, FF hold -1.24 ps in
-functional mode). The SS model read up to 42.5 ps more slack than the
-flat netlist at an input (25.6 ps on average), up to 22.6 ps more at an
-output for setup, and up to 79.6 ps more at an output for hold, because a
+On the release database (dens-03 with eco-11), the hand-off timing
+equalled the database's (SS setup +2.54 ps, FF hold +2.20 ps in
+functional mode). The SS model read up to 42.6 ps more slack than the
+flat netlist at an input (27.2 ps on average), up to 22.6 ps more at an
+output for setup, and up to 84.0 ps more at an output for hold, because a
 model holds one clock-to-output arc for early and late paths. The TT and
-FF models were compared on route-08's final database only, where the
-differences were smaller than at SS. The parent should therefore close the block's port paths with
-the margin of the table below, or time them flat.
+FF models differ less. The parent should therefore close the block's port
+paths with the margin of the table below, or time them flat.
 
-.. table:: Timing model against flat timing at the ports (model minus flat slack, worst; SS on eco-10, TT and FF on route-08)
+.. table:: Timing model against flat timing at the ports (model minus flat slack, worst, on the release database)
 
    ====== =========== ========== ============ ===========
    Corner Input setup Input hold Output setup Output hold
    ====== =========== ========== ============ ===========
-   SS     42.48 ps    37.35 ps   22.56 ps     79.60 ps
-   TT     28.82 ps    23.86 ps   15.96 ps     54.19 ps
-   FF     21.51 ps    19.14 ps   13.57 ps     41.78 ps
+   SS     42.62 ps    35.00 ps   22.55 ps     84.01 ps
+   TT     29.26 ps    25.91 ps   18.39 ps     58.40 ps
+   FF     22.30 ps    21.24 ps   16.92 ps     44.04 ps
    ====== =========== ========== ============ ===========
 
 10. Open items
 ==============
 
-The design is not signed off. The last sign-off run, signoff-03 on eco-10's
-final database, left routing, DRC and LVS open at the router's markers,
-one scan hop 1.2 ps short of hold at FF, and 24 pins over the slew limit
-at SS. The current state of each of these items is kept in signoff/pending.
+The design is not signed off. The release's sign-off run, signoff-04 on
+the final database of dens-03 with eco-11, met setup and hold at every
+corner in both modes. It left routing, DRC and LVS open at the router's
+markers, 9 pins over the slew limit at SS, and 238 clock pins over the
+60 ps clock slew limit at TT on leaf nets of the zone pipeline's gated
+clocks, which run on M2 to M4. Timing at those pins is part of the
+extracted figures above. The current state of each item is kept in
+signoff/pending, and the release notes list them.

@@ -272,3 +272,80 @@ SLVT at 8.3%, 3.6%, 3.4%, 3.5%, 3.5% and 2.8% of their instances. scan-sim,
 xcheck, check-outline and check-floorplan were not run on this database,
 since their Verilator and OpenROAD sessions would have shared the machine
 with a detailed route.
+
+7. Full run on the flow at density 0.50 (signoff-04)
+====================================================
+
+signoff-04 is ``make signoff THREADS=11 SIGNOFF_FLAGS=--record`` in a
+clean clone of bd16ef6 whose build folder links the cache. Every stage
+hash matched, so ``make final gds`` rebuilt nothing, and the databases
+are those of dens-02 and dens-03 with eco-11 (runs/route.rst, section
+17, and runs/eco.rst, section 10). The run took 7,522 s (2 h 05 min), of
+which the routing check took 7,495 s, and the project's checks passed
+beside it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL append_reorder (not signed off): 23 passed; failed: clocks; open: routing, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail slew/func/TT: 258.77 ps (at most 60), u_zone.entry_record[98]$_DFF_P_/CLK; 238 of 26830 pins over
+   fail slew/func/SS: 9 pins over; worst u_release.g_lane[3].u_lane.g_tag[13].lba[39]$_DFF_P_/SI 0.3481 ns (at most 0.32)
+   fail shorts: 99 shorts
+   PASS  slack        36 of 36 items passed, 2540 s
+   OPEN  routing      3 of 32 items passed, 7495 s
+   make signoff-checks: every check passed
+
+Setup and hold are met at every corner in both modes, so the hold row
+left signoff/pending. The routing, DRC, LVS and slew findings stand
+under their pending rows. The clocks check fails on an item that no row
+covers.
+
+.. table:: Sign-off runs at density 0.60 and 0.50
+
+   ================== ========================================== ==========================================
+   Figure             signoff-03 (route-10b, eco-10)             signoff-04 (dens-03, eco-11)
+   ================== ========================================== ==========================================
+   setup, SS          +0.0120 ns                                 +0.0025 ns
+   hold, SS / TT / FF +0.0132 / +0.0078 / -0.0012 ns             +0.0043 / +0.0078 / +0.0022 ns
+   slew, SS           24 pins over, worst 0.561 ns               9 pins over, worst 0.348 ns
+   clock-pin slew TT  57.3 ps worst, none over 60 ps             258.8 ps worst, 238 pins over 60 ps
+   port skew, SS      51.9 ps (at most 58.8 ps)                  44.4 ps (at most 58.8 ps)
+   routing check      31 of 34 rule items fail                   29 of 32 rule items fail, 205 shorts
+   LVS                101 shorts                                 99 shorts
+   DRC                nine classes beyond a stock block's        ten classes beyond a stock block's
+   IR drop VDD / VSS  0.70 / 0.70%                               1.17 / 0.70%
+   power (TT)         123.8 mW                                   124.5 mW
+   cell area          18,711 um2                                 18,859 um2
+   wire length        1,215,200 um                               1,347,334 um
+   ================== ========================================== ==========================================
+
+The 238 clock pins are registers of the zone pipeline's write-back
+buffer (u_zone.entry_record) on the leaf nets of its gated clocks. A
+flow session on the final database and SPEF traced the worst pin at SS:
+
+.. code-block:: text
+
+    18   33.776   16.616   27.633  481.290 ^ clkbuf_3_4__f_u_zone.g_entry[7].u_entry_gate.gated_clk/Y (BUFx12_ASAP7_75t_L)
+                 260.609   86.266  567.555 ^ u_zone.entry_record[98]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The leaf buffer switches in 17 ps, and the net then takes 86 ps and
+leaves 261 ps of slew at the pin. Its 170 um of wire lie on M2 (37 um),
+M3 (114 um) and M4 (19 um) in the DEF, and its SPEF holds 6.8 kOhm with
+13 segments above 100 Ohm. Over the whole final DEF, the 2,024 clock
+nets named as leaves carry 90% of their wire on M2 to M4 and the other
+1,599 clock nets 42%, so the route stage's clock range of M5 to M7 does
+not hold at the leaves. route-10b's final DEF had the same share (72% of
+all clock wire on M2 to M4), but its leaves were shorter at the higher
+density and stayed below 60 ps. Why the global router puts the leaves
+on the lower layers has not been found, and a new route of these nets
+needs the route stage again, so the item is listed in signoff/pending.
+
+The IR drop on VDD rose from 0.70% to 1.17%, at a port buffer on the west
+edge (wire26439 at 2.754, 244.89 um), within the limit of 3%.
+
+The record check wrote the figures to runs/signoff.csv. Of the project's
+own checks, check-netlists passed with SLVT at 8.3%, 3.4%, 3.4%, 3.5%,
+3.5% and 3.4% of the synthesized, placed, tree, routed, ECO and final
+instances, scan-sim traced and shifted all 16 chains (chain 5 the
+longest at 1,769 flops), xcheck found no unknown control output after
+reset (cmd_ready rises at core_clk edge 259), check-outline and
+check-floorplan passed, and each of their tests failed on its bad case.

@@ -22,58 +22,72 @@ staging macros.
 ## Targets and results
 
 Each figure names the run that produced it; runs/README.md has the table of
-runs. **The design is not signed off.** The last sign-off run, `signoff-03`
-(runs/signoff.rst, section 7), read the final database of the current flow:
-`route-10b` (the route stage with its detailed router stopped after two
-passes, a probe setting), the ECO stage's threshold swaps (`eco-10`) and
-the finish stage. It ended in SIGNOFF FAIL with 23 checks passing. Setup
-holds at every corner in both modes. One scan hop misses hold at FF by
-1.2 ps, 24 pins are over the slew limit at SS on nets that the router took
-far from their global route, and routing, DRC and LVS hold the 4,501
-markers that the two passes left, mostly at cell pins on M2 and M3. That
-run was a `signoff run` on a database built in a separate checkout, not a
-`make signoff` from a clean checkout. Each open item is listed in
-signoff/pending with its figure and cause.
+runs. **The design is not signed off.** Release 1.0 (doc/release_notes.rst)
+is the final database of the current flow: the route stage of `dens-03`
+(target density 0.50, pin access ahead of the global route, detailed
+router stopped after two passes), the ECO stage's threshold swaps
+(`eco-11`) and the finish stage. Its `make signoff` from a clean checkout
+(`signoff-04`, runs/signoff.rst, section 7) ended in SIGNOFF FAIL with 23
+checks passing. Setup and hold are met at every corner in both modes.
+Routing, DRC and LVS hold the markers that the two passes left (3,580
+in the router's count), mostly at cell pins on M2 and M3, 9 pins are over the slew limit at SS,
+and 238 clock pins of the zone pipeline's write-back buffer are over the
+60 ps clock slew limit at TT, because their leaf nets run on M2 to M4.
+Each open item is listed in signoff/pending with its figure and cause.
 
 The detailed router's first pass leaves about 37,000 markers, and every
-later pass takes more than an hour, so no uncapped route stage has ended
-within a working session (`route-09`, `route-10`). Cutting the hold
-buffers from 23,321 to 6,826 (runs/cts.rst) and padding the four cell
-families that hold most of the final markers changed neither the first
-pass nor the second. A lower placement density (`dens-02`) took the
-densest squares of the logic band below 60%, and its route stage, with the
-router's pin access ahead of the global route as the stock flow does it,
-met setup and hold on global-route parasitics, but its first pass still
-left 36,892 markers (`dens-03`, runs/route.rst, section 15). Its second
-pass left 3,580 markers in 1 h 44 min against route-10b's 4,501 in 2 h 01
-min. Neither change is in the flow yet.
+later pass takes one to two hours. A route started on a routed database
+starts again from the first pass (`resume-01`, runs/route.rst, section
+16), so a converged route does not fit one working session, and the
+route stage stops after two passes as a stated setting. Three different
+attempts at the first pass (6,826 hold buffers instead of 23,321,
+padding the four cell families that hold most markers, and a lower
+placement density with the router's pin access first) each left 37,000
+markers within 2%. The lower density left a fifth fewer markers after the
+second pass and met hold, and is the flow since 76f3fdf.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0120 ns at SS in both modes | `signoff-03` |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0132 ns SS, +0.0078 ns TT, -0.0012 ns FF (1 endpoint, a scan hop), both modes; open | `signoff-03` |
-| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-03` |
-| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-03` |
-| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-03` |
-| Rate through translation misses, in proportion to the walkers in flight | the specification's formula, within 5 points | 66.27% against 66.86% at 10 walkers (half the translations missing by 4 us); at 16 walkers 90.91% where the formula gives full rate, open | `bench-06` |
-| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-03` |
-| SLVT share of instances | <= 35% | 8.3% synthesized, 3.6% placed, 3.4% tree, 3.5% routed and after the ECO, 2.8% final with fillers | `signoff-03` |
-| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 52.6% with the current RTL | `place-03`, `signoff-02` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, clock M5 to M7; 4,501 router markers after two passes, 31 of 34 rule items fail in the routing check, 101 shorts in LVS, nine DRC classes beyond a stock block's | `route-10b`, `signoff-03` |
-| Static IR drop per rail | <= 3% | 0.70% VDD, 0.70% VSS (SRAM power at the specification's estimates) | `signoff-03` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0025 ns at SS in both modes (TT +0.194 ns, FF +0.277 ns) | `signoff-04` at bd16ef6 |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0043 ns SS, +0.0078 ns TT, +0.0022 ns FF, both modes | `signoff-04` at bd16ef6 |
+| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-04` |
+| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-04` |
+| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-04` |
+| Rate through translation misses, in proportion to the walkers in flight | the specification's formula, within 5 points | 66.27% against 66.86% at 10 walkers (half the translations missing by 4 us); at 16 walkers 90.91% where the formula gives full rate, open | `bench-06`, `signoff-04` |
+| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-04` |
+| SLVT share of instances | <= 35% | 8.3% synthesized, 3.4% placed, 3.4% tree, 3.5% routed and after the ECO, 3.4% final with fillers | `signoff-04` |
+| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 52.6% with the current RTL | `place-03`, `signoff-04` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, no net above M7; 3,580 router markers after two passes, 29 of 32 rule items fail in the routing check, 99 shorts in LVS, ten DRC classes beyond a stock block's; open | `dens-03`, `signoff-04` |
+| Clock-pin slew (sign-off command, TT) | at most 60 ps | 258.8 ps worst, 238 of 26,830 pins over (leaf nets on M2 to M4); open | `signoff-04` |
+| Static IR drop per rail | <= 3% | 1.17% VDD, 0.70% VSS (SRAM power at the specification's estimates) | `signoff-04` |
 
 ## Hand-off
 
 `make handoff` writes the views from the final database into
-build/handoff, and `make handoff-check` reads each one back. On eco-10's
-final database the hand-off netlist, SPEF and functional SDC gave the
-database's own worst setup and hold (SS +11.95 ps, FF -1.24 ps) with no
-difference, and every read-back passed. The SS timing model read up to
-42.5 ps more slack than flat timing at an input, 22.6 ps at an output for
-setup and 79.6 ps at an output for hold, because a model has one
+build/handoff, and `make handoff-check` reads each one back. On the
+release database the hand-off netlist, SPEF and functional SDC gave the
+database's own worst setup and hold (SS +2.54 ps, FF +2.20 ps) with no
+difference, and every read-back passed. The timing models read more
+slack than flat timing at the ports, up to 42.6 ps at an input and
+84.0 ps at an output for hold at SS, because a model has one
 clock-to-output arc for early and late paths. The integration notes give
 these by corner. The views carry the open items of the database that they
 come from.
+
+## Release 1.0
+
+Release 1.0 is not signed off. Its database and figures are those of
+`signoff-04`, a `make signoff` from a clean clone of bd16ef6, whose flow
+files are those of the release. The clone's build folder held every stage
+already built by the same scripts and settings, so the run rebuilt none
+of them and took 7,522 s (2 h 05 min), nearly all of it in the sign-off
+command's routing check. A `make signoff` from an empty build folder has
+not been run at the release. Its stages take about 5 h 30 min (route
+stage about 3 h 50 min), estimated from the stage times of dens-02 and
+dens-03, and the sign-off command about 2 h more. @@RELEASE@@ The release
+notes (doc/release_notes.rst) list the contents, figures, open items and
+known limits, and every hand-off view is built into build/handoff by
+`make handoff`.
 
 ## Sign-off
 
@@ -162,8 +176,9 @@ CI does not meet its aim of 20 minutes. On a clean clone it took 2,876 s
 threads beside a detailed route (`ci-02`, at 8c2c639), 3,222 s (54 min)
 with 3 threads beside a 12-thread detailed route (`ci-03`, at f600ac8),
 3,064 s (51 min) with 4 threads beside a sign-off run (`ci-04`, at
-dbd704e) and 2,825 s (47 min) with 3 threads beside a 12-thread detailed
-route (`ci-05`, at 4aa8cdd), against 4,107 s for
+dbd704e), 2,825 s (47 min) with 3 threads beside a 12-thread detailed
+route (`ci-05`, at 4aa8cdd) and 3,679 s (61 min) with 4 threads beside
+signoff-04 and the hand-off runs (`ci-06`, at 76f3fdf), against 4,107 s for
 the earlier serial order measured part by part at 6 threads. Placement is most
 of it (1,851 s, of which timing-driven global placement 1,507 s, which uses
 little more than one core), and the placed-database checks take about 600

@@ -72,6 +72,7 @@ area from the flow's report.
 | resume-01 | 2a3784b (dens-02's checkout, dens-03's routed database) | detailed router started on a routed database: pin access and track assignment again, no marker at 10% of its first pass after 5 min (22.9 GB), as on a fresh route; stopped | 10 | 99,919 | | | | | | | route.rst |
 | eco-11 | 76f3fdf with the ECO stage's timing update (main build folder, dens-02's and dens-03's databases) | ECO stage, finish stage and GDS on dens-03: 174 threshold swaps, 9 slew pins still over | 10 | 99,919 | +0.0025 (extracted, flow report) | 0 | -0.0001 FF (extracted, flow report) | | 3,580 router markers | 38,373 | eco.rst |
 | ci-06 | 76f3fdf (clean clone, CI_THREADS=4, beside signoff-04 and the ECO, finish and hand-off runs) | `.ci/run`: every part passed in 3,679 s | 10 | 99,901 | | | | | | | README |
+| signoff-04 | bd16ef6 (make signoff THREADS=11 SIGNOFF_FLAGS=--record in a clean clone, build folder linked to the cache) | full sign-off run on dens-03 with eco-11 and the finish stage: 23 checks pass, setup and hold met at every corner in both modes; routing, DRC, LVS and slew (9 pins at SS) open, clock-pin slew at TT failed (238 pins over 60 ps); the project's checks passed | 10 | 99,901 | +0.0025 | 0 | +0.0022 | | 29 of 32 routing rule items, 10 DRC rule classes, 99 LVS shorts | 18,859 (sign-off) | signoff.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
