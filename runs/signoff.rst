@@ -335,9 +335,10 @@ nets named as leaves carry 90% of their wire on M2 to M4 and the other
 1,599 clock nets 42%, so the route stage's clock range of M5 to M7 does
 not hold at the leaves. route-10b's final DEF had the same share (72% of
 all clock wire on M2 to M4), but its leaves were shorter at the higher
-density and stayed below 60 ps. Why the global router puts the leaves
-on the lower layers has not been found, and a new route of these nets
-needs the route stage again, so the item is listed in signoff/pending.
+density and stayed below 60 ps. The route stage's global route already
+puts the leaves on the lower layers (runs/route.rst, section 18), and a
+new route of these nets needs the route stage again, so the item is
+listed in signoff/pending.
 
 The IR drop on VDD rose from 0.70% to 1.17%, at a port buffer on the west
 edge (wire26439 at 2.754, 244.89 um), within the limit of 3%.

@@ -23,15 +23,15 @@ staging macros.
 
 Each figure names the run that produced it; runs/README.md has the table of
 runs. **The design is not signed off.** Release 1.0 (doc/release_notes.rst)
-is the final database of the current flow: the route stage of `dens-03`
+is built from the final database of the current flow: the route stage of `dens-03`
 (target density 0.50, pin access ahead of the global route, detailed
 router stopped after two passes), the ECO stage's threshold swaps
 (`eco-11`) and the finish stage. Its `make signoff` from a clean checkout
 (`signoff-04`, runs/signoff.rst, section 7) ended in SIGNOFF FAIL with 23
 checks passing. Setup and hold are met at every corner in both modes.
 Routing, DRC and LVS hold the markers that the two passes left (3,580
-in the router's count), mostly at cell pins on M2 and M3, 9 pins are over the slew limit at SS,
-and 238 clock pins of the zone pipeline's write-back buffer are over the
+in the router's count), mostly at cell pins on M2 and M3, 9 pins are over
+the slew limit at SS, and 238 clock pins of the zone pipeline's write-back buffer are over the
 60 ps clock slew limit at TT, because their leaf nets run on M2 to M4.
 Each open item is listed in signoff/pending with its figure and cause.
 
@@ -177,8 +177,10 @@ threads beside a detailed route (`ci-02`, at 8c2c639), 3,222 s (54 min)
 with 3 threads beside a 12-thread detailed route (`ci-03`, at f600ac8),
 3,064 s (51 min) with 4 threads beside a sign-off run (`ci-04`, at
 dbd704e), 2,825 s (47 min) with 3 threads beside a 12-thread detailed
-route (`ci-05`, at 4aa8cdd) and 3,679 s (61 min) with 4 threads beside
-signoff-04 and the hand-off runs (`ci-06`, at 76f3fdf), against 4,107 s for
+route (`ci-05`, at 4aa8cdd), 3,679 s (61 min) with 4 threads beside
+signoff-04 and the hand-off runs (`ci-06`, at 76f3fdf) and 3,037 s (51 min)
+with 4 threads beside the release's sign-off run (`ci-07`, at 10b64a3),
+against 4,107 s for
 the earlier serial order measured part by part at 6 threads. Placement is most
 of it (1,851 s, of which timing-driven global placement 1,507 s, which uses
 little more than one core), and the placed-database checks take about 600
