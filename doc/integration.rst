@@ -203,8 +203,9 @@ mW per 256x64 or 64x256, and 1.5 mW per 128x64.
 ===============================
 
 The block uses every metal layer over its whole outline. Signals route on
-M2 to M7 and the clock trees on M5 to M7. M8 and M9 carry the power grid
-only. The parent must therefore route no signal across the outline on any
+M2 to M7. The clock trees' upper nets run mostly on M5 to M7, and their
+leaf nets 90% on M2 to M4 in the release database. M8 and M9 carry the
+power grid only. The parent must therefore route no signal across the outline on any
 layer. The abstract obstructs the block's shapes on M1 to M7 and gives the
 grid on M5 to M9 as shapes of the supply pins.
 

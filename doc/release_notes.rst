@@ -14,7 +14,10 @@ of the Design Specification at full size (``WALKERS`` = 10, 99,901
 synthesized cells, 18 SRAM macros) on ASAP7 with the restricted
 libraries. **The release is not signed off.** Its sign-off run,
 signoff-04, ended in SIGNOFF FAIL with 23 checks passing, and the items
-that it left open are listed in Section 4 and in signoff/pending.
+that it left open are listed in Section 4 and in signoff/pending. The
+release bars (``signoff run --release``, release-01) on the same database
+failed the same five checks, since nothing may be open at a release, and
+passed the other 24, the record check among them.
 
 The released database is the final database of the flow at the release
 commit. Its route stage comes from dens-03 (runs/route.rst, sections 15

@@ -564,7 +564,9 @@ is then under 1 mV.
 ===========
 
 The core_clk tree is built from the die centre with clock wires on M5 and
-above. The SRAM clock pins are hung on the register tree and planned to
+above. The global router does not hold the leaf nets to that range, so
+the leaf nets of the release run mostly on M2 to M4 (run leaf-01), an
+open item of the clock slew at TT. The SRAM clock pins are hung on the register tree and planned to
 arrive 30 to 40 ps before the register sinks, because their inputs need
 50 ps of hold at every corner and the paths into the SRAMs have the setup
 slack to pay for the early clock. Every clock gate is an ICG with its test

@@ -350,3 +350,22 @@ instances, scan-sim traced and shifted all 16 chains (chain 5 the
 longest at 1,769 flops), xcheck found no unknown control output after
 reset (cmd_ready rises at core_clk edge 259), check-outline and
 check-floorplan passed, and each of their tests failed on its bad case.
+
+8. Release bars (release-01)
+============================
+
+release-01 is ``signoff run signoff/append_reorder.toml --release -j 11``
+with its own output folder, in a clean clone of 10b64a3 whose build folder
+links the cache, on the database of signoff-04. It took 7,232 s.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2553 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL append_reorder (not signed off): 24 passed; failed: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the release bars a pending row does not excuse a failing item, so
+the four open checks of signoff-04 count as failed beside clocks. Their
+items and figures equal signoff-04's. The record check compared the run
+with the figures that signoff-04 had written to runs/signoff.csv and
+found all 20 within 2%.

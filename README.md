@@ -84,7 +84,11 @@ of them and took 7,522 s (2 h 05 min), nearly all of it in the sign-off
 command's routing check. A `make signoff` from an empty build folder has
 not been run at the release. Its stages take about 5 h 30 min (route
 stage about 3 h 50 min), estimated from the stage times of dens-02 and
-dens-03, and the sign-off command about 2 h more. @@RELEASE@@ The release
+dens-03, and the sign-off command about 2 h more. The release bars
+(`signoff run --release`, `release-01` at 10b64a3, 7,232 s) on the same
+database gave SIGNOFF FAIL with 24 checks passing, the record check
+among them, and routing, DRC, LVS, clocks and electrical failing, since
+nothing may be open at a release. The release
 notes (doc/release_notes.rst) list the contents, figures, open items and
 known limits, and every hand-off view is built into build/handoff by
 `make handoff`.
