@@ -104,13 +104,15 @@ widened check passes at all 126 positions, and fails on an RTL copy whose
 =====================
 
 The host front end accepts read requests with a programmable ready and
-answers each read after a programmable round trip, at most one beat a
-cycle. Beats of different reads are interleaved at random or returned in
-request order, and a read at a chosen address can be answered a given number
-of cycles late. Data beats carry a fixed hash of their host address, so no
-data is stored. Descriptor fetches return the SGL segments that the test
-wrote into the host memory. Memory that was never written reads as a type 1
-descriptor. The front end drops every read when ``core_rst_n`` is asserted.
+answers each read after a programmable round trip, at most one beat a cycle.
+Beats of different reads are interleaved at random or returned in request
+order, and a read at a chosen address can be answered a given number of
+cycles late. The reads still waiting out such a delay can be answered
+together, one round trip later. Data beats carry a fixed hash of their host
+address, so no data is stored. Descriptor fetches return the SGL segments
+that the test wrote into the host memory. Memory that was never written
+reads as a type 1 descriptor. The front end drops every read when
+``core_rst_n`` is asserted.
 
 The translation service runs in ``trans_clk``. It translates a page by an
 XOR with a fixed mask, so that every host page has its own data. Each page
@@ -188,6 +190,10 @@ assign host reads to appends by the address of their data.
   translation, and none of its data can leave. Its reads therefore still hold
   their slots when the first head read is issued. Until then the reads of
   such appends must number exactly 8, the 64 slots less the reserve of 56.
+  Before the rounds, the heads run grants reads to appends that become next
+  in a cycle near the grant, one of them in the cycle after it. Such a read
+  still counts against the share of 8 until its slot is freed, so a share
+  lost there shows in every round.
 - In the directed run, the reads of one append are numbered in issue order,
   and the first beat of each is noted on ``din_tag``. A lane takes a read only
   after its first beat has arrived and every earlier read of the append has
@@ -249,8 +255,15 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      3000 cycles, type 1 SGLs except every second append from the
                      97th on, so nearly all 128 tags are in use at once and most
                      appends wait to become head
-   heads             three rounds of 16 appends over 4 zones whose head appends      none
-                     translate in 300 trans cycles and the rest in 2 to 4; in two
+   heads             five hand-over trials with slots 0 to 24 held by reads that are none
+                     answered at the end, each with two appends to a fresh zone; the
+                     first ends its walk at an SGL error in its fetched segment
+                     after a fetch delay of 3 to 7 cycles, and the first read of the
+                     second takes slot 25, so that the first walk ends around that
+                     grant; each trial starts at a multiple of 250 core cycles,
+                     where both clocks repeat their phase; then three rounds of 16
+                     appends over 4 zones whose head appends translate in 300 trans
+                     cycles and the rest in 2 to 4; in two
                      rounds every fourth append is a head, in the third the zones
                      alternate; each round must finish within twice the slow latency
                      plus its beats plus 3000 cycles, and the other appends must
@@ -354,6 +367,13 @@ because the interface allows no such response, so the block's handling of
 IDs from ``WALKERS`` to 31 is not exercised. The share of data slots held by
 appends that are neither head nor next in their zone is checked only in the
 rounds of the heads run (Section 4).
+
+The round-time bound of the heads run holds for its default draw, and fails
+in round 1 with seeds 2, 3 and 6 by 20 to 1,298 cycles, so the bound is not
+a rate that holds for every draw. The clock gate of one tag's progress
+registers in a release lane loads them half a cycle early when its clock is
+inverted, and no port shows it, because no state of the lane reads those
+registers in the cycle after a load.
 
 9. Gate-level simulations
 =========================

@@ -285,3 +285,123 @@ grows with the square of the walker count (183,723 and 292,232 cycles with
 the limit lifted). The limit now grows with the walkers above 10, and the
 run was seen to fail on a copy of the RTL whose walkers above 9 missed the
 reissue after a translation reset.
+
+6. Mutant survivors 6, 14 and 93
+================================
+
+The sign-off command's mutant check left survivors 6 and 14 in the first
+draw and 93 in the control draw (section 1). Each was rebuilt on a copy of
+the RTL with exactly that change, and the bench as committed passed all
+twelve runs on every copy. The copies are listed below.
+
+.. table:: Copies of the RTL with one survivor each
+
+   ======== ==================================================== ==========================
+   Survivor Change in the copy                                   Result with the new bench
+   ======== ==================================================== ==========================
+   6        ``core_rst_seen & outstanding[id]`` replaced by 1    12 of 12 pass, unreachable
+            for ID 12 in the stale bit of translation_bridge     at WALKERS = 10
+   14       clock inverted at the clock gate that loads the      12 of 12 pass, no port
+            progress registers of tag index 7 in release lane 0  changes
+            (append tag 28)
+   93       ``grant_data`` replaced by 1 in the head mark of     heads fails, 11 others
+            data slot 25 in read_issue                           pass
+   ======== ==================================================== ==========================
+
+Survivor 93 writes the head bit of slot 25 again in the cycle after its
+grant, with the reserve state that the granted walker has in that cycle.
+When the append becomes next in exactly that cycle, the slot is freed as a
+reserve user's slot although it was counted as another append's slot at
+the grant, so the share of other appends loses one of its 8 slots until
+the next core reset. A copy of the RTL that printed every such grant found
+six in the twelve runs (slots 5, 11, 14, 24, 26 and 43) and none in slot 25.
+
+The heads run now begins with a hand-over part. Three appends take slots 0
+to 24 with reads that the host answers only at the end of the part. Five
+trials follow, each with two appends to a fresh zone. The first ends its
+walk at an SGL error in its fetched segment, and the second reads one
+block, its first read in slot 25. The fetch delay runs from 3 to 7 cycles
+with an 8-cycle round trip, which moves the end of the first walk over five
+cycles around the first grant of the second append. Every trial starts at a
+multiple of 250 core cycles, where both clocks return to the same phase, so
+the trials do not move with the traffic before them. On the printing copy
+the trial with a delay of 5 cycles granted slot 25 in the cycle before its
+append became next, and the other four did not. The part draws its packets
+from its own random sequence, and the three rounds that follow check the
+share as before. On the copy with survivor 93 every round found 7 reads:
+
+.. code-block:: text
+
+   ERROR 8962.884 ns cycle 7621: heads round 0: 7 reads of other appends before the first head read, expected 8
+   ERROR 16136.484 ns cycle 13721: heads round 1: 7 reads of other appends before the first head read, expected 8
+   ERROR 21600.180 ns cycle 18367: heads round 2: 7 reads of other appends before the first head read, expected 8
+   BENCH FAIL with 3 errors
+
+Survivor 14 cannot be caught, because no port changes. The enable of the
+inverted clock gate (an accept of the tag or a commit of the tag in hand)
+and the data of its registers come only from core_clk flip-flops, so both
+hold through the cycle. With the clock inverted, the registers load the
+same value at the falling edge instead of the next rising edge, and a
+register that samples them sees the new value one cycle early, only in the
+cycle after a load. The two candidate bits of the tag are registered from
+them, but in the cycle in which they differ the lane is either idle after
+committing that tag, where the tag in hand is masked from the pick, or in
+the lookup state, which makes no pick. After an accept the tag's head bit
+is still clear, because a head set follows the accept by at least three
+cycles and the head of the previous append of the tag was cleared at its
+last beat, so both bits load zero as on the RTL. The lookup address and the
+lane's record take the tag's values only in the lookup and wait states, and
+no load happens there: a commit is made in the held and commit states, and
+a tag cannot be accepted while the lane looks it up. On the copy with this
+change, the port trace of all twelve runs (``+trace_from=0``) was the same
+as on the RTL with the bench as committed, and so was that of the new heads
+run. A second copy
+that also kept the registers on the true clock counted 77 loads, 8 cycles
+with a different entry-ready bit and one with a different poison-ready
+bit, all in cycles in which the lane did not use them.
+
+Survivor 6 sets the stale bit of translation ID 12 in every cycle in which
+no response for ID 12 is taken, so such a response would be dropped at the
+bridge. Nothing else reads the bit. With WALKERS = 10 the requests carry IDs
+0 to 9 only, because the ID is the index of the single walker that the push
+arbiter grants, and the service answers only the IDs it was asked for
+(Interface Specification, section 6). The change therefore has no effect on
+a run, and a response for an ID that was never requested lies outside the
+interface. A copy with WALKERS = 16 and the same change failed the errors
+run with ``+walkers=16``, where walker 12 exists:
+
+.. code-block:: text
+
+   ERROR 16643.340 ns cycle 14152: watchdog: no transfer for 6000 cycles with 4 appends in flight, 0 completions and 0 packets waiting
+   BENCH FAIL watchdog
+
+With the new bench, ``make bench`` on the RTL printed:
+
+.. code-block:: text
+
+   +test=workload: BENCH PASS FIGURE throughput_pct 99.99
+   +test=directed: BENCH PASS FIGURE latency_cycles 6 FIGURE wp_update_cycles 1
+   +test=errors: BENCH PASS
+   +test=config: BENCH PASS
+   +test=backpressure: BENCH PASS
+   +test=heads: BENCH PASS
+   +test=core_reset: BENCH PASS
+   +test=trans_reset: BENCH PASS
+   +test=resets_together: BENCH PASS
+   +test=random +seed=1: BENCH PASS FIGURE miss_throughput_pct 66.27
+   +test=random +seed=2: BENCH PASS
+   +test=random +seed=3: BENCH PASS
+
+The figures are unchanged. The heads run grew from 88,405 to 91,216 cycles
+and the twelve runs from 534,066 to 536,877 cycles. At low load the twelve
+runs took 21.2 s before the change. After it they took 27.1 and 28.2 s on a
+loaded machine, where the bench as committed took 26.4 and 30.3 s in the
+same minutes, so the added 2,811 cycles (about 0.1 s) are within the noise.
+The heads and errors runs also passed on copies with WALKERS = 16 and 24.
+
+The heads run bounds the time of each round, and that bound depends on the
+random draw. On the RTL, with the bench as committed, ``+test=heads`` fails
+it in round 1 with ``+seed=2``, ``3`` and ``6`` (7,115, 8,646 and 7,240
+cycles against 7,092, 7,348 and 7,220) and passes with seeds 1, 4 and 5.
+The runs of the bench do not set a seed for the heads run. The sign-off
+mutant check was not run on the new bench.

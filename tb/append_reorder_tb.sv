@@ -198,6 +198,9 @@ module append_reorder_tb;
   bit          share_head_read   = 1'b0;
   int          share_other_reads = 0;
 
+  bit [51:0]   handover_page     = '0;
+  int          handover_slot     = -1;
+
   prng         noise             = new(64'h434F_5245);
   string       test_name         = "directed";
   int          seed              = 1;
@@ -238,6 +241,9 @@ module append_reorder_tb;
     int        limit;
     vaddr = virt_addr(request[63:0]);
     page  = vaddr[63:12];
+
+    if (handover_slot < 0 && page == handover_page)
+      handover_slot = int'(request[95:88]);
 
     if (share_on) begin
       if (share_head_page.exists(page)) begin
@@ -1481,10 +1487,80 @@ module append_reorder_tb;
     mem.slow_page.delete(52'(held_addr >> 12));
   endtask
 
+  // A read granted to an append that is neither head nor next, in the cycle
+  // before the append becomes next, still counts against the share of other
+  // appends until its slot is freed. The 25 held reads fill slots 0 to 24, so
+  // the first read of each zone's second append takes slot 25. The first
+  // append's walk ends at an SGL error in its fetched segment, and the fetch
+  // delay moves that end over five cycles around the second append's first
+  // grant. The clocks repeat their phase every 250 core cycles, and each trial
+  // starts on that period so that only the delay changes. The rounds of
+  // test_heads then check the share.
+  task automatic next_handover();
+    bit [63:0]  base;
+    bit [63:0]  seg;
+    bit [127:0] list[$];
+    prng        saved_rng;
+    int         zone;
+    longint     start;
+
+    saved_rng         = rng;
+    rng               = new(64'd25);
+    traffic_defaults();
+    u_host.round_trip = 8;
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    u_xlat.jitter     = 0;
+    u_xlat.reorder    = 1'b0;
+
+    // 25 held reads
+    start = u_host.reads_accepted;
+    for (int i = 0; i < 3; i++) begin
+      base = random_addr(12, 8192);
+      for (int r = 0; r <= 8; r++)
+        u_host.read_delay[phys_addr(base + 64'(r * 512) + ((i == 2 && r == 0) ? 64'h20 : 64'h0))] = 1000000;
+      push_raw(80 + i, 1, 2'd0, base + ((i == 2) ? 64'h20 : 64'h0), 24'h1000);
+    end
+    while (u_host.reads_accepted < start + 25 && core_cycle - last_progress < 4000)
+      @(posedge core_clk);
+    if (u_host.reads_accepted < start + 25)
+      fail($sformatf("hand-over: %0d of the 25 held reads issued", u_host.reads_accepted - start));
+
+    // Trials
+    for (int delay = 3; delay <= 7; delay++) begin
+      zone = 81 + delay;
+      seg  = random_addr(5, 64);
+      list.delete();
+      list.push_back(descriptor(4'h1, random_addr(5, 8192), 32'h1000, 28'h0));
+      put_segment(seg, list);
+      u_host.read_delay[seg] = delay;
+      base = random_addr(12, 8192);
+      handover_page = 52'(base >> 12);
+      handover_slot = -1;
+      while (core_cycle % 250 != 0)
+        @(posedge core_clk);
+      push_raw(zone, 1, 2'd3, seg, 24'h10);
+      push_raw(zone, 1, 2'd0, base, 24'h1000);
+      start = core_cycle;
+      while ((cmd_q.size() != 0 || cmd_valid || model.zone_in_flight(zone) != 0) && core_cycle - start < 4000)
+        @(posedge core_clk);
+      if (model.zone_in_flight(zone) != 0)
+        fail($sformatf("hand-over: zone %0d not done after 4000 cycles", zone));
+      $display("hand-over delay %0d: first read of the second append in slot %0d", delay, handover_slot);
+    end
+
+    u_host.end_delays();
+    drain();
+    u_host.read_delay.delete();
+    rng = saved_rng;
+  endtask
+
   task automatic test_heads();
     longint start;
     longint total;
     int     slow;
+
+    next_handover();
 
     traffic_defaults();
     u_xlat.latency = 2;

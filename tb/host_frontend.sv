@@ -68,6 +68,13 @@ module host_frontend (
     return reads.size();
   endfunction
 
+  // Answers every delayed read after the round trip from now
+  function automatic void end_delays();
+    foreach (reads[i])
+      if (reads[i].due > cycle + round_trip)
+        reads[i].due = cycle + round_trip;
+  endfunction
+
   // ===========================================================================
   // Request checks
   // ===========================================================================
