@@ -403,5 +403,22 @@ The heads run bounds the time of each round, and that bound depends on the
 random draw. On the RTL, with the bench as committed, ``+test=heads`` fails
 it in round 1 with ``+seed=2``, ``3`` and ``6`` (7,115, 8,646 and 7,240
 cycles against 7,092, 7,348 and 7,220) and passes with seeds 1, 4 and 5.
-The runs of the bench do not set a seed for the heads run. The sign-off
-mutant check was not run on the new bench.
+The runs of the bench do not set a seed for the heads run.
+
+bench-07 ran the sign-off command's bench, coverage and mutant checks on
+the new bench (``--only lock,design,bench,coverage,mutants -j 3`` in a
+clean clone of 564ee1f, beside a detailed route):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 198 s
+   PASS  coverage     3 of 3 items passed, 202 s
+   PASS  mutants      2 of 2 items passed, 800 s
+         note: survivor 6 (all): rtl/translation_bridge.sv:121: 'core_rst_seen & outstanding[id]' stuck at 1, in the logic of u_xlat.stale
+         note: survivor 14 (all): rtl/clock_gate.sv:13: u_release.g_lane[0].u_lane.g_tag[0].u_error_gate.clk inverted at pin CLK of u_release.g_lane[0].u_lane.g_tag[7].u_progress_gate.u_icg
+
+The control draw caught 20 of 20 (one proved equivalent), against 19 of
+20 before, and the first draw 28 of 30 with survivors 6 and 14 as above.
+Lines and branches stayed at 98.3% and 97.6%. The bench noted that its
+runs took 41 s in all, against its guide of 40 s, on a machine whose 12
+other cores ran the router.

@@ -76,6 +76,7 @@ area from the flow's report.
 | ci-07 | 10b64a3 (clean clone, CI_THREADS=4, beside the release run) | `.ci/run`: every part passed in 3,037 s | 10 | 99,901 | | | | | | | README |
 | leaf-01 | 10b64a3 (main build folder, dens-03's database after the route stage's repair) | global route again with `-resistance_aware`: leaf clock nets' guide length on M5 to M7 from 7% to 53%, no overflow, 1,614,376 um; worst leaf clock pin 330.8 to 52.9 ps, SS setup -22.6 to -8.8 ps and hold -30.0 ps SS, -20.6 ps FF on estimated parasitics before any repair; repair and detailed route not run | 10 | 99,919 | -0.0088 (GR parasitics, no repair) | -0.039 | -0.0300 (GR parasitics, no repair) | 0 | | | route.rst |
 | release-01 | 10b64a3 (clean clone, build folder linked to the cache) | `signoff run --release` on the release database (dens-03 with eco-11): SIGNOFF FAIL, 24 checks pass (record within 2% of signoff-04); routing, DRC, LVS, clocks and electrical fail, since nothing may be open at a release; 7,232 s | 10 | 99,901 | +0.0025 | 0 | +0.0022 | | 29 of 32 routing rule items, 10 DRC rule classes, 99 LVS shorts | 18,859 (sign-off) | signoff.rst |
+| bench-07 | 564ee1f (clean clone, -j 3 beside the route stage of ra-01) | bench, coverage and mutants with the heads run's hand-over part: control draw 20 of 20, first draw 28 of 30 (survivors 6 and 14 with their reasons) | 10 | 99,901 | | | | | | | bench.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
