@@ -119,8 +119,14 @@ foreach {layer adjustment} $layer_adjustment {
 # Pin access ahead of the global route, as in the kit's stock flow, so that
 # the global router reaches each pin where the detailed router can
 pin_access
+
+# The clock layer range binds only the tree's upper levels. Without
+# -resistance_aware the leaf nets got 7% of their length on M5 to M7, and
+# a 170 um leaf on M2 to M4 gave 258.8 ps at a register's clock pin
+# (leaf-01). The router sets the option at every call, so the incremental
+# route below repeats it.
 global_route -congestion_iterations $congestion_iterations \
-    -congestion_report_file $build_dir/7_congestion.rpt -verbose
+    -congestion_report_file $build_dir/7_congestion.rpt -verbose -resistance_aware
 
 estimate_parasitics -global_routing
 report_stage "global route"
@@ -188,7 +194,7 @@ puts "route: $resized resized cells free to move"
 global_route -start_incremental
 detailed_placement -max_displacement $route_repair_displacement_um
 check_placement -verbose
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
