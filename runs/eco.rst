@@ -362,3 +362,55 @@ the report rests on a complete update.
 
 eco-11 is that stage (the commit after 76f3fdf) in the main build folder
 on dens-03's routed database, followed by the finish stage and the GDS.
+
+11. ECO and finish on ra-01 (eco-12)
+====================================
+
+eco-12 is the ECO stage of f504999 in the main build folder on ra-01's
+routed database and SPEF at 8 threads (278 s), followed by the finish
+stage (360 s) and the GDS. The flow's report read:
+
+.. code-block:: text
+
+   === routed, extracted
+   SS setup: worst slack -10.5 ps, total negative slack -24.4 ps
+   SS hold: worst slack -0.8 ps
+   FF hold: worst slack -2.5 ps
+   eco: 32 min endpoints below 2 ps, 37 swaps kept, 0 undone
+   eco: 5 max endpoints below 2 ps, 77 swaps kept, 0 undone
+   eco: 5 drivers of slew misses, 10 pins still over
+   eco: 1 drivers swapped for slew
+   eco: 115 threshold swaps in all
+   === after the ECO
+   SS setup: worst slack 9.7 ps, total negative slack 0.0 ps
+   SS hold: worst slack 16.7 ps
+   FF hold: worst slack -3.1 ps
+
+Setup gained 7.2 ps on eco-11 and SS hold 16.7 ps, but hold at FF is
+missed at the data-in port. The worst endpoints are the registers of
+``descriptor_data`` behind ``din_data``, from -3.06 ps at bit 132 to
+-1.35 ps at bit 155 among the twelve worst. Each path already runs
+through four BUFx2 of the R flavour and the R input buffer, the slowest
+flavour that the restricted libraries keep, so no threshold swap can slow
+it. The capture register's clock arrives 56 ps after the mean arrival
+that the port budget is counted from (303.5 against 247.2 ps at FF), and
+the hold buffers of the route stage's repair were sized on global-route
+parasitics:
+
+.. code-block:: text
+
+                 247.2  247.2   clock network delay (propagated)
+   0.7    6.6    0.6  247.9 v din_data[132] (in)
+   0.5    4.6   11.8  259.7 v hold25381/Y (BUFx2_ASAP7_75t_R)
+   2.2    8.5   17.3  299.5 v input294/Y (BUFx4_ASAP7_75t_R)
+   2.3    9.5   15.5  314.9 v hold20981/Y (BUFx2_ASAP7_75t_R)
+                 303.5  303.5   clock network delay (propagated)
+                        311.5 ^ descriptor_data[132]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                        -3.1   slack (VIOLATED)
+
+The ECO swapped that register from L to R for hold. On eco-11 the
+sign-off command's extraction read FF hold 2.3 ps better than the flow's
+(+2.2 against -0.1 ps), so the sign-off figure of these paths may lie on
+either side of zero. The fix that stands out is a margin for the data-in
+port's hold in the route stage's repair, as the scan inputs already have,
+which needs a route stage.

@@ -12,12 +12,14 @@ macros.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture shows the signal wires of run `dens-03` with `eco-11` in the final database
-(M2 light blue, M3 green, M4 ochre, M5 red, M6 violet, M7 black; power straps
-hidden), drawn by scripts/layout_image.py from the finish stage's DEF, as
-`make image IMAGE_STAGE=8_final` does. The macro rows lie along the north
-and south edges with the logic band between them, and M6 runs over the
-staging macros.
+The picture shows the signal wires of the final database that the flow
+builds since f504999, from run `ra-01` with `eco-12` (M2 light blue, M3
+green, M4 ochre, M5 red, M6 violet, M7 black; power straps hidden), drawn
+by scripts/layout_image.py from the finish stage's DEF, as `make image
+IMAGE_STAGE=8_final` does. The macro rows lie along the north and south
+edges with the logic band between them, M6 runs over the staging macros,
+and the resistance-aware global route puts long nets on M7.
+runs/layout_release.png shows the release 1.0 database in the same way.
 
 ## Targets and results
 
@@ -35,6 +37,16 @@ the slew limit at SS, and 238 clock pins of the zone pipeline's write-back buffe
 60 ps clock slew limit at TT, because their leaf nets run on M2 to M4.
 Each open item is listed in signoff/pending with its figure and cause.
 
+Since f504999 the route stage's global routes are resistance-aware. Its
+first run (`ra-01`, runs/route.rst, section 19) with the ECO stage
+(`eco-12`, runs/eco.rst, section 11) left 11 clock pins over 60 ps at TT
+(worst 111.4 ps) on the flow's own extraction, where the same extraction
+gave signoff-04's 258.8 ps on dens-03, and SS setup +9.7 ps, but missed
+hold at FF by 3.1 ps at the data-in port. Its sign-off run (`signoff-05`,
+`make signoff` in a clean clone of f504999) had not ended when this was
+written, so the table below still gives signoff-04's figures, with the
+flow's figures of ra-01 beside them.
+
 The detailed router's first pass leaves about 37,000 markers, and every
 later pass takes one to two hours. A route started on a routed database
 starts again from the first pass (`resume-01`, runs/route.rst, section
@@ -48,8 +60,8 @@ second pass and met hold, and is the flow since 76f3fdf.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0025 ns at SS in both modes (TT +0.194 ns, FF +0.277 ns) | `signoff-04` at bd16ef6 |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0043 ns SS, +0.0078 ns TT, +0.0022 ns FF, both modes | `signoff-04` at bd16ef6 |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0025 ns at SS in both modes (TT +0.194 ns, FF +0.277 ns); ra-01 with eco-12 on the flow's extraction: +0.0097 ns SS | `signoff-04` at bd16ef6, `ra-01`, `eco-12` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0043 ns SS, +0.0078 ns TT, +0.0022 ns FF, both modes; ra-01 with eco-12 on the flow's extraction: -0.0031 ns FF at the data-in port, open | `signoff-04` at bd16ef6, `ra-01`, `eco-12` |
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-04` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-04` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-04` |
@@ -57,8 +69,8 @@ second pass and met hold, and is the flow since 76f3fdf.
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-04` |
 | SLVT share of instances | <= 35% | 8.3% synthesized, 3.4% placed, 3.4% tree, 3.5% routed and after the ECO, 3.4% final with fillers | `signoff-04` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 52.6% with the current RTL | `place-03`, `signoff-04` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, no net above M7; 3,580 router markers after two passes, 29 of 32 rule items fail in the routing check, 99 shorts in LVS, ten DRC classes beyond a stock block's; open | `dens-03`, `signoff-04` |
-| Clock-pin slew (sign-off command, TT) | at most 60 ps | 258.8 ps worst, 238 of 26,830 pins over (leaf nets on M2 to M4); open | `signoff-04` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, no net above M7; 3,580 router markers after two passes, 29 of 32 rule items fail in the routing check, 99 shorts in LVS, ten DRC classes beyond a stock block's; open; ra-01: 3,843 router markers | `dens-03`, `signoff-04`, `ra-01`, `eco-12` |
+| Clock-pin slew (sign-off command, TT) | at most 60 ps | 258.8 ps worst, 238 of 26,830 pins over (leaf nets on M2 to M4); open; ra-01 with eco-12 on the flow's extraction: 111.4 ps worst, 11 pins over | `signoff-04`, `ra-01`, `eco-12` |
 | Static IR drop per rail | <= 3% | 1.17% VDD, 0.70% VSS (SRAM power at the specification's estimates) | `signoff-04` |
 
 ## Hand-off
@@ -72,7 +84,8 @@ slack than flat timing at the ports, up to 42.6 ps at an input and
 84.0 ps at an output for hold at SS, because a model has one
 clock-to-output arc for early and late paths. The integration notes give
 these by corner. The views carry the open items of the database that they
-come from.
+come from. Since f504999, `make handoff` builds them from ra-01's final
+database instead.
 
 ## Release 1.0
 

@@ -77,6 +77,8 @@ area from the flow's report.
 | leaf-01 | 10b64a3 (main build folder, dens-03's database after the route stage's repair) | global route again with `-resistance_aware`: leaf clock nets' guide length on M5 to M7 from 7% to 53%, no overflow, 1,614,376 um; worst leaf clock pin 330.8 to 52.9 ps, SS setup -22.6 to -8.8 ps and hold -30.0 ps SS, -20.6 ps FF on estimated parasitics before any repair; repair and detailed route not run | 10 | 99,919 | -0.0088 (GR parasitics, no repair) | -0.039 | -0.0300 (GR parasitics, no repair) | 0 | | | route.rst |
 | release-01 | 10b64a3 (clean clone, build folder linked to the cache) | `signoff run --release` on the release database (dens-03 with eco-11): SIGNOFF FAIL, 24 checks pass (record within 2% of signoff-04); routing, DRC, LVS, clocks and electrical fail, since nothing may be open at a release; 7,232 s | 10 | 99,901 | +0.0025 | 0 | +0.0022 | | 29 of 32 routing rule items, 10 DRC rule classes, 99 LVS shorts | 18,859 (sign-off) | signoff.rst |
 | bench-07 | 564ee1f (clean clone, -j 3 beside the route stage of ra-01) | bench, coverage and mutants with the heads run's hand-over part: control draw 20 of 20, first draw 28 of 30 (survivors 6 and 14 with their reasons) | 10 | 99,901 | | | | | | | bench.rst |
+| ra-01 | f504999 (main build folder, dens-02's grt database) | route stage with the resistance-aware global route: 606 hold buffers in its repair, first pass 37,113 markers in 1 h 15 min, second pass 3,843 in 2 h 08 min, 4 h 16 min in all, 47.5 GB peak with swap; leaf clock wire on M2 to M4 from 90% to 26% | 10 | 99,919 | +0.0019 (GR parasitics) | 0 | +0.0074 FF (GR parasitics, flow margins) | 0 | 3,843 router markers | | route.rst |
+| eco-12 | f504999 (main build folder, ra-01's databases) | ECO stage, finish stage and GDS on ra-01: 115 threshold swaps, 10 slew pins still over at SS; 11 clock pins over 60 ps at TT (worst 111.4 ps) on the flow's extraction, against 238 (258.8 ps) on eco-11; hold missed at FF at the data-in port | 10 | 99,919 | +0.0097 (extracted, flow report) | 0 | -0.0031 FF (extracted, flow report) | | 3,843 router markers | 38,335 | eco.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
