@@ -386,16 +386,13 @@ stage (360 s) and the GDS. The flow's report read:
    SS hold: worst slack 16.7 ps
    FF hold: worst slack -3.1 ps
 
-Setup gained 7.2 ps on eco-11 and SS hold 16.7 ps, but hold at FF is
-missed at the data-in port. The worst endpoints are the registers of
-``descriptor_data`` behind ``din_data``, from -3.06 ps at bit 132 to
--1.35 ps at bit 155 among the twelve worst. Each path already runs
-through four BUFx2 of the R flavour and the R input buffer, the slowest
-flavour that the restricted libraries keep, so no threshold swap can slow
-it. The capture register's clock arrives 56 ps after the mean arrival
-that the port budget is counted from (303.5 against 247.2 ps at FF), and
-the hold buffers of the route stage's repair were sized on global-route
-parasitics:
+Setup gained 7.2 ps on eco-11 and SS hold 16.7 ps, and the stage's
+report read a hold miss at FF at the data-in port. The worst endpoints are
+the registers of ``descriptor_data`` behind ``din_data``, from -3.06 ps at
+bit 132 to -1.35 ps at bit 155 among the twelve worst. Each path already
+runs through four BUFx2 of the R flavour and the R input buffer, the
+slowest flavour that the restricted libraries keep, so no threshold swap
+can slow it:
 
 .. code-block:: text
 
@@ -408,9 +405,21 @@ parasitics:
                         311.5 ^ descriptor_data[132]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
                         -3.1   slack (VIOLATED)
 
-The ECO swapped that register from L to R for hold. On eco-11 the
-sign-off command's extraction read FF hold 2.3 ps better than the flow's
-(+2.2 against -0.1 ps), so the sign-off figure of these paths may lie on
-either side of zero. The fix that stands out is a margin for the data-in
-port's hold in the route stage's repair, as the scan inputs already have,
-which needs a route stage.
+The hand-off read-back of the final database (``make handoff-check``,
+which reads the extracted SPEF before the mode file, as sign-off does)
+gave the same worst setup but a different hold at the inputs:
+
+.. code-block:: text
+
+   handoff_check: timing: SS setup worst             9.65         9.65       0.000
+   handoff_check: timing: FF hold worst              2.42         2.42       0.000
+   handoff_check: timing: FF hold inputs            12.34        12.34       0.000
+
+The worst input hold differs by 15.4 ps between the two readings (-3.06
+against +12.34 ps). The port budgets count from the mean clock arrival,
+whose reference register the mode file picks when it is read. The ECO
+stage reads the mode file before the SPEF, so it picks that register on
+unannotated wires, which is the likely cause. It was not confirmed by
+reading the mode file again in the ECO's session. If it holds, the stage's
+input hold figures are pessimistic, and the fix is to read the mode file
+again after the parasitics in the ECO and route stages.

@@ -41,8 +41,11 @@ Since f504999 the route stage's global routes are resistance-aware. Its
 first run (`ra-01`, runs/route.rst, section 19) with the ECO stage
 (`eco-12`, runs/eco.rst, section 11) left 11 clock pins over 60 ps at TT
 (worst 111.4 ps) on the flow's own extraction, where the same extraction
-gave signoff-04's 258.8 ps on dens-03, and SS setup +9.7 ps, but missed
-hold at FF by 3.1 ps at the data-in port. Its sign-off run (`signoff-05`,
+gave signoff-04's 258.8 ps on dens-03, and SS setup +9.7 ps. The ECO
+stage's own report read hold at FF -3.1 ps at the data-in port, where the
+hand-off read-back of the same database gave +2.42 ps (runs/eco.rst,
+section 11). The checks of signoff-05 that had ended found 96 LVS shorts
+(99 in signoff-04) and seven DRC classes beyond a stock block's (ten). Its sign-off run (`signoff-05`,
 `make signoff` in a clean clone of f504999) had not ended when this was
 written, so the table below still gives signoff-04's figures, with the
 flow's figures of ra-01 beside them.
@@ -61,7 +64,7 @@ second pass and met hold, and is the flow since 76f3fdf.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0025 ns at SS in both modes (TT +0.194 ns, FF +0.277 ns); ra-01 with eco-12 on the flow's extraction: +0.0097 ns SS | `signoff-04` at bd16ef6, `ra-01`, `eco-12` |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0043 ns SS, +0.0078 ns TT, +0.0022 ns FF, both modes; ra-01 with eco-12 on the flow's extraction: -0.0031 ns FF at the data-in port, open | `signoff-04` at bd16ef6, `ra-01`, `eco-12` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0043 ns SS, +0.0078 ns TT, +0.0022 ns FF, both modes; ra-01 with eco-12: -0.0031 ns FF at the data-in port in the ECO stage's report, +0.0024 ns FF in the hand-off read-back | `signoff-04` at bd16ef6, `ra-01`, `eco-12` |
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-04` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-04` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-04` |
@@ -85,7 +88,10 @@ slack than flat timing at the ports, up to 42.6 ps at an input and
 clock-to-output arc for early and late paths. The integration notes give
 these by corner. The views carry the open items of the database that they
 come from. Since f504999, `make handoff` builds them from ra-01's final
-database instead.
+database instead, and on it `make handoff-check` passed every read-back,
+with the database's SS setup of +9.65 ps and FF hold of +2.42 ps
+reproduced exactly, and the SS timing model within 42.3 ps of flat timing
+at an input and 81.6 ps at an output.
 
 ## Release 1.0
 
