@@ -66,7 +66,7 @@ second pass and met hold, and is the flow since 76f3fdf.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0025 ns at SS in both modes (TT +0.194 ns, FF +0.277 ns); ra-01 with eco-12 on the flow's extraction: +0.0097 ns SS | `signoff-04` at bd16ef6, `ra-01`, `eco-12` |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0043 ns SS, +0.0078 ns TT, +0.0022 ns FF, both modes; ra-01 with eco-12: +0.0024 ns FF, +0.0183 ns SS in signoff-05 (the ECO stage's report read -0.0031 ns FF at the data-in port) | `signoff-04` at bd16ef6, `ra-01`, `eco-12` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0043 ns SS, +0.0078 ns TT, +0.0022 ns FF, both modes; ra-01 with eco-12: +0.0024 ns FF, +0.0183 ns SS in signoff-05 (the ECO stage's report read -0.0031 ns FF at the data-in port) | `signoff-04` at bd16ef6, `ra-01`, `eco-12`, `signoff-05` at f504999 (not ended) |
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-04` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-04` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-04` |
