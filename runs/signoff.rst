@@ -369,3 +369,52 @@ the four open checks of signoff-04 count as failed beside clocks. Their
 items and figures equal signoff-04's. The record check compared the run
 with the figures that signoff-04 had written to runs/signoff.csv and
 found all 20 within 2%.
+
+9. Full run on the resistance-aware route (signoff-05)
+======================================================
+
+signoff-05 is ``make signoff THREADS=11 SIGNOFF_FLAGS=--record`` in a
+clean clone of f504999 whose build folder links the cache, on the
+databases of ra-01 and eco-12 (runs/route.rst, section 19, and
+runs/eco.rst, section 11). It took 10,864 s (3 h 01 min), most of it in
+the routing check, and the project's checks passed beside it.
+
+.. code-block:: text
+
+   SIGNOFF OPEN append_reorder (not signed off): 23 passed; open: routing, drc, lvs, clocks, electrical
+   make signoff-checks: every check passed
+   make signoff: every part passed
+
+Setup and hold are met at every corner in both modes (36 of 36 slack
+items). Every failing item stands under a pending row. The machine that
+ran it was replaced before the record was committed, so its report
+folder and the figures that ``--record`` wrote are lost, and
+runs/signoff.csv still holds signoff-04's figures. The figures below were
+copied from the run's output while it ran.
+
+.. table:: Sign-off runs before and after the resistance-aware route
+
+   ================== ========================================== ==========================================
+   Figure             signoff-04 (dens-03, eco-11)               signoff-05 (ra-01, eco-12)
+   ================== ========================================== ==========================================
+   setup, SS          +0.0025 ns                                 +0.0097 ns
+   hold, SS / TT / FF +0.0043 / +0.0078 / +0.0022 ns             +0.0183 / +0.0113 / +0.0024 ns
+   slew, SS           9 pins over, worst 0.348 ns                10 pins over, worst 0.344 ns
+   clock-pin slew TT  258.8 ps worst, 238 pins over 60 ps        111.4 ps worst, 11 pins over 60 ps
+   routing check      29 of 32 rule items fail, 205 shorts       31 of 34 items fail
+   LVS                99 shorts                                  96 shorts
+   DRC                ten classes, 86 markers                    seven classes, 124 markers
+   IR drop            1.17% VDD, 0.70% VSS                       passed
+   power (TT)         124.5 mW                                   124.3 mW
+   cell area          18,859 um2                                 18,821 um2
+   wire length        1,347,334 um                               1,346,600 um
+   ================== ========================================== ==========================================
+
+The worst clock pin is u_release.g_queue[1].data[255]/CLK at 111.38 ps.
+Four of the eleven pins are one register of each release output queue,
+which hangs on the upper net of its queue's gated clock with no leaf
+buffer. Six are write-back buffer registers of u_zone.g_entry[0] at 60.4
+to 62.0 ps on one 102 um leaf net. The worst slew pin is
+stage_write_data[61]/SI at 0.3443 ns. The seven DRC classes are 43
+V6.S.1-2-3, 24 V4.S.1-2-3, 18 M4.S.2, 14 M4.S.1, 11 V5.S.1-2-3, 8
+M4.AUX.3 and 6 M6.S.1 markers.

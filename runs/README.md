@@ -79,6 +79,7 @@ area from the flow's report.
 | bench-07 | 564ee1f (clean clone, -j 3 beside the route stage of ra-01) | bench, coverage and mutants with the heads run's hand-over part: control draw 20 of 20, first draw 28 of 30 (survivors 6 and 14 with their reasons) | 10 | 99,901 | | | | | | | bench.rst |
 | ra-01 | f504999 (main build folder, dens-02's grt database) | route stage with the resistance-aware global route: 606 hold buffers in its repair, first pass 37,113 markers in 1 h 15 min, second pass 3,843 in 2 h 08 min, 4 h 16 min in all, 47.5 GB peak with swap; leaf clock wire on M2 to M4 from 90% to 26% | 10 | 99,919 | +0.0019 (GR parasitics) | 0 | +0.0074 FF (GR parasitics, flow margins) | 0 | 3,843 router markers | | route.rst |
 | eco-12 | f504999 (main build folder, ra-01's databases) | ECO stage, finish stage and GDS on ra-01: 115 threshold swaps, 10 slew pins still over at SS; 11 clock pins over 60 ps at TT (worst 111.4 ps) on the flow's extraction, against 238 (258.8 ps) on eco-11; hold missed at FF at the data-in port | 10 | 99,919 | +0.0097 (extracted, flow report) | 0 | -0.0031 FF (extracted, flow report) | | 3,843 router markers | 38,335 | eco.rst |
+| signoff-05 | f504999 (make signoff THREADS=11 SIGNOFF_FLAGS=--record in a clean clone, build folder linked to the cache) | full sign-off run on ra-01 with eco-12 and the finish stage: SIGNOFF OPEN, 23 checks pass, setup and hold met at every corner in both modes; routing, DRC, LVS, slew (10 pins at SS) and clock-pin slew (11 pins over 60 ps at TT, worst 111.4 ps) open; the project's checks passed; its report and record were lost with the machine | 10 | 99,901 | +0.0097 | 0 | +0.0024 | | 31 of 34 routing items, 7 DRC rule classes, 96 LVS shorts | 18,821 (sign-off) | signoff.rst |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
