@@ -146,17 +146,30 @@ held. A packet is held in these cases:
 
 - a configuration write to a zone register (Section 9.2) of a zone that has
   an append in flight, until the zone has none;
+- an append or a configuration write to a zone register whose zone is not
+  among the eight zones of the write-back buffer, for at most three cycles
+  while buffered records are written back (Design Specification, Section
+  4.1);
 - an append when all 128 append tags are in use, until one is freed;
 - an append when the queue of appends waiting for a walker is full.
 
 A held packet has been accepted. Up to two packets behind it can still be
 accepted into the command buffer, and they wait behind it, so packet order
-is kept. Configuration reads, rejected packets and capacity errors also
-wait while the completion queue is full, which happens only under
-backpressure on ``cpl_*``. After a write to a zone register, ``cmd_ready``
-can be low for up to four cycles while the record is written. In every
-other case the block accepts one packet in each cycle, including
-back-to-back appends to one zone.
+is kept. Completion updates go ahead of packets in the zone pipeline, and
+a hold on the write-back buffer can last longer than three cycles only
+while such updates arrive.
+
+Walkers take one append from the queue every two cycles, also while some
+of them are idle. Up to 15 accepted appends can wait for a walker, two of
+them in the command buffer. From an empty queue and while walkers are
+free, a burst of up to 21 appends is therefore accepted one in each cycle,
+and the appends after it one every two cycles.
+
+Configuration reads, rejected packets and capacity errors also wait while
+the completion queue is full, which happens only under backpressure on
+``cpl_*``. After a write to a zone register, ``cmd_ready`` can be low for
+up to four cycles while the record is written. In every other case the
+block accepts one packet in each cycle.
 
 4. Host read requests
 =====================
@@ -176,10 +189,11 @@ addresses of Section 6.
    63:0      address    host byte address, a multiple of 32
    ========= ========== ===========================================================
 
-A data read covers at most 16 beats (512 bytes) and never crosses a 4 KiB
-boundary of its address. A descriptor fetch covers at most 8 beats (16
-descriptors) and stays within its segment, with the segment's length
-rounded up to 32 bytes. It may cross a 4 KiB boundary. No tag is used by two reads that are both unanswered: a tag
+A data read covers at most 16 beats (512 bytes), lies within one data
+block and never crosses a 4 KiB boundary of its address. A descriptor
+fetch covers at most 8 beats (16 descriptors) and stays within its
+segment, with the segment's length rounded up to 32 bytes. It may cross a
+4 KiB boundary. No tag is used by two reads that are both unanswered: a tag
 is issued again only after every beat of its earlier read has arrived.
 
 5. Data in
@@ -244,8 +258,8 @@ at that descriptor.
   length is not zero.
 - A segment's address is a multiple of 32 bytes, and its length is a
   multiple of 16 bytes and not zero.
-- A segment descriptor stands only as the last descriptor of a segment, and
-  a last segment holds only data block descriptors.
+- A segment or last segment descriptor stands only as the last descriptor
+  of a segment, and a last segment holds only data block descriptors.
 - The SGL describes at least the append's data. A last segment (or a data
   block given in the packet) that ends before the data is covered is an SGL
   error. The data that the SGL does describe is read, and the error starts
@@ -259,9 +273,9 @@ at that descriptor.
 
 Each accepted append that passes the capacity check sends exactly
 ``(nlb_m1 + 1) x 128`` beats on ``dout_*``. Beat ``k`` of the append's data
-(bytes ``32k`` to ``32k + 31``) leaves with ``dout_lba = LBA + k / 128`` and
-``dout_beat = k mod 128``, where LBA is the append's assigned LBA. The last
-beat has ``dout_last`` set.
+(bytes ``32k`` to ``32k + 31``) leaves with ``dout_lba = (LBA + k / 128)
+mod 2^40`` and ``dout_beat = k mod 128``, where LBA is the append's
+assigned LBA. The last beat has ``dout_last`` set.
 
 Within one zone, beats leave in ascending order of ``dout_lba`` and
 ``dout_beat``, so appends of one zone leave in acceptance order, whatever
@@ -271,13 +285,13 @@ freely.
 7.3 Errors
 ----------
 
-An SGL error or a translation fault ends the walk. Reads issued before the
-error are completed and their beats leave as usual. Every beat from the
-first one that was not read onwards leaves with ``dout_poison`` set and
-``dout_data`` zero, to the end of the append, so the zone's stream stays
-contiguous. With a translation fault, the first beat not read is the first
-beat of the faulting page's part of the data block. The append's completion
-carries the status of Section 8.
+The first SGL error or translation fault in data order ends the walk.
+Reads issued before the error are completed and their beats leave as
+usual. Every beat from the first one that was not read onwards leaves with
+``dout_poison`` set and ``dout_data`` zero, to the end of the append, so
+the zone's stream stays contiguous. With a translation fault, the first
+beat not read is the first beat of the faulting page's part of the data
+block. The append's completion carries the status of Section 8.
 
 An append that would pass the zone capacity (write pointer plus block count
 above ``ZONE_CAP``) is not given an LBA or tag, sends no beat and no read,
@@ -366,11 +380,14 @@ every address with bits 13:12 equal to 2 or 3, returns zero.
 Counters wrap at 2^32. A write to ZONE_CAP applies to appends accepted after
 it.
 
-A read of STATUS takes its value when its answer is queued for the
-completion port, not when the read is accepted. The tag count can then
-include appends accepted behind the read, up to the cycle in which the
-answer is offered, and can exclude completions that left between the
-read's acceptance and that cycle.
+A read of APPEND_COUNT counts exactly the appends accepted before the
+read. A read of COMPLETION_COUNT, ERROR_COUNT or STATUS takes its value
+when its answer is queued for the completion port, not when the read is
+accepted. COMPLETION_COUNT and ERROR_COUNT can then include completions
+queued between the read's acceptance and its answer. The tag count of
+STATUS can include appends accepted behind the read, up to the cycle in
+which the answer is offered, and can exclude completions that left
+between the read's acceptance and that cycle.
 
 9.2 Zone registers
 ------------------
@@ -392,9 +409,9 @@ earlier packet.
    2     ZONE_STATE   RO   0      [7:0] appends in flight, [63:40] released offset in blocks
    ===== ============ ==== ====== ================================================================
 
-An accepted append gets the LBA ``ZSLBA + WP`` of its zone, and WP grows by
-its block count. The released offset grows by the block count when the
-append's completion is queued.
+An accepted append gets the LBA ``(ZSLBA + WP) mod 2^40`` of its zone, and
+WP grows by its block count. The released offset grows by the block count
+when the append's completion is queued.
 
 10. Resets
 ==========
@@ -446,10 +463,13 @@ The performance figures below hold without backpressure on ``dout_*`` and
    Throughput                       one beat in and one beat out in each cycle, with appends
                                     over four or more zones and a host read round trip of at
                                     most 600 ns with 512-byte reads
-   Data in to data out              at most 8 cycles for a beat whose segment is next in its
-                                    zone, from the cycle ``din_valid`` is high to the cycle
-                                    ``dout_valid`` is high with that beat
-   Back-to-back appends to a zone   one accepted in each cycle
+   Data in to data out              at most 8 cycles for a beat whose earlier beats in its
+                                    zone have all arrived when it arrives, with no other
+                                    zone's data waiting, from the cycle ``din_valid`` is high
+                                    to the cycle ``dout_valid`` is high with that beat
+   Back-to-back appends to a zone   one accepted in each cycle for a burst of up to 21 appends
+                                    from an empty walker queue (Section 3.4), with a
+                                    write-pointer update of one cycle for each
    ================================ ===========================================================
 
 Full rate holds through translation misses in proportion to the walkers in

@@ -141,15 +141,18 @@ needs. The following table lists them.
        drain to idle.
      - The liveness property that the block can always drain to idle.
 
-A core reset frees every tag and clears every table of the message model.
-The only state it leaves is the set of slots that are still owed read data,
-so the message model starts just after a core reset with 0 to 3 such slots
-and has no reset rule. With none owed, it reaches the idle state after the
-zone records are cleared, and from there every state that a run without a
-reset reaches. The liveness property therefore applies to every state. In
-the zone pipeline model a single core reset is allowed, and the liveness
-property is required only in states after it. Its clock rule is always
-enabled, which leaves rumur's deadlock check without effect there.
+In the block, a core reset frees every tag and data slot and clears every
+table. The front end is reset with the block, so no beat arrives for a read
+issued before the reset (Interface Specification, Section 10). The message
+model starts just after a core reset and has no reset rule. It starts with 0
+to 3 slots still owed read data, as a front end that kept its reads would
+leave them, which is a case that the model covers and the design does not
+need. With none owed, which is the design's case, it reaches the idle state
+after the zone records are cleared, and from there every state that a run
+without a reset reaches. The liveness property therefore applies to every
+state. In the zone pipeline model a single core reset is allowed, and the
+liveness property is required only in states after it. Its clock rule is
+always enabled, which leaves rumur's deadlock check without effect there.
 
 Coverage properties in both models must be reached or the run fails. In the
 message model they include every slot held, the read limit binding while a
@@ -189,10 +192,13 @@ Rules 8 and 9 come from counterexamples on the design as first described.
 5.  A tag returns to the free list only when its completion has left and its
     completion update has passed the update stage.
 
-6.  A core reset does not recall issued reads. A slot with beats still
-    outstanding stays owned until they have arrived and is then freed, and
-    the arriving beats are dropped. Commands are accepted again once the zone
-    records are cleared, while such slots may still drain.
+6.  A core reset frees every data slot. The front end is reset with the
+    block, so no beat of an earlier read arrives. The message model also
+    covers a front end that keeps its reads, which the design does not
+    need. A slot with beats still outstanding then stays owned until they
+    have arrived and is then freed, and the arriving beats are dropped.
+    Commands are accepted again once the zone records are cleared, while
+    such slots may still drain.
 
 7.  The written count of a tag is cleared at allocation, and the release
     engine reads a reorder entry half only below that count. Entries and
@@ -234,8 +240,9 @@ each choice keeping the hazard it was made for.
   the odd read's rewrite leaves such a half undefined. The walker's copy is
   dropped once its even read is taken. A write to a live half with other
   contents stops the checker.
-- The beats still owed to a slot at a core reset arrive as one event, since
-  only the end of the drain is seen by the rest of the block.
+- The beats still owed to a slot at a core reset, which only the model's
+  wider case has, arrive as one event, since only the end of the drain is
+  seen by the rest of the model.
 - Appends are 1 or 3 beats long. Every read pattern of a 2-beat append except
   a single 2-beat read also occurs in a 3-beat append. With appends of 1 to
   3 beats the model has 7,347,708 states, and its liveness proof was still
@@ -332,8 +339,9 @@ The first table lists the message model cases.
    * - 6 Reads outstanding at core reset
      - An append issues a read and a core reset follows before its data
        returns. New appends then take slots.
-     - The slot of the old read is not granted until its beats have arrived,
-       and those beats are dropped (``reset_without_drain``).
+     - In the model, the slot of the old read is not granted until its beats
+       have arrived, and those beats are dropped (``reset_without_drain``).
+       The block frees the slot at the reset (rule 6 of section 3).
      - None. The front end drops its reads at a core reset (Interface
        Specification, section 10), so no beat of an older read arrives.
    * - 7 Slot freed on data arrival

@@ -19,12 +19,19 @@ release bars (``signoff run --release``, release-01) on the same database
 failed the same five checks, since nothing may be open at a release, and
 passed the other 24, the record check among them.
 
-The released database is the final database of the flow at the release
-commit. Its route stage comes from dens-03 (runs/route.rst, sections 15
-and 17), with the detailed router stopped after two passes, followed by
-the ECO stage's threshold swaps (eco-11, runs/eco.rst, section 10) and the
-finish stage. The hand-off views are built from that database by ``make
-handoff``.
+The released database was not made by one run of the release's flow. Its
+databases up to the route stage are those of dens-02 and dens-03 (Routing
+Runs, Sections 14, 15 and 17), made in dens-02's checkout with the same
+scripts and settings as 76f3fdf, and their stage hashes were computed from
+76f3fdf's files rather than written by make. The route stage of dens-03
+was made in two sessions. The first saved its database after the repair
+and stopped at DRT-0222, and the second removed the ten cells that drove
+nothing and ran the detailed router, which was stopped after two passes.
+The committed route stage does both in one session, and no ``make route``
+of 76f3fdf from the grt stage has been run. The ECO stage's threshold
+swaps (eco-11, ECO Runs, Section 10) and the finish stage were then run on
+that database in the main build folder. The hand-off views are built from
+it by ``make handoff``.
 
 2. Contents
 ===========
@@ -119,10 +126,12 @@ signoff/pending with its figure and cause.
   one to two hours each, and a route started on a routed database starts
   again at its first pass, so a converged route does not fit one working
   session on the build machine.
-- The release's ``make signoff`` ran from a clean checkout whose build
-  folder held the stages already built with the same scripts and
-  settings, so it rebuilt none of them. A ``make signoff`` from an empty
-  build folder has not been run at this commit. Its stages take about
-  5 h 30 min (estimated from the stage times of dens-02 and dens-03) and the
-  sign-off command about 2 h more.
+- The release's ``make signoff`` (signoff-04) ran from a clean checkout
+  whose build folder held the release database (Section 1), and it rebuilt
+  none of its stages because their stage hashes matched. This shows that
+  the hashes match the release's files, not that the release's scripts
+  produce the database. A ``make signoff`` from an empty build folder has
+  not been run at this commit. Its stages take about 5 h 30 min (estimated
+  from the stage times of dens-02 and dens-03) and the sign-off command
+  about 2 h more.
 - CI takes 47 to 61 minutes on a clean clone, against an aim of 20.

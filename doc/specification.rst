@@ -298,12 +298,15 @@ cycles, and the rate as a share of full rate are::
    rate = min(1, 128 x N / P)
 
 Only the data of a head append can leave, so N counts the walkers whose
-appends are head of their zone. N is the number of zones with appends in
-flight, and at most ``WALKERS``. The rate thus grows in proportion to these
-walkers until it reaches full rate.
+appends are head of their zone. N equals the number of zones with appends
+in flight, up to ``WALKERS``, only while each of these zones holds one
+append, because a walker that ends a head's walk takes the next append in
+acceptance order, which is often not a head. The rate thus grows in
+proportion to these walkers until it reaches full rate.
 
 The example below uses the settings of the miss measurement of the
-testbench, with half of the translations missing.
+testbench, which places one append in each of ``WALKERS`` zones, with half
+of the translations missing.
 
 .. table:: Rate under misses, example
 

@@ -24,11 +24,11 @@ runs/layout_release.png shows the release 1.0 database in the same way.
 ## Targets and results
 
 Each figure names the run that produced it; runs/README.md has the table of
-runs. **The design is not signed off.** Release 1.0 (doc/release_notes.rst)
-is built from the final database of the current flow: the route stage of `dens-03`
-(target density 0.50, pin access ahead of the global route, detailed
-router stopped after two passes), the ECO stage's threshold swaps
-(`eco-11`) and the finish stage. Its `make signoff` from a clean checkout
+runs. **The design is not signed off.** Release 1.0 (Release Notes, Section 1) is the database of `dens-02` and
+`dens-03` (target density 0.50, pin access ahead of the global route,
+detailed router stopped after two passes), made in a separate checkout
+and not by a run of the release's flow, followed by the ECO stage's
+threshold swaps (`eco-11`) and the finish stage. Its `make signoff` from a clean checkout
 (`signoff-04`, runs/signoff.rst, section 7) ended in SIGNOFF FAIL with 23
 checks passing. Setup and hold are met at every corner in both modes.
 Routing, DRC and LVS hold the markers that the two passes left (3,580
@@ -70,7 +70,7 @@ second pass and met hold, and is the flow since 76f3fdf.
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-04` |
 | Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-04` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-04` |
-| Rate through translation misses, in proportion to the walkers in flight | the specification's formula, within 5 points | 66.27% against 66.86% at 10 walkers (half the translations missing by 4 us); at 16 walkers 90.91% where the formula gives full rate, open | `bench-06`, `signoff-04` |
+| Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone; with one append in each zone N is the number of zones with appends in flight (at most `WALKERS`), and with several appends in a zone N is the mean number of walkers that hold a head append over the measured window | 66.27% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 90.91% where the formula gives full rate, open; several appends in a zone not measured | `bench-06`, `signoff-04` |
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-04` |
 | SLVT share of instances | <= 35% | 8.3% synthesized, 3.4% placed, 3.4% tree, 3.5% routed and after the ECO, 3.4% final with fillers | `signoff-04` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 52.6% with the current RTL | `place-03`, `signoff-04` |
@@ -97,12 +97,20 @@ at an input and 81.6 ps at an output.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. Its database and figures are those of
-`signoff-04`, a `make signoff` from a clean clone of bd16ef6, whose flow
-files are those of the release. The clone's build folder held every stage
-already built by the same scripts and settings, so the run rebuilt none
-of them and took 7,522 s (2 h 05 min), nearly all of it in the sign-off
-command's routing check. A `make signoff` from an empty build folder has
+Release 1.0 is not signed off. Its figures are those of `signoff-04`, a
+`make signoff` from a clean clone of bd16ef6, whose flow files are those
+of the release. The release database was not made by one run of those
+files. Its databases up to the route stage are those of `dens-02` and
+`dens-03`, made in dens-02's checkout with the same scripts and settings
+as 76f3fdf, and their stage hashes were computed from 76f3fdf's files
+rather than written by make. The route stage of dens-03 was made in two
+sessions, where the committed stage makes it in one, and no `make route`
+of 76f3fdf from the grt stage has been run (runs/route.rst, section 17).
+The ECO stage (`eco-11`) and the finish stage then ran on that database
+in the main build folder. Because the stage hashes matched, signoff-04
+rebuilt no stage and took 7,522 s (2 h 05 min), nearly all of it in the
+sign-off command's routing check. That it rebuilt nothing does not show
+that the release's scripts produce the database. A `make signoff` from an empty build folder has
 not been run at the release. Its stages take about 5 h 30 min (route
 stage about 3 h 50 min), estimated from the stage times of dens-02 and
 dens-03, and the sign-off command about 2 h more. The release bars
