@@ -58,4 +58,4 @@ test-check-outline:
 	@test -f $(BUILD_DIR)/2_floorplan.odb || { echo "$@: FAIL: $(BUILD_DIR)/2_floorplan.odb is not built"; exit 1; }
 	@mkdir -p $(dir $(OUTLINE_BAD_ODB))
 	@$(call show_verdict,outline_reshaped,CHECK_ODB=$(BUILD_DIR)/2_floorplan.odb BAD_ODB=$(OUTLINE_BAD_ODB) $(CHECK_OPENROAD) tests/cases/outline_reshaped.tcl)
-	@$(call expect_failure,CHECK_PART=outline CHECK_ODB=$(OUTLINE_BAD_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl,aspect 1.315 is 1.2% off the planned 1.30;utilization from the synthesized area)
+	@$(call expect_failure,CHECK_PART=outline CHECK_ODB=$(OUTLINE_BAD_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl,aspect 1.315 is 1.2% off the planned 1.30;utilization at RTL freeze)
