@@ -173,3 +173,35 @@ settings and run records before closure. The review found the cases below.
 
 Each cover above names where the case is exercised. Section 3 of the
 Verification Plan lists the runs and their results.
+
+6. Review of the release look-ahead
+===================================
+
+The change that gives each release lane a lookup side with a ready queue,
+keeps the output streams of a zone in order and passes headship when a
+head's last segment enters a stream was reviewed in the same way before it
+was accepted, from the requirements, the plan and the RTL change, with
+simulations on the bench. The review found no fault in the successor table
+across tag reuse, the standby tags, the second headship pass, the zone
+order of the streams, poison segments or the core reset, and the cases
+below.
+
+.. table:: Cases from the review of the release look-ahead
+
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   No.  Case                              Severity Failing case                                Fix                                          Cover
+   ==== ================================= ======== =========================================== ============================================ ===========================================
+   L1   A waiting commit replaced by the  high     A head's one-beat last segment is taken in  A lane offers nothing while a commit waits,  ``+test=directed`` (hand-over trials)
+        next tag's commit                          the cycle of an accept of its lane, so its  so the next commit is of the same tag and
+                                                   commit waits, and the successor's first     carries the newer progress.
+                                                   commit replaces it. The segment leaves
+                                                   again behind the successor's data.
+   L2   Two heads of one lane, one with   medium   A head of another zone whose data is held   None in this change. A lane keeps no record  ``make bench-open`` (``+test=lane_shared``).
+        its data held                              shares the lane with the head that has      of another head's next segment, so it can    Open
+                                                   data, and the lane switches between them,   tell arrival only of the tag in hand.
+                                                   each return costing a lookup: up to 14
+                                                   cycles from data in to data out.
+   L3   Bench orders two groups of        low      A capacity error and a configuration read   The model keeps the order that the           ``+test=random +seed=103 +appends=200``,
+        completions                                leave in swapped order, which the           Interface Specification requires and no      outside the bench list
+                                                   Interface Specification leaves free.        more.
+   ==== ================================= ======== =========================================== ============================================ ===========================================

@@ -12,10 +12,12 @@ append_reorder Ordering Model Checks
 The ordering protocol of ``append_reorder`` is checked with two Murphi models
 under rumur. The message model treats the zone pipeline as atomic and follows
 each append through acceptance, headship, walk, slot grant, reorder table
-insert, data arrival, release and completion, starting just after a core
-reset. The zone pipeline model runs the issue, compare and update stages
-cycle by cycle with the record memory, the write-back buffer, the successor
-table, the head set and the release lane. Both explore every reachable state.
+insert, data arrival, hand-over to the output streams, data out and
+completion, starting just after a core reset. The zone pipeline model runs
+the issue, compare and update stages cycle by cycle with the record memory,
+the write-back buffer, the successor table, the head set, the release lane
+and the headship hand-over of the release engine. Both explore every
+reachable state.
 
 The following table gives the size of each model and the results of its
 runs on 4 threads.
@@ -31,14 +33,15 @@ runs on 4 threads.
      - 2 zones, 3 tags, 2 walkers, 3 slots with a reserve of 2, 1 lane
        shared by the heads of both zones, reads of 1 or 2 beats, appends of
        1 or 3 beats, 2 reads in flight per append in 1 reorder entry of two
-       halves, up to 3 slots still owed data at the start
-     - 2,582,560
-     - 117 to 134 s
+       halves, 1 output stream per append, up to 3 slots still owed data at
+       the start
+     - 3,185,215
+     - 151 to 176 s
    * - ``model/zone_pipeline.m``
      - 3 zones, 2 write-back buffer entries, 2 tags, 1 lane, appends of
        1 beat, write pointer kept modulo 2, 1 core reset
-     - 4,264,863
-     - 73 s
+     - 4,434,387
+     - 55 to 61 s
 
 Tags, zones and slots of the message model are scalarsets, so symmetry
 reduction merges states that differ only in their names. Fields of idle
@@ -54,9 +57,9 @@ read number selects the half. The table has no write mask. An even read
 writes the whole entry, and the odd read writes the even half again from the
 copy that the walker kept, beside its own half. A walker may issue an even
 read only while fewer than ``READS - 1`` reads of its append are untaken, and
-an odd read while fewer than ``READS`` are. The lane takes a read when its
-first beat has arrived, which lowers the walker's count at once, and frees
-the slot after the last beat has left.
+an odd read while fewer than ``READS`` are. The lane hands a read to an
+output stream when its first beat has arrived, which lowers the walker's
+count at once, and the slot is freed after the last beat has left.
 
 The model uses ``READS = 2`` with one entry per tag. It is the smallest size
 at which an even read can meet an untaken odd read of the same entry (read 2
@@ -91,17 +94,67 @@ other appends cannot be told apart.
 
 The reserve guards throughput, and neither the deadlock check nor the
 liveness property sees its loss. A variant in which other appends may use the
-reserve, run without the share property, found no error in 3,144,270 states
-and 143 s. Other appends take a slot only while two are free, so they never
+reserve, run without the share property, found no error in 3,997,022 states
+and 199 s. Other appends take a slot only while two are free, so they never
 hold the last one, and every other slot belongs to a head or to a next
 append, whose older zone-mates need no further slot. Those slots therefore
 always free up. The share property
 therefore checks the bound that the reserve is sized from, and the variant
 fails on it (``others_use_reserve``). A variant with the earlier rule, in
 which only heads use the reserve, found no deadlock and no failed invariant
-in 2,197,592 states and 49 s. It missed only the coverage property of a next
+in 3,138,171 states and 73 s. It missed only the coverage property of a next
 append holding a slot beside an other append, which that rule forbids, so
 its liveness proof did not run.
+
+1.3 Headship and output streams
+-------------------------------
+
+A head offers its next read once the read's first beat has arrived, and
+after a walk fault it offers the rest of its range as one poison segment.
+The segment enters an output stream, which moves the append's expected
+offset, and its beats leave on data out later. A segment may queue behind
+the open streams of its zone only while all their remaining beats are in
+staging, and the streams of a zone read in the order of their grants.
+
+The release engine links each append to the append accepted behind it in
+its zone. When the last segment of a head enters a stream, the linked
+successor becomes head. The head bit of the append that passed headship
+stays set until its done pulse, which the models place at its last beat on
+data out. The completion update passes headship a second time through the
+zone pipeline. It finds the successor head already, or makes it head when
+the successor was accepted too late for the link, or reaches a successor
+that has already finished and sets its bit once more. Completion updates of
+one zone pass the update stage in the order in which their appends finished.
+
+Three variants show that the checks of this section can fail. They are not
+kept among the scripts in ``model/faults``. The following table lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Model
+     - Result
+   * - Headship passes when the last segment is offered, before it enters a
+       stream
+     - Message model
+     - Fails on the property of one releasing append per zone, with traces
+       of 7 to 9 steps
+   * - A stream reads while an older stream of its zone still has beats to
+       send
+     - Message model
+     - Fails on the order check of data out, with traces of 11
+       to 13 steps
+   * - The head bit is cleared only by the done pulse and survives the
+       tag's next acceptance
+     - Zone pipeline model
+     - Fails on the property of one releasing append per zone, with traces
+       of 20 and 21 steps
+
+In the last variant, the second headship pass reaches an append that has
+already finished. Its tag keeps the head bit after it is freed, and the
+next append that takes the tag behind another append of its zone releases
+ahead of that append. Rule 17 of section 3 closes this case.
 
 2 Properties
 ============
@@ -117,25 +170,32 @@ needs. The following table lists them.
      - Zone pipeline model
    * - Ownership
      - A slot with a read outstanding has an owner, a slot held for an append
-       is named by a live half of its reorder entry or by the lane, no live
-       half is written with other contents, a tag is allocated only when
-       free, and a zone tail belongs to its zone. Slots of appends that are
-       neither head nor next number at most ``SLOTS - RESERVE``.
+       is named by a live half of its reorder entry or by the append's
+       stream, no live half is written with other contents, a tag is
+       allocated only when free, and a zone tail belongs to its zone. Slots
+       of appends that are neither head nor next number at most
+       ``SLOTS - RESERVE``.
      - A zone has at most one buffer entry, a registered hit still names the
        zone of its request, and a zone tail belongs to its zone.
    * - Data
-     - Every released beat comes from a slot holding the data of that append
-       at that offset, and the entry half of the next read names it.
+     - Every beat on data out comes from a slot holding the data of that
+       append at that offset, the slot of a stream holds the beats still to
+       leave, and the entry half of the next read names it.
      - The update stage reads the record an atomic pipeline would read, and
        buffer and record memory together hold the current record of every
        zone.
    * - Order
-     - One head per zone, the head is the oldest unreleased append of its
-       zone, headship passes only to the next append of the zone, beats leave
-       in acceptance order, and no write pointer write reaches a zone with an
-       unreleased append.
-     - The same checks, and each LBA follows the previous append of the zone
-       without overlap or gap.
+     - At most one head per zone has segments left to hand over, and it is
+       the oldest append of its zone with segments left. Headship passes
+       only within the zone and never past an older append with segments
+       left. The first pass finds its target not yet head. The second finds
+       it head, makes it head if it has handed nothing over, or reaches it
+       after it has finished. The streams of a zone hold its appends in
+       acceptance order, beats leave in acceptance order, and no write
+       pointer write reaches a zone with an unreleased append.
+     - The same checks, where an active append is one with segments left,
+       and each LBA follows the previous append of the zone without overlap
+       or gap.
    * - Progress
      - Deadlock check, and the liveness property that the block can always
        drain to idle.
@@ -159,17 +219,23 @@ message model they include every slot held, the read limit binding while a
 slot is free, an even and an odd read of one entry both untaken, reuse of an
 entry, a next append and an other append each holding a slot, a next append
 holding a slot while an other append holds its share, poisoned beats after a
-walk fault, and slots draining after a core reset. In the zone pipeline model
-they include an append in the compare stage while a completion of the same
-unbuffered zone is in the update stage, back-to-back appends to one
-unbuffered zone, and a write pointer write held behind an append in the
-pipeline.
+walk fault, slots draining after a core reset, two heads in one zone, a
+segment queued behind a stream of its zone, a successor left for the
+completion update, and a successor finished before that update. In the zone
+pipeline model they include an append in the compare stage while a
+completion of the same unbuffered zone is in the update stage, back-to-back
+appends to one unbuffered zone, a write pointer write held behind an append
+in the pipeline, a hand-over of headship at a last segment, and completion
+updates that find their successor head, make it head, or reach it after it
+has left.
 
 3 Rules for the specification
 =============================
 
 The models needed the following rules, which the specification must state.
-Rules 8 and 9 come from counterexamples on the design as first described.
+Rules 8 and 9 come from counterexamples on the design as first described,
+and rule 17 from a counterexample on a release lane that cleared the head
+bit only at the done pulse.
 
 1.  A data read of an append that is not head needs two free slots. The last
     free slot goes only to the oldest walker that requests a read, and only
@@ -185,9 +251,10 @@ Rules 8 and 9 come from counterexamples on the design as first described.
     read (``even_read_without_margin``). The odd read writes the even half
     again from the walker's copy, unchanged (``odd_read_without_copy``).
 
-4.  A lane may keep a head until the read it has taken has left, since the
-    remaining beats of that read are already requested. It must not wait for
-    a head's next read while another of its heads has a beat ready.
+4.  A lane hands a read to an output stream once its first beat has arrived,
+    and the stream holds the slot until the last beat has left. The lane
+    must not wait for a head's next read while another of its heads has a
+    segment ready.
 
 5.  A tag returns to the free list only when its completion has left and its
     completion update has passed the update stage.
@@ -225,9 +292,31 @@ Rules 8 and 9 come from counterexamples on the design as first described.
 
 12. A core reset clears the valid bit of every write-back buffer entry.
 
-13. After a walk fault, the poisoned zero beats follow the last read that
-    was written, at the expected offset, and the completion follows them as
-    for a normal append.
+13. After a walk fault, the rest of the range leaves as one segment of
+    poisoned zero beats behind the last read that was written, at the
+    expected offset, and the completion follows it as for a normal append.
+
+14. The release engine keeps the zone's tail that comes with an accepted
+    append as the link from that tail to the append. When the last segment
+    of a head enters an output stream, the append linked by then becomes
+    head. The head bit of the append that passed headship stays set until
+    its done pulse.
+
+15. A segment may enter a stream behind the open streams of its zone only
+    while all their remaining beats are in staging. A stream reads only
+    after every stream of its zone that was open at its grant has read its
+    last beat.
+
+16. Completion updates of one zone pass the update stage in the order in
+    which their appends finished. Each passes headship again to its
+    successor, which may be head already, may not yet be head with nothing
+    handed over, or may have finished.
+
+17. The head bit of a tag is cleared when the tag is accepted. A second
+    headship pass can reach an append after its done pulse and set its bit
+    again. Without the clear at the accept, the tag would keep the bit into
+    its next use, and an append accepted with it behind another append of
+    its zone would release first (section 1.3).
 
 4 Decisions and limits
 ======================
@@ -245,12 +334,29 @@ each choice keeping the hazard it was made for.
   seen by the rest of the model.
 - Appends are 1 or 3 beats long. Every read pattern of a 2-beat append except
   a single 2-beat read also occurs in a 3-beat append. With appends of 1 to
-  3 beats the model has 7,347,708 states, and its liveness proof was still
-  far from done when the run was stopped after 280 s.
+  3 beats the model has about 8,000,000 states, and its liveness proof was
+  still far from done when the run was stopped after 300 s.
+- Once the last beat of an append has left, only its completion and its
+  update are still to come. Its counters are then set to those of a
+  finished 1-beat append, which merges states that differ only in counters
+  that nothing reads any more.
+- An append has at most one segment in the streams, so its own segments
+  never queue behind each other. With one stream per tag the model never
+  has more than three open streams, and the limit of four streams in the
+  RTL is not modelled.
+- A poison stream counts as ending, so a segment may always queue behind it.
+- The release engine links the tail to a new append at the acceptance. A
+  link that would arrive after the tail's last segment has entered a stream
+  is never read and is not kept. An accept pulse that reaches the engine
+  late looks to it the same as an acceptance after that segment, so the
+  pulse is not a separate event.
+- Headship passes in the same step in which the last segment enters its
+  stream, one cycle earlier than in the RTL. Each event of that cycle comes
+  before or after the step in some run of the model.
 - Slots granted to an append are counted by its state at the grant. An append
-  never stops being head or next, so the count also bounds the slots of the
-  appends that are others now, which the share property checks. Slots that
-  drain after a core reset are not counted.
+  never stops being head or next while it holds a slot, so the count also
+  bounds the slots of the appends that are others now, which the share
+  property checks. Slots that drain after a core reset are not counted.
 - Walkers fetch descriptors outside the slot arbitration, so a descriptor
   request never makes the oldest requesting walker a non-head.
 
@@ -266,15 +372,23 @@ reorder entry per tag, so the entry index modulo the number of entries is
 not exercised. Only an append of three 1-beat reads reaches the read
 limit, so a take at the first beat frees room no earlier than the last beat
 would, and that timing is not exercised either. The one-cycle delay of the
-registered next flag is not modelled. The reserve is a fixed share as in the RTL, and the model says
-nothing about the throughput that its size of 56 slots is chosen for.
+registered next flag is not modelled. The reserve is a fixed share as in
+the RTL, and the model says nothing about the throughput that its size of
+56 slots is chosen for. The lookups that a lane makes for a standby append,
+the successor of a head, are not modelled, since the lane offers its
+segments only once it is head.
 
 The zone pipeline model has no walkers or slots. The data of an append
 arrives as one event at any time after its acceptance, and each append is one
 beat long. The write pointer is kept modulo 2, so an LBA error of an even
 number of blocks is seen only through the record check. A completion leaves
 in the same cycle as its update, the record memory is cleared in one step
-after a core reset, and a write pointer write sets the pointer to 0.
+after a core reset, and a write pointer write sets the pointer to 0. The
+beat of an append leaves in the cycle in which it is handed over, which is
+also its done cycle. The successor is made head at the end of the next
+cycle, from the link that the update stage wrote when it allocated the
+successor. The RTL sees that link only after the accept pulse, some cycles
+later, and the message model covers a link of any delay.
 
 5 Bench test cases
 ==================
@@ -360,8 +474,9 @@ The first table lists the message model cases.
        6144 bytes in most runs. Left to the dout offset and data checks.
    * - 9 Second append to a zone
      - Two appends to one zone, back to back.
-     - Only the first is head. The second becomes head at the first one's
-       completion update (``head_at_count_one``).
+     - Only the first is head. The second becomes head when the last segment
+       of the first enters a stream, or at the first one's completion update
+       (``head_at_count_one``).
      - heads, round 0, four appends in turn to each zone behind a held head.
        Seen by the dout order check.
    * - 10 Write pointer write to a busy zone
@@ -448,12 +563,16 @@ eight other zones first.
        (``configuration_behind_append``).
      - config, WP write to zone 110 right behind its appends. Seen by the
        command hold check.
-   * - 19 Headship passing
-     - Two appends to one zone, the first completing.
-     - The second becomes head and completes. If the completion update does
-       not pass headship (``headship_not_passed``), the liveness property
-       fails.
-     - directed, 8 back-to-back appends to zone 11. Seen by the progress
+   * - 19 Headship passing at the completion update
+     - Two appends to one zone, the second accepted after the last segment
+       of the first has entered a stream and before the first one's
+       completion update.
+     - The second becomes head at the completion update and completes. If
+       the completion update does not pass headship
+       (``headship_not_passed``), the liveness property fails.
+     - directed, appends accepted -2 to 0 cycles from the last beat of every
+       ninth zone from 60 to 132, whose last segment ahead has entered a
+       stream before they reach the release engine. Seen by the progress
        limit.
 
 6 Running the checks
@@ -463,5 +582,8 @@ eight other zones first.
 ``cc -O2 -mcx16`` and runs it on 4 threads with a limit of 300 s. It fails on
 an error trace, an unreached coverage property or a time-out.
 ``make -C model model-faults`` applies each script in ``model/faults`` to a
-copy of its model and fails unless the named property fails. All 21
-variants failed as expected in each of two runs, which took 466 s and 514 s.
+copy of its model and fails unless the named property fails. In a run on
+the models as they are now, 20 of the 21 variants failed as expected.
+``head_at_count_one`` fails on the property of one releasing append per
+zone, while its script names the property of one head per zone, which the
+message model does not have, so its target fails.

@@ -37,40 +37,41 @@ was added to reach a size, so the planned size is the sum of the units at
 The sizes by unit below come from a synthesis that keeps every unit as a
 level of its own (``yosys -c scripts/unit_size.tcl``, which writes the
 table to build/size_units/unit_size.txt). It reads the RTL, the restricted
-libraries and the dont-use list of the flat synthesis judged in signoff-02.
-Cells and area count standard cells only, and share is the unit's part of
-all cells. The macros of each unit are listed in Section 3.
+libraries and the dont-use list of the flat synthesis. Cells and area
+count standard cells only, and share is the unit's part of all cells. The
+macros of each unit are listed in Section 3.
 
 .. table:: Size by unit at WALKERS = 10
 
    ===================== ========= ======= ========== ========== =====
    Unit                  Instances Cells   Flip-flops Area (um2) Share
    ===================== ========= ======= ========== ========== =====
-   command_ingress               1     689        259      107.4  0.7%
-   zone_allocator                1  20,792      4,197    2,815.2 19.8%
-   config_registers              1   1,230        312      171.8  1.2%
-   walker_array                  1  21,189      4,668    2,928.8 20.2%
-   of which sgl_walker          10  14,940      3,010    1,975.1 14.2%
-   read_issue                    1   2,108        289      259.5  2.0%
-   translation_bridge            1   1,915        692      317.4  1.8%
-   data_router                   1   3,427        854      445.0  3.3%
-   staging_buffer                1   3,342          4      327.1  3.2%
-   reorder_table                 1     823        223      107.5  0.8%
-   release_engine                1  46,018     14,660    7,538.7 43.8%
-   of which release_lane         4  35,490     12,344    6,086.1 33.8%
-   completion_unit               1   3,421        694      444.0  3.3%
+   command_ingress               1     689        259      107.4  0.6%
+   zone_allocator                1  21,025      4,237    2,824.2 17.0%
+   config_registers              1   1,230        312      171.8  1.0%
+   walker_array                  1  21,186      4,668    2,929.1 17.1%
+   of which sgl_walker          10  14,933      3,010    1,975.0 12.1%
+   read_issue                    1   2,108        289      259.5  1.7%
+   translation_bridge            1   1,915        692      317.4  1.5%
+   data_router                   1   3,427        854      445.0  2.8%
+   staging_buffer                1   3,342          4      327.1  2.7%
+   reorder_table                 1     823        223      107.5  0.7%
+   release_engine                1  64,430     17,197    9,790.1 52.1%
+   of which release_lane         4  44,720     13,720    7,243.9 36.2%
+   completion_unit               1   3,422        694      443.5  2.8%
    top level glue                .      11          4        1.7  0.0%
-   Total                         . 104,965     26,856   15,464.1  100%
+   Total                         . 123,608     29,433   17,724.4  100%
    ===================== ========= ======= ========== ========== =====
 
-The release engine holds 44% of the cells, most of them the per-tag release
-state of its four lanes. The zone allocator and the walker array hold about
-a fifth each, the walkers 1,474 to 1,497 cells apiece. The planned size is
-therefore 104,965 cells and 15,464 um2 of standard cells. The flat synthesis
-of the build (signoff-02) maps the same design to 99,901 cells, 26,830
-flip-flops and 15,078 um2, which is 5.1% fewer cells and 2.6% less area,
-because it optimizes across the unit ports and maps the whole netlist at
-once. The flow itself builds the flat netlist.
+The release engine holds 52% of the cells. Its four lanes hold the per-tag
+release state and the ready queues of Section 4.6, and the engine itself
+the successor and standby state of every tag. The zone allocator and the
+walker array hold about a sixth each, the walkers about 1,490 cells apiece.
+The planned size is therefore 123,608 cells and 17,724 um2 of standard
+cells. The flat synthesis of the build maps the same design to 116,387
+cells, 29,407 flip-flops and 17,115 um2, which is 5.8% fewer cells and
+3.4% less area, because it optimizes across the unit ports and maps the
+whole netlist at once. The flow itself builds the flat netlist.
 
 2. Clocks, resets and modes
 ===========================
@@ -204,10 +205,13 @@ one stage apart, would both use the record from the macro.
 
 An append to a zone with no append in flight is head at once. Otherwise its
 tag is written as the successor of the zone's tail in a 128-entry successor
-table in flip-flops. A completion update lowers the count, adds the
-append's blocks to the released offset, and makes the successor head when
-the count was above one. An append that would pass the zone capacity gets
-a completion with status 3, no tag and no walker.
+table in flip-flops, and the tail is passed to the release engine with the
+accepted append. A completion update lowers the count, adds the append's
+blocks to the released offset, and makes the successor head when the count
+was above one. The release engine has usually made it head already, when
+the last segment of the append ahead entered an output stream (Section
+4.6). An append that would pass the zone capacity gets a completion with
+status 3, no tag and no walker.
 
 4.2 Walk
 --------
@@ -380,8 +384,8 @@ data-in beat writes. It reads up to two beats a cycle on two read ports
 into a four-entry output FIFO, so the FIFO refills after a cycle lost to a
 bank conflict and the output keeps one beat a cycle.
 
-The latency budget from data in to data out, for a beat whose segment is
-next in its zone, is given below.
+The latency budget from data in to data out, for a beat whose earlier
+beats in its zone have all arrived when it arrives, is given below.
 
 .. table:: Latency budget
 
@@ -401,17 +405,40 @@ next in its zone, is given below.
 Release lane b serves the appends whose tag is b modulo 4 and reads reorder
 bank b. An append may release only while it is the head of its zone. A lane
 serves any of its heads whose next segment has been written and whose first
-beat has arrived, and never waits on one head while another is ready. It
-looks up the next segment while the current one is being read, so a switch
-costs no output cycle. The path from a reorder bank through the compare to
-the staging read address is registered at the macro output. The half of
-the entry is selected in front of that register by bit 0 of the read
-number, which is registered with the lookup.
+beat has arrived, and never waits on one head while another is ready.
+
+A lane has a lookup side and an offer side. The lookup side reads the
+entries of one append ahead of the release, one lookup a cycle and up to
+four entries looked up or waiting, into a ready queue. The offer side
+offers the head of the queue to the output scheduler, which moves it into
+one of four output streams in the cycle of the grant. The lane sees the
+grant one cycle later and offers the next entry in that cycle, so a lane
+hands over one segment a cycle, and a segment of one beat costs no output
+cycle. The append's progress (offset and entries taken) is written when a
+segment is taken. The path from a reorder bank through the compare to the
+ready queue is registered at the macro output. The half of the entry is
+selected in front of that register by bit 0 of the read number, which is
+registered with the lookup.
+
+The streams of one zone keep their order. A segment may enter a stream
+behind the streams of its zone only while all their remaining beats are
+in staging, and a stream reads its first beat in the cycle after the
+stream ahead of it reads its last one.
+
+Each accepted append carries the tag of the append ahead of it in its zone,
+and the release engine keeps it as that append's successor. When the last
+segment of a head enters a stream, the successor becomes head in the next
+cycle, and its beats follow in the zone's stream order. The successor of a
+head is a standby append. A lane with no head to serve looks up a standby
+append's entries ahead of time, and once its lookup side has queued the
+last segment of an append it moves on to a standby append of the lane,
+whose entries queue behind that segment. A standby append is offered only
+once it is head and never holds a lane against a head.
 
 When an append's last beat has been accepted on the data-out port, the
 release engine sends a completion update into the zone pipeline, which
-lowers the zone's count and passes headship to the successor, and a done
-pulse to the completion unit.
+lowers the zone's count and passes headship to the successor again, and a
+done pulse to the completion unit.
 
 4.7 Completion
 --------------
@@ -440,9 +467,10 @@ testbench.
 
 - Within a zone, beats leave in assigned-LBA order, whatever the order in
   which translations and data return.
-- The oldest unreleased append is always the head of its zone. The last
-  free data slot is kept for it, so it can always issue a read, and the
-  block cannot deadlock on staging, walkers or reorder entries.
+- The oldest append of a zone whose segments have not all entered the
+  output streams is the head of its zone. The last free data slot is kept
+  for the oldest head, so it can always issue a read, and the block cannot
+  deadlock on staging, walkers or reorder entries.
 - A lane never waits on one head while another of its heads is ready, so
   heads that share a lane cannot block each other.
 - Every update of a zone record passes through the zone pipeline in one

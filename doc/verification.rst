@@ -32,6 +32,7 @@ The bench consists of the files below.
    tb/append_reorder_tb.sv      clocks, resets, sinks, command driver, port checks
                                 and the tests
    tb/runs.txt                  one plusargs string per run
+   tb/runs_open.txt             runs of design misses still open (make bench-open)
    ============================ ==================================================
 
 The package is compiled first. The bench builds with
@@ -46,15 +47,18 @@ The following plusargs help when a run fails.
 
 .. table:: Debug plusargs
 
-   ======================== ===================================================
-   Plusarg                  Effect
-   ======================== ===================================================
-   ``+max_errors=N``        stop after N errors instead of ten
-   ``+trace_from=C``        print every port of cycles C to C+200 on one line
-   ``+trace_to=C``          last traced cycle
-   ``+appends=N``           appends of the workload or random run
-   ``+tag_appends=N``       appends of the tag reuse part of the directed run
-   ======================== ===================================================
+   ============================ ===================================================
+   Plusarg                      Effect
+   ============================ ===================================================
+   ``+max_errors=N``            stop after N errors instead of ten
+   ``+trace_from=C``            print every port of cycles C to C+200 on one line
+   ``+trace_to=C``              last traced cycle
+   ``+appends=N``               appends of the workload or random run
+   ``+tag_appends=N``           appends of the tag reuse part of the directed run
+   ``+test=short_segments``     the short-segment cases of the directed run alone
+   ``+test=hand_over_accepts``  the hand-over trials of the directed run alone
+   ``+delay=N``                 one hand-over trial, with the accepts N cycles late
+   ============================ ===================================================
 
 2. Reference model
 ==================
@@ -228,7 +232,22 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      (Section 4); for each offset from -2 to 6 cycles, an append
                      accepted that many cycles after the last beat of a fresh
                      zone's only append, which held appends to eight more fresh
-                     zones have pushed out of the write-back buffer
+                     zones have pushed out of the write-back buffer; then, after
+                     both resets, the short-segment cases: one-block appends
+                     whose data blocks of one to four beats sit between full
+                     512-byte reads, with every read held and then answered back
+                     to back (round trip 100 cycles), checking every beat against
+                     8 cycles from data in to data out: reads of 16, 1 and 16
+                     beats in zone 9, four appends of zone 10 over the four
+                     release lanes, and three pairs of appends of zone 11 whose
+                     first append ends in a read of one, two or three beats and
+                     whose second append's first beat arrives in the next cycle;
+                     then 30 hand-over trials, each after both resets: two
+                     appends of zone 20 in lane 0, the first ending in a
+                     one-beat read, with two more appends of lane 0 accepted 130
+                     to 159 cycles after its data is let go and dout held for 100
+                     cycles from its last beat, so that the accepts meet the
+                     commits of the hand-over
    errors            type 1 in the packet and types 1, 5 and 15 in a segment;        none
                      misaligned data block and segment addresses; lengths not a
                      multiple of 32 or 16; zero lengths; segment descriptor not
@@ -300,6 +319,15 @@ Each run of the table below is one line of ``tb/runs.txt``.
    ================= =============================================================== ==================
 
 Every run also prints ``FIGURE cycles`` with its length in core cycles.
+
+``make bench-open`` builds the same bench and runs ``tb/runs_open.txt``,
+the runs of design misses that are still open. It fails while any of them
+fails and is not part of ``make bench`` or CI. Its one run is
+``+test=lane_shared``: appends T1 and T2 of zone 20, whose data arrives
+back to back, and H, the head of zone 30 in T2's lane with its data held.
+Every beat of T1 and T2 is checked against 8 cycles from data in to data
+out. The lane switches between T2 and H, and each return costs a lookup,
+so T2's beats take up to 14 cycles (Design Review, case L2).
 
 6. Figures
 ==========
@@ -373,7 +401,10 @@ in round 1 with seeds 2, 3 and 6 by 20 to 1,298 cycles, so the bound is not
 a rate that holds for every draw. The clock gate of one tag's progress
 registers in a release lane loads them half a cycle early when its clock is
 inverted, and no port shows it, because no state of the lane reads those
-registers in the cycle after a load.
+registers in the cycle after a load. A release lane that loads an empty
+pick when it has no candidate changes only the interleaving of beats of
+different zones, which the Interface Specification leaves free, so no
+check holds it.
 
 9. Gate-level simulations
 =========================

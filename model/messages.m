@@ -32,6 +32,12 @@ type
     count : count_t;
   end;
 
+  -- open output streams of one zone, in grant order
+  stream_queue_t : record
+    tag   : array [position_t] of tag_t;
+    count : count_t;
+  end;
+
   walk_t : enum { WALK_QUEUED, WALK_FETCH, WALK_READY, WALK_DONE, WALK_FAULT };
 
   -- one read in a half of a reorder entry
@@ -51,6 +57,8 @@ type
   end;
 
   -- tag table, walk state and release state of one append
+  -- The expected offset moves when a segment enters an output stream, and
+  -- the left count when a beat leaves on data out.
   tag_record_t : record
     busy            : boolean;
     zone            : zone_t;
@@ -60,6 +68,7 @@ type
     written         : offset_t;
     taken           : offset_t;
     expected        : offset_t;
+    left            : offset_t;
     held            : slot_t;
     copy            : copy_t;
     head            : boolean;
@@ -84,6 +93,8 @@ type
 var
   zone             : array [zone_t] of zone_record_t;
   successor        : array [tag_t] of tag_t;
+  engine_successor : array [tag_t] of tag_t;
+  streams          : array [zone_t] of stream_queue_t;
   tags             : array [tag_t] of tag_record_t;
   entry            : array [tag_t] of array [index_t] of entry_t;
   slots            : array [slot_t] of slot_record_t;
@@ -113,6 +124,24 @@ end;
 function zone_has_unreleased(z: zone_t): boolean;
 begin
   return exists p: position_t do p < order_count & tags[order[p]].zone = z endexists;
+end;
+
+-- some segment of the append has not entered an output stream
+function segments_left(t: tag_t): boolean;
+begin
+  return tags[t].busy & tags[t].expected < tags[t].length;
+end;
+
+function oldest_with_segments(z: zone_t): tag_t;
+begin
+  for p: position_t do
+    if p < order_count then
+      if tags[order[p]].zone = z & segments_left(order[p]) then
+        return order[p];
+      endif;
+    endif;
+  endfor;
+  error "no append of the zone has segments left";
 end;
 
 function older(a: tag_t; b: tag_t): boolean;
@@ -158,6 +187,7 @@ begin
   undefine tags[t];
   tags[t].busy := false;
   undefine successor[t];
+  undefine engine_successor[t];
 end;
 
 -- Free tags and free slots hold nothing, so taking the first one found loses
@@ -300,16 +330,13 @@ end;
 -- Release readiness
 -- =============================================================================
 
--- The lane takes a read once its first beat has arrived and then holds the
--- slot, so the entry is not read again.
+-- A head offers its next read once the read's first beat has arrived. After
+-- a walk fault it offers the rest of its range as one poison segment.
 function beat_ready(t: tag_t): boolean;
 begin
   alias append: tags[t] do
     if !(append.busy & append.head & append.expected < append.length) then
       return false;
-    endif;
-    if !isundefined(append.held) then
-      return slots[append.held].left < slots[append.held].arrived;
     endif;
     if append.taken < append.written then
       if !read_matches(t, append.taken) then
@@ -318,6 +345,30 @@ begin
       return slots[entry[t][entry_index(append.taken)][entry_half(append.taken)].slot].arrived > 0;
     endif;
     return append.walk = WALK_FAULT;
+  endalias;
+end;
+
+function stream_open(t: tag_t): boolean;
+begin
+  return tags[t].busy & tags[t].left < tags[t].expected;
+end;
+
+-- every remaining beat of the stream is in staging
+function stream_ending(t: tag_t): boolean;
+begin
+  if isundefined(tags[t].held) then
+    return true;
+  endif;
+  return slots[tags[t].held].arrived = slots[tags[t].held].beats;
+end;
+
+-- An append has at most one segment in the streams. A segment may queue
+-- behind the open streams of its zone only while they are all ending.
+function zone_open(t: tag_t): boolean;
+begin
+  alias queue: streams[tags[t].zone] do
+    return !stream_open(t)
+         & forall p: position_t do p < queue.count -> stream_ending(queue.tag[p]) endforall;
   endalias;
 end;
 
@@ -344,7 +395,13 @@ ruleset owed: 0..SLOTS do
       undefine tags[t];
       tags[t].busy := false;
       undefine successor[t];
+      undefine engine_successor[t];
       undefine entry[t];
+    endfor;
+
+    for z: zone_t do
+      undefine streams[z];
+      streams[z].count := 0;
     endfor;
 
     -- reads already issued cannot be recalled, so their slots drain
@@ -400,6 +457,7 @@ ruleset z: zone_t; long: boolean do
       append.written         := 0;
       append.taken           := 0;
       append.expected        := 0;
+      append.left            := 0;
       append.update_pending  := false;
       append.completion_left := false;
 
@@ -409,6 +467,14 @@ ruleset z: zone_t; long: boolean do
         assert tags[zone_entry.tail].busy & tags[zone_entry.tail].zone = z "zone tail owned by another zone";
         successor[zone_entry.tail] := t;
         append.head := false;
+
+        -- The release engine links the tail to this append at the accept
+        -- pulse. A link that comes after the tail's last segment has entered
+        -- a stream is never read, so it is not kept, and a pulse that comes
+        -- late looks the same as an acceptance after that segment.
+        if segments_left(zone_entry.tail) then
+          engine_successor[zone_entry.tail] := t;
+        endif;
       endif;
       zone_entry.tail  := t;
       zone_entry.count := zone_entry.count + 1;
@@ -428,9 +494,14 @@ ruleset z: zone_t do
   endrule;
 endruleset;
 
+-- Updates of one zone pass the zone pipeline in the order their appends
+-- finished.
 ruleset t: tag_t do
   rule "completion update"
     tags[t].busy & tags[t].update_pending
+    & !exists u: tag_t do
+        tags[u].busy & tags[u].update_pending & !isundefined(successor[u]) & successor[u] = t
+      endexists
   ==>
   var
     next: tag_t;
@@ -441,12 +512,17 @@ ruleset t: tag_t do
     do
       assert zone_entry.count > 0 "completion for an empty zone";
 
-      -- headship message
+      -- second headship pass
+      -- A successor that finished before this update gets its head bit set
+      -- again. Nothing reads the bit before the tag is freed, and the next
+      -- acceptance of the tag writes it.
       if zone_entry.count > 1 then
         next := successor[t];
         assert tags[next].busy & tags[next].zone = append.zone "headship passed out of the zone";
-        assert !tags[next].head "headship sent to a head";
-        assert oldest_in_zone(append.zone) = next "headship skips an older append";
+        if !tags[next].head & tags[next].left < tags[next].length then
+          assert tags[next].expected = 0 "headship sent to an append that does not expect it";
+          assert oldest_with_segments(append.zone) = next "headship skips an older append";
+        endif;
         tags[next].head := true;
       endif;
 
@@ -608,9 +684,18 @@ endruleset;
 -- Release lanes
 -- =============================================================================
 
+-- Only the completion and the update of a finished append are still to come,
+-- so its counters are set to those of a finished 1-beat append. This merges
+-- states that differ only in the counters, which nothing reads any more.
 procedure append_left(t: tag_t);
 begin
   alias append: tags[t] do
+    append.length         := 1;
+    append.expected       := 1;
+    append.left           := 1;
+    undefine append.issued;
+    undefine append.written;
+    undefine append.taken;
     append.head           := false;
     append.update_pending := true;
     append.walk           := WALK_DONE;
@@ -620,47 +705,95 @@ begin
   endalias;
 end;
 
+procedure stream_close(z: zone_t);
+begin
+  alias queue: streams[z] do
+    for p: position_t do
+      if p + 1 < queue.count then
+        queue.tag[p] := queue.tag[p + 1];
+      else
+        undefine queue.tag[p];
+      endif;
+    endfor;
+    queue.count := queue.count - 1;
+  endalias;
+end;
+
 ruleset t: tag_t do
-  rule "release beat"
+  rule "segment handed over"
     beat_ready(t)
+    & zone_open(t)
+  ==>
+  var
+    next: tag_t;
+  begin
+    alias
+      append: tags[t];
+      queue: streams[tags[t].zone]
+    do
+      -- take the next read
+      -- The walker copy of an even read is dropped once the read is taken,
+      -- because the odd read's rewrite then goes to a half that is not read.
+      if append.taken < append.written then
+        alias e: entry[t][entry_index(append.taken)][entry_half(append.taken)] do
+          assert e.last = (append.expected + e.length = append.length) "last flag disagrees with length";
+          append.held := e.slot;
+          if entry_half(append.taken) = 0 then
+            undefine append.copy;
+          endif;
+          append.taken    := append.taken + 1;
+          append.expected := append.expected + e.length;
+          undefine e;
+        endalias;
+      else
+        append.expected := append.length;
+      endif;
+
+      queue.tag[queue.count] := t;
+      queue.count := queue.count + 1;
+
+      -- headship hand-over
+      -- The head bit of this append stays set until its done pulse.
+      if append.expected = append.length & !isundefined(engine_successor[t]) then
+        next := engine_successor[t];
+        assert tags[next].busy & tags[next].zone = append.zone "headship passed out of the zone";
+        assert !tags[next].head "headship sent to a head";
+        tags[next].head := true;
+      endif;
+    endalias;
+  endrule;
+endruleset;
+
+-- The streams of a zone read in grant order.
+ruleset t: tag_t do
+  rule "beat left"
+    stream_open(t)
+    & streams[tags[t].zone].tag[0] = t
+    & (isundefined(tags[t].held) | slots[tags[t].held].left < slots[tags[t].held].arrived)
   ==>
   begin
     alias append: tags[t] do
       assert oldest_in_zone(append.zone) = t "beat released ahead of an older append";
 
-      -- take the next read
-      -- The walker copy of an even read is dropped once the read is taken,
-      -- because the odd read's rewrite then goes to a half that is not read.
-      if isundefined(append.held) & append.taken < append.written then
-        alias e: entry[t][entry_index(append.taken)][entry_half(append.taken)] do
-          assert e.last = (append.expected + e.length = append.length) "last flag disagrees with length";
-          append.held  := e.slot;
-          if entry_half(append.taken) = 0 then
-            undefine append.copy;
-          endif;
-          append.taken := append.taken + 1;
-          undefine e;
-        endalias;
-      endif;
-
       if !isundefined(append.held) then
         alias slot: slots[append.held] do
-          assert slot.owner = SLOT_APPEND & slot.data_tag = t & slot.data_offset = append.expected
+          assert slot.owner = SLOT_APPEND & slot.data_tag = t & slot.data_offset + slot.left = append.left
             "beat belongs to another append or offset";
 
           slot.left := slot.left + 1;
           if slot.left = slot.beats then
-            append.expected := append.expected + slot.beats;
             undefine slot;
             slot.owner := SLOT_FREE;
             undefine append.held;
           endif;
         endalias;
-      else
-        append.expected := append.expected + 1;
       endif;
 
-      if append.expected = append.length then
+      append.left := append.left + 1;
+      if append.left = append.expected then
+        stream_close(append.zone);
+      endif;
+      if append.left = append.length then
         append_left(t);
       endif;
     endalias;
@@ -683,7 +816,7 @@ begin
   endfor;
   completion_count := completion_count - 1;
 
-  assert tags[t].busy & tags[t].expected = tags[t].length "completion before the data left";
+  assert tags[t].busy & tags[t].left = tags[t].length "completion before the data left";
   tags[t].completion_left := true;
   if !tags[t].update_pending then
     tag_free(t);
@@ -725,8 +858,7 @@ invariant "slot ownership"
 
 invariant "entry ownership"
   forall t: tag_t do
-    tags[t].busy & tags[t].expected < tags[t].length
-    & isundefined(tags[t].held) & tags[t].taken < tags[t].written
+    tags[t].busy & tags[t].expected < tags[t].length & tags[t].taken < tags[t].written
     -> read_matches(t, tags[t].taken)
        & slots[entry[t][entry_index(tags[t].taken)][entry_half(tags[t].taken)].slot].owner = SLOT_APPEND
        & slots[entry[t][entry_index(tags[t].taken)][entry_half(tags[t].taken)].slot].data_tag = t
@@ -737,7 +869,8 @@ invariant "held read"
     tags[t].busy & !isundefined(tags[t].held)
     -> slots[tags[t].held].owner = SLOT_APPEND
        & slots[tags[t].held].data_tag = t
-       & slots[tags[t].held].data_offset = tags[t].expected
+       & slots[tags[t].held].data_offset + slots[tags[t].held].left = tags[t].left
+       & slots[tags[t].held].data_offset + slots[tags[t].held].beats = tags[t].expected
   endforall;
 
 invariant "in-flight reads"
@@ -767,17 +900,26 @@ end;
 invariant "others within their share"
   others_now() <= SLOTS - RESERVE;
 
-invariant "one head per zone"
+-- A head keeps its bit until its done pulse, after its successor may have
+-- become head, so only heads with segments left are counted.
+invariant "one releasing append per zone"
   forall a: tag_t do
     forall b: tag_t do
-      a != b & tags[a].busy & tags[b].busy & tags[a].head & tags[b].head
+      a != b & segments_left(a) & segments_left(b) & tags[a].head & tags[b].head
       -> tags[a].zone != tags[b].zone
     endforall
   endforall;
 
-invariant "head is oldest"
+invariant "releasing append is oldest"
   forall t: tag_t do
-    tags[t].busy & tags[t].head -> oldest_in_zone(tags[t].zone) = t
+    segments_left(t) & tags[t].head -> oldest_with_segments(tags[t].zone) = t
+  endforall;
+
+invariant "streams in acceptance order"
+  forall z: zone_t do
+    forall p: position_t do
+      p + 1 < streams[z].count -> older(streams[z].tag[p], streams[z].tag[p + 1])
+    endforall
   endforall;
 
 function zone_in_flight(z: zone_t): count_t;
@@ -787,7 +929,7 @@ begin
   count := 0;
   for t: tag_t do
     if tags[t].busy then
-      if tags[t].zone = z & (tags[t].update_pending | tags[t].expected < tags[t].length) then
+      if tags[t].zone = z & (tags[t].update_pending | tags[t].left < tags[t].length) then
         count := count + 1;
       endif;
     endif;
@@ -828,12 +970,11 @@ cover "even and odd read of one entry untaken"
   endexists;
 
 cover "reorder entry index reused"
-  exists t: tag_t do tags[t].busy & tags[t].written = 3 & tags[t].taken >= 1 endexists;
+  exists t: tag_t do segments_left(t) & tags[t].written = 3 & tags[t].taken >= 1 endexists;
 
 cover "poisoned beats after a walk fault"
   exists t: tag_t do
-    tags[t].busy & tags[t].walk = WALK_FAULT & tags[t].taken = tags[t].written
-    & tags[t].expected > 0 & tags[t].expected < tags[t].length
+    stream_open(t) & tags[t].walk = WALK_FAULT & isundefined(tags[t].held) & tags[t].left > 0
   endexists;
 
 cover "slot draining after a core reset"
@@ -873,4 +1014,27 @@ cover "heads of two zones ready on the lane"
     exists b: tag_t do
       a != b & beat_ready(a) & beat_ready(b) & tags[a].zone != tags[b].zone
     endexists
+  endexists;
+
+cover "two heads in one zone"
+  exists a: tag_t do
+    exists b: tag_t do
+      a != b & tags[a].busy & tags[b].busy & tags[a].head & tags[b].head
+      & tags[a].zone = tags[b].zone
+    endexists
+  endexists;
+
+cover "segment queued behind a stream of its zone"
+  exists z: zone_t do streams[z].count > 1 endexists;
+
+cover "successor waits for the completion update"
+  exists a: tag_t do
+    tags[a].busy & !isundefined(successor[a]) & tags[a].expected = tags[a].length
+    & !tags[successor[a]].head
+  endexists;
+
+cover "successor done before the completion update"
+  exists a: tag_t do
+    tags[a].busy & tags[a].update_pending & !isundefined(successor[a])
+    & tags[successor[a]].left = tags[successor[a]].length
   endexists;

@@ -86,6 +86,7 @@ var
   fifo        : array [position_t] of tag_t;
   fifo_count  : count_t;
   tags        : array [tag_t] of tag_record_t;
+  pass_tag    : tag_t;
   clearing    : boolean;
   resets_done : reset_t;
 
@@ -256,6 +257,7 @@ begin
   port.valid := false;
   undefine fifo;
   fifo_count := 0;
+  undefine pass_tag;
   undefine order;
   order_count := 0;
 end;
@@ -359,9 +361,24 @@ ruleset pick: tag_t do
     port_busy   : boolean;
     previous    : tag_t;
     next_head   : tag_t;
+    handed      : tag_t;
+    early_head  : tag_t;
     new_compare : compare_stage_t;
     new_update  : update_stage_t;
   begin
+    -- headship hand-over registered in the last cycle
+    -- The successor is read before this cycle's update stage writes it, as
+    -- the release engine reads its link register.
+    undefine handed;
+    undefine early_head;
+    if !isundefined(pass_tag) then
+      handed := pass_tag;
+      if !isundefined(successor[handed]) then
+        early_head := successor[handed];
+      endif;
+    endif;
+    undefine pass_tag;
+
     -- issue stage candidate, completions first
     take := false;
     from_fifo := false;
@@ -427,10 +444,17 @@ ruleset pick: tag_t do
             endif;
 
           case COMPLETION:
+            -- second headship pass
+            -- A successor that has already left is head again until its own
+            -- update frees its tag.
             if r.count > 1 then
               next_head := successor[u.tag];
-              assert tags[next_head].phase = TAG_ACTIVE & tags[next_head].zone = u.zone & !tags[next_head].head
+              assert (tags[next_head].phase = TAG_ACTIVE | tags[next_head].phase = TAG_DONE)
+                   & tags[next_head].zone = u.zone
                 "headship sent to an append that does not expect it";
+              if tags[next_head].phase = TAG_ACTIVE & !tags[next_head].head then
+                assert oldest_in_zone(u.zone) = next_head "headship skips an older append";
+              endif;
               tags[next_head].head := true;
             endif;
             undefine tags[u.tag];
@@ -569,8 +593,18 @@ ruleset pick: tag_t do
           order_remove(pick);
           fifo[fifo_count] := pick;
           fifo_count := fifo_count + 1;
+          pass_tag := pick;
         endif;
       endalias;
+    endif;
+
+    -- headship hand-over
+    if !isundefined(early_head) then
+      assert tags[early_head].phase = TAG_ACTIVE & tags[early_head].zone = tags[handed].zone
+           & !tags[early_head].head
+        "headship sent to an append that does not expect it";
+      assert oldest_in_zone(tags[early_head].zone) = early_head "headship skips an older append";
+      tags[early_head].head := true;
     endif;
 
     compare := new_compare;
@@ -596,7 +630,9 @@ invariant "record coherence"
     & (!buffer_hit(z) -> memory[z] = reference[z])
   endforall;
 
-invariant "one head per zone"
+-- An append leaves in the cycle its segment is handed over, so the active
+-- appends are those with segments left.
+invariant "one releasing append per zone"
   forall a: tag_t do
     forall b: tag_t do
       a != b & tags[a].phase = TAG_ACTIVE & tags[b].phase = TAG_ACTIVE
@@ -604,7 +640,7 @@ invariant "one head per zone"
     endforall
   endforall;
 
-invariant "head is oldest"
+invariant "releasing append is oldest"
   forall t: tag_t do
     tags[t].phase = TAG_ACTIVE & tags[t].head -> oldest_in_zone(tags[t].zone) = t
   endforall;
@@ -646,3 +682,18 @@ cover "completion passes headship"
 
 cover "heads of two zones ready on the lane"
   head_ready(0) & head_ready(1) & tags[0].zone != tags[1].zone;
+
+cover "headship handed over at the last segment"
+  !isundefined(pass_tag) & !isundefined(successor[pass_tag]);
+
+cover "completion update finds its successor head"
+  update.valid & update.request.kind = COMPLETION & !isundefined(successor[update.request.tag])
+  & tags[successor[update.request.tag]].phase = TAG_ACTIVE & tags[successor[update.request.tag]].head;
+
+cover "completion update makes its successor head"
+  update.valid & update.request.kind = COMPLETION & !isundefined(successor[update.request.tag])
+  & tags[successor[update.request.tag]].phase = TAG_ACTIVE & !tags[successor[update.request.tag]].head;
+
+cover "completion update reaches a successor that has left"
+  update.valid & update.request.kind = COMPLETION & !isundefined(successor[update.request.tag])
+  & tags[successor[update.request.tag]].phase = TAG_DONE;

@@ -105,6 +105,8 @@ module append_reorder
   logic [ZONE_W-1:0]   accept_zone;
   logic [LBA_W-1:0]    accept_lba;
   logic [NLB_W-1:0]    accept_nlb_m1;
+  logic                accept_pred_valid;
+  logic [TAG_W-1:0]    accept_pred_tag;
 
   // headship and completion updates
   logic                head_set_valid;
@@ -252,6 +254,8 @@ module append_reorder
     .accept_zone       (accept_zone),
     .accept_lba        (accept_lba),
     .accept_nlb_m1     (accept_nlb_m1),
+    .accept_pred_valid (accept_pred_valid),
+    .accept_pred_tag   (accept_pred_tag),
     .head_set_valid    (head_set_valid),
     .head_set_tag      (head_set_tag),
     .update_valid      (update_valid),
@@ -481,6 +485,8 @@ module append_reorder
     .accept_zone        (accept_zone),
     .accept_lba         (accept_lba),
     .accept_nlb_m1      (accept_nlb_m1),
+    .accept_pred_valid  (accept_pred_valid),
+    .accept_pred_tag    (accept_pred_tag),
     .head_set_valid     (head_set_valid),
     .head_set_tag       (head_set_tag),
     .head_vector        (head_vector),

@@ -15,6 +15,8 @@ module release_engine
   input  logic [ZONE_W-1:0]     accept_zone,
   input  logic [LBA_W-1:0]      accept_lba,
   input  logic [NLB_W-1:0]      accept_nlb_m1,
+  input  logic                  accept_pred_valid,
+  input  logic [TAG_W-1:0]      accept_pred_tag,
 
   input  logic                  head_set_valid,
   input  logic [TAG_W-1:0]      head_set_tag,
@@ -102,6 +104,8 @@ module release_engine
   logic [ZONE_W-1:0]             accept_q_zone;
   logic [LBA_W-1:0]              accept_q_lba;
   logic [NLB_W-1:0]              accept_q_nlb_m1;
+  logic                          accept_q_pred_valid;
+  logic [TAG_W-1:0]              accept_q_pred_tag;
   logic                          head_set_q_valid;
   logic [TAG_W-1:0]              head_set_q_tag;
   logic                          error_q_valid;
@@ -121,14 +125,107 @@ module release_engine
   end
 
   always_ff @(posedge clk) begin
-    accept_q_tag    <= accept_tag;
-    accept_q_gen    <= accept_gen;
-    accept_q_zone   <= accept_zone;
-    accept_q_lba    <= accept_lba;
-    accept_q_nlb_m1 <= accept_nlb_m1;
-    head_set_q_tag  <= head_set_tag;
-    error_q_tag     <= walk_end_tag;
-    error_q_offset  <= walk_end_offset;
+    accept_q_tag        <= accept_tag;
+    accept_q_gen        <= accept_gen;
+    accept_q_zone       <= accept_zone;
+    accept_q_lba        <= accept_lba;
+    accept_q_nlb_m1     <= accept_nlb_m1;
+    accept_q_pred_valid <= accept_pred_valid;
+    accept_q_pred_tag   <= accept_pred_tag;
+    head_set_q_tag      <= head_set_tag;
+    error_q_tag         <= walk_end_tag;
+    error_q_offset      <= walk_end_offset;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Headship hand-over
+  // ---------------------------------------------------------------------------
+  // Each accepted append names the append ahead of it in its zone. When the
+  // last segment of a head enters a stream, its successor becomes head at
+  // once, and the zone's streams keep the order. The zone pipeline passes
+  // headship again when the completion arrives, which changes nothing then.
+  // The successor of a head is a standby tag, whose entries a lane may look
+  // up before it is head.
+  logic [TAGS-1:0][TAG_W-1:0] successor;
+  logic [TAGS-1:0]            successor_valid;
+  logic [TAGS-1:0]            standby;
+  logic [TAGS-1:0]            standby_set;
+  logic [TAGS-1:0]            accept_clear;
+  logic                       pass_valid;
+  logic [TAG_W-1:0]           pass_tag;
+  logic                       early_valid;
+  logic [TAG_W-1:0]           early_tag;
+  logic                       early_q_valid;
+  logic [TAG_W-1:0]           early_q_tag;
+  logic                       pred_head;
+  logic                       take;
+  stream_t                    incoming;
+
+  function automatic logic [TAGS-1:0] tag_bit(input logic valid, input logic [TAG_W-1:0] tag);
+    return {TAGS{valid}} & (TAGS'(1) << tag);
+  endfunction
+
+  for (genvar tag = 0; tag < TAGS; tag++) begin : g_successor
+    logic             link_clk;
+    logic [TAG_W-1:0] link;
+
+    clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (accept_q_valid & accept_q_pred_valid & (accept_q_pred_tag == TAG_W'(tag))),
+      .test_enable (test_enable),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      link <= accept_q_tag;
+    end
+
+    assign successor[tag] = link;
+  end
+
+  assign accept_clear = tag_bit(accept_q_valid, accept_q_tag);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      successor_valid <= '0;
+    end else begin
+      successor_valid <= (successor_valid & ~accept_clear) | tag_bit(accept_q_valid & accept_q_pred_valid, accept_q_pred_tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_valid    <= 1'b0;
+      early_q_valid <= 1'b0;
+    end else begin
+      pass_valid    <= take & incoming.last;
+      early_q_valid <= early_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass_tag    <= incoming.tag;
+    early_q_tag <= early_tag;
+  end
+
+  assign early_valid = pass_valid & successor_valid[pass_tag];
+  assign early_tag   = successor[pass_tag];
+
+  // an append accepted behind a head, or a successor of a new head
+  assign pred_head = head_vector[accept_q_pred_tag]
+                   | (head_set_q_valid & (head_set_q_tag == accept_q_pred_tag))
+                   | (early_valid & (early_tag == accept_q_pred_tag));
+
+  assign standby_set = tag_bit(accept_q_valid & accept_q_pred_valid & pred_head, accept_q_tag)
+                     | tag_bit(head_set_q_valid & successor_valid[head_set_q_tag], successor[head_set_q_tag])
+                     | tag_bit(early_q_valid & successor_valid[early_q_tag], successor[early_q_tag]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      standby <= '0;
+    end else begin
+      standby <= (standby & ~accept_clear) | standby_set;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -143,6 +240,11 @@ module release_engine
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [31:0] lane_head;
+    logic [31:0] lane_standby;
+
+    for (genvar index = 0; index < 32; index++) begin : g_standby
+      assign lane_standby[index] = standby[4 * index + lane];
+    end
 
     release_lane #(
       .LANE (2'(lane))
@@ -158,6 +260,9 @@ module release_engine
       .accept_nlb_m1     (accept_q_nlb_m1),
       .head_set_valid    (head_set_q_valid),
       .head_set_tag      (head_set_q_tag),
+      .early_set_valid   (early_valid),
+      .early_set_tag     (early_tag),
+      .standby           (lane_standby),
       .head_clear_valid  (done_valid),
       .head_clear_tag    (done_tag),
       .written_valid     (written_valid),
@@ -208,13 +313,9 @@ module release_engine
   logic [3:0]                    lane_pick;
   logic [STREAMS-1:0]            stream_free;
   logic [STREAMS-1:0]            stream_new;
-  logic                          take;
-  logic [STREAMS-1:0]            grant_stream;
   logic [STREAMS-1:0]            grant_after;
-  logic [STREAMS-1:0]            stream_queued;
   logic [STREAMS-1:0]            stream_ending;
   logic [3:0][STREAMS-1:0]       lane_after;
-  stream_t                       incoming;
   logic [4:0]                    incoming_arrived;
 
   function automatic logic [3:0] first_lane(input logic [3:0] vector);
@@ -225,20 +326,18 @@ module release_engine
     return vector & ~(vector - STREAMS'(1));
   endfunction
 
-  // A segment may queue behind an open stream of its tag whose remaining beats
-  // are all in staging and that has no other segment queued, so that the tag
-  // keeps its rate without holding streams that other zones could use.
+  // A segment may queue behind the open streams of its zone only while all
+  // their remaining beats are in staging, so that the zone keeps its rate
+  // without holding streams that other zones could use.
   for (genvar lane = 0; lane < 4; lane++) begin : g_open
-    logic [STREAMS-1:0] same_tag;
+    logic [STREAMS-1:0] same_zone;
 
     for (genvar index = 0; index < STREAMS; index++) begin : g_stream
-      assign same_tag[index] = stream_valid[index] & (stream[index].tag == lane_segment[lane].tag);
+      assign same_zone[index] = stream_valid[index] & (stream[index].zone == lane_segment[lane].zone);
     end
 
-    assign lane_after[lane] = same_tag;
-    assign lane_open[lane]  = lane_ready[lane]
-                            & ~(|(same_tag & (stream_queued | ~stream_ending)))
-                            & ~lane_take[lane];
+    assign lane_after[lane] = same_zone;
+    assign lane_open[lane]  = lane_ready[lane] & ~(|(same_zone & ~stream_ending));
   end
 
   // round robin over the lanes after the last one served; whole segments first
@@ -257,30 +356,24 @@ module release_engine
     end
   end
 
-  // the segment moves from its lane to the stream in the cycle after the grant
+  // The segment moves to its stream with the grant. The lane sees the take
+  // one cycle later and offers its next segment in that cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_take    <= 4'd0;
-      grant_stream <= '0;
+      lane_take <= 4'd0;
     end else begin
-      lane_take    <= lane_pick & {4{take}};
-      grant_stream <= stream_new & {STREAMS{take}};
+      lane_take <= lane_pick & {4{take}};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    grant_after <= (lane_after[0] & {STREAMS{lane_pick[0]}})
-                 | (lane_after[1] & {STREAMS{lane_pick[1]}})
-                 | (lane_after[2] & {STREAMS{lane_pick[2]}})
-                 | (lane_after[3] & {STREAMS{lane_pick[3]}});
   end
 
   always_comb begin
     incoming         = '0;
     incoming_arrived = '0;
+    grant_after      = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      incoming         = incoming | (lane_take[lane] ? lane_segment[lane] : stream_t'(0));
-      incoming_arrived = incoming_arrived | (lane_arrived[lane] & {5{lane_take[lane]}});
+      incoming         = incoming | (lane_pick[lane] ? lane_segment[lane] : stream_t'(0));
+      incoming_arrived = incoming_arrived | (lane_arrived[lane] & {5{lane_pick[lane]}});
+      grant_after      = grant_after | (lane_after[lane] & {STREAMS{lane_pick[lane]}});
     end
   end
 
@@ -323,12 +416,10 @@ module release_engine
   for (genvar index = 0; index < STREAMS; index++) begin : g_stream
     logic                record_clk;
     logic                reserve;
-    logic                create;
     logic                selected;
     logic                write_hit;
     logic [STREAMS-1:0]  after;
     logic [STREAMS-1:0]  after_next;
-    logic                held_back;
     logic                eligible;
     logic [4:0]          available_next;
     logic [1:0]          bank0;
@@ -348,12 +439,9 @@ module release_engine
     logic [NLB_W-1:0]    nlb_m1;
 
     assign reserve   = take & stream_new[index];
-    assign create    = grant_stream[index];
     assign selected  = pick[index] & room1;
     assign write_hit = stage_write_valid & (write_slot == slot);
-    assign held_back = |(after & stream_valid);
 
-    assign stream_queued[index] = held_back;
     assign stream_ending[index] = (count_m1 < OFFSET_W'(16)) & (available > count_m1[4:0]);
 
     // beats leave in order, so the second read needs the first
@@ -366,7 +454,7 @@ module release_engine
     // segment record
     clock_gate u_record_gate (
       .clk         (clk),
-      .enable      (create),
+      .enable      (reserve),
       .test_enable (test_enable),
       .gated_clk   (record_clk)
     );
@@ -396,7 +484,7 @@ module release_engine
     end
 
     always_ff @(posedge clk) begin
-      if (create) begin
+      if (reserve) begin
         beat_index <= '0;
         bank0      <= incoming.slot[1:0];
         count_m1   <= incoming.count_m1;
@@ -417,11 +505,11 @@ module release_engine
       end
     end
 
-    // Arrivals and the open streams of the same tag that go first. Whether the
-    // stream may read in the next cycle is registered; a stream of the tag
-    // that ends in this cycle still holds it back for one more cycle.
+    // Arrivals and the open streams of the same zone that go first. Whether
+    // the stream may read in the next cycle is registered; a stream of the
+    // zone that reads its last beat in this cycle lets it read in the next.
     always_comb begin
-      if (create) begin
+      if (reserve) begin
         available_next = incoming_arrived;
         after_next     = grant_after & stream_valid;
       end else begin
@@ -439,9 +527,9 @@ module release_engine
       if (rst) begin
         eligible <= 1'b0;
       end else begin
-        eligible <= (create | (stream_valid[index] & ~stream_finishing[index]))
-                  & ~(|(after_next & stream_valid))
-                  & ((create ? incoming.poison : poison) | (available_next != 5'd0));
+        eligible <= (reserve | (stream_valid[index] & ~stream_finishing[index]))
+                  & ~(|(after_next & stream_valid & ~stream_finishing))
+                  & ((reserve ? incoming.poison : poison) | (available_next != 5'd0));
       end
     end
 
@@ -545,7 +633,7 @@ module release_engine
       segment_done_valid <= 1'b0;
     end else begin
       slot_free_valid    <= finishing & ~picked.poison;
-      segment_done_valid <= (|lane_take) & ~incoming.poison;
+      segment_done_valid <= take & ~incoming.poison;
     end
   end
 

@@ -26,6 +26,8 @@ module zone_allocator
   output logic [ZONE_W-1:0] accept_zone,
   output logic [LBA_W-1:0]  accept_lba,
   output logic [NLB_W-1:0]  accept_nlb_m1,
+  output logic              accept_pred_valid,
+  output logic [TAG_W-1:0]  accept_pred_tag,
 
   output logic              head_set_valid,
   output logic [TAG_W-1:0]  head_set_tag,
@@ -64,7 +66,7 @@ module zone_allocator
   localparam int UPDATE_DEPTH  = 4;
   localparam int RECORD_W      = LBA_W + WP_W + 8 + TAG_W + WP_W;
   localparam int RELEASE_PAD_W = 64 - 8 - TAG_W - WP_W;
-  localparam int QUEUE_ENTRY_W = 128 + 64 + TAG_W + 2;
+  localparam int QUEUE_ENTRY_W = 128 + 64 + 2 * TAG_W + 3;
 
   // a request that misses the buffer is issued only while enough entries are
   // clean that a victim is left at the fetch stage after each request ahead
@@ -101,6 +103,8 @@ module zone_allocator
     logic [TAG_W-1:0] tag;
     logic             gen;
     logic             error;
+    logic             pred_valid;
+    logic [TAG_W-1:0] pred_tag;
   } queue_entry_t;
 
   function automatic logic [7:0] lowest_of_eight(input logic [7:0] bits);
@@ -849,11 +853,13 @@ module zone_allocator
     );
 
     always_ff @(posedge queue_clk[slot]) begin
-      stored_entry.word   <= apply_word;
-      stored_entry.result <= apply_op.append ? 64'(lba) : zone_data;
-      stored_entry.tag    <= new_tag;
-      stored_entry.gen    <= new_gen;
-      stored_entry.error  <= capacity_error;
+      stored_entry.word       <= apply_word;
+      stored_entry.result     <= apply_op.append ? 64'(lba) : zone_data;
+      stored_entry.tag        <= new_tag;
+      stored_entry.gen        <= new_gen;
+      stored_entry.error      <= capacity_error;
+      stored_entry.pred_valid <= ~count_zero;
+      stored_entry.pred_tag   <= record.tail;
     end
 
     assign queue[slot] = stored_entry;
@@ -928,6 +934,10 @@ module zone_allocator
   assign accept_zone   = pkt_zone(queue_head.word);
   assign accept_lba    = queue_head.result[LBA_W-1:0];
   assign accept_nlb_m1 = pkt_nlb_m1(queue_head.word);
+
+  // the append ahead in the zone, which passes headship to this one
+  assign accept_pred_valid = queue_head.pred_valid;
+  assign accept_pred_tag   = queue_head.pred_tag;
 
   assign capacity_cid    = pkt_cid(queue_head.word);
   assign capacity_zone   = pkt_zone(queue_head.word);

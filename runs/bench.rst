@@ -422,3 +422,82 @@ The control draw caught 20 of 20 (one proved equivalent), against 19 of
 Lines and branches stayed at 98.3% and 97.6%. The bench noted that its
 runs took 41 s in all, against its guide of 40 s, on a machine whose 12
 other cores ran the router.
+
+7. Short segments and the release look-ahead
+============================================
+
+The short-segment cases were written against the RTL at a8cdbfd, where a
+release lane held one segment and looked up the next only after the engine
+had taken it, and headship passed only after the head's completion had
+gone through the zone pipeline. On that RTL the directed run with these
+cases failed in all three:
+
+.. code-block:: text
+
+   ERROR 77801.220 ns cycle 66157: short_segments case 1: append 0 beat 17 in cycle 66032 out 66042, latency 10 cycles above 8; 111 beats above, largest 10
+   ERROR 82731.012 ns cycle 70349: short_segments case 2: append 0 beat 17 in cycle 69482 out 69492, latency 10 cycles above 8; 444 beats above, largest 17
+   ERROR 86688.252 ns cycle 73714: short_segments case 3: append 0 beat 3 in cycle 71198 out 71207, latency 9 cycles above 8; 509 beats above, largest 26
+   BENCH FAIL with 3 errors
+
+Case 1 lost four output cycles after the one-beat read, case 2 lost one to
+four at every switch to or from a short read, and in case 3 the second
+append's first beat left about 16 cycles after the first append's last
+beat.
+
+The lanes now look up entries ahead into a ready queue, streams of a zone
+keep their order, and headship passes when the head's last segment enters
+a stream (Design Specification, Section 4.6). On that RTL the three cases
+reach at most 5, 7 and 6 cycles, with 0, 5 and 2 idle output cycles
+inside the back-to-back groups. The cases and the hand-over trials of the
+lost commit (Design Review, case L1) are parts of the directed run, since
+the sign-off command takes at most twelve runs. On the RTL without the
+fix of L1 the directed run failed at delay 144 with T1's last segment
+leaving a second time:
+
+.. code-block:: text
+
+   ERROR 137191.572 ns cycle 116660: dout append cid 0x29fd zone 20 lba 0x1 blocks 1 beat 32: seen lba 0x0 beat 127 last 1 poison 0, expected lba 0x1 beat 32 last 0 poison 0
+
+bench-10 is ``make signoff-bench THREADS=4`` in a clone of the working
+tree that was committed with this record:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 120 s
+           note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  mutants      2 of 2 items passed, 524 s
+   figures: bench_throughput_pct=99.99 bench_cycles=20653 bench_latency_cycles=5 bench_wp_update_cycles=1 bench_miss_throughput_pct=66.51
+
+bench-09, the same command before the head-bit clear at an accept, gave
+the same items, figures and survivors. The latency figure fell from 6 to
+5 cycles, because a segment now enters its stream in the cycle of its
+grant, and the miss rate rose from 66.27% to 66.51%. The directed run grew
+from 65,070 to 163,454 cycles.
+
+.. table:: Survivors of bench-10
+
+   ======== ====================================================== ===============================================
+   Survivor Change                                                 Reading
+   ======== ====================================================== ===============================================
+   7        stale bit of translation ID 12 stuck at 1              survivor 6 of section 6; ID 12 is never
+                                                                   requested at WALKERS = 10
+   15       progress clock gate of tag index 7 in lane 0 inverted  survivor 14 of section 6; the port traces of
+                                                                   all twelve runs equal the RTL's
+   99       ``issue0`` stuck at 1 in ``issue0 & room2`` of         equivalent: without a ready stream the pick
+            ``issue1``                                             is empty, and ``room2`` implies ``room1``
+   101      ``pick_valid`` of lane 2 stuck at 1                    the lane loads an empty pick and leaves it one
+                                                                   cycle later; the port traces differ only in
+                                                                   the errors run, where beats of two zones
+                                                                   interleave in another order
+   ======== ====================================================== ===============================================
+
+Each survivor was rebuilt on a copy of the RTL, and its port trace
+(``+trace_from=0``) was compared with the RTL's over the twelve runs.
+Survivor 99 and survivor 15 left every trace unchanged. Survivor 101
+changed only the errors run, where the beats of zones 56 and 57 left in
+another interleaving. The Interface Specification leaves the order
+between zones free, so no check of the bench may hold it, and the change
+delays a pick by at most one cycle when the lane has nothing to serve.
+Survivors 7 and 15 keep the readings of section 6.

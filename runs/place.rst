@@ -69,3 +69,46 @@ No clock tree, routing, hold repair, parasitic extraction or full sign-off
 run has been made. The setup figures rest on ideal clocks, the placer's
 wire estimates and typical-only macro views with a 10% derate, so they
 are estimates.
+
+4. Release look-ahead (look-00, look-01)
+========================================
+
+The release lanes' look-ahead and the early headship pass (Design
+Specification, Section 4.6) grew the flat synthesis from 99,901 to 116,387
+cells (26,830 to 29,407 flip-flops) and from about 15,080 to 17,115 um2 of
+standard cells. In the outline fixed at RTL freeze the start is 55.7%
+utilized instead of 52.6%, and the placer raised its target density from
+0.50 to the uniform 0.52. ``check-outline`` now holds the outline to 52%
+with the cell area of the freeze and prints the present figure:
+
+.. code-block:: text
+
+   check_floorplan: 2_floorplan.odb: core 223.938 x 291.600 um, aspect 1.302, SRAMs 19283.8 um2, utilization 52.01% at RTL freeze (cells 14676.0 um2), 55.73% now (cells 17109.5 um2)
+
+look-00 placed the first form of the change (``make grt THREADS=10`` in a
+clone of the working tree, build folder in the cache) and was stopped in
+the clock tree stage when a review found the lost commit of Design Review
+case L1. look-01 ran the same command on the RTL with that fix, through
+the grt stage, in 1 h 11 min. The RTL then changed once more, so that an
+accept also clears a tag's head bit (Ordering Model Checks, rule 17), and
+look-02 runs the same command on the committed RTL.
+
+.. table:: Stages of look-00 and look-01
+
+   ================================= ====================== ===============================
+   Figure                            look-00                look-01
+   ================================= ====================== ===============================
+   synthesized cells                 116,303                116,387 (SLVT 8.4%)
+   placement, SS setup (ideal clock) -22.4 ps, TNS -358 ps  -29.1 ps, TNS -6,197 ps
+   tree, hold buffers                not run                6,535
+   tree, SS setup / hold SS / FF     not run                -12.2 ps / +8.2 ps / +6.2 ps
+   grt, overflow                     not run                none, 1,858,646 um of wire
+   grt, SS setup / hold SS / FF      not run                +17.5 ps / +12.8 ps / +5.3 ps
+   grt, cell area                    not run                40,843 um2 with macros (63%)
+   ================================= ====================== ===============================
+
+The worst placement path of look-01 runs from the test_mode port through
+the reset bypass and its fanout to the synchronous reset of
+u_zone.zone_busy[22], with ideal clocks. It left after the tree, where the
+capture clock's insertion delay counts. Routing, ECO and sign-off have not
+been run on the new RTL. A route stage takes about 4 h 16 min (ra-01).

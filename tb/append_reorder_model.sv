@@ -306,9 +306,13 @@ package append_reorder_model;
     int         seq;
 
     // Expected traffic
+    // Append completions, capacity errors, and read data with rejected
+    // packets keep their order within each queue; the order between the
+    // three queues is free.
     append_rec  zone_q[ZONES][$];
     append_rec  cpl_q[$];
-    ordered_rec ord_q[$];
+    ordered_rec cap_q[$];
+    ordered_rec cfg_q[$];
     int         beat_need[longint unsigned];
 
     // Completion event log since reset, in last-beat order
@@ -357,7 +361,8 @@ package append_reorder_model;
       append_total = 0;
       seq          = 0;
       cpl_q.delete();
-      ord_q.delete();
+      cap_q.delete();
+      cfg_q.delete();
       beat_need.delete();
       ev_cycle.delete();
       ev_zone.delete();
@@ -394,11 +399,11 @@ package append_reorder_model;
     endfunction
 
     function int pending_completions();
-      return cpl_q.size() + ord_q.size();
+      return cpl_q.size() + cap_q.size() + cfg_q.size();
     endfunction
 
     function bit idle();
-      return in_flight() == 0 && cpl_q.size() == 0 && ord_q.size() == 0;
+      return in_flight() == 0 && pending_completions() == 0;
     endfunction
 
     function int beats_pending();
@@ -552,7 +557,7 @@ package append_reorder_model;
         cap.zone         = 8'(zone);
         cap.blocks       = blocks;
         cap.accept_cycle = cycle;
-        ord_q.push_back(cap);
+        cap_q.push_back(cap);
         cap_errors++;
         return;
       end
@@ -680,7 +685,7 @@ package append_reorder_model;
           default:     rd.value = '0;
         endcase
       end
-      ord_q.push_back(rd);
+      cfg_q.push_back(rd);
     endfunction
 
     function void accept_reserved(bit [127:0] packet, longint cycle);
@@ -690,7 +695,7 @@ package append_reorder_model;
       rej.tag          = packet[125:110];
       rej.addr         = packet[109:96];
       rej.accept_cycle = cycle;
-      ord_q.push_back(rej);
+      cfg_q.push_back(rej);
     endfunction
 
     // =========================================================================
@@ -868,20 +873,26 @@ package append_reorder_model;
         return;
       end
 
-      if (ord_q.size() == 0) begin
-        fail($sformatf("completion 0x%032h of kind %0d with none expected", entry, kind));
-        return;
-      end
-      ord = ord_q.pop_front();
-
-      if (ord.kind == 0) begin
-        if (kind != 0 || entry[125:110] !== ord.tag || entry[109:102] !== ord.zone ||
-            entry[101:62] !== '0 || status != ST_CAP || int'(entry[57:53]) != ord.blocks - 1 ||
-            entry[52:0] !== '0)
+      // Capacity errors
+      if (kind == 0) begin
+        if (cap_q.size() == 0) begin
+          fail($sformatf("capacity error completion 0x%032h with none expected", entry));
+          return;
+        end
+        ord = cap_q.pop_front();
+        if (entry[125:110] !== ord.tag || entry[109:102] !== ord.zone || entry[101:62] !== '0 ||
+            int'(entry[57:53]) != ord.blocks - 1 || entry[52:0] !== '0)
           fail($sformatf("completion 0x%032h: expected capacity error cid 0x%04h zone %0d nlb_m1 %0d",
                          entry, ord.tag, ord.zone, ord.blocks - 1));
         return;
       end
+
+      // Read data and rejected packets
+      if (cfg_q.size() == 0) begin
+        fail($sformatf("completion 0x%032h of kind %0d with none expected", entry, kind));
+        return;
+      end
+      ord = cfg_q.pop_front();
 
       if (kind != ord.kind || entry[125:110] !== ord.tag || entry[109:96] !== ord.addr ||
           entry[95:64] !== '0) begin

@@ -135,6 +135,10 @@ module append_reorder_tb;
 
   int          dout_ready_pct    = 100;
   longint      dout_hold_until   = 0;
+  int          hold_zone         = -1;
+  bit [39:0]   hold_lba          = '0;
+  int          hold_beat         = 0;
+  int          hold_length       = 0;
   int          cpl_ready_pct     = 100;
   longint      cpl_hold_until    = 0;
 
@@ -173,6 +177,7 @@ module append_reorder_tb;
 
   bit          lat_measure       = 1'b0;
   longint      din_time[longint unsigned];
+  longint      dout_time[longint unsigned];
   longint      lat_max           = -1;
   int          lat_count         = 0;
 
@@ -200,6 +205,10 @@ module append_reorder_tb;
 
   bit [51:0]   handover_page     = '0;
   int          handover_slot     = -1;
+
+  bit [63:0]   short_beats[$];
+  int          short_appends[$];
+  int          short_groups[$];
 
   prng         noise             = new(64'h434F_5245);
   string       test_name         = "directed";
@@ -347,6 +356,12 @@ module append_reorder_tb;
         model.dout_beat(dout_zone, dout_lba, dout_beat, dout_last, dout_poison, dout_data, core_cycle);
         if (dout_zone == 8'(sync_zone))
           sync_count++;
+
+        // Hold armed on a given beat
+        if (hold_zone >= 0 && dout_zone == 8'(hold_zone) && dout_lba == hold_lba && dout_beat == 7'(hold_beat)) begin
+          dout_hold_until = core_cycle + hold_length;
+          hold_zone       = -1;
+        end
       end
 
       // Completions
@@ -406,6 +421,7 @@ module append_reorder_tb;
         if (dout_valid && new_offer && !dout_poison && din_time.exists(longint'(dout_data[63:0]))) begin
           longint latency;
           latency = core_cycle - din_time[longint'(dout_data[63:0])];
+          dout_time[longint'(dout_data[63:0])] = core_cycle;
           lat_count++;
           if (latency > lat_max)
             lat_max = latency;
@@ -1029,6 +1045,393 @@ module append_reorder_tb;
     sync_offset = 0;
     rng         = saved_rng;
     $display("append behind a completion: accepted%s cycles after the zone's last beat", offsets);
+  endtask
+
+  // ===========================================================================
+  // Short segments
+  // ===========================================================================
+  // One data block per entry of `pieces`, in beats, in one last segment. A
+  // 16-beat block is one aligned read, a shorter one sits anywhere in its page.
+  function automatic sgl_builder piece_sgl(int pieces[$]);
+    sgl_builder sgl;
+    sgl = new();
+    foreach (pieces[i])
+      if (pieces[i] == 16)
+        sgl.add(random_addr(9, 8192), 32'd512);
+      else
+        sgl.add(random_addr(12, 8192) + 64'(BEAT_BYTES * rng.range(0, 128 - pieces[i])),
+                32'(pieces[i] * BEAT_BYTES));
+    sgl.place(1);
+    return sgl;
+  endfunction
+
+  // Beat addresses of a one-block append
+  function automatic void add_short_append(sgl_builder sgl);
+    int left;
+    short_appends.push_back(short_beats.size());
+    left = BLOCK_BEATS;
+    foreach (sgl.block_addr[b])
+      for (longint unsigned offset = 0; offset < sgl.block_len[b] && left > 0; offset += BEAT_BYTES) begin
+        short_beats.push_back(phys_addr(sgl.block_addr[b] + 64'(offset)));
+        left--;
+      end
+  endfunction
+
+  function automatic void clear_short();
+    short_beats.delete();
+    short_appends.delete();
+    short_groups.delete();
+    din_time.delete();
+    dout_time.delete();
+  endfunction
+
+  function automatic longint unsigned beat_key(bit [63:0] addr);
+    bit [255:0] data;
+    data = host_data(addr);
+    return longint'(data[63:0]);
+  endfunction
+
+  function automatic string short_name(int beat);
+    int append;
+    append = 0;
+    foreach (short_appends[a])
+      if (short_appends[a] <= beat)
+        append = a;
+    return $sformatf("append %0d beat %0d", append, beat - short_appends[append]);
+  endfunction
+
+  // Reads held for every beat from `first` on and for `others` beats of
+  // appends outside the list
+  task automatic wait_held(string label, int first, int others = 0, int limit = 20000);
+    longint start;
+    int     beats;
+    start = core_cycle;
+    beats = short_beats.size() - first + others;
+    while (u_host.held_beats() < beats && core_cycle - start < limit)
+      @(posedge core_clk);
+    if (u_host.held_beats() != beats)
+      fail($sformatf("%s: reads held for %0d of %0d beats after %0d cycles",
+                     label, u_host.held_beats(), beats, limit));
+  endtask
+
+  // Beats `first` to `last` back to back
+  function automatic void release_beats(int first, int last);
+    bit [63:0] order[$];
+    short_groups.push_back(first);
+    for (int k = first; k <= last; k++)
+      order.push_back(short_beats[k]);
+    u_host.release_held(order);
+  endfunction
+
+  // Latency of every beat and idle dout cycles inside each group
+  // A gap between two beats of a group on din fails the case, because the
+  // host then did not send the stimulus that the case needs.
+  function automatic void judge_short(string label, int limit);
+    int     lat_worst;
+    int     worst_beat;
+    int     over;
+    int     first_over;
+    int     idle;
+    longint din[$];
+    longint dout[$];
+
+    foreach (short_beats[k]) begin
+      longint unsigned key;
+      key = beat_key(short_beats[k]);
+      if (!din_time.exists(key) || !dout_time.exists(key)) begin
+        fail($sformatf("%s: %s never %s", label, short_name(k),
+                       din_time.exists(key) ? "left on dout" : "arrived on din"));
+        return;
+      end
+      din.push_back(din_time[key]);
+      dout.push_back(dout_time[key]);
+    end
+
+    lat_worst  = -1;
+    worst_beat = 0;
+    over       = 0;
+    first_over = -1;
+    foreach (short_beats[k]) begin
+      if (dout[k] - din[k] > lat_worst) begin
+        lat_worst  = int'(dout[k] - din[k]);
+        worst_beat = k;
+      end
+      if (dout[k] - din[k] > limit) begin
+        over++;
+        if (first_over < 0)
+          first_over = k;
+      end
+    end
+
+    idle = 0;
+    foreach (short_groups[g]) begin
+      int last;
+      last = (g + 1 < short_groups.size()) ? short_groups[g + 1] - 1 : short_beats.size() - 1;
+      for (int k = short_groups[g] + 1; k <= last; k++)
+        if (din[k] != din[k - 1] + 1) begin
+          fail($sformatf("%s: %s arrived in cycle %0d and %s in cycle %0d, not back to back",
+                         label, short_name(k - 1), din[k - 1], short_name(k), din[k]));
+          return;
+        end
+      idle += int'(dout[last] - dout[short_groups[g]]) - (last - short_groups[g]);
+    end
+
+    $display("%s: %0d beats in %0d groups, latency max %0d cycles (%s), %0d idle dout cycles inside the groups",
+             label, short_beats.size(), short_groups.size(), lat_worst, short_name(worst_beat), idle);
+    if (over != 0)
+      fail($sformatf("%s: %s in cycle %0d out %0d, latency %0d cycles above %0d; %0d beats above, largest %0d",
+                     label, short_name(first_over), din[first_over], dout[first_over],
+                     dout[first_over] - din[first_over], limit, over, lat_worst));
+  endfunction
+
+  // Reads are held at the host until every read of a group has been issued,
+  // then answered back to back in LBA order, so that every beat arrives after
+  // the earlier beats of its zone and the 8-cycle latency limit applies.
+  task automatic test_short_segments();
+    int         limit;
+    int         pieces[$];
+    sgl_builder sgl;
+
+    limit = 8;
+    traffic_defaults();
+    u_host.round_trip = 100;
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    u_xlat.latency    = 21;
+    u_xlat.jitter     = 8;
+    lat_measure       = 1'b1;
+
+    // Reads of 16, 1 and 16 beats
+    clear_short();
+    sgl = new();
+    sgl.add(random_addr(12, 8192), 32'd512);
+    sgl.add(random_addr(12, 8192) + 64'd480, 32'd32);
+    sgl.add(random_addr(12, 8192), 32'd3552);
+    sgl.place(1);
+    add_short_append(sgl);
+    u_host.hold_data = 1'b1;
+    push_append(9, 1, sgl);
+    wait_held("short_segments case 1", 0);
+    u_host.hold_data = 1'b0;
+    release_beats(0, short_beats.size() - 1);
+    drain();
+    judge_short("short_segments case 1", limit);
+
+    // Short blocks in all four lanes
+    // The block gives an append the lowest free tag, picked one allocation
+    // ahead, so the four appends in flight together take tags 1, 0, 2 and 3.
+    // An append's reads are answered only after the append before has left.
+    clear_short();
+    pieces = '{16, 1, 16, 2, 16, 3, 16, 1, 16, 2, 16, 3, 16, 4};
+    u_host.hold_data = 1'b1;
+    for (int a = 0; a < 4; a++) begin
+      sgl = piece_sgl(pieces);
+      add_short_append(sgl);
+      push_append(10, 1, sgl);
+    end
+    wait_held("short_segments case 2", 0);
+    u_host.hold_data = 1'b0;
+    foreach (short_appends[a]) begin
+      int last;
+      last = (a + 1 < short_appends.size()) ? short_appends[a + 1] - 1 : short_beats.size() - 1;
+      release_beats(short_appends[a], last);
+      while (!dout_time.exists(beat_key(short_beats[last])) && !model.idle())
+        @(posedge core_clk);
+    end
+    drain();
+    judge_short("short_segments case 2", limit);
+
+    // Short last segment, then the next append
+    // The second append's first beat arrives in the cycle after the first
+    // append's last beat. The pairs take tags 4 and 0, 1 and 0, then 2 and 0.
+    clear_short();
+    for (int tail = 1; tail <= 3; tail++) begin
+      u_host.hold_data = 1'b1;
+      pieces = '{16 - tail, 16, 16, 16, 16, 16, 16, 16, tail};
+      sgl = piece_sgl(pieces);
+      add_short_append(sgl);
+      push_append(11, 1, sgl);
+      pieces = '{16, 16, 16, 16, 16, 16, 16, 16};
+      sgl = piece_sgl(pieces);
+      add_short_append(sgl);
+      push_append(11, 1, sgl);
+      wait_held("short_segments case 3", short_appends[$ - 1]);
+      u_host.hold_data = 1'b0;
+      release_beats(short_appends[$ - 1], short_beats.size() - 1);
+      drain();
+    end
+    judge_short("short_segments case 3", limit);
+    for (int tail = 1; tail <= 3; tail++) begin
+      longint unsigned last_key;
+      longint unsigned next_key;
+      last_key = beat_key(short_beats[short_appends[2 * tail - 1] - 1]);
+      next_key = beat_key(short_beats[short_appends[2 * tail - 1]]);
+      if (dout_time.exists(last_key) && dout_time.exists(next_key))
+        $display("short_segments case 3: last segment of %0d beat(s), next append's first beat out %0d cycles after it with latency %0d cycles",
+                 tail, dout_time[next_key] - dout_time[last_key], dout_time[next_key] - din_time[next_key]);
+    end
+
+    lat_measure = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Hand-over with accepts in the lane
+  // ===========================================================================
+  // T1 and T2 are appends to zone 20 that take tags 0 and 4, so both are in
+  // lane 0 and T2 stands by behind T1. H, the head of zone 30, has its data
+  // held, and the appends behind it and one to zone 40 take the tags in
+  // between. The zone-40 append ends its walk at once and frees tag 8, so of
+  // the two appends X and Y offered later, X takes tag 12, picked one
+  // allocation ahead, and Y takes tag 8: both fall in lane 0 too.
+  //
+  // T2's data reaches staging first. T1's data then arrives in order, ending
+  // in a one-beat last segment, and X and Y are offered `delay` cycles after
+  // T1's data is let go. Over the sweep their accepts meet the commit of T1's
+  // last segment and the first commits of T2. dout is held for 100 cycles
+  // from T1's last beat on, so that T1 is still head while the lane serves T2.
+  // Each trial starts from a reset of both domains on the same clock phase,
+  // so that only the delay changes.
+  task automatic hand_over_trial(int delay);
+    int         pieces[$];
+    int         last_pieces[$];
+    sgl_builder sgl;
+    longint     start;
+
+    #(0.3);
+    pulse_both();
+    wait_clear();
+    while (core_cycle % 250 != 0)
+      @(posedge core_clk);
+    $display("hand_over_accepts delay %0d: trial from cycle %0d", delay, core_cycle);
+
+    u_host.hold_data = 1'b1;
+    clear_short();
+    pieces      = '{16, 16, 16, 16, 16, 16, 16, 16};
+    last_pieces = '{16, 16, 16, 16, 16, 16, 16, 15, 1};
+
+    // Tags 0 to 11
+    sgl = piece_sgl(last_pieces);
+    add_short_append(sgl);
+    push_append(20, 1, sgl);
+    push_append(30, 1, piece_sgl(pieces));
+    repeat (2)
+      push_raw(30, 1, 2'd1, rng.next64(), 24'h1000);
+    sgl = piece_sgl(pieces);
+    add_short_append(sgl);
+    push_append(20, 1, sgl);
+    repeat (3)
+      push_raw(30, 1, 2'd1, rng.next64(), 24'h1000);
+    push_raw(40, 1, 2'd1, rng.next64(), 24'h1000);
+    repeat (3)
+      push_raw(30, 1, 2'd1, rng.next64(), 24'h1000);
+    wait_sent();
+    wait_held($sformatf("hand_over_accepts delay %0d", delay), 0, BLOCK_BEATS);
+
+    // T2's data into staging
+    release_beats(short_appends[1], short_beats.size() - 1);
+    cycles(300);
+
+    // T1's data, then X and Y
+    // The bench drives dout_ready from a register, so the hold is armed on
+    // T1's beat 126 to catch the one-beat last segment behind it.
+    hold_zone   = 20;
+    hold_lba    = '0;
+    hold_beat   = BLOCK_BEATS - 2;
+    hold_length = 100;
+    release_beats(0, short_appends[1] - 1);
+    cycles(delay);
+    push_append(50, 1, piece_sgl(pieces));
+    push_append(51, 1, piece_sgl(pieces));
+    start = core_cycle;
+    while (hold_zone >= 0 && core_cycle - start < 1000)
+      @(posedge core_clk);
+    if (hold_zone >= 0) begin
+      fail($sformatf("hand_over_accepts delay %0d: beat %0d of zone 20 lba 0x0 not on dout after 1000 cycles",
+                     delay, hold_beat));
+      hold_zone = -1;
+    end
+    cycles(400);
+
+    u_host.hold_data = 1'b0;
+    u_host.release_all();
+    drain();
+  endtask
+
+  task automatic test_hand_over_accepts();
+    int first;
+    int last;
+
+    // Delay 144 puts the accepts on the commit of T1's last segment, and the
+    // sweep spans 15 cycles on either side so that a shift in the block's
+    // timing stays inside it.
+    first = 130;
+    last  = 159;
+    if ($value$plusargs("delay=%d", first))
+      last = first;
+
+    // about 3000 cycles a trial
+    max_cycles = core_cycle + 6000 * (last - first + 1);
+
+    traffic_defaults();
+    u_host.round_trip = 20;
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    u_xlat.latency    = 3;
+    u_xlat.jitter     = 0;
+    u_xlat.reorder    = 1'b0;
+
+    for (int delay = first; delay <= last && error_count == 0; delay++)
+      hand_over_trial(delay);
+  endtask
+
+  // ===========================================================================
+  // Two heads in one lane
+  // ===========================================================================
+  // T1 and T2 are appends to zone 20 with tags 0 and 1, three appends to
+  // other zones take tags 2 to 4 and end their walks at once, and H, the head
+  // of zone 30, takes tag 5 and has its data held. T2 and H are then both
+  // heads in lane 1 once T1's last segment is granted. The data of T1 and T2
+  // arrives back to back in LBA order, so the 8-cycle limit applies to every
+  // beat of both.
+  task automatic test_lane_shared();
+    int         pieces[$];
+    sgl_builder sgl;
+
+    traffic_defaults();
+    u_host.round_trip = 100;
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    u_xlat.latency    = 3;
+    u_xlat.jitter     = 0;
+    lat_measure       = 1'b1;
+    u_host.hold_data  = 1'b1;
+    clear_short();
+
+    // T1, T2, tags 2 to 4 and H
+    pieces = '{16, 16, 16, 16, 16, 16, 16, 15, 1};
+    sgl = piece_sgl(pieces);
+    add_short_append(sgl);
+    push_append(20, 1, sgl);
+    pieces = '{16, 16, 16, 16, 16, 16, 16, 16};
+    sgl = piece_sgl(pieces);
+    add_short_append(sgl);
+    push_append(20, 1, sgl);
+    for (int i = 0; i < 3; i++)
+      push_raw(40 + i, 1, 2'd1, rng.next64(), 24'h1000);
+    push_append(30, 1, piece_sgl(pieces));
+    wait_sent();
+    wait_held("lane_shared", 0, BLOCK_BEATS);
+    cycles(100);
+
+    // T1 and T2 back to back
+    release_beats(0, short_beats.size() - 1);
+    while (!dout_time.exists(beat_key(short_beats[$])) && core_cycle - last_progress < 2000)
+      @(posedge core_clk);
+    u_host.hold_data = 1'b0;
+    u_host.release_all();
+    drain();
+    judge_short("lane_shared", 8);
+    lat_measure = 1'b0;
   endtask
 
   // ===========================================================================
@@ -1991,22 +2394,33 @@ module append_reorder_tb;
     wait_clear();
 
     case (test_name)
-      "workload":        test_workload();
-      "directed":        test_directed();
-      "errors":          test_errors();
-      "config":          test_config();
-      "backpressure":    test_backpressure();
-      "heads":           test_heads();
-      "core_reset":      test_core_reset();
-      "trans_reset":     test_trans_reset();
-      "resets_together": test_resets_together();
+      "workload":          test_workload();
+      "directed": begin
+        test_directed();
+        // the short-segment cases count tags from a reset
+        #(0.3);
+        pulse_both();
+        wait_clear();
+        test_short_segments();
+        test_hand_over_accepts();
+      end
+      "errors":            test_errors();
+      "config":            test_config();
+      "backpressure":      test_backpressure();
+      "heads":             test_heads();
+      "core_reset":        test_core_reset();
+      "trans_reset":       test_trans_reset();
+      "resets_together":   test_resets_together();
+      "short_segments":    test_short_segments();
+      "hand_over_accepts": test_hand_over_accepts();
+      "lane_shared":       test_lane_shared();
       "random": begin
         test_random();
         // miss rate, measured once
         if (seed == 1)
           test_misses();
       end
-      default:           fail($sformatf("unknown test %s", test_name));
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
     finish_run();

@@ -25,6 +25,8 @@ module host_frontend (
   bit     interleave       = 1'b0;
   int     gap_pct          = 0;
   int     read_delay[bit [63:0]];
+  // data reads accepted while set wait for release_held()
+  bit     hold_data        = 1'b0;
 
   // ===========================================================================
   // State
@@ -35,6 +37,7 @@ module host_frontend (
     int        beats;
     int        sent;
     longint    due;
+    bit        held;
   } read_t;
 
   read_t        reads[$];
@@ -73,6 +76,39 @@ module host_frontend (
     foreach (reads[i])
       if (reads[i].due > cycle + round_trip)
         reads[i].due = cycle + round_trip;
+  endfunction
+
+  function automatic int held_beats();
+    int beats;
+    beats = 0;
+    foreach (reads[i])
+      if (reads[i].held)
+        beats += reads[i].beats;
+    return beats;
+  endfunction
+
+  // Answers the held reads that start at an address of `order` back to back
+  // from the round trip on, in that order, each one due in the cycle after
+  // the last beat of the one before. Other held reads stay held.
+  function automatic void release_held(bit [63:0] order[$]);
+    longint due;
+    due = cycle + round_trip;
+    foreach (order[k])
+      foreach (reads[i])
+        if (reads[i].held && reads[i].addr == order[k]) begin
+          reads[i].held = 1'b0;
+          reads[i].due  = due;
+          due += reads[i].beats;
+        end
+  endfunction
+
+  // Answers every held read after the round trip from now
+  function automatic void release_all();
+    foreach (reads[i])
+      if (reads[i].held) begin
+        reads[i].held = 1'b0;
+        reads[i].due  = cycle + round_trip;
+      end
   endfunction
 
   // ===========================================================================
@@ -115,6 +151,7 @@ module host_frontend (
     rd.beats = beats;
     rd.sent  = 0;
     rd.due   = cycle + round_trip + (jitter > 0 ? noise.range(0, jitter) : 0);
+    rd.held  = hold_data && tag < DATA_TAGS;
     if (read_delay.exists(addr))
       rd.due += read_delay[addr];
     reads.push_back(rd);
@@ -173,7 +210,7 @@ module host_frontend (
       // Next data-in beat
       eligible.delete();
       foreach (reads[i])
-        if (reads[i].due <= cycle)
+        if (reads[i].due <= cycle && !reads[i].held)
           eligible.push_back(i);
       if (eligible.size() != 0 && !(gap_pct > 0 && noise.chance(gap_pct))) begin
         bit [63:0] beat_addr;

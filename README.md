@@ -24,33 +24,37 @@ runs/layout_release.png shows the release 1.0 database in the same way.
 ## Targets and results
 
 Each figure names the run that produced it; runs/README.md has the table of
-runs. **The design is not signed off.** Release 1.0 (Release Notes, Section 1) is the database of `dens-02` and
+runs. **The design is not signed off.**
+
+The RTL changed after the last layout, so that a release lane looks up
+the segments of an append ahead of their release, the output streams of a
+zone keep their order, and headship passes to the next append of the zone
+when the head's last segment enters a stream (design specification,
+Section 4.6). Short data blocks and the switch from one append to the next
+no longer leave data out idle, and every beat of the bench's short-segment
+cases leaves within 7 cycles (`bench-10`). That RTL, but for the clear of a
+head bit at an accept, has been taken through the grt stage (`look-01`,
+runs/place.rst, section 4) with no overflow, SS setup +17.5 ps and hold
++12.8 ps SS and +5.3 ps FF on estimated parasitics. It has not been
+routed in detail or signed off. The layout rows of the table below therefore give
+the last layout, of the RTL at f504999: the route stage `ra-01`, the ECO
+stage `eco-12` and the full sign-off run `signoff-05` (runs/signoff.rst,
+section 9), which ended in SIGNOFF OPEN with 23 checks passing, setup and
+hold met at every corner in both modes, and routing, DRC, LVS, 10 slew
+pins at SS and 11 clock pins over 60 ps at TT open. Each open item is
+listed in signoff/pending with its figure and cause. The ECO stage finds
+its paths by query on whatever database it is given, so no ECO script or
+patch belongs to the earlier layout alone.
+
+Release 1.0 (Release Notes, Section 1) is the database of `dens-02` and
 `dens-03` (target density 0.50, pin access ahead of the global route,
 detailed router stopped after two passes), made in a separate checkout
 and not by a run of the release's flow, followed by the ECO stage's
-threshold swaps (`eco-11`) and the finish stage. Its `make signoff` from a clean checkout
-(`signoff-04`, runs/signoff.rst, section 7) ended in SIGNOFF FAIL with 23
-checks passing. Setup and hold are met at every corner in both modes.
-Routing, DRC and LVS hold the markers that the two passes left (3,580
-in the router's count), mostly at cell pins on M2 and M3, 9 pins are over
-the slew limit at SS, and 238 clock pins of the zone pipeline's write-back buffer are over the
-60 ps clock slew limit at TT, because their leaf nets run on M2 to M4.
-Each open item is listed in signoff/pending with its figure and cause.
-
-Since f504999 the route stage's global routes are resistance-aware. Its
-first run (`ra-01`, runs/route.rst, section 19) with the ECO stage
-(`eco-12`, runs/eco.rst, section 11) left 11 clock pins over 60 ps at TT
-(worst 111.4 ps) on the flow's own extraction, where the same extraction
-gave signoff-04's 258.8 ps on dens-03, and SS setup +9.7 ps. The ECO
-stage's own report read hold at FF -3.1 ps at the data-in port, where the
-hand-off read-back of the same database gave +2.42 ps (runs/eco.rst,
-section 11). The checks of signoff-05 that had ended met setup and hold
-at every corner in both modes (slack 36 of 36, SS setup +9.7 ps, FF hold
-+2.4 ps), and found 10 slew pins at SS, 96 LVS shorts (99 in signoff-04)
-and seven DRC classes beyond a stock block's (ten). Its sign-off run (`signoff-05`,
-`make signoff` in a clean clone of f504999) had not ended when this was
-written, so the table below still gives signoff-04's figures, with the
-flow's figures of ra-01 beside them.
+threshold swaps (`eco-11`) and the finish stage. Its `make signoff` from a
+clean checkout (`signoff-04`, runs/signoff.rst, section 7) ended in
+SIGNOFF FAIL with 23 checks passing, with 238 clock pins over the clock
+slew limit at TT. Since f504999 the route stage's global routes are
+resistance-aware, which brought that count to 11 in signoff-05.
 
 The detailed router's first pass leaves about 37,000 markers, and every
 later pass takes one to two hours. A route started on a routed database
@@ -65,18 +69,18 @@ second pass and met hold, and is the flow since 76f3fdf.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0025 ns at SS in both modes (TT +0.194 ns, FF +0.277 ns); ra-01 with eco-12 on the flow's extraction: +0.0097 ns SS | `signoff-04` at bd16ef6, `ra-01`, `eco-12` |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0043 ns SS, +0.0078 ns TT, +0.0022 ns FF, both modes; ra-01 with eco-12: +0.0024 ns FF, +0.0183 ns SS in signoff-05 (the ECO stage's report read -0.0031 ns FF at the data-in port) | `signoff-04` at bd16ef6, `ra-01`, `eco-12`, `signoff-05` at f504999 (not ended) |
-| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-05`, `signoff-04` |
-| Data in to data out latency | <= 8 cycles | 6 cycles | `bench-05`, `signoff-04` |
-| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-05`, `signoff-04` |
-| Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone; with one append in each zone N is the number of zones with appends in flight (at most `WALKERS`), and with several appends in a zone N is the mean number of walkers that hold a head append over the measured window | 66.27% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 90.91% where the formula gives full rate, open; several appends in a zone not measured | `bench-06`, `signoff-04` |
-| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-04` |
-| SLVT share of instances | <= 35% | 8.3% synthesized, 3.4% placed, 3.4% tree, 3.5% routed and after the ECO, 3.4% final with fillers | `signoff-04` |
-| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 52.6% with the current RTL | `place-03`, `signoff-04` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, no net above M7; 3,580 router markers after two passes, 29 of 32 rule items fail in the routing check, 99 shorts in LVS, ten DRC classes beyond a stock block's; open; ra-01: 3,843 router markers | `dens-03`, `signoff-04`, `ra-01`, `eco-12` |
-| Clock-pin slew (sign-off command, TT) | at most 60 ps | 258.8 ps worst, 238 of 26,830 pins over (leaf nets on M2 to M4); open; ra-01 with eco-12 on the flow's extraction: 111.4 ps worst, 11 pins over | `signoff-04`, `ra-01`, `eco-12` |
-| Static IR drop per rail | <= 3% | 1.17% VDD, 0.70% VSS (SRAM power at the specification's estimates) | `signoff-04` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0097 ns at SS in both modes (RTL at f504999); the current RTL without the head-bit clear at an accept: +0.0175 ns at the grt stage, before detailed routing | `signoff-05`, `look-01` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0183 ns SS, +0.0113 ns TT, +0.0024 ns FF, both modes (RTL at f504999) | `signoff-05` |
+| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-10` |
+| Data in to data out latency | <= 8 cycles | 5 cycles for a head append alone; at most 7 cycles over every beat of the short-segment cases (data blocks of one to four beats between full reads, and the switch to the next append of a zone after a last read of one to three beats); up to 14 cycles when a head of another zone with its data held shares the lane (`make bench-open`), open | `bench-10` |
+| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-10` |
+| Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone; with one append in each zone N is the number of zones with appends in flight (at most `WALKERS`), and with several appends in a zone N is the mean number of walkers that hold a head append over the measured window | 66.51% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.52% where the formula gives full rate, open; several appends in a zone not measured | `bench-10`, `make bench-walkers` |
+| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists of the RTL at f504999 (`check-netlists`); none in the synthesized and placed netlists of the current RTL | `signoff-05`, `look-01` |
+| SLVT share of instances | <= 35% | 8.4% synthesized with the current RTL; 8.3% synthesized, 3.4% placed, 3.4% tree, 3.5% routed and after the ECO, 3.4% final with fillers at bd16ef6 | `look-01`, `signoff-04` |
+| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 55.7% with the current RTL in the same outline | `place-03`, `look-01` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, no net above M7; 3,843 router markers after two passes, 31 of 34 items fail in the routing check, 96 shorts in LVS, seven DRC classes beyond a stock block's; open | `ra-01`, `signoff-05` |
+| Clock-pin slew (sign-off command, TT) | at most 60 ps | 111.4 ps worst, 11 of 26,830 pins over; open | `signoff-05` |
+| Static IR drop per rail | <= 3% | within the limit in signoff-05; 1.17% VDD, 0.70% VSS in signoff-04 (SRAM power at the specification's estimates) | `signoff-05`, `signoff-04` |
 
 ## Hand-off
 
@@ -149,24 +153,29 @@ corner.
 
 RTL freeze is declared at the commit that adds this section. After freeze
 an RTL change needs a reason from a report, a review or a failing test.
-The RTL changed once since, to reach the throughput goal: two host reads
-in each reorder entry and next appends on the slot reserve (runs/bench.rst,
-section 3; design review, section 4). The outline fixed at freeze is a core
-of 223.938 x 291.600 um (aspect 1.302), 52.0% utilized at the start by the
+The RTL changed twice since. The first change reached the throughput
+goal with two host reads in each reorder entry and next appends on the
+slot reserve (runs/bench.rst, section 3; design review, section 4). The
+second met the latency limit with short data blocks and at the switch
+between appends, where a bench run failed (runs/bench.rst, section 7;
+design review, section 6). The outline fixed at freeze is a core of
+223.938 x 291.600 um (aspect 1.302), 52.0% utilized at the start by the
 synthesized 14,676 um2 of standard cells and 19,284 um2 of macros
 (`check-outline` on the floorplan of `place-03`'s netlist). The floorplan
-stage now takes that outline as a setting, and the changed RTL starts at
-52.6%.
+stage takes that outline as a setting, `check-outline` holds it to the
+targets with the cell area of the freeze, and the current RTL starts at
+55.7% in it.
 
 ## Size
 
 `WALKERS` is 10, the value in the accepted range (10 to 24) that comes
 nearest the requirements' estimate of 50,000 placed cells. No function was
-cut or added to reach a size. The flat synthesis gives 99,901 cells (26,830
+cut or added to reach a size. The flat synthesis gives 116,387 cells (29,407
 flip-flops), and a synthesis that keeps the units (`scripts/unit_size.tcl`)
-gives 104,965, of which the release engine holds 44% (its per-tag release
-state) and the zone allocator and the walker array a fifth each. The
-specification's size section has the table by unit.
+gives 123,608, of which the release engine holds 52% (its per-tag release
+state, ready queues and successor table) and the zone allocator and the
+walker array a sixth each. The specification's size section has the table
+by unit.
 
 ## Build
 
@@ -181,7 +190,8 @@ with it to keep its memory within the machine.
 |---|---|
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
 | `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: narrows a cell that the route stage's repair grew into its neighbour, then swaps threshold flavours on hold, setup and slew misses of the routed, extracted database, which keeps every wire) |
-| `make bench` | runs the twelve bench runs on the RTL with Verilator |
+| `make bench` | runs the twelve bench runs of tb/runs.txt on the RTL with Verilator |
+| `make bench-open` | runs tb/runs_open.txt, the runs of design misses still open, and fails while one fails (outside CI) |
 | `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL (at 16, the translation-miss rate of the random run with seed 1 falls short; see signoff/pending) |
 | `make model` | runs the Murphi ordering models (outside CI) |
 | `make signoff-bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |

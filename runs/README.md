@@ -80,6 +80,9 @@ area from the flow's report.
 | ra-01 | f504999 (main build folder, dens-02's grt database) | route stage with the resistance-aware global route: 606 hold buffers in its repair, first pass 37,113 markers in 1 h 15 min, second pass 3,843 in 2 h 08 min, 4 h 16 min in all, 47.5 GB peak with swap; leaf clock wire on M2 to M4 from 90% to 26% | 10 | 99,919 | +0.0019 (GR parasitics) | 0 | +0.0074 FF (GR parasitics, flow margins) | 0 | 3,843 router markers | | route.rst |
 | eco-12 | f504999 (main build folder, ra-01's databases) | ECO stage, finish stage and GDS on ra-01: 115 threshold swaps, 10 slew pins still over at SS; 11 clock pins over 60 ps at TT (worst 111.4 ps) on the flow's extraction, against 238 (258.8 ps) on eco-11; hold missed at FF at the data-in port | 10 | 99,919 | +0.0097 (extracted, flow report) | 0 | -0.0031 FF (extracted, flow report) | | 3,843 router markers | 38,335 | eco.rst |
 | signoff-05 | f504999 (make signoff THREADS=11 SIGNOFF_FLAGS=--record in a clean clone, build folder linked to the cache) | full sign-off run on ra-01 with eco-12 and the finish stage: SIGNOFF OPEN, 23 checks pass, setup and hold met at every corner in both modes; routing, DRC, LVS, slew (10 pins at SS) and clock-pin slew (11 pins over 60 ps at TT, worst 111.4 ps) open; the project's checks passed; its report and record were lost with the machine | 10 | 99,901 | +0.0097 | 0 | +0.0024 | | 31 of 34 routing items, 7 DRC rule classes, 96 LVS shorts | 18,821 (sign-off) | signoff.rst |
-
+| look-00 | working tree before the lost-commit fix (clone, `make grt THREADS=10`) | first form of the release look-ahead placed: 116,303 cells, start 55.7% in the frozen outline; stopped in the tree stage when the review found the lost commit | 10 | 116,303 | -0.0224 (placement, ideal clocks) | -0.358 | | | | | place.rst |
+| look-01 | working tree with the lost-commit fix, without the head-bit clear at an accept (clone, `make grt THREADS=10`) | release look-ahead through the grt stage: 6,535 hold buffers in the tree and 1 at grt; no overflow, 1,858,646 um | 10 | 116,387 | +0.0175 (grt) | 0 | +0.0053 FF (grt) | 0 | | 40,843 | place.rst |
+| bench-09 | working tree with the lost-commit fix (clone, `make signoff-bench THREADS=4`) | bench, coverage and mutants with the short-segment and hand-over parts in the directed run: all pass, survivors 7, 15, 99 and 101 | 10 | 116,387 | | | | | | | bench.rst |
+| bench-10 | the commit of the release look-ahead (clone of the working tree, `make signoff-bench THREADS=4`) | bench, coverage and mutants on the committed RTL and bench: all pass, latency 5 cycles, miss rate 66.51%, survivors 7, 15, 99 and 101 with their readings | 10 | 116,387 | | | | | | | bench.rst |
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
