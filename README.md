@@ -223,6 +223,8 @@ dbd704e), 2,825 s (47 min) with 3 threads beside a 12-thread detailed
 route (`ci-05`, at 4aa8cdd), 3,679 s (61 min) with 4 threads beside
 signoff-04 and the hand-off runs (`ci-06`, at 76f3fdf) and 3,037 s (51 min)
 with 4 threads beside the release's sign-off run (`ci-07`, at 10b64a3),
+1,986 s (33 min) with 4 threads beside a 10-thread flow run (`ci-08`, at
+03b7f37),
 against 4,107 s for
 the earlier serial order measured part by part at 6 threads. Placement is most
 of it (1,851 s, of which timing-driven global placement 1,507 s, which uses

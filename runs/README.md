@@ -84,5 +84,6 @@ area from the flow's report.
 | look-01 | working tree with the lost-commit fix, without the head-bit clear at an accept (clone, `make grt THREADS=10`) | release look-ahead through the grt stage: 6,535 hold buffers in the tree and 1 at grt; no overflow, 1,858,646 um | 10 | 116,387 | +0.0175 (grt) | 0 | +0.0053 FF (grt) | 0 | | 40,843 | place.rst |
 | bench-09 | working tree with the lost-commit fix (clone, `make signoff-bench THREADS=4`) | bench, coverage and mutants with the short-segment and hand-over parts in the directed run: all pass, survivors 7, 15, 99 and 101 | 10 | 116,387 | | | | | | | bench.rst |
 | bench-10 | the commit of the release look-ahead (clone of the working tree, `make signoff-bench THREADS=4`) | bench, coverage and mutants on the committed RTL and bench: all pass, latency 5 cycles, miss rate 66.51%, survivors 7, 15, 99 and 101 with their readings | 10 | 116,387 | | | | | | | bench.rst |
+| ci-08 | 03b7f37 (clean clone, CI_THREADS=4, empty HOME, beside the 10-thread flow run look-02) | `.ci/run`: every part passed in 1,986 s | 10 | 116,387 | | | | | | | README |
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
