@@ -49,28 +49,28 @@ macros of each unit are listed in Section 3.
    command_ingress               1     689        259      107.4  0.6%
    zone_allocator                1  21,025      4,237    2,824.2 17.0%
    config_registers              1   1,230        312      171.8  1.0%
-   walker_array                  1  21,186      4,668    2,929.1 17.1%
+   walker_array                  1  21,186      4,668    2,929.1 17.2%
    of which sgl_walker          10  14,933      3,010    1,975.0 12.1%
    read_issue                    1   2,108        289      259.5  1.7%
-   translation_bridge            1   1,915        692      317.4  1.5%
+   translation_bridge            1   1,915        692      317.4  1.6%
    data_router                   1   3,427        854      445.0  2.8%
    staging_buffer                1   3,342          4      327.1  2.7%
    reorder_table                 1     823        223      107.5  0.7%
-   release_engine                1  64,430     17,197    9,790.1 52.1%
-   of which release_lane         4  44,720     13,720    7,243.9 36.2%
+   release_engine                1  64,142     17,197    9,777.6 52.0%
+   of which release_lane         4  44,432     13,720    7,231.4 36.0%
    completion_unit               1   3,422        694      443.5  2.8%
    top level glue                .      11          4        1.7  0.0%
-   Total                         . 123,608     29,433   17,724.4  100%
+   Total                         . 123,320     29,433   17,711.8  100%
    ===================== ========= ======= ========== ========== =====
 
 The release engine holds 52% of the cells. Its four lanes hold the per-tag
 release state and the ready queues of Section 4.6, and the engine itself
 the successor and standby state of every tag. The zone allocator and the
 walker array hold about a sixth each, the walkers about 1,490 cells apiece.
-The planned size is therefore 123,608 cells and 17,724 um2 of standard
-cells. The flat synthesis of the build maps the same design to 116,387
-cells, 29,407 flip-flops and 17,115 um2, which is 5.8% fewer cells and
-3.4% less area, because it optimizes across the unit ports and maps the
+The planned size is therefore 123,320 cells and 17,712 um2 of standard
+cells. The flat synthesis of the build maps the same design to 116,464
+cells, 29,407 flip-flops and 17,135 um2, which is 5.6% fewer cells and
+3.3% less area, because it optimizes across the unit ports and maps the
 whole netlist at once. The flow itself builds the flat netlist.
 
 2. Clocks, resets and modes

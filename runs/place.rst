@@ -93,22 +93,27 @@ the grt stage, in 1 h 11 min. The RTL then changed once more, so that an
 accept also clears a tag's head bit (Ordering Model Checks, rule 17), and
 look-02 runs the same command on the committed RTL.
 
-.. table:: Stages of look-00 and look-01
+.. table:: Stages of look-00, look-01 and look-02
 
-   ================================= ====================== ===============================
-   Figure                            look-00                look-01
-   ================================= ====================== ===============================
-   synthesized cells                 116,303                116,387 (SLVT 8.4%)
-   placement, SS setup (ideal clock) -22.4 ps, TNS -358 ps  -29.1 ps, TNS -6,197 ps
-   tree, hold buffers                not run                6,535
-   tree, SS setup / hold SS / FF     not run                -12.2 ps / +8.2 ps / +6.2 ps
-   grt, overflow                     not run                none, 1,858,646 um of wire
-   grt, SS setup / hold SS / FF      not run                +17.5 ps / +12.8 ps / +5.3 ps
-   grt, cell area                    not run                40,843 um2 with macros (63%)
-   ================================= ====================== ===============================
+   ================================= ====================== =============================== ===============================
+   Figure                            look-00                look-01                         look-02 (committed RTL)
+   ================================= ====================== =============================== ===============================
+   synthesized cells                 116,303                116,387 (SLVT 8.4%)             116,464 (SLVT 8.4%), start 55.8%
+   placement, SS setup (ideal clock) -22.4 ps, TNS -358 ps  -29.1 ps, TNS -6,197 ps         -4.9 ps, TNS -23.6 ps
+   tree, hold buffers                not run                6,535                           5,749
+   tree, SS setup / hold SS / FF     not run                -12.2 ps / +8.2 ps / +6.2 ps    +0.7 ps / +16.2 ps / +6.6 ps
+   grt, hold buffers                 not run                1                               73
+   grt, overflow                     not run                none, 1,858,646 um of wire      none, 1,845,860 um of wire
+   grt, SS setup / hold SS / FF      not run                +17.5 ps / +12.8 ps / +5.3 ps   +18.1 ps / +7.8 ps / +5.0 ps
+   grt, cell area                    not run                40,843 um2 with macros (63%)    not read
+   ================================= ====================== =============================== ===============================
+
+look-02 ran from 00:22 to 01:41 (placement 1,278 s). Its grt database is
+the input of the route stage for the committed RTL.
 
 The worst placement path of look-01 runs from the test_mode port through
 the reset bypass and its fanout to the synchronous reset of
 u_zone.zone_busy[22], with ideal clocks. It left after the tree, where the
 capture clock's insertion delay counts. Routing, ECO and sign-off have not
-been run on the new RTL. A route stage takes about 4 h 16 min (ra-01).
+been run on the new RTL. A route stage takes about 4 h 16 min (ra-01),
+which did not fit the working session after look-02.

@@ -32,11 +32,10 @@ zone keep their order, and headship passes to the next append of the zone
 when the head's last segment enters a stream (design specification,
 Section 4.6). Short data blocks and the switch from one append to the next
 no longer leave data out idle, and every beat of the bench's short-segment
-cases leaves within 7 cycles (`bench-10`). That RTL, but for the clear of a
-head bit at an accept, has been taken through the grt stage (`look-01`,
-runs/place.rst, section 4) with no overflow, SS setup +17.5 ps and hold
-+12.8 ps SS and +5.3 ps FF on estimated parasitics. It has not been
-routed in detail or signed off. The layout rows of the table below therefore give
+cases leaves within 7 cycles (`bench-10`). That RTL has been taken through the
+grt stage (`look-02`, runs/place.rst, section 4) with no overflow, SS
+setup +18.1 ps and hold +7.8 ps SS and +5.0 ps FF on estimated
+parasitics. It has not been routed in detail or signed off. The layout rows of the table below therefore give
 the last layout, of the RTL at f504999: the route stage `ra-01`, the ECO
 stage `eco-12` and the full sign-off run `signoff-05` (runs/signoff.rst,
 section 9), which ended in SIGNOFF OPEN with 23 checks passing, setup and
@@ -69,15 +68,15 @@ second pass and met hold, and is the flow since 76f3fdf.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0097 ns at SS in both modes (RTL at f504999); the current RTL without the head-bit clear at an accept: +0.0175 ns at the grt stage, before detailed routing | `signoff-05`, `look-01` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0097 ns at SS in both modes (RTL at f504999); the current RTL: +0.0181 ns at the grt stage, before detailed routing | `signoff-05`, `look-02` |
 | Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0183 ns SS, +0.0113 ns TT, +0.0024 ns FF, both modes (RTL at f504999) | `signoff-05` |
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-10` |
 | Data in to data out latency | <= 8 cycles | 5 cycles for a head append alone; at most 7 cycles over every beat of the short-segment cases (data blocks of one to four beats between full reads, and the switch to the next append of a zone after a last read of one to three beats); up to 14 cycles when a head of another zone with its data held shares the lane (`make bench-open`), open | `bench-10` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-10` |
 | Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone; with one append in each zone N is the number of zones with appends in flight (at most `WALKERS`), and with several appends in a zone N is the mean number of walkers that hold a head append over the measured window | 66.51% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.52% where the formula gives full rate, open; several appends in a zone not measured | `bench-10`, `make bench-walkers` |
-| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists of the RTL at f504999 (`check-netlists`); none in the synthesized netlist of the current RTL (the synthesis stage's own check) | `signoff-05`, `look-01` |
-| SLVT share of instances | <= 35% | 8.4% synthesized with the current RTL; 8.3% synthesized, 3.4% placed, 3.4% tree, 3.5% routed and after the ECO, 3.4% final with fillers at bd16ef6 | `look-01`, `signoff-04` |
-| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 55.7% with the current RTL in the same outline | `place-03`, `look-01` |
+| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists of the RTL at f504999 (`check-netlists`); none in the synthesized netlist of the current RTL (the synthesis stage's own check) | `signoff-05`, `look-02` |
+| SLVT share of instances | <= 35% | 8.4% synthesized with the current RTL (look-02); 8.3% synthesized, 3.4% placed, 3.4% tree, 3.5% routed and after the ECO, 3.4% final with fillers at bd16ef6 | `look-02`, `signoff-04` |
+| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 55.8% with the current RTL in the same outline | `place-03`, `look-02` |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, no net above M7; 3,843 router markers after two passes, 31 of 34 items fail in the routing check, 96 shorts in LVS, seven DRC classes beyond a stock block's; open | `ra-01`, `signoff-05` |
 | Clock-pin slew (sign-off command, TT) | at most 60 ps | 111.4 ps worst, 11 of 26,830 pins over; open | `signoff-05` |
 | Static IR drop per rail | <= 3% | within the limit in signoff-05; 1.17% VDD, 0.70% VSS in signoff-04 (SRAM power at the specification's estimates) | `signoff-05`, `signoff-04` |
@@ -164,15 +163,15 @@ synthesized 14,676 um2 of standard cells and 19,284 um2 of macros
 (`check-outline` on the floorplan of `place-03`'s netlist). The floorplan
 stage takes that outline as a setting, `check-outline` holds it to the
 targets with the cell area of the freeze, and the current RTL starts at
-55.7% in it.
+55.8% in it.
 
 ## Size
 
 `WALKERS` is 10, the value in the accepted range (10 to 24) that comes
 nearest the requirements' estimate of 50,000 placed cells. No function was
-cut or added to reach a size. The flat synthesis gives 116,387 cells (29,407
+cut or added to reach a size. The flat synthesis gives 116,464 cells (29,407
 flip-flops), and a synthesis that keeps the units (`scripts/unit_size.tcl`)
-gives 123,608, of which the release engine holds 52% (its per-tag release
+gives 123,320, of which the release engine holds 52% (its per-tag release
 state, ready queues and successor table) and the zone allocator and the
 walker array a sixth each. The specification's size section has the table
 by unit.

@@ -83,7 +83,8 @@ area from the flow's report.
 | look-00 | working tree before the lost-commit fix (clone, `make grt THREADS=10`) | first form of the release look-ahead placed: 116,303 cells, start 55.7% in the frozen outline; stopped in the tree stage when the review found the lost commit | 10 | 116,303 | -0.0224 (placement, ideal clocks) | -0.358 | | | | | place.rst |
 | look-01 | working tree with the lost-commit fix, without the head-bit clear at an accept (clone, `make grt THREADS=10`) | release look-ahead through the grt stage: 6,535 hold buffers in the tree and 1 at grt; no overflow, 1,858,646 um | 10 | 116,387 | +0.0175 (grt) | 0 | +0.0053 FF (grt) | 0 | | 40,843 | place.rst |
 | bench-09 | working tree with the lost-commit fix (clone, `make signoff-bench THREADS=4`) | bench, coverage and mutants with the short-segment and hand-over parts in the directed run: all pass, survivors 7, 15, 99 and 101 | 10 | 116,387 | | | | | | | bench.rst |
-| bench-10 | the commit of the release look-ahead (clone of the working tree, `make signoff-bench THREADS=4`) | bench, coverage and mutants on the committed RTL and bench: all pass, latency 5 cycles, miss rate 66.51%, survivors 7, 15, 99 and 101 with their readings | 10 | 116,387 | | | | | | | bench.rst |
-| ci-08 | 03b7f37 (clean clone, CI_THREADS=4, empty HOME, beside the 10-thread flow run look-02) | `.ci/run`: every part passed in 1,986 s | 10 | 116,387 | | | | | | | README |
+| bench-10 | the commit of the release look-ahead (clone of the working tree, `make signoff-bench THREADS=4`) | bench, coverage and mutants on the committed RTL and bench: all pass, latency 5 cycles, miss rate 66.51%, survivors 7, 15, 99 and 101 with their readings | 10 | 116,464 | | | | | | | bench.rst |
+| ci-08 | 03b7f37 (clean clone, CI_THREADS=4, empty HOME, beside the 10-thread flow run look-02) | `.ci/run`: every part passed in 1,986 s | 10 | 116,464 | | | | | | | README |
+| look-02 | 03b7f37 (clone of the working tree at that commit, `make grt THREADS=10`) | committed RTL through the grt stage: 5,749 hold buffers in the tree and 73 at grt, no overflow, 1,845,860 um; route not started, since it would not end within the session | 10 | 116,464 | +0.0181 (grt) | 0 | +0.0050 FF (grt) | 0 | | | place.rst |
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in bench.rst.
