@@ -139,7 +139,7 @@ settings and run records before closure. The review found the cases below.
                                                                                                as the stated setting route_end_iteration.
                                                                                                Open.
    R2   Markers across a dense logic band high     The first pass left about 35,000 markers in The hold buffers of R3 were cut, four cell   route-09, route-10, dens-02 and dens-03
-                                                   every run since route-06, where cells fill  families padded, and a target density of     (runs/route.rst, sections 12 to 15), ``make
+                                                   every run since route-06, where cells fill  families padded, and a target density of     (Routing Runs, sections 12 to 15), ``make
                                                    50 to 74% of each 20 um square and the      0.50 with pin access ahead of the global     cell-density``, signoff-04. Open
                                                    macro rows 10 to 40%.                       route tried (dens-03). Each kept the first
                                                                                                pass within 2% of 37,000 markers. The lower

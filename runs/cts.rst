@@ -86,7 +86,7 @@ long wire (14 of the 18 SRAMs in cts-03). On the scan database of route-04 every
 clock pin then read 36 to 37 ps at SS.
 
 cts-03 ran from the placement of route-05, whose power grid has M5 straps at
-5.4 um (runs/route.rst, section 4):
+5.4 um (Routing Runs, section 4):
 
 .. table:: Clock tree runs
 

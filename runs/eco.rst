@@ -110,7 +110,7 @@ inputs into their first flop. In one such path (u_release lane 0, tag 3 to
 tag 7) the capture clock's last gated buffer drives 19.7 fF with 56 ps of
 delay against 20 ps on the launch side. Hold therefore has to be repaired
 before the detailed route. The route stage now does so with its own
-global-route parasitics (route.rst, section 6), which needs a new detailed
+global-route parasitics (Routing Runs, section 6), which needs a new detailed
 route. Until then hold stands in signoff/pending.
 
 A rebuild of the flow is needed in any case, since the scan-port
@@ -122,7 +122,7 @@ finish stages run by hand on it.
 4. Patches removed by the extraction
 ====================================
 
-signoff-01 (signoff.rst, section 3) found 31,245 M2 minimum-area markers,
+signoff-01 (Sign-off Runs, section 3) found 31,245 M2 minimum-area markers,
 70 open nets and 36,908 V1 enclosure markers in eco-04's final database.
 eco-04 had extracted the design and then saved it, and the extraction had
 removed the router's patches from the wires: the final DEF held 16 patch
@@ -155,7 +155,7 @@ nets on the cell's pins, like any other change, and only a detailed route,
 which in this router starts again from the whole die, would restore them.
 The ECO stage now makes no change: it reads the route stage's SPEF, reports
 setup, hold, slew and capacitance, and passes the database on unchanged.
-Timing is repaired in the route stage before its detailed route (route.rst,
+Timing is repaired in the route stage before its detailed route (Routing Runs,
 section 6). The threshold swaps of eco-04 and eco-05 are dropped with it,
 so route-06's SS setup of -10.6 ps after extraction would remain on that
 database.
@@ -176,7 +176,7 @@ upsized the register from SDFHx1 (25 sites) to SDFHx2 (26 sites) in place,
 so the register grew one site into the buffer beside it, and the
 legalization, which moves no locked cell, left the overlap to the detailed
 route. The route stage now frees every cell whose master the repair
-changed before it legalizes, and runs check_placement after (route.rst,
+changed before it legalizes, and runs check_placement after (Routing Runs,
 section 9).
 
 For route-08 itself, the ECO stage (eco-07) finds overlapping neighbours in
@@ -280,7 +280,7 @@ left, so they have to be met by the route stage's repair.
 ==============================
 
 eco-10 ran the ECO stage of bcd9759 and then the finish stage on
-route-10b's database and SPEF (route.rst, section 13), in its separate
+route-10b's database and SPEF (Routing Runs, section 13), in its separate
 build folder at 4 threads. The route stage's repair had left hold at
 +12.1 / +6.9 ps SS / FF on global-route parasitics with its own margins.
 With the extracted SPEF the flow's report read:
@@ -318,7 +318,7 @@ final database, netlist, DEF and SPEF, whose report equals the ECO's.
    Slew pins over   49           24
    ================ ============ ============
 
-The route stage's hold margins by class (route.rst, section 11) left a
+The route stage's hold margins by class (Routing Runs, section 11) left a
 step to extraction of -6.6 ps at FF, against -13.0 ps on route-08 with a
 5 ps margin everywhere. The worst slew pins sit on nets that the detailed
 router took far from their global route. The net of _147814_/A (569 ps

@@ -61,7 +61,7 @@ The constraints timed every scan port against both clocks, so scan_in[15]
 (chain 15, on trans_clk) also had a core_clk budget, and the path fell
 under the one-period bound between the clocks. Each scan port is now timed
 against its own chain's clock only. The slew misses led to the driver swaps
-of the ECO stage (eco.rst). The scan stage now puts a buffer at every
+of the ECO stage (ECO Runs). The scan stage now puts a buffer at every
 scan_out port, which the last flop of a chain drove directly. The scan and
 tree stages ran with it on a trial copy of route-05's placement: the 16
 chains trace, and the tree stage legalized the buffers with the same repair
@@ -166,7 +166,7 @@ With the patches kept, the DRC deck judges seven rules with 104 markers in
 138 windows (M4 spacing and bends, V4 to V6 spacing, one V6 pair in the
 grid's via arrays), all beside route-06's router markers. The open nets
 follow the ECO's threshold swaps, which removed the wires of the nets on
-the swapped cells (eco.rst, section 5), and the shorts are route-06's own.
+the swapped cells (ECO Runs, section 5), and the shorts are route-06's own.
 
 5. Full run on the current RTL
 ==============================
@@ -220,7 +220,7 @@ and passed when run alone after the sign-off run.
 
 signoff-03 is ``signoff run signoff/append_reorder.toml -j 10`` with its
 own output folder on the final database of eco-10 (route-10b, its ECO and
-finish stage, runs/eco.rst, section 9), in a separate checkout of dbd704e's
+finish stage, ECO Runs, section 9), in a separate checkout of dbd704e's
 parent whose build folder links that database. It is not a ``make
 signoff`` from a clean checkout, and it ran without ``--record``. The
 command took 2 h 03 min, the routing check 2 h 02 min of it.
@@ -264,7 +264,7 @@ The route stage's hold margins by class leave one scan hop 1.2 ps short
 at FF, where both flops already have the slowest flavour that the
 restricted libraries keep, so the ECO's swaps cannot reach it. The slew
 misses sit on nets that the router took up to three times their bounding
-box (runs/eco.rst, section 9). The routing, DRC and LVS findings are the
+box (ECO Runs, section 9). The routing, DRC and LVS findings are the
 4,501 markers that route-10b's two passes left. Of the project's own
 checks, check-netlists ran on the same build folder and passed: no removed
 cell in the synthesized, placed, tree, routed, ECO and final netlists, and
@@ -279,8 +279,8 @@ with a detailed route.
 signoff-04 is ``make signoff THREADS=11 SIGNOFF_FLAGS=--record`` in a
 clean clone of bd16ef6 whose build folder links the cache. Every stage
 hash matched, so ``make final gds`` rebuilt nothing, and the databases
-are those of dens-02 and dens-03 with eco-11 (runs/route.rst, section
-17, and runs/eco.rst, section 10). The run took 7,522 s (2 h 05 min), of
+are those of dens-02 and dens-03 with eco-11 (Routing Runs, section
+17, and ECO Runs, section 10). The run took 7,522 s (2 h 05 min), of
 which the routing check took 7,495 s, and the project's checks passed
 beside it.
 
@@ -336,7 +336,7 @@ nets named as leaves carry 90% of their wire on M2 to M4 and the other
 not hold at the leaves. route-10b's final DEF had the same share (72% of
 all clock wire on M2 to M4), but its leaves were shorter at the higher
 density and stayed below 60 ps. The route stage's global route already
-puts the leaves on the lower layers (runs/route.rst, section 18), and a
+puts the leaves on the lower layers (Routing Runs, section 18), and a
 new route of these nets needs the route stage again, so the item is
 listed in signoff/pending.
 
@@ -375,8 +375,8 @@ found all 20 within 2%.
 
 signoff-05 is ``make signoff THREADS=11 SIGNOFF_FLAGS=--record`` in a
 clean clone of f504999 whose build folder links the cache, on the
-databases of ra-01 and eco-12 (runs/route.rst, section 19, and
-runs/eco.rst, section 11). It took 10,864 s (3 h 01 min), most of it in
+databases of ra-01 and eco-12 (Routing Runs, section 19, and
+ECO Runs, section 11). It took 10,864 s (3 h 01 min), most of it in
 the routing check, and the project's checks passed beside it.
 
 .. code-block:: text

@@ -33,11 +33,11 @@ when the head's last segment enters a stream (design specification,
 Section 4.6). Short data blocks and the switch from one append to the next
 no longer leave data out idle, and every beat of the bench's short-segment
 cases leaves within 7 cycles (`bench-10`). That RTL has been taken through the
-grt stage (`look-02`, runs/place.rst, section 4) with no overflow, SS
+grt stage (`look-02`, Synthesis and Placement Runs, section 4) with no overflow, SS
 setup +18.1 ps and hold +7.8 ps SS and +5.0 ps FF on estimated
 parasitics. It has not been routed in detail or signed off. The layout rows of the table below therefore give
 the last layout, of the RTL at f504999: the route stage `ra-01`, the ECO
-stage `eco-12` and the full sign-off run `signoff-05` (runs/signoff.rst,
+stage `eco-12` and the full sign-off run `signoff-05` (Sign-off Runs,
 section 9), which ended in SIGNOFF OPEN with 23 checks passing, setup and
 hold met at every corner in both modes, and routing, DRC, LVS, 10 slew
 pins at SS and 11 clock pins over 60 ps at TT open. Each open item is
@@ -50,14 +50,14 @@ Release 1.0 (Release Notes, Section 1) is the database of `dens-02` and
 detailed router stopped after two passes), made in a separate checkout
 and not by a run of the release's flow, followed by the ECO stage's
 threshold swaps (`eco-11`) and the finish stage. Its `make signoff` from a
-clean checkout (`signoff-04`, runs/signoff.rst, section 7) ended in
+clean checkout (`signoff-04`, Sign-off Runs, section 7) ended in
 SIGNOFF FAIL with 23 checks passing, with 238 clock pins over the clock
 slew limit at TT. Since f504999 the route stage's global routes are
 resistance-aware, which brought that count to 11 in signoff-05.
 
 The detailed router's first pass leaves about 37,000 markers, and every
 later pass takes one to two hours. A route started on a routed database
-starts again from the first pass (`resume-01`, runs/route.rst, section
+starts again from the first pass (`resume-01`, Routing Runs, section
 16), so a converged route does not fit one working session, and the
 route stage stops after two passes as a stated setting. Three different
 attempts at the first pass (6,826 hold buffers instead of 23,321,
@@ -108,7 +108,7 @@ files. Its databases up to the route stage are those of `dens-02` and
 as 76f3fdf, and their stage hashes were computed from 76f3fdf's files
 rather than written by make. The route stage of dens-03 was made in two
 sessions, where the committed stage makes it in one, and no `make route`
-of 76f3fdf from the grt stage has been run (runs/route.rst, section 17).
+of 76f3fdf from the grt stage has been run (Routing Runs, section 17).
 The ECO stage (`eco-11`) and the finish stage then ran on that database
 in the main build folder. Because the stage hashes matched, signoff-04
 rebuilt no stage and took 7,522 s (2 h 05 min), nearly all of it in the
@@ -120,8 +120,8 @@ dens-03, and the sign-off command about 2 h more. The release bars
 (`signoff run --release`, `release-01` at 10b64a3, 7,232 s) on the same
 database gave SIGNOFF FAIL with 24 checks passing, the record check
 among them, and routing, DRC, LVS, clocks and electrical failing, since
-nothing may be open at a release. The release
-notes (doc/release_notes.rst) list the contents, figures, open items and
+nothing may be open at a release. The Release
+Notes list the contents, figures, open items and
 known limits, and every hand-off view is built into build/handoff by
 `make handoff`.
 
@@ -154,9 +154,9 @@ RTL freeze is declared at the commit that adds this section. After freeze
 an RTL change needs a reason from a report, a review or a failing test.
 The RTL changed twice since. The first change reached the throughput
 goal with two host reads in each reorder entry and next appends on the
-slot reserve (runs/bench.rst, section 3; design review, section 4). The
+slot reserve (Bench Runs, section 3; design review, section 4). The
 second met the latency limit with short data blocks and at the switch
-between appends, where a bench run failed (runs/bench.rst, section 7;
+between appends, where a bench run failed (Bench Runs, section 7;
 design review, section 6). The outline fixed at freeze is a core of
 223.938 x 291.600 um (aspect 1.302), 52.0% utilized at the start by the
 synthesized 14,676 um2 of standard cells and 19,284 um2 of macros
