@@ -4,8 +4,6 @@
 source flow/scripts/load.tcl
 source flow/settings/eco.tcl
 load_stage $build_dir/7_route.odb
-source flow/scripts/tree_constraints.tcl
-read_tree_constraints
 
 # ------------------------------------------------------------------------------
 # Overlaps from resizing
@@ -81,6 +79,13 @@ puts "eco: $swapped cells narrowed, $unresolved overlaps left"
 foreach corner $repair_corners {
     read_spef -corner $corner $build_dir/7_route.spef
 }
+
+# The mode file picks the port budgets' reference register from the clock
+# arrivals at the time it is read, so it is read after the SPEF, as sign-off
+# reads it. Read before, on the grt database, the pick moved input hold by
+# 12 ps at FF and 31 ps at SS.
+source flow/scripts/tree_constraints.tcl
+read_tree_constraints
 report_stage "routed, extracted"
 foreach corner $repair_corners {
     puts [format "%s hold: worst slack %.1f ps" $corner [sta::worst_slack -min -corner $corner]]

@@ -4,8 +4,6 @@
 source flow/scripts/load.tcl
 source flow/settings/finish.tcl
 load_stage $build_dir/7_eco.odb
-source flow/scripts/tree_constraints.tcl
-read_tree_constraints
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -29,6 +27,9 @@ write_spef $build_dir/8_final.spef
 foreach corner $repair_corners {
     read_spef -corner $corner $build_dir/8_final.spef
 }
+# Port budgets are read after the SPEF, as in the ECO stage
+source flow/scripts/tree_constraints.tcl
+read_tree_constraints
 report_stage "final"
 foreach corner $repair_corners {
     puts [format "%s hold: worst slack %.1f ps" $corner [sta::worst_slack -min -corner $corner]]
