@@ -423,3 +423,42 @@ unannotated wires, which is the likely cause. It was not confirmed by
 reading the mode file again in the ECO's session. If it holds, the stage's
 input hold figures are pessimistic, and the fix is to read the mode file
 again after the parasitics in the ECO and route stages.
+
+12. ECO and finish on route-11 (eco-13)
+=======================================
+
+eco-13 is ``make eco final gds THREADS=12`` of c01c327 in the main build
+folder on route-11's routed database and SPEF. From c01c327 the ECO and
+finish stages read the mode file after the SPEF, as sign-off does, so the
+port budgets' reference register is picked on annotated clock arrivals
+(section 11). On look-02's grt database, reading the mode file before
+and after the parasitics moved the worst input hold from +21.0 to +8.9 ps
+at FF and from +50.0 to +19.5 ps at SS, and a session that read the
+mode file once after the parasitics gave the second figures exactly. The
+ECO stage took 183 s and the finish stage 285 s. The stage's report read:
+
+.. code-block:: text
+
+   === routed, extracted
+   SS setup: worst slack -17.9 ps, total negative slack -74.4 ps
+   SS hold: worst slack 1.0 ps
+   FF hold: worst slack -0.4 ps
+   eco: 5 min endpoints below 2 ps, 10 swaps kept, 0 undone
+   eco: 18 max endpoints below 2 ps, 200 swaps kept, 0 undone
+   eco: 5 drivers of slew misses, 7 pins still over
+   eco: 0 drivers swapped for slew
+   eco: 210 threshold swaps in all
+   === after the ECO
+   SS setup: worst slack 10.3 ps, total negative slack 0.0 ps
+   SS hold: worst slack 6.5 ps
+   FF hold: worst slack 2.6 ps
+
+The finish stage's report, on its own extraction of the filled database,
+gave the same four slacks. Seven pins stay over the slew limit at SS,
+five of them scan inputs of release-lane registers (worst
+``u_release.g_lane[1].u_lane.g_tag[5].expected[3]/SI`` at 336.0 ps
+against 320 ps). None of their five drivers was swapped. The stage keeps
+a driver that has no faster permitted flavour (there is no SLVT
+flip-flop) or whose swap takes hold below its floor, and its log does not
+say which reason held for each. The stage adds no buffer on a routed
+database.

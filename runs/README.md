@@ -86,5 +86,8 @@ area from the flow's report.
 | bench-10 | the commit of the release look-ahead (clone of the working tree, `make signoff-bench THREADS=4`) | bench, coverage and mutants on the committed RTL and bench: all pass, latency 5 cycles, miss rate 66.51%, survivors 7, 15, 99 and 101 with their readings | 10 | 116,464 | | | | | | | Bench Runs |
 | ci-08 | 03b7f37 (clean clone, CI_THREADS=4, empty HOME, beside the 10-thread flow run look-02) | `.ci/run`: every part passed in 1,986 s | 10 | 116,464 | | | | | | | README |
 | look-02 | 03b7f37 (clone of the working tree at that commit, `make grt THREADS=10`) | committed RTL through the grt stage: 5,749 hold buffers in the tree and 73 at grt, no overflow, 1,845,860 um; route not started, since it would not end within the session | 10 | 116,464 | +0.0181 (grt) | 0 | +0.0050 FF (grt) | 0 | | | Synthesis and Placement Runs |
+| route-11 | 19cf9cc (main build folder, look-02's grt database of 03b7f37) | route stage of the release look-ahead RTL at 12 threads: 25 registers moved to a nearer leaf, global route without overflow (1,823,088 um), 592 slew buffers and 1,309 hold buffers in its repair, first pass 45,959 markers in 42 min, second pass 5,192 in 1 h 08 min, 2 h 54 min in all, 47.1 GB peak | 10 | 116,464 | +0.0052 (GR parasitics) | 0 | -0.0018 FF (GR parasitics, flow margins) | 0 | 5,192 router markers | 41,003 | Routing Runs |
+| ci-09 | c01c327 (clean clone, CI_THREADS=3, HOME empty, beside the route stage of route-11) | `.ci/run`: every part passed in 2,641 s | 10 | 116,464 | | | | | | | README |
+| eco-13 | c01c327 (main build folder, route-11's databases) | ECO stage, finish stage and GDS on route-11, with the mode file read after the SPEF: 210 threshold swaps, 7 slew pins still over at SS | 10 | 116,464 | +0.0103 (extracted, flow report) | 0 | +0.0026 FF (extracted, flow report) | | 5,192 router markers | 41,002 | ECO Runs |
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
