@@ -589,7 +589,9 @@ via stack, which blocks M3 and M4 tracks at the row edge. The M5 pitch is
 therefore kept at 5.4 um. If 0.5 W were spread evenly over the standard-cell
 area, a row would draw about 4 uA per um. With the M1 and M2 rails at about
 28 ohm per um together, the drop along a rail between two stacks 5.4 um apart
-is then under 1 mV.
+is then under 1 mV. The core straps stop 1.8 um above and below a macro,
+inside its 2 um row halo, so that the last rail of the rows beside it
+still meets every strap with a full via stack.
 
 9. Clocking
 ===========

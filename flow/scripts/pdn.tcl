@@ -41,7 +41,7 @@ foreach lower [lrange $upper 0 end-1] higher [lrange $upper 1 end] {
 # meet the core grid's M6.
 lassign $macro_strap layer width spacing pitch
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names \
-    -orient {R0 MY MX R180} -halo [list $row_halo_um $row_halo_um $row_halo_um $row_halo_um] -grid_over_boundary
+    -orient {R0 MY MX R180} -halo [list $row_halo_um $pdn_halo_y $row_halo_um $pdn_halo_y] -grid_over_boundary
 add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
 add_pdn_connect -grid macros -layers [list M4 $layer]
 add_pdn_connect -grid macros -layers [list $layer M6]

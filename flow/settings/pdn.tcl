@@ -14,5 +14,9 @@ set straps {
     M9  1.6    0.4    17.28
 }
 set macro_strap  {M5 0.12 0.072 2.16}
+# The core straps stop at the macro grid's halo. At the full row halo a strap
+# ends on the last rail with no room for the via's enclosure, so pdngen drops
+# that rail's stacks (PDN-0195) and the rail is fed from the row's far end.
+set pdn_halo_y   1.8
 # The deck wants V6 and V8 cuts further apart than pdngen's default arrays
 set cut_pitch    {M6 0.078 M8 0.114}
