@@ -418,3 +418,77 @@ to 62.0 ps on one 102 um leaf net. The worst slew pin is
 stage_write_data[61]/SI at 0.3443 ns. The seven DRC classes are 43
 V6.S.1-2-3, 24 V4.S.1-2-3, 18 M4.S.2, 14 M4.S.1, 11 V5.S.1-2-3, 8
 M4.AUX.3 and 6 M6.S.1 markers.
+
+10. Full run on the release look-ahead layout (signoff-06)
+==========================================================
+
+signoff-06 ran the command with ``--record`` on the databases of route-11
+and eco-13 (Routing Runs, section 20, and ECO Runs, section 12) in the
+main build folder, at c01c327's flow and 03b7f37's RTL, in two parts side
+by side, each with its own output folder: the routing check alone at two
+threads (2,638 s), and every other check at nine threads (5,011 s, most of
+it in exceptions, constrained, clocks and sdc). ``make signoff-checks``
+ran before it.
+
+.. code-block:: text
+
+   OPEN  routing      3 of 35 items passed, 2638 s
+   FAIL  drc          3 of 16 items passed, 3121 s
+   FAIL  ir           1 of 2 items passed, 5007 s
+           fail drop/VDD: 4.2559 % (at most 3), 29.8 mV at wire32541 (2.754, 244.89)
+   SIGNOFF FAIL append_reorder (not signed off): 22 passed; failed: ir, drc; open: lvs, clocks, electrical
+   make signoff-checks: every check passed
+
+Setup and hold are met at every corner in both modes (36 of 36 slack
+items, setup +10.3 ps at SS, hold +2.6 ps at FF). The bench passed 16 of
+16 runs, and the mutants check passed with 93.3% of its draw killed
+(survivors 7, 15, 99 and 101). The DRC check fails on six rule classes
+that no pending row named (M5.S.1, M5.S.2, M6.AUX.3, M6.S.2, M7.S.1 and
+M7.S.2, 16 markers), beside seven listed classes with more markers than
+in signoff-05. Every one of the 192 judged markers lies within 0.5 um of
+a marker in the detailed router's report after its second pass. The deck
+ran on 138 of the die's 690 windows.
+
+.. table:: Sign-off runs before and after the release look-ahead
+
+   ================== ========================================== ==========================================
+   Figure             signoff-05 (ra-01, eco-12)                 signoff-06 (route-11, eco-13)
+   ================== ========================================== ==========================================
+   synthesized cells  99,901                                     116,446
+   setup, SS          +0.0097 ns                                 +0.0103 ns
+   hold, SS / TT / FF +0.0183 / +0.0113 / +0.0024 ns             +0.0065 / +0.0061 / +0.0026 ns
+   slew, SS           10 pins over, worst 0.344 ns               7 pins over, worst 0.336 ns
+   clock-pin slew TT  111.4 ps worst, 11 pins over 60 ps         69.3 ps worst, 35 pins over 60 ps
+   routing check      31 of 34 items fail                        32 of 35 items fail, 245 shorts
+   LVS                96 shorts                                  125 shorts
+   DRC                seven classes, 124 markers                 13 classes, 192 markers
+   IR drop VDD / VSS  passed                                     4.26% (failed) / 0.70%
+   power (TT)         124.3 mW                                   128.4 mW
+   cell area          18,821 um2                                 21,488 um2
+   wire length        1,346,600 um                               1,521,200 um
+   ================== ========================================== ==========================================
+
+The IR drop sits on the top row under the SGL0 macro (row 898, 244.62 to
+244.89 um), whose VDD rail falls linearly from 0.699 V at x = 42 um to
+0.670 V at the west edge, where the data-in port buffers sit. The pdn
+stage's log of this floorplan holds fourteen PDN-0195 warnings, each
+removing the seven M2-M5 vias of one VDD crossing at y = 244.885 um (under
+SGL0) or 51.035 um (over SGL1). The core's M5 straps stop at the macro
+grid's 2 um halo and there end 9 nm above that rail, short of the VIA45
+enclosure, so pdngen drops the stack and the rail is fed only from its
+east end, 40 um away. signoff-04 measured 1.17% at the same point with
+fewer cells in the row. A pdn trial on the same floorplan with the halo
+at 1.8 um above and below the macros placed every stack and reported no
+PDN-0195, and its core straps still end 1.87 um from the macro grid's M5
+straps. The flow takes that halo from 49d6d1b on, and no layout run has
+used it yet.
+
+The 35 clock pins over 60 ps at TT were not traced to their leaf nets.
+The slew pins at SS are scan inputs and gate inputs on nets that the
+detailed router lengthened around its markers. The record check wrote 17
+figures to runs/signoff.csv, and the routing part one more (wire length).
+Of the project's own checks, check-netlists passed with SLVT at 8.4%,
+3.2%, 3.2%, 3.9%, 3.9% and 3.9% of the synthesized, placed, tree, routed,
+ECO and final cells, scan-sim traced and shifted all 16 chains, xcheck
+found no unknown control output after reset, check-floorplan passed, and
+each of their tests failed on its bad case.

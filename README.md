@@ -12,38 +12,38 @@ macros.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture shows the signal wires of the final database that the flow
-builds since f504999, from run `ra-01` with `eco-12` (M2 light blue, M3
-green, M4 ochre, M5 red, M6 violet, M7 black; power straps hidden), drawn
-by scripts/layout_image.py from the finish stage's DEF, as `make image
-IMAGE_STAGE=8_final` does. The macro rows lie along the north and south
-edges with the logic band between them, M6 runs over the staging macros,
-and the resistance-aware global route puts long nets on M7.
-runs/layout_release.png shows the release 1.0 database in the same way.
+The picture shows the signal wires of the final database of the RTL at
+03b7f37, from the route stage `route-11` with the ECO stage `eco-13` (M2
+light blue, M3 green, M4 ochre, M5 red, M6 violet, M7 black; power straps
+hidden), drawn by scripts/layout_image.py from the finish stage's DEF, as
+`make image IMAGE_STAGE=8_final` does. The macro rows lie along the north
+and south edges with the logic band between them, M6 runs over the
+staging macros, and the resistance-aware global route puts long nets on
+M7. runs/layout_release.png shows the release 1.0 database in the same
+way.
 
 ## Targets and results
 
 Each figure names the run that produced it; runs/README.md has the table of
 runs. **The design is not signed off.**
 
-The RTL changed after the last layout, so that a release lane looks up
-the segments of an append ahead of their release, the output streams of a
-zone keep their order, and headship passes to the next append of the zone
-when the head's last segment enters a stream (design specification,
-Section 4.6). Short data blocks and the switch from one append to the next
-no longer leave data out idle, and every beat of the bench's short-segment
-cases leaves within 7 cycles (`bench-10`). That RTL has been taken through the
-grt stage (`look-02`, Synthesis and Placement Runs, section 4) with no overflow, SS
-setup +18.1 ps and hold +7.8 ps SS and +5.0 ps FF on estimated
-parasitics. It has not been routed in detail or signed off. The layout rows of the table below therefore give
-the last layout, of the RTL at f504999: the route stage `ra-01`, the ECO
-stage `eco-12` and the full sign-off run `signoff-05` (Sign-off Runs,
-section 9), which ended in SIGNOFF OPEN with 23 checks passing, setup and
-hold met at every corner in both modes, and routing, DRC, LVS, 10 slew
-pins at SS and 11 clock pins over 60 ps at TT open. Each open item is
-listed in signoff/pending with its figure and cause. The ECO stage finds
-its paths by query on whatever database it is given, so no ECO script or
-patch belongs to the earlier layout alone.
+The layout rows of the table below give the layout of the RTL at
+03b7f37, in which a release lane looks up the segments of an append ahead
+of their release, the output streams of a zone keep their order, and
+headship passes to the next append of the zone when the head's last
+segment enters a stream (design specification, Section 4.6): the route
+stage `route-11`, the ECO stage `eco-13` and the full sign-off run
+`signoff-06` (Sign-off Runs, section 10). signoff-06 ended in SIGNOFF FAIL
+with 22 checks passing and setup and hold met at every corner in both
+modes. The IR check failed at 4.26% on VDD, on a rail under the SGL0
+macro whose via stacks the power grid had dropped at the macro halo. The
+flow keeps those stacks since 49d6d1b, which no layout run has used yet.
+The DRC check failed on six rule classes that no pending row names, all at
+the detailed router's markers. Routing, LVS, 7 slew pins at SS and 35
+clock pins over 60 ps at TT are open. Each miss is listed in
+signoff/pending with its figure and cause. The ECO stage finds its paths
+by query on whatever database it is given, so no ECO script or patch
+belongs to an earlier layout alone.
 
 Release 1.0 (Release Notes, Section 1) is the database of `dens-02` and
 `dens-03` (target density 0.50, pin access ahead of the global route,
@@ -55,9 +55,9 @@ SIGNOFF FAIL with 23 checks passing, with 238 clock pins over the clock
 slew limit at TT. Since f504999 the route stage's global routes are
 resistance-aware, which brought that count to 11 in signoff-05.
 
-The detailed router's first pass leaves about 37,000 markers, and every
-later pass takes one to two hours. A route started on a routed database
-starts again from the first pass (`resume-01`, Routing Runs, section
+The detailed router's first pass leaves about 37,000 markers (45,959 in
+`route-11`), and every later pass takes one to two hours. A route started
+on a routed database starts again from the first pass (`resume-01`, Routing Runs, section
 16), so a converged route does not fit one working session, and the
 route stage stops after two passes as a stated setting. Three different
 attempts at the first pass (6,826 hold buffers instead of 23,321,
@@ -68,18 +68,18 @@ second pass and met hold, and is the flow since 76f3fdf.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0097 ns at SS in both modes (RTL at f504999); the current RTL: +0.0181 ns at the grt stage, before detailed routing | `signoff-05`, `look-02` |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0183 ns SS, +0.0113 ns TT, +0.0024 ns FF, both modes (RTL at f504999) | `signoff-05` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0103 ns at SS in both modes | `signoff-06` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0065 ns SS, +0.0061 ns TT, +0.0026 ns FF, both modes | `signoff-06` |
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-10` |
 | Data in to data out latency | <= 8 cycles | 5 cycles for a head append alone; at most 7 cycles over every beat of the short-segment cases (data blocks of one to four beats between full reads, and the switch to the next append of a zone after a last read of one to three beats); up to 14 cycles when a head of another zone with its data held shares the lane (`make bench-open`), open | `bench-10` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-10` |
 | Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone; with one append in each zone N is the number of zones with appends in flight (at most `WALKERS`), and with several appends in a zone N is the mean number of walkers that hold a head append over the measured window | 66.51% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.52% where the formula gives full rate, open; several appends in a zone not measured | `bench-10`, `make bench-walkers` |
-| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists of the RTL at f504999 (`check-netlists`); none in the synthesized netlist of the current RTL (the synthesis stage's own check) | `signoff-05`, `look-02` |
-| SLVT share of instances | <= 35% | 8.4% synthesized with the current RTL (look-02); 8.3% synthesized, 3.4% placed, 3.4% tree, 3.5% routed and after the ECO, 3.4% final with fillers at bd16ef6 | `look-02`, `signoff-04` |
+| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-06` |
+| SLVT share of instances | <= 35% | 8.4% synthesized, 3.2% placed and after the tree, 3.9% routed, after the ECO and final with fillers (`check-netlists`) | `signoff-06` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 55.8% with the current RTL in the same outline | `place-03`, `look-02` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, no net above M7; 3,843 router markers after two passes, 31 of 34 items fail in the routing check, 96 shorts in LVS, seven DRC classes beyond a stock block's; open | `ra-01`, `signoff-05` |
-| Clock-pin slew (sign-off command, TT) | at most 60 ps | 111.4 ps worst, 11 of 26,830 pins over; open | `signoff-05` |
-| Static IR drop per rail | <= 3% | within the limit in signoff-05; 1.17% VDD, 0.70% VSS in signoff-04 (SRAM power at the specification's estimates) | `signoff-05`, `signoff-04` |
+| Routing layers | signals M1 to M7, M8 and M9 power | no net above M7; 5,192 router markers after two passes, 32 of 35 items fail in the routing check, 125 shorts in LVS, 13 DRC classes beyond a stock block's; open | `route-11`, `signoff-06` |
+| Clock-pin slew (sign-off command, TT) | at most 60 ps | 69.3 ps worst, 35 of 29,407 pins over; open | `signoff-06` |
+| Static IR drop per rail | <= 3% | 4.26% VDD (failed), 0.70% VSS, SRAM power at the specification's estimates; the power grid keeps the dropped via stacks since 49d6d1b, not yet laid out | `signoff-06` |
 
 ## Hand-off
 
@@ -92,11 +92,12 @@ slack than flat timing at the ports, up to 42.6 ps at an input and
 84.0 ps at an output for hold at SS, because a model has one
 clock-to-output arc for early and late paths. The integration notes give
 these by corner. The views carry the open items of the database that they
-come from. Since f504999, `make handoff` builds them from ra-01's final
-database instead, and on it `make handoff-check` passed every read-back,
-with the database's SS setup of +9.65 ps and FF hold of +2.42 ps
-reproduced exactly, and the SS timing model within 42.3 ps of flat timing
-at an input and 81.6 ps at an output.
+come from. `make handoff` now builds them from the final database of
+route-11 with eco-13, and on it `make handoff-check` passed every
+read-back, with the database's SS setup of +10.30 ps and FF hold
+of +2.63 ps reproduced exactly. The SS timing model read up to 36.8 ps more
+slack than flat timing at an input (setup) and 76.9 ps at an output
+(hold).
 
 ## Release 1.0
 
