@@ -89,6 +89,6 @@ area from the flow's report.
 | route-11 | 19cf9cc (main build folder, look-02's grt database of 03b7f37) | route stage of the release look-ahead RTL at 12 threads: 25 registers moved to a nearer leaf, global route without overflow (1,823,088 um), 592 slew buffers and 1,309 hold buffers in its repair, first pass 45,959 markers in 42 min, second pass 5,192 in 1 h 08 min, 2 h 54 min in all, 47.1 GB peak | 10 | 116,464 | +0.0052 (GR parasitics) | 0 | -0.0018 FF (GR parasitics, flow margins) | 0 | 5,192 router markers | 41,003 | Routing Runs |
 | ci-09 | c01c327 (clean clone, CI_THREADS=3, HOME empty, beside the route stage of route-11) | `.ci/run`: every part passed in 2,641 s | 10 | 116,464 | | | | | | | README |
 | eco-13 | c01c327 (main build folder, route-11's databases) | ECO stage, finish stage and GDS on route-11, with the mode file read after the SPEF: 210 threshold swaps, 7 slew pins still over at SS | 10 | 116,464 | +0.0103 (extracted, flow report) | 0 | +0.0026 FF (extracted, flow report) | | 5,192 router markers | 41,002 | ECO Runs |
+| signoff-06 | c01c327 (main build folder, route-11 with eco-13; the routing check at 2 threads and every other check at 9 threads side by side, `--record`) | full sign-off run on the release look-ahead layout: SIGNOFF FAIL, 22 checks pass, setup and hold met at every corner in both modes; IR drop fails at 4.26% VDD under the SGL0 macro (dropped via stacks), DRC fails on six new rule classes at router markers; routing, LVS, 7 slew pins at SS and 35 clock pins over 60 ps at TT open; the project's checks passed | 10 | 116,446 | +0.0103 | 0 | +0.0026 | | 32 of 35 routing items, 13 DRC classes (192 markers), 125 LVS shorts | 21,488 (sign-off) | Sign-off Runs |
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
-| signoff-06 | c01c327 (main build folder, route-11 with eco-13; the routing check at 2 threads and every other check at 9 threads side by side, `--record`) | full sign-off run on the release look-ahead layout: SIGNOFF FAIL, 22 checks pass, setup and hold met at every corner in both modes; IR drop fails at 4.26% VDD under the SGL0 macro (dropped via stacks), DRC fails on six new rule classes at router markers; routing, LVS, 7 slew pins at SS and 35 clock pins over 60 ps at TT open; the project's checks passed | 10 | 116,446 | +0.0103 | 0 | +0.0026 | | 32 of 35 routing items, 13 DRC classes (192 markers), 125 LVS shorts | 21,488 (sign-off) | Sign-off Runs |
