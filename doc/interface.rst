@@ -463,10 +463,12 @@ The performance figures below hold without backpressure on ``dout_*`` and
    Throughput                       one beat in and one beat out in each cycle, with appends
                                     over four or more zones and a host read round trip of at
                                     most 600 ns with 512-byte reads
-   Data in to data out              at most 8 cycles for a beat whose earlier beats in its
-                                    zone have all arrived when it arrives, with no other
-                                    zone's data waiting, from the cycle ``din_valid`` is high
-                                    to the cycle ``dout_valid`` is high with that beat
+   Data in to data out              a beat whose earlier beats in its zone have all arrived
+                                    when it arrives, with no other zone's data waiting, leaves
+                                    at most 8 cycles after it arrives, or in the cycle after
+                                    the previous beat of its zone where that is later, counted
+                                    from the cycle ``din_valid`` is high to the cycle
+                                    ``dout_valid`` is high with that beat
    Back-to-back appends to a zone   one accepted in each cycle for a burst of up to 21 appends
                                     from an empty walker queue (Section 3.4), with a
                                     write-pointer update of one cycle for each

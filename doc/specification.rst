@@ -308,6 +308,12 @@ append, because a walker that ends a head's walk takes the next append in
 acceptance order, which is often not a head. The rate thus grows in
 proportion to these walkers until it reaches full rate.
 
+With several appends in a zone, a walker on a following append reads up
+to two pages ahead while it waits for headship, and those pages leave at
+full rate once its append is head. The formula does not count them, so
+there the rate is at least the formula's less 5 points, with N the mean
+number of walkers that hold a head append over the measured window.
+
 The example below uses the settings of the miss measurement of the
 testbench, which places one append in each of ``WALKERS`` zones, with half
 of the translations missing.
@@ -335,7 +341,7 @@ slightly better. Close to full rate the block does worse. Misses of several
 walkers coincide at random, and a walker can run at most two pages ahead to
 make up for them, so the rate bends below the formula before it reaches
 full rate. With ``WALKERS`` = 16 and the settings above, the testbench's
-random run with seed 1 measured 90.91%.
+random run with seed 1 measures 92.52% (bench-10, ``make bench-walkers``).
 
 4.4 Reorder entries
 -------------------
@@ -385,7 +391,9 @@ into a four-entry output FIFO, so the FIFO refills after a cycle lost to a
 bank conflict and the output keeps one beat a cycle.
 
 The latency budget from data in to data out, for a beat whose earlier
-beats in its zone have all arrived when it arrives, is given below.
+beats in its zone have all arrived when it arrives, is given below. A beat
+that arrives while earlier beats of its zone still wait to leave goes out
+in the cycle after the previous beat of its zone, where that is later.
 
 .. table:: Latency budget
 

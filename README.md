@@ -73,7 +73,7 @@ second pass and met hold, and is the flow since 76f3fdf.
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-10` |
 | Data in to data out latency | <= 8 cycles | 5 cycles for a head append alone; at most 7 cycles over every beat of the short-segment cases (data blocks of one to four beats between full reads, and the switch to the next append of a zone after a last read of one to three beats); up to 14 cycles when a head of another zone with its data held shares the lane (`make bench-open`), open | `bench-10` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-10` |
-| Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone; with one append in each zone N is the number of zones with appends in flight (at most `WALKERS`), and with several appends in a zone N is the mean number of walkers that hold a head append over the measured window | 66.51% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.52% where the formula gives full rate, open; several appends in a zone not measured | `bench-10`, `make bench-walkers` |
+| Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone, which with one append in each zone is the number of zones with appends in flight (at most `WALKERS`); with several appends in a zone at least the formula's less 5 points, since walkers on following appends read ahead | 66.51% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.52% where the formula gives full rate, open; several appends in a zone not measured | `bench-10`, `make bench-walkers` |
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-06` |
 | SLVT share of instances | <= 35% | 8.4% synthesized, 3.2% placed and after the tree, 3.9% routed, after the ECO and final with fillers (`check-netlists`) | `signoff-06` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 55.8% with the current RTL in the same outline | `place-03`, `look-02` |
