@@ -483,7 +483,14 @@ PDN-0195, and its core straps still end 1.87 um from the macro grid's M5
 straps. The flow takes that halo from 49d6d1b on, and no layout run has
 used it yet.
 
-The 35 clock pins over 60 ps at TT were not traced to their leaf nets.
+A probe after the run (OpenSTA at TT on the final database and its SPEF)
+traced the 35 clock pins over 60 ps to two leaf nets, both driven by a
+BUFx12: clknet_3_7__leaf_u_zone.g_entry[7].u_entry_gate.gated_clk with 23
+pins (60.3 to 69.35 ps) and the same leaf of g_entry[1] with 24 pins (61.0
+to 66.3 ps). The registers of each lie at x = 47 to 88 um and y = 268 to
+293 um, on both sides of the WP SRAM (x = 56 to 72 um), so the leaf wire
+runs around or over the macro. The tree builder's clusters take no
+account of macros, and no fix was tried.
 The slew pins at SS are scan inputs and gate inputs on nets that the
 detailed router lengthened around its markers. The record check wrote 17
 figures to runs/signoff.csv, and the routing part one more (wire length).
