@@ -485,9 +485,9 @@ used it yet.
 
 A probe after the run (OpenSTA at TT on the final database and its SPEF)
 traced the 35 clock pins over 60 ps to two leaf nets, both driven by a
-BUFx12: clknet_3_7__leaf_u_zone.g_entry[7].u_entry_gate.gated_clk with 23
-pins (60.3 to 69.35 ps) and the same leaf of g_entry[1] with 24 pins (61.0
-to 66.3 ps). The registers of each lie at x = 47 to 88 um and y = 268 to
+BUFx12: clknet_3_7__leaf_u_zone.g_entry[7].u_entry_gate.gated_clk with 15
+of its 22 sinks over (61.8 to 69.35 ps), and the same leaf of g_entry[1]
+with 20 of its 23 sinks over (61.0 to 66.3 ps). The registers of each lie at x = 47 to 88 um and y = 268 to
 293 um, on both sides of the WP SRAM (x = 56 to 72 um), so the leaf wire
 runs around or over the macro. The tree builder's clusters take no
 account of macros, and no fix was tried.
