@@ -316,6 +316,16 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      changes, reserved packets, resets, stalls; random host,
                      translation and sink settings (seeds 1 to 3); with seed 1,
                      then the translation miss measurement of Section 6
+   quick_answer      for each delay from 1 to 5 cycles, after both resets, a host    none
+                     that sends the first beat of a read that many cycles after its
+                     acceptance and its beats back to back, translations in 1 to 3
+                     trans cycles, and two appends to idle zones, the second after
+                     the first has left: one 4096-byte data block at the start of a
+                     page in the packet, then a last segment of eight page-aligned
+                     512-byte blocks; every beat is checked against 8 cycles from
+                     data in to data out, and each append must have a read answered
+                     exactly that delay after its acceptance (``+delay=N`` runs one
+                     delay alone)
    ================= =============================================================== ==================
 
 Every run also prints ``FIGURE cycles`` with its length in core cycles.
@@ -324,9 +334,10 @@ Every run also prints ``FIGURE cycles`` with its length in core cycles.
 the runs of design misses that are still open. It fails while any of them
 fails and is not part of ``make bench`` or CI. Its one run is
 ``+test=lane_shared``: appends T1 and T2 of zone 20, whose data arrives
-back to back, and H, the head of zone 30 in T2's lane with its data held.
-Every beat of T1 and T2 is checked against 8 cycles from data in to data
-out. The lane switches between T2 and H, and each return costs a lookup,
+back to back, and H, the head of zone 30 in T2's lane with its data held
+until T2's last beat has left. The three appends that take tags 2 to 4
+must have left before T1's data is let go. Every beat of T1, T2 and H is
+checked against 8 cycles from data in to data out. The lane switches between T2 and H, and each return costs a lookup,
 so T2's beats take up to 14 cycles (Design Review, case L2).
 
 6. Figures

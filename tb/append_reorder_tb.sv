@@ -1391,10 +1391,11 @@ module append_reorder_tb;
   // other zones take tags 2 to 4 and end their walks at once, and H, the head
   // of zone 30, takes tag 5 and has its data held. T2 and H are then both
   // heads in lane 1 once T1's last segment is granted. The data of T1 and T2
-  // arrives back to back in LBA order, so the 8-cycle limit applies to every
-  // beat of both.
+  // arrives back to back in LBA order, and H's data once T2's last beat has
+  // left, so the 8-cycle limit applies to every beat of all three.
   task automatic test_lane_shared();
     int         pieces[$];
+    int         head_first;
     sgl_builder sgl;
 
     traffic_defaults();
@@ -1418,19 +1419,129 @@ module append_reorder_tb;
     push_append(20, 1, sgl);
     for (int i = 0; i < 3; i++)
       push_raw(40 + i, 1, 2'd1, rng.next64(), 24'h1000);
-    push_append(30, 1, piece_sgl(pieces));
+    head_first = short_beats.size();
+    sgl = piece_sgl(pieces);
+    add_short_append(sgl);
+    push_append(30, 1, sgl);
     wait_sent();
-    wait_held("lane_shared", 0, BLOCK_BEATS);
+    wait_held("lane_shared", 0);
     cycles(100);
+    for (int i = 0; i < 3; i++)
+      if (model.zone_in_flight(40 + i) != 0)
+        fail($sformatf("lane_shared: the poisoned append to zone %0d has not left before T1's data", 40 + i));
 
-    // T1 and T2 back to back
-    release_beats(0, short_beats.size() - 1);
-    while (!dout_time.exists(beat_key(short_beats[$])) && core_cycle - last_progress < 2000)
+    // T1 and T2 back to back, then H
+    release_beats(0, head_first - 1);
+    while (!dout_time.exists(beat_key(short_beats[head_first - 1])) && core_cycle - last_progress < 2000)
       @(posedge core_clk);
     u_host.hold_data = 1'b0;
-    u_host.release_all();
+    release_beats(head_first, short_beats.size() - 1);
     drain();
     judge_short("lane_shared", 8);
+    lat_measure = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Reads answered at once
+  // ===========================================================================
+  // Each trial starts from a reset of both domains and sends two appends to
+  // idle zones, the second after the first has left. The first has one
+  // 4096-byte data block at the start of a page in the packet, the second a
+  // last segment of eight 512-byte blocks, each at the start of its own page.
+  // The host sends the first beat of a read `delay` cycles after its accept
+  // cycle, later only while din carries beats of earlier reads, so every beat
+  // arrives after the earlier beats of its zone and the 8-cycle limit applies.
+  // The second append needs a translation for each read, which spaces its
+  // reads so that more of them find din idle and are answered after `delay`.
+  task automatic quick_answer_trial(int delay);
+    string      label;
+    sgl_builder sgl;
+
+    label = $sformatf("quick_answer delay %0d", delay);
+    #(0.3);
+    pulse_both();
+    wait_clear();
+    clear_short();
+    u_host.answer_after = delay;
+
+    for (int a = 0; a < 2; a++) begin
+      int first;
+      int answer_low;
+      int answer_high;
+      int lat_low;
+      int lat_high;
+
+      sgl = new();
+      if (a == 0) begin
+        sgl.add(random_addr(12, 8192), 32'(BLOCK_BYTES));
+        sgl.place(0);
+      end else begin
+        for (int b = 0; b < 8; b++)
+          sgl.add(random_addr(12, 8192), 32'd512);
+        sgl.place(1);
+      end
+      first = short_beats.size();
+      add_short_append(sgl);
+      for (int k = first; k < short_beats.size(); k += 16)
+        short_groups.push_back(k);
+
+      u_host.answer_cycles.delete();
+      push_append(60 + a, 1, sgl);
+      drain();
+
+      // Stimulus check
+      answer_low  = -1;
+      answer_high = -1;
+      foreach (u_host.answer_cycles[r]) begin
+        if (answer_low < 0 || u_host.answer_cycles[r] < answer_low)
+          answer_low = u_host.answer_cycles[r];
+        if (u_host.answer_cycles[r] > answer_high)
+          answer_high = u_host.answer_cycles[r];
+      end
+      if (answer_low != delay)
+        fail($sformatf("%s: append %0d has no read answered %0d cycles after its acceptance (earliest %0d)",
+                       label, a, delay, answer_low));
+
+      // Latency spread for the log
+      lat_low  = -1;
+      lat_high = -1;
+      for (int k = first; k < short_beats.size(); k++) begin
+        longint unsigned key;
+        int              latency;
+        key = beat_key(short_beats[k]);
+        if (!din_time.exists(key) || !dout_time.exists(key))
+          continue;
+        latency = int'(dout_time[key] - din_time[key]);
+        if (lat_low < 0 || latency < lat_low)
+          lat_low = latency;
+        if (latency > lat_high)
+          lat_high = latency;
+      end
+      $display("%s: append %0d, %0d reads answered %0d to %0d cycles after acceptance, latency %0d to %0d cycles",
+               label, a, u_host.answer_cycles.size(), answer_low, answer_high, lat_low, lat_high);
+    end
+
+    u_host.answer_after = 0;
+    judge_short(label, 8);
+  endtask
+
+  task automatic test_quick_answer();
+    int first;
+    int last;
+
+    first = 1;
+    last  = 5;
+    if ($value$plusargs("delay=%d", first))
+      last = first;
+
+    traffic_defaults();
+    u_host.jitter     = 0;
+    u_host.interleave = 1'b0;
+    u_xlat.latency    = 1;
+    u_xlat.jitter     = 2;
+    lat_measure       = 1'b1;
+    for (int delay = first; delay <= last; delay++)
+      quick_answer_trial(delay);
     lat_measure = 1'b0;
   endtask
 
@@ -2414,6 +2525,7 @@ module append_reorder_tb;
       "short_segments":    test_short_segments();
       "hand_over_accepts": test_hand_over_accepts();
       "lane_shared":       test_lane_shared();
+      "quick_answer":      test_quick_answer();
       "random": begin
         test_random();
         // miss rate, measured once

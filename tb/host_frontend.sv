@@ -27,6 +27,8 @@ module host_frontend (
   int     read_delay[bit [63:0]];
   // data reads accepted while set wait for release_held()
   bit     hold_data        = 1'b0;
+  // first beat this many cycles after the accept cycle, unless din is busy
+  int     answer_after     = 0;
 
   // ===========================================================================
   // State
@@ -38,6 +40,7 @@ module host_frontend (
     int        sent;
     longint    due;
     bit        held;
+    longint    accepted;
   } read_t;
 
   read_t        reads[$];
@@ -49,6 +52,7 @@ module host_frontend (
   longint       desc_beats     = 0;
   longint       first_din      = -1;
   longint       last_din       = -1;
+  int           answer_cycles[$];
   bit           pending        = 1'b0;
   logic [95:0]  pending_data   = '0;
   logic         ready_q        = 1'b0;
@@ -154,6 +158,11 @@ module host_frontend (
     rd.held  = hold_data && tag < DATA_TAGS;
     if (read_delay.exists(addr))
       rd.due += read_delay[addr];
+    rd.accepted = cycle;
+
+    // A beat picked in a cycle is on din in the next one
+    if (answer_after > 0)
+      rd.due = cycle + answer_after - 1;
     reads.push_back(rd);
   endfunction
 
@@ -216,6 +225,8 @@ module host_frontend (
         bit [63:0] beat_addr;
         pick      = interleave ? eligible[noise.range(0, eligible.size() - 1)] : eligible[0];
         beat_addr = reads[pick].addr + 64'(reads[pick].sent * BEAT_BYTES);
+        if (reads[pick].sent == 0 && reads[pick].tag < DATA_TAGS)
+          answer_cycles.push_back(int'(cycle + 1 - reads[pick].accepted));
         valid_q  <= 1'b1;
         tag_q    <= 8'(reads[pick].tag);
         if (reads[pick].tag < DATA_TAGS)
