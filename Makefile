@@ -228,12 +228,12 @@ MODEL_FILES := $(sort $(wildcard rtl/macros/*.sv)) sim/ICGx1_ASAP7_75t_L.v
 VERILATOR   := verilator --binary --timing -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-LATCH \
                -j $(THREADS) --build-jobs $(THREADS) --top-module append_reorder_tb
 
-.PHONY: bench bench-open bench-walkers model image signoff-bench ci
+.PHONY: bench bench-walkers model image signoff-bench ci
 
-# One bench build and the runs of a list, tb/runs.txt unless a fourth
-# argument names another; any run that does not end in BENCH PASS fails
+# One bench build and the runs of tb/runs.txt; any run that does not end in
+# BENCH PASS fails
 define run_bench
-	@test -s $(or $(4),tb/runs.txt) || { echo "$@: $(or $(4),tb/runs.txt) is missing or empty"; exit 1; }
+	@test -s tb/runs.txt || { echo "$@: tb/runs.txt is missing or empty"; exit 1; }
 	@mkdir -p $(1)
 	$(VERILATOR) -Mdir $(1)/obj $(BENCH_FILES) $(2)/append_reorder_pkg.sv $$(ls $(2)/*.sv | grep -v _pkg.sv) $(MODEL_FILES) > $(1)/build.log
 	@failed=0; while read -r args; do \
@@ -243,16 +243,11 @@ define run_bench
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$$name.log | tail -1); \
 	  echo "$$args: $${verdict:-no verdict} $$(grep -h '^FIGURE' $(1)/$$name.log | grep -v 'FIGURE cycles' | tr '\n' ' ')"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done < $(or $(4),tb/runs.txt); exit $$failed
+	done < tb/runs.txt; exit $$failed
 endef
 
 bench:
 	$(call run_bench,$(BENCH_DIR),rtl,)
-
-# Runs of design misses that are still open, outside bench and ci; the target
-# fails while any of them fails
-bench-open:
-	$(call run_bench,$(BENCH_DIR)_open,rtl,,tb/runs_open.txt)
 
 # The same bench on copies of the RTL with another walker count
 bench-walkers:

@@ -196,12 +196,16 @@ below.
                                                    commit waits, and the successor's first     carries the newer progress.
                                                    commit replaces it. The segment leaves
                                                    again behind the successor's data.
-   L2   Two heads of one lane, one with   medium   A head of another zone whose data is held   None in this change. A lane keeps no record  ``make bench-open`` (``+test=lane_shared``).
-        its data held                              shares the lane with the head that has      of another head's next segment, so it can    Open
-                                                   data, and the lane switches between them,   tell arrival only of the tag in hand.
-                                                   each return costing a lookup: up to 14
-                                                   cycles from data in to data out.
+   L2   Two heads of one lane, one with   medium   A head of another zone whose data is held   Each lane keeps a record of every tag's next ``+test=directed`` (lane_shared case)
+        its data held                              shares the lane with the head that has      segment with a first-beat bit, picks heads
+                                                   data, and the lane switches between them,   with data first, and queues a picked tag's
+                                                   each return costing a lookup: up to 14      record in place of its first lookup (Design
+                                                   cycles from data in to data out.            Specification, Section 4.6).
    L3   Bench orders two groups of        low      A capacity error and a configuration read   The model keeps the order that the           ``+test=random +seed=103 +appends=200``,
         completions                                leave in swapped order, which the           Interface Specification requires and no      outside the bench list
                                                    Interface Specification leaves free.        more.
+   L4   A read answered within five       medium   The offer of a segment came about nine      The insert fills the tag's record in the     ``+test=directed`` (quick_answer cases)
+        cycles                                     cycles after its read was accepted, so a    cycle of its bank write, and goes straight
+                                                   first beat that arrived sooner took 9 to 13 into the ready queue when the lookup side
+                                                   cycles from data in to data out.            has caught up on its tag.
    ==== ================================= ======== =========================================== ============================================ ===========================================

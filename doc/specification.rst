@@ -375,8 +375,10 @@ walker keeps the offset, length and slot of its last even read, and the odd
 read writes them again beside its own, unchanged. A lookup of the even read
 that meets the odd insert therefore still finds it. Until the odd read is
 written, the second half holds a copy of the even read and is not used. A
-lane uses a read only when its generation, zone and offset all match
-those of the append, and only after the walker's insert has been written.
+lane uses a read that it looks up in a bank only when its generation, zone
+and offset all match those of the append. A read that a lane takes from
+the insert in the cycle of its bank write (Section 4.6) is the append's
+own and needs no compare.
 
 4.5 Data path
 -------------
@@ -428,6 +430,64 @@ ready queue is registered at the macro output. The half of the entry is
 selected in front of that register by bit 0 of the read number, which is
 registered with the lookup.
 
+Each lane keeps a record of the next segment of each of its 32 tags, with
+the slot, length and last flag of the entry at the tag's consumed count
+and a bit that is set once a beat of that slot is in the data-in port
+register. A staging slot holds one read until it leaves, so any beat of
+the slot is the segment's own. The insert fills an empty record in the
+cycle in which it writes the entry to its bank. While a tag is on the
+offer side, its record follows the offer. When a segment is taken and the
+next entry is not in the ready queue, the record is left empty if that
+entry has not been written, and stale if it has. A stale record counts as
+data until a lookup has queued the entry. The record of a picked tag takes
+the place of its first lookup and enters the ready queue in the cycle
+after the pick, and the lookups start at the entry behind it. An entry
+that is written while the lookup side is on its tag and has queued every
+earlier entry goes from the insert straight into the ready queue, and the
+bank keeps it for later lookups.
+
+A lane picks among its tags by the classes below, and round robin within a
+class.
+
+.. table:: Lane pick order
+
+   ===== ===================================================================
+   Class Tags
+   ===== ===================================================================
+   1     heads whose next segment has its first beat, or is stale, and heads
+         whose poison segment is due
+   2     standby appends whose first segment has its first beat
+   3     standby appends with a written segment
+   4     heads with a written segment
+   ===== ===================================================================
+
+A tag of class 1 takes the lane after each segment taken, from an offer
+that has no data or is blocked, and from a standby append. A tag of class
+2 takes the lane from an offer that has no data. A lane therefore moves to
+a tag in the cycle after its first beat is in the port register. The
+latency of such a beat, from the cycle ``din_valid`` is high to the cycle
+``dout_valid`` is high, is given below.
+
+.. table:: Latency of a first beat that moves the lane
+
+   ======================================= ======
+   Step                                    Cycles
+   ======================================= ======
+   data-in port register, arrival bit set  1
+   pick, staging write                     1
+   record into the ready queue             1
+   offer and grant into a stream           1
+   stream schedule and SRAM read           1
+   output FIFO                             1
+   data-out port register                  1
+   total (limit 8)                         7
+   ======================================= ======
+
+A read reaches its bank at most two cycles after its host request is
+accepted, so the first segment of an append whose lane is free is offered
+within five cycles of the acceptance. A first beat that arrives one cycle
+after the acceptance therefore also leaves within seven cycles.
+
 The streams of one zone keep their order. A segment may enter a stream
 behind the streams of its zone only while all their remaining beats are
 in staging, and a stream reads its first beat in the cycle after the
@@ -437,11 +497,10 @@ Each accepted append carries the tag of the append ahead of it in its zone,
 and the release engine keeps it as that append's successor. When the last
 segment of a head enters a stream, the successor becomes head in the next
 cycle, and its beats follow in the zone's stream order. The successor of a
-head is a standby append. A lane with no head to serve looks up a standby
-append's entries ahead of time, and once its lookup side has queued the
-last segment of an append it moves on to a standby append of the lane,
-whose entries queue behind that segment. A standby append is offered only
-once it is head and never holds a lane against a head.
+head is a standby append. A lane looks up a standby append's entries ahead
+of time, and once its lookup side has queued the last segment of an append
+it moves on to a standby append of the lane, whose entries queue behind
+that segment. A standby append is offered only once it is head.
 
 When an append's last beat has been accepted on the data-out port, the
 release engine sends a completion update into the zone pipeline, which

@@ -32,7 +32,6 @@ The bench consists of the files below.
    tb/append_reorder_tb.sv      clocks, resets, sinks, command driver, port checks
                                 and the tests
    tb/runs.txt                  one plusargs string per run
-   tb/runs_open.txt             runs of design misses still open (make bench-open)
    ============================ ==================================================
 
 The package is compiled first. The bench builds with
@@ -247,7 +246,24 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      one-beat read, with two more appends of lane 0 accepted 130
                      to 159 cycles after its data is let go and dout held for 100
                      cycles from its last beat, so that the accepts meet the
-                     commits of the hand-over
+                     commits of the hand-over; then, after both resets, the
+                     lane_shared case: appends T1 and T2 of zone 20, whose data is
+                     held until every read of both has been issued and then arrives
+                     back to back, three appends to other zones that end their walks
+                     at once, and H, the head of zone 30 in T2's release lane, whose
+                     data is held until T2's last beat has left, with the three
+                     appends gone before T1's data is let go and every beat of T1,
+                     T2 and H checked against 8 cycles; then the quick_answer cases:
+                     for each delay from 1 to 5 cycles, after both resets, a host
+                     that sends a read's first beat that many cycles after its
+                     acceptance and its beats back to back, translations in 1 to 3
+                     trans cycles, and two appends to idle zones, the second after
+                     the first has left (one 4096-byte data block at the start of a
+                     page in the packet, then a last segment of eight page-aligned
+                     512-byte blocks), every beat checked against 8 cycles and each
+                     append required to have a read answered exactly that delay
+                     after its acceptance (``+test=lane_shared`` and
+                     ``+test=quick_answer`` run these alone)
    errors            type 1 in the packet and types 1, 5 and 15 in a segment;        none
                      misaligned data block and segment addresses; lengths not a
                      multiple of 32 or 16; zero lengths; segment descriptor not
@@ -316,29 +332,9 @@ Each run of the table below is one line of ``tb/runs.txt``.
                      changes, reserved packets, resets, stalls; random host,
                      translation and sink settings (seeds 1 to 3); with seed 1,
                      then the translation miss measurement of Section 6
-   quick_answer      for each delay from 1 to 5 cycles, after both resets, a host    none
-                     that sends the first beat of a read that many cycles after its
-                     acceptance and its beats back to back, translations in 1 to 3
-                     trans cycles, and two appends to idle zones, the second after
-                     the first has left: one 4096-byte data block at the start of a
-                     page in the packet, then a last segment of eight page-aligned
-                     512-byte blocks; every beat is checked against 8 cycles from
-                     data in to data out, and each append must have a read answered
-                     exactly that delay after its acceptance (``+delay=N`` runs one
-                     delay alone)
    ================= =============================================================== ==================
 
 Every run also prints ``FIGURE cycles`` with its length in core cycles.
-
-``make bench-open`` builds the same bench and runs ``tb/runs_open.txt``,
-the runs of design misses that are still open. It fails while any of them
-fails and is not part of ``make bench`` or CI. Its one run is
-``+test=lane_shared``: appends T1 and T2 of zone 20, whose data arrives
-back to back, and H, the head of zone 30 in T2's lane with its data held
-until T2's last beat has left. The three appends that take tags 2 to 4
-must have left before T1's data is let go. Every beat of T1, T2 and H is
-checked against 8 cycles from data in to data out. The lane switches between T2 and H, and each return costs a lookup,
-so T2's beats take up to 14 cycles (Design Review, case L2).
 
 6. Figures
 ==========

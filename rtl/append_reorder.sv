@@ -183,8 +183,10 @@ module append_reorder
   logic [TAG_W-1:0]    insert_tag;
   logic [SEQ_W-1:0]    insert_seq;
   reorder_entry_t      insert_entry;
-  logic                written_valid;
-  logic [TAG_W-1:0]    written_tag;
+  logic                bank_write_valid;
+  logic [TAG_W-1:0]    bank_write_tag;
+  logic [SEQ_W-1:0]    bank_write_seq;
+  segment_entry_t      bank_write_segment;
   logic [3:0]               lookup_valid;
   logic [3:0]               lookup_ready;
   logic [3:0][7:0]          lookup_address;
@@ -206,6 +208,8 @@ module append_reorder
   logic [7:0]          stage_write_address;
   logic [255:0]        stage_write_data;
   logic [SLOTS-1:0][4:0] arrived_count;
+  logic                port_data_valid;
+  logic [SLOT_W-1:0]   port_data_slot;
   logic [1:0]          stage_read_valid;
   logic [1:0][1:0]     stage_read_bank;
   logic [1:0][7:0]     stage_read_address;
@@ -433,6 +437,8 @@ module append_reorder
     .stage_write_bank    (stage_write_bank),
     .stage_write_address (stage_write_address),
     .stage_write_data    (stage_write_data),
+    .port_data_valid     (port_data_valid),
+    .port_data_slot      (port_data_slot),
     .arrived_count       (arrived_count)
   );
 
@@ -462,8 +468,10 @@ module append_reorder
     .insert_tag        (insert_tag),
     .insert_seq        (insert_seq),
     .insert_entry      (insert_entry),
-    .written_valid     (written_valid),
-    .written_tag       (written_tag),
+    .bank_write_valid  (bank_write_valid),
+    .bank_write_tag    (bank_write_tag),
+    .bank_write_seq    (bank_write_seq),
+    .bank_write_segment (bank_write_segment),
     .lookup_valid      (lookup_valid),
     .lookup_ready      (lookup_ready),
     .lookup_address    (lookup_address),
@@ -490,8 +498,10 @@ module append_reorder
     .head_set_valid     (head_set_valid),
     .head_set_tag       (head_set_tag),
     .head_vector        (head_vector),
-    .written_valid      (written_valid),
-    .written_tag        (written_tag),
+    .bank_write_valid   (bank_write_valid),
+    .bank_write_tag     (bank_write_tag),
+    .bank_write_seq     (bank_write_seq),
+    .bank_write_segment (bank_write_segment),
     .walk_end_valid     (walk_end_valid),
     .walk_end_tag       (walk_end_tag),
     .walk_end_status    (walk_end_status),
@@ -503,6 +513,8 @@ module append_reorder
     .lookup_data_valid  (lookup_data_valid),
     .lookup_data        (lookup_data),
     .arrived_count      (arrived_count),
+    .port_data_valid    (port_data_valid),
+    .port_data_slot     (port_data_slot),
     .stage_write_valid  (stage_write_valid),
     .stage_write_bank   (stage_write_bank),
     .stage_write_address (stage_write_address),

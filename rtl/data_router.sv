@@ -23,6 +23,8 @@ module data_router
   output logic [1:0]            stage_write_bank,
   output logic [7:0]            stage_write_address,
   output logic [255:0]          stage_write_data,
+  output logic                  port_data_valid,
+  output logic [SLOT_W-1:0]     port_data_slot,
   output logic [SLOTS-1:0][4:0] arrived_count
 );
 
@@ -65,6 +67,10 @@ module data_router
   assign port_is_data = port_valid & (port_tag[7:6] == 2'b00);
   assign port_slot    = port_tag[SLOT_W-1:0];
   assign write_slot   = stage_write_address[7:2];
+
+  // a data beat in the port register is written to staging in the next cycle
+  assign port_data_valid = port_is_data;
+  assign port_data_slot  = port_slot;
 
   // the counter of a slot written in this cycle is one beat behind
   always_comb begin

@@ -24,8 +24,10 @@ module release_lane
   input  logic [31:0]           standby,
   input  logic                  head_clear_valid,
   input  logic [TAG_W-1:0]      head_clear_tag,
-  input  logic                  written_valid,
-  input  logic [TAG_W-1:0]      written_tag,
+  input  logic                  bank_write_valid,
+  input  logic [TAG_W-1:0]      bank_write_tag,
+  input  logic [SEQ_W-1:0]      bank_write_seq,
+  input  segment_entry_t        bank_write_segment,
   input  logic                  error_valid,
   input  logic [TAG_W-1:0]      error_tag,
   input  logic [OFFSET_W-1:0]   error_offset,
@@ -39,6 +41,8 @@ module release_lane
   input  segment_entry_t        lookup_data,
 
   input  logic [SLOTS-1:0][4:0] arrived_count,
+  input  logic                  port_valid,
+  input  logic [SLOT_W-1:0]     port_slot,
   input  logic                  write_valid,
   input  logic [SLOT_W-1:0]     write_slot,
 
@@ -83,7 +87,7 @@ module release_lane
   logic [LANE_TAGS-1:0] head_set_hit;
   logic [LANE_TAGS-1:0] early_set_hit;
   logic [LANE_TAGS-1:0] head_clear_hit;
-  logic [LANE_TAGS-1:0] written_hit;
+  logic [LANE_TAGS-1:0] insert_hit;
   logic [LANE_TAGS-1:0] error_hit;
   logic [LANE_TAGS-1:0] commit_hit;
   logic [LANE_TAGS-1:0] poison_commit_hit;
@@ -93,7 +97,7 @@ module release_lane
   assign head_set_hit   = decode(head_set_valid, head_set_tag);
   assign early_set_hit  = decode(early_set_valid, early_set_tag);
   assign head_clear_hit = decode(head_clear_valid, head_clear_tag);
-  assign written_hit    = decode(written_valid, written_tag);
+  assign insert_hit     = decode(bank_write_valid, bank_write_tag);
   assign error_hit      = decode(error_valid, error_tag);
 
   // ---------------------------------------------------------------------------
@@ -108,9 +112,13 @@ module release_lane
   logic [LANE_TAGS-1:0][SEQ_W:0]      tag_written;
   logic [LANE_TAGS-1:0]               tag_error;
   logic [LANE_TAGS-1:0][OFFSET_W-1:0] tag_error_offset;
-  logic [LANE_TAGS-1:0]               entry_ready;
-  logic [LANE_TAGS-1:0]               standby_ready;
   logic [LANE_TAGS-1:0]               poison_ready;
+  logic [LANE_TAGS-1:0]               next_valid;
+  logic [LANE_TAGS-1:0]               next_stale;
+  logic [LANE_TAGS-1:0]               next_data;
+  logic [LANE_TAGS-1:0][SLOT_W-1:0]   next_slot;
+  logic [LANE_TAGS-1:0][3:0]          next_beats_m1;
+  logic [LANE_TAGS-1:0]               next_last;
 
   logic [OFFSET_W-1:0]                progress_expected;
   logic [SEQ_W:0]                     progress_consumed;
@@ -182,7 +190,7 @@ module release_lane
     always_ff @(posedge clk) begin
       if (accept_hit[index]) begin
         tag_written[index] <= '0;
-      end else if (written_hit[index]) begin
+      end else if (insert_hit[index]) begin
         tag_written[index] <= tag_written[index] + (SEQ_W + 1)'(1);
       end
     end
@@ -200,10 +208,8 @@ module release_lane
       end
     end
 
-    // candidates
+    // poison candidate
     always_ff @(posedge clk) begin
-      entry_ready[index]   <= head[index] & (tag_written[index] != tag_consumed[index]);
-      standby_ready[index] <= standby[index] & ~head[index] & (tag_written[index] != tag_consumed[index]);
       poison_ready[index] <= head[index] & tag_error[index] & (tag_expected[index] == tag_error_offset[index]);
     end
   end
@@ -251,6 +257,10 @@ module release_lane
   tag_info_t            look_info;
   tag_info_t            offer_tag;
   logic                 look_done;
+  logic                 record_pending;
+  logic [SLOT_W-1:0]    look_slot;
+  logic [3:0]           look_beats_m1;
+  logic                 look_last;
   logic [LANE_TAGS-1:0] left_recent;
   logic [LANE_TAGS-1:0] left_last;
 
@@ -263,6 +273,9 @@ module release_lane
   ready_t [READY_DEPTH-1:0] ready_q;
   logic [2:0]               ready_count;
   logic [1:0][4:0]          ready_arrived;
+  ready_t                   push_entry;
+  logic                     record_push;
+  logic                     forward_push;
 
   // ---------------------------------------------------------------------------
   // Round-robin pick
@@ -294,34 +307,69 @@ module release_lane
   endfunction
 
   logic [LANE_TAGS-1:0] masked;
-  logic [LANE_TAGS-1:0] heads_waiting;
+  logic [LANE_TAGS-1:0] masked_poison;
+  logic [LANE_TAGS-1:0] data_heads;
+  logic [LANE_TAGS-1:0] data_standbys;
+  logic [LANE_TAGS-1:0] wait_standbys;
+  logic [LANE_TAGS-1:0] wait_heads;
   logic [LANE_TAGS-1:0] request;
   logic [LANE_TAGS-1:0] request_above;
   logic                 pick_valid;
   logic [LANE_TAGS-1:0] pick_onehot;
   logic [INDEX_W-1:0]   pick_index;
   logic                 pick_poison;
+  logic                 pick_record;
+  logic [SLOT_W-1:0]    pick_slot;
+  logic [3:0]           pick_beats_m1;
+  logic                 pick_last;
   logic                 others;
+  logic                 standby_data;
+  logic                 standby_any;
   logic                 commit_pending;
   logic [LANE_TAGS-1:0] commit_pending_own;
 
-  // The candidate bits are one cycle behind the progress registers, and a
-  // commit can wait a cycle for the progress bus, so a tag that was just left
-  // or still has a commit waiting is not picked again until both have settled.
-  // Heads go first; a standby tag, the next append of a head's zone, is only
-  // looked up ahead and never holds the lane against a head.
-  assign masked        = left_recent | left_last
-                       | (commit_pending_own & {LANE_TAGS{commit_pending}})
+  // A commit can wait a cycle for the progress bus, so a tag with a commit
+  // waiting is not picked until it has settled. The poison candidate bit is
+  // one cycle behind the progress registers, so a tag that was just left is
+  // not picked for its poison segment for two cycles.
+  assign masked        = (commit_pending_own & {LANE_TAGS{commit_pending}})
                        | ((look_own | offer_tag.own) & {LANE_TAGS{active}});
-  assign heads_waiting = (entry_ready | poison_ready) & ~masked;
-  assign others        = |heads_waiting;
-  assign request       = others ? heads_waiting : (standby_ready & ~masked);
+  assign masked_poison = masked | left_recent | left_last;
+
+  // Heads whose next segment has its first beat go first, then standby
+  // appends with data, then the others. A stale record counts as data until
+  // a lookup has read the entry. A standby append has made no commit, so its
+  // record is never stale.
+  assign data_heads    = (head & next_data & ~masked) | (poison_ready & ~masked_poison);
+  assign data_standbys = standby & ~head & next_data & ~masked;
+  assign wait_standbys = standby & ~head & next_valid & ~masked;
+  assign wait_heads    = head & next_valid & ~masked;
+
+  assign others       = |data_heads;
+  assign standby_data = |data_standbys;
+  assign standby_any  = |wait_standbys;
+  assign request      = others       ? data_heads
+                      : standby_data ? data_standbys
+                      : standby_any  ? wait_standbys
+                      :                wait_heads;
 
   assign request_above = request & (({LANE_TAGS{1'b1}} << look_index) << 1);
-  assign pick_valid    = |request;
+  assign pick_valid    = others | standby_any | (|wait_heads);
   assign pick_onehot   = (|request_above) ? first_one(request_above) : first_one(request);
   assign pick_index    = encode(pick_onehot);
-  assign pick_poison   = |(pick_onehot & poison_ready & ~entry_ready);
+  assign pick_poison   = |(pick_onehot & poison_ready & ~next_valid & ~next_stale);
+
+  // record of the picked tag, loaded with the pick
+  always_comb begin
+    pick_record   = |(pick_onehot & next_valid);
+    pick_slot     = '0;
+    pick_beats_m1 = '0;
+    pick_last     = |(pick_onehot & next_last);
+    for (int index = 0; index < LANE_TAGS; index++) begin
+      pick_slot     = pick_slot | (next_slot[index] & {SLOT_W{pick_onehot[index]}});
+      pick_beats_m1 = pick_beats_m1 | (next_beats_m1[index] & {4{pick_onehot[index]}});
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Tag of the lookup side
@@ -371,6 +419,7 @@ module release_lane
   logic       hand_over;
   logic       move_on;
   logic       leave;
+  logic       look_insert;
 
   assign offer_index   = segment_take;
   assign offer         = ready_q[offer_index];
@@ -380,21 +429,27 @@ module release_lane
   assign offer_head    = |(head & offer_tag.own);
   assign offer_loading = loading & ~split;
 
+  // an entry of the lookup side's tag written in this cycle is forwarded to
+  // the ready queue, so the tag is not left as exhausted
+  assign look_insert = bank_write_valid & (bank_write_tag == {look_index, LANE});
+
   assign exhausted  = ~loading & ~split & (ready_count == 3'(segment_take)) & ~pending_first & ~pending_second
-                    & (look_done | (~look_poison & (look_seq == selected_written)));
+                    & (look_done | (~look_poison & (look_seq == selected_written))) & ~look_insert;
   assign last_taken = segment_take & (offer_tag.poison | ready_q[0].last);
 
   // the tag in offer is handed over to the lookup side's tag after its last
   // segment, and the lookup side moves on once its last segment is queued
   assign hand_over = last_taken & split;
-  assign move_on   = active & ~loading & ~split & look_done & (ready_count != 3'(segment_take)) & ~others & pick_valid;
+  assign move_on   = active & ~loading & ~split & look_done & (ready_count != 3'(segment_take)) & ~others & standby_any;
 
   // A tag is left after its last segment or with nothing left to look up.
-  // It gives way to a waiting head after each segment taken, and whenever it
-  // is not head or its offer cannot be taken.
+  // It gives way to a head with data after each segment taken, and whenever
+  // it is not head or its offer cannot be taken. An offer without data also
+  // gives way to a standby append with data.
   assign leave = active & ~offer_loading
                & ((last_taken & ~split) | exhausted
-                  | (others & (segment_take | ~offer_head | (offer_valid & (~offer_here | segment_blocked)))));
+                  | (others & (segment_take | ~offer_head | (offer_valid & (~offer_here | segment_blocked))))
+                  | (standby_data & offer_valid & ~offer_here));
 
   // no offer while a commit waits, so that the next commit cannot be of
   // another tag and replace it
@@ -407,31 +462,43 @@ module release_lane
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active      <= 1'b0;
-      loading     <= 1'b0;
-      split       <= 1'b0;
-      look_index  <= '0;
-      look_own    <= LANE_TAGS'(1);
-      look_poison <= 1'b0;
-      left_recent <= '0;
-      left_last   <= '0;
+      active         <= 1'b0;
+      loading        <= 1'b0;
+      split          <= 1'b0;
+      look_index     <= '0;
+      look_own       <= LANE_TAGS'(1);
+      look_poison    <= 1'b0;
+      record_pending <= 1'b0;
+      left_recent    <= '0;
+      left_last      <= '0;
     end else begin
-      loading     <= 1'b0;
-      left_recent <= offer_tag.own & {LANE_TAGS{leave | hand_over}};
-      left_last   <= left_recent;
+      loading        <= 1'b0;
+      left_recent    <= offer_tag.own & {LANE_TAGS{leave | hand_over}};
+      left_last      <= left_recent;
       if (((~active | leave) & pick_valid) | move_on) begin
-        active      <= 1'b1;
-        loading     <= 1'b1;
-        split       <= move_on & ~leave;
-        look_index  <= pick_index;
-        look_own    <= pick_onehot;
-        look_poison <= pick_poison;
+        active         <= 1'b1;
+        loading        <= 1'b1;
+        split          <= move_on & ~leave;
+        look_index     <= pick_index;
+        look_own       <= pick_onehot;
+        look_poison    <= pick_poison;
+        record_pending <= pick_record;
       end else if (leave) begin
-        active <= 1'b0;
-        split  <= 1'b0;
-      end else if (hand_over) begin
-        split <= 1'b0;
+        active         <= 1'b0;
+        split          <= 1'b0;
+        record_pending <= 1'b0;
+      end else begin
+        split          <= split & ~hand_over;
+        record_pending <= record_pending & ~record_push;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (((~active | leave) & pick_valid) | move_on) begin
+      look_slot     <= pick_slot;
+      look_beats_m1 <= pick_beats_m1;
+      look_last     <= pick_last;
     end
   end
 
@@ -474,10 +541,22 @@ module release_lane
   logic           check_push;
   logic           check_miss;
 
+  // The picked tag's record goes to the ready queue in place of its first
+  // lookup, in the loading cycle unless the queue is full, and the lookups
+  // start at the entry after it in the next cycle.
   assign lookup_seq   = loading ? selected_consumed : look_seq;
   assign lookup_load  = ready_count + 3'(pending_first) + 3'(pending_second);
-  assign lookup_valid = active & ~look_poison & ~look_done & (lookup_seq != selected_written) & (lookup_load < 3'(READY_DEPTH));
+  assign record_push  = active & record_pending & (lookup_load < 3'(READY_DEPTH));
+  assign lookup_valid = active & ~look_poison & ~look_done & ~record_pending & (lookup_seq != selected_written)
+                      & (lookup_load < 3'(READY_DEPTH));
   assign lookup_taken = lookup_valid & lookup_ready;
+
+  // An entry written for the lookup side's tag while every earlier entry is
+  // queued goes to the ready queue from the insert bus. Entries are written
+  // in order and at most 16 reads of an append are in flight, so a matching
+  // sequence number means that the lookup side has caught up.
+  assign forward_push = active & ~loading & ~look_poison & ~look_done & ~record_pending & ~pending_first & ~pending_second
+                      & look_insert & (bank_write_seq == look_seq[SEQ_W-1:0]) & (ready_count < 3'(READY_DEPTH));
 
   assign lookup_address = {look_index, lookup_seq[SEQ_W-1:1]};
   assign lookup_second  = lookup_seq[0];
@@ -503,20 +582,20 @@ module release_lane
 
   always_ff @(posedge clk) begin
     if (loading) begin
-      look_seq <= selected_consumed + (SEQ_W + 1)'(lookup_taken);
+      look_seq <= selected_consumed + (SEQ_W + 1)'(lookup_taken | record_push);
     end else if (check_miss) begin
       look_seq <= check_seq;
-    end else if (lookup_taken) begin
+    end else if (lookup_taken | forward_push | record_push) begin
       look_seq <= look_seq + (SEQ_W + 1)'(1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (loading) begin
-      check_expected <= selected_expected;
-      check_seq      <= selected_consumed;
-    end else if (check_push) begin
-      check_expected <= check_expected + OFFSET_W'(lookup_data.beats_m1) + OFFSET_W'(1);
+      check_expected <= selected_expected + (record_push ? OFFSET_W'(look_beats_m1) + OFFSET_W'(1) : '0);
+      check_seq      <= selected_consumed + (SEQ_W + 1)'(record_push);
+    end else if (check_push | forward_push | record_push) begin
+      check_expected <= check_expected + OFFSET_W'(push_entry.beats_m1) + OFFSET_W'(1);
       check_seq      <= check_seq + (SEQ_W + 1)'(1);
     end
   end
@@ -527,20 +606,32 @@ module release_lane
   // a tag with a walk error has one poison segment up to its end
   logic                     poison_push;
   logic                     push;
-  ready_t                   push_entry;
   logic [2:0]               kept;
   ready_t [READY_DEPTH-1:0] ready_next;
   logic [1:0][SLOT_W-1:0]   watch_slot;
 
   assign poison_push = active & ~loading & look_poison & ~look_done;
-  assign push        = check_push | poison_push;
+  assign push        = check_push | poison_push | record_push | forward_push;
 
-  assign push_entry.ahead    = split;
-  assign push_entry.slot     = lookup_data.slot;
-  assign push_entry.beats_m1 = lookup_data.beats_m1;
-  assign push_entry.last     = lookup_data.last;
-  assign push_entry.expected = check_expected;
-  assign push_entry.seq      = check_seq;
+  always_comb begin
+    push_entry.ahead    = split;
+    push_entry.slot     = lookup_data.slot;
+    push_entry.beats_m1 = lookup_data.beats_m1;
+    push_entry.last     = lookup_data.last;
+    push_entry.expected = check_expected;
+    push_entry.seq      = check_seq;
+    if (record_push) begin
+      push_entry.slot     = look_slot;
+      push_entry.beats_m1 = look_beats_m1;
+      push_entry.last     = look_last;
+      push_entry.expected = loading ? selected_expected : check_expected;
+      push_entry.seq      = loading ? selected_consumed : check_seq;
+    end else if (forward_push) begin
+      push_entry.slot     = bank_write_segment.slot;
+      push_entry.beats_m1 = bank_write_segment.beats_m1;
+      push_entry.last     = bank_write_segment.last;
+    end
+  end
 
   assign kept = ready_count - 3'(segment_take);
 
@@ -564,7 +655,8 @@ module release_lane
       look_done   <= 1'b0;
     end else begin
       ready_count <= leave ? 3'd0 : kept + 3'(push);
-      look_done   <= ~loading & ~move_on & (look_done | poison_push | (check_push & lookup_data.last));
+      look_done   <= loading ? (record_push & look_last)
+                   : ~move_on & (look_done | poison_push | ((check_push | forward_push | record_push) & push_entry.last));
     end
   end
 
@@ -620,6 +712,89 @@ module release_lane
 
   assign commit_hit        = commit_own & {LANE_TAGS{commit_go}};
   assign poison_commit_hit = offer_tag.own & {LANE_TAGS{segment_take & offer_tag.poison}};
+
+  // ---------------------------------------------------------------------------
+  // Next segment of each tag
+  // ---------------------------------------------------------------------------
+  // Each tag keeps the entry at its consumed count once that entry is
+  // written, and whether its first beat has reached the data-in port
+  // register. An insert fills an empty record. The offer side keeps the
+  // record of its tag equal to its offer unless the tag is poisoned. A
+  // segment taken with the next entry not in the queue leaves the record
+  // empty if that entry is not written, or stale until a lookup queues it.
+  logic                record_write;
+  logic                record_valid;
+  logic                record_stale;
+  logic                record_arrived;
+  logic [SLOT_W-1:0]   record_slot;
+  logic [3:0]          record_beats_m1;
+  logic                record_last;
+  logic                insert_arrived;
+  logic                next_inserted;
+  logic                next_pending;
+
+  assign insert_arrived = (port_valid & (port_slot == bank_write_segment.slot))
+                        | (write_valid & (write_slot == bank_write_segment.slot));
+
+  assign next_inserted = ~split & ~last_taken & look_insert & (selected_written == commit_consumed);
+  assign next_pending  = ~split & ~last_taken & (look_insert | (selected_written != commit_consumed));
+
+  assign record_write    = active & ~offer_loading & ~offer_tag.poison & (offer_valid | segment_take);
+  assign record_valid    = offer_valid | next_inserted;
+  assign record_stale    = ~record_valid & next_pending;
+  assign record_slot     = offer_valid ? offer.slot : bank_write_segment.slot;
+  assign record_beats_m1 = offer_valid ? offer.beats_m1 : bank_write_segment.beats_m1;
+  assign record_last     = offer_valid ? offer.last : bank_write_segment.last;
+  assign record_arrived  = offer_valid ? ((offer_arrived != 5'd0) | (port_valid & (port_slot == offer.slot)))
+                                       : insert_arrived;
+
+  for (genvar index = 0; index < LANE_TAGS; index++) begin : g_next
+    logic              record_clk;
+    logic              from_offer;
+    logic              from_insert;
+    logic              beat_hit;
+    logic [SLOT_W-1:0] slot;
+    logic [3:0]        beats_m1;
+    logic              last;
+
+    assign from_offer  = record_write & offer_tag.own[index];
+    assign from_insert = insert_hit[index] & ~next_valid[index] & ~next_stale[index];
+    assign beat_hit    = port_valid & (port_slot == slot);
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (from_offer | from_insert),
+      .test_enable (test_enable),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      slot     <= from_offer ? record_slot : bank_write_segment.slot;
+      beats_m1 <= from_offer ? record_beats_m1 : bank_write_segment.beats_m1;
+      last     <= from_offer ? record_last : bank_write_segment.last;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || accept_hit[index]) begin
+        next_valid[index]   <= 1'b0;
+        next_stale[index]   <= 1'b0;
+        next_data[index]    <= 1'b0;
+      end else if (from_offer) begin
+        next_valid[index]   <= record_valid;
+        next_stale[index]   <= record_stale;
+        next_data[index]    <= (record_valid & record_arrived) | record_stale;
+      end else if (from_insert) begin
+        next_valid[index]   <= 1'b1;
+        next_data[index]    <= insert_arrived;
+      end else begin
+        next_data[index]    <= next_data[index] | (next_valid[index] & beat_hit);
+      end
+    end
+
+    assign next_slot[index]     = slot;
+    assign next_beats_m1[index] = beats_m1;
+    assign next_last[index]     = last;
+  end
 
   // ---------------------------------------------------------------------------
   // Segment offered

@@ -14,8 +14,10 @@ module reorder_table
   input  logic [SEQ_W-1:0]     insert_seq,
   input  reorder_entry_t       insert_entry,
 
-  output logic                 written_valid,
-  output logic [TAG_W-1:0]     written_tag,
+  output logic                 bank_write_valid,
+  output logic [TAG_W-1:0]     bank_write_tag,
+  output logic [SEQ_W-1:0]     bank_write_seq,
+  output segment_entry_t       bank_write_segment,
 
   input  logic [3:0]           lookup_valid,
   output logic [3:0]           lookup_ready,
@@ -49,18 +51,12 @@ module reorder_table
     insert_q_entry  <= insert_entry;
   end
 
-  // the entry is in the macro one cycle after the insert register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      written_valid <= 1'b0;
-    end else begin
-      written_valid <= insert_q_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    written_tag <= insert_q_tag;
-  end
+  // The register's read is written to its bank in this cycle, which refuses
+  // the bank's lookup, so a lookup from the next cycle on finds the entry.
+  assign bank_write_valid   = insert_q_valid;
+  assign bank_write_tag     = insert_q_tag;
+  assign bank_write_seq     = insert_q_seq;
+  assign bank_write_segment = insert_q_entry.second;
 
   // ---------------------------------------------------------------------------
   // Banks

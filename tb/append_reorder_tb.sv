@@ -2514,6 +2514,12 @@ module append_reorder_tb;
         wait_clear();
         test_short_segments();
         test_hand_over_accepts();
+        // lane_shared counts tags from a reset, and quick_answer resets itself
+        #(0.3);
+        pulse_both();
+        wait_clear();
+        test_lane_shared();
+        test_quick_answer();
       end
       "errors":            test_errors();
       "config":            test_config();

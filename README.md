@@ -71,7 +71,7 @@ second pass and met hold, and is the flow since 76f3fdf.
 | Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0103 ns at SS in both modes | `signoff-06` |
 | Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0065 ns SS, +0.0061 ns TT, +0.0026 ns FF, both modes | `signoff-06` |
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-10` |
-| Data in to data out latency | <= 8 cycles | 5 cycles for a head append alone; at most 7 cycles over every beat of the short-segment cases (data blocks of one to four beats between full reads, and the switch to the next append of a zone after a last read of one to three beats); up to 14 cycles when a head of another zone with its data held shares the lane (`make bench-open`), open | `bench-10` |
+| Data in to data out latency | <= 8 cycles | 5 cycles for a head append alone; at most 7 cycles over every beat of the short-segment cases (data blocks of one to four beats between full reads, and the switch to the next append of a zone after a last read of one to three beats), of two heads that share a release lane, one with its data held (at most 6), and of reads answered 1 to 5 cycles after their acceptance (7 cycles at one, 5 from three on) | `bench-11` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-10` |
 | Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone, which with one append in each zone is the number of zones with appends in flight (at most `WALKERS`); with several appends in a zone at least the formula's less 5 points, since walkers on following appends read ahead | 66.51% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.52% where the formula gives full rate, open; several appends in a zone not measured | `bench-10`, `make bench-walkers` |
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-06` |
@@ -191,7 +191,6 @@ with it to keep its memory within the machine.
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
 | `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: narrows a cell that the route stage's repair grew into its neighbour, then swaps threshold flavours on hold, setup and slew misses of the routed, extracted database, which keeps every wire) |
 | `make bench` | runs the twelve bench runs of tb/runs.txt on the RTL with Verilator |
-| `make bench-open` | runs tb/runs_open.txt, the runs of design misses still open, and fails while one fails (outside CI) |
 | `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL (at 16, the translation-miss rate of the random run with seed 1 falls short; see signoff/pending) |
 | `make model` | runs the Murphi ordering models (outside CI) |
 | `make signoff-bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
