@@ -341,7 +341,7 @@ slightly better. Close to full rate the block does worse. Misses of several
 walkers coincide at random, and a walker can run at most two pages ahead to
 make up for them, so the rate bends below the formula before it reaches
 full rate. With ``WALKERS`` = 16 and the settings above, the testbench's
-random run with seed 1 measures 92.52% (bench-10, ``make bench-walkers``).
+random run with seed 1 measures 92.01% (bench-11, ``make bench-walkers``).
 
 4.4 Reorder entries
 -------------------

@@ -501,3 +501,79 @@ another interleaving. The Interface Specification leaves the order
 between zones free, so no check of the bench may hold it, and the change
 delays a pick by at most one cycle when the lane has nothing to serve.
 Survivors 7 and 15 keep the readings of section 6.
+
+8. Arrival-aware pick and reads answered at once (bench-11)
+===========================================================
+
+Two latency misses stood on the RTL of section 7. A head whose data is
+held took its release lane from a head of another zone whose data was
+arriving (lane_shared), and a read answered within five cycles of its
+acceptance waited about nine cycles for its offer (quick_answer). Both
+cases were written from the Interface Specification (Section 11) before
+the RTL changed, and on the RTL of 3a050d2 the directed run that holds
+them fails with six errors:
+
+.. code-block:: text
+
+   ERROR 193772.460 ns cycle 164772: lane_shared: append 1 beat 0 in cycle 164392 out 164403, latency 11 cycles above 8; 128 beats above, largest 14
+   ERROR 194656.812 ns cycle 165524: quick_answer delay 1: append 0 beat 0 in cycle 165095 out 165108, latency 13 cycles above 8; 256 beats above, largest 13
+   ERROR 195541.164 ns cycle 166276: quick_answer delay 2: append 0 beat 0 in cycle 165849 out 165860, latency 11 cycles above 8; 256 beats above, largest 11
+   ERROR 196436.100 ns cycle 167037: quick_answer delay 3: append 0 beat 0 in cycle 166604 out 166614, latency 10 cycles above 8; 256 beats above, largest 10
+   ERROR 197326.332 ns cycle 167794: quick_answer delay 4: append 0 beat 0 in cycle 167363 out 167372, latency 9 cycles above 8; 256 beats above, largest 9
+   ERROR 198216.564 ns cycle 168551: quick_answer delay 5: append 0 beat 0 in cycle 168124 out 168133, latency 9 cycles above 8; 128 beats above, largest 9
+   BENCH FAIL with 6 errors
+
+Each lane now keeps a record of every tag's next segment with a bit for
+its first beat, picks heads with data first, and takes an entry written
+for a tag on which its lookup side has caught up straight from the insert
+(Design Specification, Section 4.6). Both cases are parts of the directed
+run, since the sign-off command takes at most twelve runs.
+
+.. table:: Latency before and after the arrival-aware pick
+
+   ========================== ========================= =========================
+   Case                       RTL of 3a050d2            RTL of 9a9685e (bench-11)
+   ========================== ========================= =========================
+   lane_shared                14 cycles                 6 cycles
+   quick_answer, delay 1      13 cycles                 7 cycles
+   quick_answer, delay 2      11 cycles                 6 cycles
+   quick_answer, delay 3      10 cycles                 5 cycles
+   quick_answer, delay 4 or 5 9 cycles                  5 cycles
+   short_segments, case 1     5 cycles                  5 cycles
+   short_segments, case 2     7 cycles, 5 idle          6 cycles, 4 idle
+   short_segments, case 3     6 cycles, 2 idle          7 cycles, 1 idle
+   ========================== ========================= =========================
+
+The idle figures count idle dout cycles inside the back-to-back groups.
+Case 3's first beat of the next append, after a one-beat last segment,
+went from 6 to 7 cycles, and the cause was not traced.
+
+bench-11 is ``make signoff-bench THREADS=4`` in the main checkout at
+9a9685e, beside the flow run look-03:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 25 s
+   PASS  bench        16 of 16 items passed, 184 s
+           note: the runs took 77 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 195 s
+   PASS  mutants      2 of 2 items passed, 791 s
+   figures: bench_throughput_pct=99.99 bench_cycles=20444 bench_latency_cycles=5 bench_wp_update_cycles=1 bench_miss_throughput_pct=66.59
+
+The miss rate at 10 walkers rose from 66.51% to 66.59%. The runs took
+77 s against 54 s in signoff-06, because the directed run carries the
+two new cases.
+
+.. table:: Survivors of bench-11
+
+   ======== ====================================================== ===============================================
+   Survivor Change                                                 Reading
+   ======== ====================================================== ===============================================
+   7        ``core_rst_seen & outstanding[id]`` stuck at 1 in      survivor 7 of bench-10; ID 12 is never
+            ``u_xlat.stale``                                       requested at WALKERS = 10
+   12       clock of the record gate of tag index 13 in lane 1     the same class as survivor 15 of bench-10 (an
+            inverted                                               inverted per-tag clock gate); its port trace
+                                                                   was not compared in this run
+   99       ``issue0`` stuck at 1 in ``issue0 & room2`` of         equivalent, as in bench-10
+            ``issue1``
+   ======== ====================================================== ===============================================

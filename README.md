@@ -70,10 +70,10 @@ second pass and met hold, and is the flow since 76f3fdf.
 |---|---|---|---|
 | Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0103 ns at SS in both modes | `signoff-06` |
 | Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0065 ns SS, +0.0061 ns TT, +0.0026 ns FF, both modes | `signoff-06` |
-| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (93.37% up to the last data-in, where fewer zones remain) | `bench-10` |
+| Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (94.09% up to 512 cycles before the last data-in, where fewer zones remain) | `bench-11` |
 | Data in to data out latency | <= 8 cycles | 5 cycles for a head append alone; at most 7 cycles over every beat of the short-segment cases (data blocks of one to four beats between full reads, and the switch to the next append of a zone after a last read of one to three beats), of two heads that share a release lane, one with its data held (at most 6), and of reads answered 1 to 5 cycles after their acceptance (7 cycles at one, 5 from three on) | `bench-11` |
-| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-10` |
-| Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone, which with one append in each zone is the number of zones with appends in flight (at most `WALKERS`); with several appends in a zone at least the formula's less 5 points, since walkers on following appends read ahead | 66.51% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.52% where the formula gives full rate, open; several appends in a zone not measured | `bench-10`, `make bench-walkers` |
+| Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-11` |
+| Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone, which with one append in each zone is the number of zones with appends in flight (at most `WALKERS`); with several appends in a zone at least the formula's less 5 points, since walkers on following appends read ahead | 66.59% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.01% where the formula gives full rate, open; 99.99% at 24 walkers; several appends in a zone not measured | `bench-11`, `make bench-walkers` |
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-06` |
 | SLVT share of instances | <= 35% | 8.4% synthesized, 3.2% placed and after the tree, 3.9% routed, after the ECO and final with fillers (`check-netlists`) | `signoff-06` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 55.8% with the current RTL in the same outline | `place-03`, `look-02` |
