@@ -27,13 +27,18 @@ way.
 Each figure names the run that produced it; runs/README.md has the table of
 runs. **The design is not signed off.**
 
-The layout rows of the table below give the layout of the RTL at
-03b7f37, in which a release lane looks up the segments of an append ahead
-of their release, the output streams of a zone keep their order, and
-headship passes to the next append of the zone when the head's last
-segment enters a stream (design specification, Section 4.6): the route
-stage `route-11`, the ECO stage `eco-13` and the full sign-off run
-`signoff-06` (Sign-off Runs, section 10). signoff-06 ended in SIGNOFF FAIL
+The RTL changed after the last layout. Since 9a9685e a release lane keeps
+a record of the next segment of each of its tags, picks heads whose data
+has arrived first, and takes an entry written for a tag that its lookup
+side has caught up on straight from the insert (design specification,
+Section 4.6), so that two heads sharing a lane and reads answered at once
+stay within the latency limit (`bench-11`). That RTL synthesizes to
+127,465 cells and has not yet been laid out to the end or signed off.
+The layout rows of the table below therefore give the layout of the RTL
+at 03b7f37, which looked up the segments of an append ahead of their
+release without the record: the route stage `route-11`, the ECO stage
+`eco-13` and the full sign-off run `signoff-06` (Sign-off Runs, section
+10). signoff-06 ended in SIGNOFF FAIL
 with 22 checks passing and setup and hold met at every corner in both
 modes. The IR check failed at 4.26% on VDD, on a rail under the SGL0
 macro whose via stacks the power grid had dropped at the macro halo. The
