@@ -117,3 +117,51 @@ u_zone.zone_busy[22], with ideal clocks. It left after the tree, where the
 capture clock's insertion delay counts. Routing, ECO and sign-off have not
 been run on the new RTL. A route stage takes about 4 h 16 min (ra-01),
 which did not fit the working session after look-02.
+
+5. Arrival-aware release lanes (look-03)
+========================================
+
+The per-tag records of the next segment (Design Specification, Section
+4.6) grew the flat synthesis from 116,446 to 127,465 cells (29,407 to
+30,984 scan flops) and the start in the fixed outline from 55.8% to 57.8%
+utilization. The placer raised its target density from 0.50 to the uniform
+0.56. The power grid is that of 49d6d1b, whose pdn log holds no PDN-0195
+warning.
+
+look-03 is ``make grt THREADS=10`` in the main checkout at 9a9685e, with
+the build folder in the cache, from 17:16 to 19:38 (placement 2,231 s, the
+grt stage 4,951 s).
+
+.. table:: Stages of look-02 and look-03
+
+   ================================= =============================== ===============================
+   Figure                            look-02 (03b7f37)               look-03 (9a9685e)
+   ================================= =============================== ===============================
+   synthesized cells                 116,464 (SLVT 8.4%)             127,465 (SLVT 8.7%)
+   start utilization                 55.8%                           57.8%
+   placement, SS setup (ideal clock) -4.9 ps, TNS -23.6 ps           -31.6 ps, TNS -840 ps
+   tree, hold buffers                5,749                           6,819
+   tree, SS setup / hold SS / FF     +0.7 ps / +16.2 ps / +6.6 ps    +0.4 ps / +0.9 ps / -20.9 ps
+   global route                      no overflow                     no overflow after 50 extra
+                                                                     iterations, 51 min
+   grt, wire length                  1,845,860 um                    2,001,764 um
+   grt, slew repair                  not read                        1,091 buffers on 575 nets
+   grt, hold buffers                 73                              31
+   grt, SS setup / hold SS / FF      +18.1 ps / +7.8 ps / +5.0 ps    -3.8 ps (one endpoint) /
+                                                                     +5.5 ps / +5.0 ps
+   grt, cell area                    not read                        42,595 um2 with macros (65%)
+   ================================= =============================== ===============================
+
+The worst placement path runs from u_zone.entry_dirty[1] through the
+write-pointer arithmetic into the WP SRAM's write data (-31.6 ps with
+ideal clocks), outside the release lanes. Right after the global route
+the worst SS slack was -956 ps before the slew repair and -291.6 ps after
+it (dout_data[210]), and the timing repair brought it to -3.8 ps at one
+endpoint. The global router needed all of its 50 extra iterations, with
+M3 at 68% and M2 at 57% of their derated resources, and its log was not
+compared with look-02's, which a later run overwrote. The congestion map
+and the worst grt paths were not read.
+
+The route stage (route-12) started on this database at 19:39 with 12
+threads. It did not end within this working session, which closed its
+records before it ended.

@@ -91,5 +91,7 @@ area from the flow's report.
 | eco-13 | c01c327 (main build folder, route-11's databases) | ECO stage, finish stage and GDS on route-11, with the mode file read after the SPEF: 210 threshold swaps, 7 slew pins still over at SS | 10 | 116,464 | +0.0103 (extracted, flow report) | 0 | +0.0026 FF (extracted, flow report) | | 5,192 router markers | 41,002 | ECO Runs |
 | signoff-06 | c01c327 (main build folder, route-11 with eco-13; the routing check at 2 threads and every other check at 9 threads side by side, `--record`) | full sign-off run on the release look-ahead layout: SIGNOFF FAIL, 22 checks pass, setup and hold met at every corner in both modes; IR drop fails at 4.26% VDD under the SGL0 macro (dropped via stacks), DRC fails on six new rule classes at router markers; routing, LVS, 7 slew pins at SS and 35 clock pins over 60 ps at TT open; the project's checks passed | 10 | 116,446 | +0.0103 | 0 | +0.0026 | | 32 of 35 routing items, 13 DRC classes (192 markers), 125 LVS shorts | 21,488 (sign-off) | Sign-off Runs |
 | bench-11 | 9a9685e (main checkout, `make signoff-bench THREADS=4` beside look-03) | bench, coverage and mutants on the arrival-aware lane RTL: all pass, latency 5 cycles, lane_shared at most 6 and quick_answer at most 7 cycles, miss rate 66.59%, survivors 7, 12 and 99 | 10 | 127,465 | | | | | | | Bench Runs |
+| ci-10 | 5e3d0f9 (clean clone, CI_THREADS=3, HOME empty, beside look-03) | `.ci/run`: every part passed in 3,384 s | 10 | 127,465 | | | | | | | README |
+| look-03 | 9a9685e (main checkout, `make grt THREADS=10`) | the arrival-aware lane RTL through the grt stage with the power grid of 49d6d1b: start 57.8%, 6,819 hold buffers in the tree, global route without overflow after 50 extra iterations (51 min, 2,001,764 um), 1,091 slew buffers and 31 hold buffers at grt | 10 | 127,465 | -0.0038 (grt, one endpoint) | -0.0038 | +0.0050 FF (grt) | 0 | | 42,595 | Synthesis and Placement Runs |
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
