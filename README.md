@@ -33,7 +33,10 @@ has arrived first, and takes an entry written for a tag that its lookup
 side has caught up on straight from the insert (design specification,
 Section 4.6), so that two heads sharing a lane and reads answered at once
 stay within the latency limit (`bench-11`). That RTL synthesizes to
-127,465 cells and has not yet been laid out to the end or signed off.
+127,465 cells and has been taken through the grt stage (`look-03`,
+Synthesis and Placement Runs, section 5) with no overflow, SS setup
+-3.8 ps at one endpoint and hold +5.5 ps SS and +5.0 ps FF on estimated
+parasitics. It has not been routed in detail or signed off.
 The layout rows of the table below therefore give the layout of the RTL
 at 03b7f37, which looked up the segments of an append ahead of their
 release without the record: the route stage `route-11`, the ECO stage
@@ -81,7 +84,7 @@ second pass and met hold, and is the flow since 76f3fdf.
 | Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone, which with one append in each zone is the number of zones with appends in flight (at most `WALKERS`); with several appends in a zone at least the formula's less 5 points, since walkers on following appends read ahead | 66.59% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.01% where the formula gives full rate, open; 99.99% at 24 walkers; several appends in a zone not measured | `bench-11`, `make bench-walkers` |
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-06` |
 | SLVT share of instances | <= 35% | 8.4% synthesized, 3.2% placed and after the tree, 3.9% routed, after the ECO and final with fillers (`check-netlists`) | `signoff-06` |
-| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 55.8% with the current RTL in the same outline | `place-03`, `look-02` |
+| Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 57.8% with the current RTL in the same outline | `place-03`, `look-03` |
 | Routing layers | signals M1 to M7, M8 and M9 power | no net above M7; 5,192 router markers after two passes, 32 of 35 items fail in the routing check, 125 shorts in LVS, 13 DRC classes beyond a stock block's; open | `route-11`, `signoff-06` |
 | Clock-pin slew (sign-off command, TT) | at most 60 ps | 69.3 ps worst, 35 of 29,407 pins over; open | `signoff-06` |
 | Static IR drop per rail | <= 3% | 4.26% VDD (failed), 0.70% VSS, SRAM power at the specification's estimates; the power grid keeps the dropped via stacks since 49d6d1b, not yet laid out | `signoff-06` |
