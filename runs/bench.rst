@@ -571,9 +571,19 @@ two new cases.
    ======== ====================================================== ===============================================
    7        ``core_rst_seen & outstanding[id]`` stuck at 1 in      survivor 7 of bench-10; ID 12 is never
             ``u_xlat.stale``                                       requested at WALKERS = 10
-   12       clock of the record gate of tag index 13 in lane 1     the same class as survivor 15 of bench-10 (an
-            inverted                                               inverted per-tag clock gate); its port trace
-                                                                   was not compared in this run
+   12       clock of the record gate of tag index 13 in lane 1     equivalent in simulation: the record takes its
+            inverted                                               write half a cycle early, in a half cycle in
+                                                                   which nothing reads it
    99       ``issue0`` stuck at 1 in ``issue0 & room2`` of         equivalent, as in bench-10
             ``issue1``
    ======== ====================================================== ===============================================
+
+Survivor 12 was rebuilt on a copy of the RTL in which only that clock
+gate's clock pin is inverted, and the port traces of the twelve runs were
+compared with the RTL's, over the whole of each run (``+trace_from=0``
+with ``+trace_to`` past the run's end). Every trace was identical. Eleven
+of the runs never open that gate, and only the heads run writes tag 53's
+record (311 writes). The registers take the same values at the falling
+edge instead of the next rising one, and in that half cycle the tag is
+either masked from the pick (a write from the offer side) or has no valid
+record (a write from the insert), so no port check can catch the change.
