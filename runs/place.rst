@@ -163,5 +163,9 @@ compared with look-02's, which a later run overwrote. The congestion map
 and the worst grt paths were not read.
 
 The route stage (route-12) started on this database at 19:39 with 12
-threads. It did not end within this working session, which closed its
+threads. Its own global route again ran extra iterations and dropped the
+non-default rule of 28 clock nets to relieve congestion (GRT-0273), all in
+the release engine: 23 info clocks and 3 progress clocks of lane tags, one
+stream's record clock and one output queue's entry clock. The congestion
+therefore lies where the release lanes are placed. It did not end within this working session, which closed its
 records before it ended.
