@@ -167,5 +167,14 @@ threads. Its own global route again ran extra iterations and dropped the
 non-default rule of 28 clock nets to relieve congestion (GRT-0273), all in
 the release engine: 23 info clocks and 3 progress clocks of lane tags, one
 stream's record clock and one output queue's entry clock. The congestion
-therefore lies where the release lanes are placed. It did not end within this working session, which closed its
+therefore lies where the release lanes are placed. That global route
+ended without overflow (1,990,055 um, 59 min 32 s), with SS setup
+-17.0 ps and hold -7.6 ps SS and -7.4 ps FF before the stage's repair.
+After 763 slew buffers on 418 nets and the setup repair, SS setup was
+-2.4 ps (TNS -4.3 ps) and hold +10.4 ps SS, but the hold repair inserted a
+single buffer and left FF hold at -16.5 ps (TNS -288 ps), worst at
+u_zone.u_wp_ram.u_macro/wd_in[51]. The WP SRAM's write data is also the
+worst setup path at placement, so its hold cannot be padded from setup
+slack there. The detailed route started after that and had not ended when
+these records were closed. It did not end within this working session, which closed its
 records before it ended.
