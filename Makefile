@@ -23,7 +23,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 .DELETE_ON_ERROR:
-.PHONY: all libs synth floorplan pdn place scan cts grt route eco final gds check-flow check-cells check-floorplan test-checks test-check-floorplan test-check-flow ci-flow early FORCE
+.PHONY: all libs synth floorplan pdn place scan cts grt global_route route eco final gds check-flow check-cells check-floorplan test-checks test-check-floorplan test-check-flow ci-flow early FORCE
 
 all: place
 
@@ -70,9 +70,12 @@ $(BUILD_DIR)/6_cts.hash: $(BUILD_DIR)/5_scan.hash FORCE
 $(BUILD_DIR)/7_grt.hash: $(BUILD_DIR)/6_cts.hash FORCE
 	$(call stage_hash,6_cts,grt)
 
-# The route stage routes globally again with the grt stage's settings
-$(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/7_grt.hash FORCE
-	$(call update_hash,$(BUILD_DIR)/7_grt.hash flow/scripts/route.tcl flow/scripts/load.tcl flow/scripts/tree_constraints.tcl $(COMMON) flow/settings/grt.tcl flow/settings/route.tcl $(SDC_FILES))
+# The global route stage routes again with the grt stage's settings
+$(BUILD_DIR)/7_global_route.hash: $(BUILD_DIR)/7_grt.hash FORCE
+	$(call update_hash,$(BUILD_DIR)/7_grt.hash flow/scripts/global_route.tcl flow/scripts/load.tcl flow/scripts/tree_constraints.tcl $(COMMON) flow/settings/grt.tcl flow/settings/route.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/7_global_route.hash FORCE
+	$(call update_hash,$(BUILD_DIR)/7_global_route.hash flow/scripts/route.tcl flow/scripts/load.tcl $(COMMON) flow/settings/route.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/7_eco.hash: $(BUILD_DIR)/7_route.hash FORCE
 	$(call stage_hash,7_route,eco)
@@ -103,6 +106,7 @@ place: $(BUILD_DIR)/4_place.odb
 scan: $(BUILD_DIR)/5_scan.odb
 cts: $(BUILD_DIR)/6_cts.odb
 grt: $(BUILD_DIR)/7_grt.odb
+global_route: $(BUILD_DIR)/7_global_route.odb
 route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/7_eco.odb
 final: $(BUILD_DIR)/8_final.odb
@@ -141,7 +145,11 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/7_grt.hash | $(BUILD_DIR)/6_cts.odb
 # there in 12 min 48 s instead of 16 min 34 s.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
-$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.hash | $(BUILD_DIR)/7_grt.odb
+$(BUILD_DIR)/7_global_route.odb: $(BUILD_DIR)/7_global_route.hash | $(BUILD_DIR)/7_grt.odb
+	$(TIMED) $(OPENROAD) flow/scripts/global_route.tcl > $(BUILD_DIR)/7_global_route.log 2>&1
+	@grep -E "^=== |setup: worst|hold: worst|utilization" $(BUILD_DIR)/7_global_route.log
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.hash | $(BUILD_DIR)/7_global_route.odb
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	LD_PRELOAD=$(JEMALLOC) $(TIMED) $(OPENROAD) flow/scripts/route.tcl > $(BUILD_DIR)/7_route.log 2>&1
 	@grep -E "^=== |setup: worst|hold: worst|utilization|violations" $(BUILD_DIR)/7_route.log

@@ -197,7 +197,7 @@ with it to keep its memory within the machine.
 | Command | What it does |
 |---|---|
 | `make libs` | derives the restricted Liberty files and dont-use list from the kit |
-| `make synth floorplan pdn place scan cts grt route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (eco: narrows a cell that the route stage's repair grew into its neighbour, then swaps threshold flavours on hold, setup and slew misses of the routed, extracted database, which keeps every wire) |
+| `make synth floorplan pdn place scan cts grt global_route route eco final gds` | runs the flow stage by stage, each with its saved database under build/append_reorder (global_route: routes globally again and repairs on its parasitics; route: detailed route and extraction; eco: narrows a cell that the route stage's repair grew into its neighbour, then swaps threshold flavours on hold, setup and slew misses of the routed, extracted database, which keeps every wire) |
 | `make bench` | runs the twelve bench runs of tb/runs.txt on the RTL with Verilator |
 | `make bench-walkers` | runs the bench at WALKERS = 16 and 24 on a copy of the RTL (at 16, the translation-miss rate of the random run with seed 1 falls short; see signoff/pending) |
 | `make model` | runs the Murphi ordering models (outside CI) |
