@@ -93,6 +93,8 @@ area from the flow's report.
 | bench-11 | 9a9685e (main checkout, `make signoff-bench THREADS=4` beside look-03) | bench, coverage and mutants on the arrival-aware lane RTL: all pass, latency 5 cycles, lane_shared at most 6 and quick_answer at most 7 cycles, miss rate 66.59%, survivors 7, 12 and 99 | 10 | 127,465 | | | | | | | Bench Runs |
 | ci-10 | 5e3d0f9 (clean clone, CI_THREADS=3, HOME empty, beside look-03) | `.ci/run`: every part passed in 3,384 s | 10 | 127,465 | | | | | | | README |
 | look-03 | 9a9685e (main checkout, `make grt THREADS=10`) | the arrival-aware lane RTL through the grt stage with the power grid of 49d6d1b: start 57.8%, 6,819 hold buffers in the tree, global route without overflow after 50 extra iterations (51 min, 2,001,764 um), 1,091 slew buffers and 31 hold buffers at grt | 10 | 127,465 | -0.0038 (grt, one endpoint) | -0.0038 | +0.0050 FF (grt) | 0 | | 42,595 | Synthesis and Placement Runs |
-| route-12 | 40a31b7 (main build folder, look-03's grt database, `make route THREADS=12`) | route stage of the arrival-aware lane RTL, not ended when the records were closed: 55 registers moved to a nearer leaf, global route without overflow (1,990,055 um, 59 min 32 s, clock rule dropped on 28 release-engine clock nets), 763 slew buffers on 418 nets, one hold buffer | 10 | 127,465 | -0.0024 (GR parasitics) | -0.0043 | -0.0165 FF (GR parasitics, flow margins) | 0 | detailed route not ended | 42,833 | Synthesis and Placement Runs |
+| route-12 | 40a31b7 (main build folder, look-03's grt database, `make route THREADS=12`) | route stage of the arrival-aware lane RTL, stopped with the session 3 min into the first detailed-route pass, after saving its repaired global route: 55 registers moved to a nearer leaf, global route without overflow (1,990,055 um, 59 min 32 s, clock rule dropped on 28 release-engine clock nets), 763 slew buffers on 418 nets, one hold buffer | 10 | 127,465 | -0.0024 (GR parasitics) | -0.0043 | -0.0165 FF (GR parasitics, flow margins) | 0 | detailed route not ended | 42,833 | Synthesis and Placement Runs |
+| ci-11 | 1d078e3 (clean clone, CI_THREADS=3, HOME empty, beside route-13) | `.ci/run`: every part passed in 2,870 s | 10 | 127,465 | | | | | | | README |
+
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
