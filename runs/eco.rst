@@ -462,3 +462,44 @@ a driver that has no faster permitted flavour (there is no SLVT
 flip-flop) or whose swap takes hold below its floor, and its log does not
 say which reason held for each. The stage adds no buffer on a routed
 database.
+
+13. ECO and finish on route-13 (eco-14)
+=======================================
+
+eco-14 is ``make eco final gds THREADS=12`` of 1d078e3 in the main build
+folder on route-13's routed database and SPEF (Routing Runs, section 21).
+The ECO stage took 209 s, the finish stage 242 s and the GDS 24 s. On
+the extracted database the route had lost 39 ps of setup against the
+global route's estimate, and hold at FF was 0.3 ps short:
+
+.. code-block:: text
+
+   === routed, extracted
+   SS setup: worst slack -41.7 ps, total negative slack -1151.5 ps
+   SS hold: worst slack 13.8 ps
+   FF hold: worst slack -0.3 ps
+   eco: 7 min endpoints below 2 ps, 13 swaps kept, 0 undone
+   eco: 117 max endpoints below 2 ps, 639 swaps kept, 0 undone
+   eco: 6 drivers of slew misses, 41 pins still over
+   eco: 3 drivers swapped for slew
+   eco: 655 threshold swaps in all (build/append_reorder/7_eco_swaps.txt)
+   === after the ECO
+   SS setup: worst slack 2.5 ps, total negative slack 0.0 ps
+   SS hold: worst slack 13.8 ps
+   FF hold: worst slack 2.0 ps
+
+The 639 setup swaps took 543 cells from R to L and 96 from L to SL, and
+the 13 hold swaps took flip-flops from L to R, among them
+``u_zone.entry_record[708]``, the start of the worst hold path into the
+WP SRAM's write data at the route stage. The finish stage's report, on
+its own extraction of the filled database, gave the same four slacks.
+
+Forty-one pins stay over the slew limit at SS (route-11 with eco-13:
+seven). Twenty-two are inputs of one group of cells (``_1861xx_`` and
+``_1862xx_``, 322.4 to 334.6 ps), twelve are scan-enable inputs of the
+walkers' queue registers (up to 324.9 ps), and the worst is the scan
+input of ``u_release.g_lane[3].u_lane.g_tag[21].lba[37]`` at 358.4 ps
+against 320 ps. The other six are a second scan input, two register
+outputs and three gate inputs, one of them the buffer of scan_out[3]. The stage adds no buffer on a routed database, so these
+wait for a route stage whose repair sees them. Their drivers were not
+traced.

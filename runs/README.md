@@ -95,6 +95,8 @@ area from the flow's report.
 | look-03 | 9a9685e (main checkout, `make grt THREADS=10`) | the arrival-aware lane RTL through the grt stage with the power grid of 49d6d1b: start 57.8%, 6,819 hold buffers in the tree, global route without overflow after 50 extra iterations (51 min, 2,001,764 um), 1,091 slew buffers and 31 hold buffers at grt | 10 | 127,465 | -0.0038 (grt, one endpoint) | -0.0038 | +0.0050 FF (grt) | 0 | | 42,595 | Synthesis and Placement Runs |
 | route-12 | 40a31b7 (main build folder, look-03's grt database, `make route THREADS=12`) | route stage of the arrival-aware lane RTL, stopped with the session 3 min into the first detailed-route pass, after saving its repaired global route: 55 registers moved to a nearer leaf, global route without overflow (1,990,055 um, 59 min 32 s, clock rule dropped on 28 release-engine clock nets), 763 slew buffers on 418 nets, one hold buffer | 10 | 127,465 | -0.0024 (GR parasitics) | -0.0043 | -0.0165 FF (GR parasitics, flow margins) | 0 | detailed route not ended | 42,833 | Synthesis and Placement Runs |
 | ci-11 | 1d078e3 (clean clone, CI_THREADS=3, HOME empty, beside route-13) | `.ci/run`: every part passed in 2,870 s | 10 | 127,465 | | | | | | | README |
+| route-13 | 1d078e3 (main build folder, route-12's saved global-route database, `make route THREADS=12`) | detailed route and extraction of the split route stage: first pass 54,277 markers in 49 min 50 s, second pass 6,989 in 1 h 22 min 48 s, 1,653,598 um of wire, no antenna violation, 8,331 s, 47.8 GB peak | 10 | 127,465 | | | | 0 | 6,989 router markers | 42,829 | Routing Runs |
+| eco-14 | 1d078e3 (main build folder, route-13's databases, `make eco final gds THREADS=12`) | ECO stage, finish stage and GDS on route-13: extracted SS setup -41.7 ps and FF hold -0.3 ps before 655 threshold swaps, 41 slew pins still over at SS | 10 | 127,465 | +0.0025 (extracted, flow report) | 0 | +0.0020 FF (extracted, flow report) | | 6,989 router markers | 42,829 | ECO Runs |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
