@@ -499,3 +499,87 @@ Of the project's own checks, check-netlists passed with SLVT at 8.4%,
 ECO and final cells, scan-sim traced and shifted all 16 chains, xcheck
 found no unknown control output after reset, check-floorplan passed, and
 each of their tests failed on its bad case.
+
+11. Full run on the arrival-aware lane layout (signoff-07)
+==========================================================
+
+signoff-07 ran the command with ``--record`` on the databases of route-13
+and eco-14 (Routing Runs, section 21, and ECO Runs, section 13) in the
+main build folder, at 1d078e3's flow and 9a9685e's RTL, in two parts side
+by side with their own output folders: the routing check alone at two
+threads (2,914 s), and every other check at nine threads (5,859 s).
+``make signoff-checks`` ran beside them at three threads.
+
+.. code-block:: text
+
+   OPEN  routing      3 of 37 items passed, 2912 s
+   FAIL  drc          3 of 18 items passed, 1479 s
+           fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (138.45, 227.41) ...; stock blocks have none
+           fail rule/V3.S.2: 2 of 'Min. corner-to-corner spacing between two V3 instances ...' at (138.55, 4.31) ...
+   FAIL  electrical   9 of 13 items passed, 2743 s
+           fail slew/func/FF: 34 pins over; worst _186274_/A1 0.3346 ns (at most 0.32)
+   FAIL  clocks       15 of 17 items passed, 5438 s
+           fail port_skew/func/SS/core_clk: 0.064386 ns (at most 0.0588), u_zone.g_queue[0].stored_entry[23]$_DFF_P_/CLK at 0.3966, mean 0.461
+           fail pending/slew/*/TT: nothing fails under the pending row append_reorder:clocks:slew/*/TT: remove the row
+   FAIL  ir           2 of 3 items passed, 5838 s
+           fail pending/drop/VDD: nothing fails under the pending row append_reorder:ir:drop/VDD: remove the row
+   SIGNOFF FAIL append_reorder (not signed off): 22 passed; failed: ir, drc, clocks, electrical; open: lvs
+   make signoff-checks: every check passed
+
+Setup and hold are met at every corner in both modes (36 of 36 slack
+items). The bench passed 16 of 16 runs, gatesim 24 of 24, and the mutants
+check passed with 93.3% of its draw killed (survivors 7, 12 and 99, as
+in bench-11). The power grid of 49d6d1b keeps the via stacks at the
+SGL macros, and IR drop fell from 4.26% to 0.70% on VDD, now at the
+completion SRAM. The clock pins on the two write-back entry leaf nets
+that straddle the WP SRAM no longer exceed 60 ps at TT (worst 53.5 ps
+over 30,984 pins). Both checks failed only because their pending rows
+no longer matched a miss, and the rows were removed after the run.
+
+Four items failed that no pending row named. One port register,
+``u_zone.g_queue[0].stored_entry[23]``, receives its clock 64.4 ps before
+the mean arrival of the core_clk port registers at SS, against 58.8 ps.
+The ECO stage never changes the clock network, and the cause in the tree
+was not traced. At FF, 34 pins exceed the slew limit: 22 inputs among
+the 86 loads of net24753, driven by one placement buffer that the ECO
+stage had already swapped to SLVT for the same miss, and 12 scan-enable
+inputs of the walkers' queue registers. The command notes that one set
+of RC rules serves both corners, and the same pins are under the limit
+at TT (worst 318.2 ps). The DRC check found two new classes, M5.AUX.3
+and V3.S.2, with two markers each. A comparison of the 362 judged
+markers with the detailed router's report (7_route_drc.rpt, after its
+two passes) found every one within 0.5 um of a router marker. Each of
+these four items now has a pending row with its figure and cause. No
+run has been made with the updated rows.
+
+The table below compares the run with signoff-06.
+
+.. table:: Sign-off runs before and after the arrival-aware lanes
+
+   ================== ========================================== ==========================================
+   Figure             signoff-06 (route-11, eco-13)              signoff-07 (route-13, eco-14)
+   ================== ========================================== ==========================================
+   synthesized cells  116,446                                    127,465
+   setup, SS          +0.0103 ns                                 +0.0025 ns
+   hold, SS / TT / FF +0.0065 / +0.0061 / +0.0026 ns             +0.0138 / +0.0086 / +0.0020 ns
+   slew, SS / FF      7 pins over / none                         7 pins over / 34 pins over
+   clock-pin slew TT  69.3 ps worst, 35 pins over 60 ps          53.5 ps worst, none over
+   port skew, SS      within 58.8 ps                             64.4 ps at one register
+   routing check      32 of 35 items fail, 245 shorts            34 of 37 items fail, 484 shorts
+   LVS                125 shorts                                 218 shorts
+   DRC                13 classes, 192 markers                    15 classes, 362 markers
+   IR drop VDD / VSS  4.26% (failed) / 0.70%                     0.70% / 0.70%
+   power (TT)         128.4 mW                                   129.8 mW
+   cell area          21,488 um2                                 23,314 um2
+   wire length        1,521,200 um                               1,653,600 um
+   ================== ========================================== ==========================================
+
+The record check wrote 17 figures to runs/signoff.csv, and the routing
+part one more (wire length). Of the project's own checks, check-netlists
+passed with SLVT at 8.7%, 3.5%, 3.4%, 3.7%, 3.8% and 3.9% of the
+synthesized, placed, tree, routed, ECO and final cells, scan-sim traced
+and shifted all 16 chains, xcheck found no unknown control output after
+reset, check-floorplan passed at 57.83% utilization in the frozen
+outline, and each of their tests failed on its bad case. After the run,
+``make handoff`` and ``make handoff-check`` passed on the final database,
+with SS setup +2.49 ps and FF hold +2.05 ps reproduced exactly.

@@ -13,7 +13,7 @@ macros.
 ![Routed layout](runs/layout_route.png)
 
 The picture shows the signal wires of the final database of the RTL at
-03b7f37, from the route stage `route-11` with the ECO stage `eco-13` (M2
+9a9685e, from the route stage `route-13` with the ECO stage `eco-14` (M2
 light blue, M3 green, M4 ochre, M5 red, M6 violet, M7 black; power straps
 hidden), drawn by scripts/layout_image.py from the finish stage's DEF, as
 `make image IMAGE_STAGE=8_final` does. The macro rows lie along the north
@@ -27,31 +27,27 @@ way.
 Each figure names the run that produced it; runs/README.md has the table of
 runs. **The design is not signed off.**
 
-The RTL changed after the last layout. Since 9a9685e a release lane keeps
-a record of the next segment of each of its tags, picks heads whose data
-has arrived first, and takes an entry written for a tag that its lookup
-side has caught up on straight from the insert (design specification,
-Section 4.6), so that two heads sharing a lane and reads answered at once
-stay within the latency limit (`bench-11`). That RTL synthesizes to
-127,465 cells and has been taken through the grt stage (`look-03`,
-Synthesis and Placement Runs, section 5) with no overflow, SS setup
--3.8 ps at one endpoint and hold +5.5 ps SS and +5.0 ps FF on estimated
-parasitics. It has not been routed in detail or signed off.
-The layout rows of the table below therefore give the layout of the RTL
-at 03b7f37, which looked up the segments of an append ahead of their
-release without the record: the route stage `route-11`, the ECO stage
-`eco-13` and the full sign-off run `signoff-06` (Sign-off Runs, section
-10). signoff-06 ended in SIGNOFF FAIL
-with 22 checks passing and setup and hold met at every corner in both
-modes. The IR check failed at 4.26% on VDD, on a rail under the SGL0
-macro whose via stacks the power grid had dropped at the macro halo. The
-flow keeps those stacks since 49d6d1b, which no layout run has used yet.
-The DRC check failed on six rule classes that no pending row names, all at
-the detailed router's markers. Routing, LVS, 7 slew pins at SS and 35
-clock pins over 60 ps at TT are open. Each miss is listed in
-signoff/pending with its figure and cause. The ECO stage finds its paths
-by query on whatever database it is given, so no ECO script or patch
-belongs to an earlier layout alone.
+The layout rows of the table below are those of the RTL at 9a9685e, in
+which a release lane keeps a record of the next segment of each of its
+tags, picks heads whose data has arrived first, and takes an entry
+written for a tag that its lookup side has caught up on straight from the
+insert (design specification, Section 4.6). It synthesizes to 127,465
+cells. Its layout is the route stage `route-13` on the repaired global
+route of `route-12`, the ECO stage `eco-14` (655 threshold swaps) and the
+finish stage, and its full sign-off run is `signoff-07` (Sign-off Runs,
+section 11). signoff-07 ended in SIGNOFF FAIL with 22 checks passing and
+setup and hold met at every corner in both modes. IR drop (0.70%) and the
+clock-pin slew at TT (53.5 ps) now pass. The ir and clocks checks
+failed all the same, because their pending rows no longer matched a
+miss, and those rows were then removed. The checks also failed on items that no pending row named when the
+run began: one port register 64.4 ps from the mean clock arrival at SS
+against 58.8 ps, 34 pins over the slew limit at FF, and two DRC rule
+classes with two markers each at the detailed router's markers. These
+are now listed in signoff/pending with their figures and causes, beside
+routing, LVS, the other DRC classes and 7 slew pins at SS. No sign-off
+run has been made with the updated pending rows. The ECO stage finds its
+paths by query on whatever database it is given, so no ECO script or
+patch belongs to an earlier layout alone.
 
 Release 1.0 (Release Notes, Section 1) is the database of `dens-02` and
 `dens-03` (target density 0.50, pin access ahead of the global route,
@@ -63,8 +59,8 @@ SIGNOFF FAIL with 23 checks passing, with 238 clock pins over the clock
 slew limit at TT. Since f504999 the route stage's global routes are
 resistance-aware, which brought that count to 11 in signoff-05.
 
-The detailed router's first pass leaves about 37,000 markers (45,959 in
-`route-11`), and every later pass takes one to two hours. A route started
+The detailed router's first pass leaves 37,000 to 54,000 markers (54,277 in
+`route-13`), and every later pass takes one to two hours. A route started
 on a routed database starts again from the first pass (`resume-01`, Routing Runs, section
 16), so a converged route does not fit one working session, and the
 route stage stops after two passes as a stated setting. Three different
@@ -76,18 +72,18 @@ second pass and met hold, and is the flow since 76f3fdf.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0103 ns at SS in both modes | `signoff-06` |
-| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0065 ns SS, +0.0061 ns TT, +0.0026 ns FF, both modes | `signoff-06` |
+| Setup at SS with OCV, both modes, extracted (sign-off) | no negative slack | +0.0025 ns at SS in both modes | `signoff-07` |
+| Hold at SS and FF with OCV, both modes, extracted (sign-off) | no negative slack | +0.0138 ns SS, +0.0086 ns TT, +0.0020 ns FF, both modes | `signoff-07` |
 | Throughput, `+test=workload` | >= 99.5% | 99.99% while the four zones have appends in flight (94.09% up to 512 cycles before the last data-in, where fewer zones remain) | `bench-11` |
 | Data in to data out latency | <= 8 cycles | 5 cycles for a head append alone; at most 7 cycles over every beat of the short-segment cases (data blocks of one to four beats between full reads, and the switch to the next append of a zone after a last read of one to three beats), of two heads that share a release lane, one with its data held (at most 6), and of reads answered 1 to 5 cycles after their acceptance (7 cycles at one, 5 from three on) | `bench-11` |
 | Write-pointer update, back-to-back appends to one zone | 1 cycle | 1 cycle | `bench-11` |
 | Rate through translation misses, in proportion to the walkers in flight | the formula of the design specification (Section 4.3.1), within 5 points, with N the walkers whose appends are head of their zone, which with one append in each zone is the number of zones with appends in flight (at most `WALKERS`); with several appends in a zone at least the formula's less 5 points, since walkers on following appends read ahead | 66.59% against 66.86% at 10 walkers (one append in each of 10 zones, half the translations missing by 4 us); at 16 walkers 92.01% where the formula gives full rate, open; 99.99% at 24 walkers; several appends in a zone not measured | `bench-11`, `make bench-walkers` |
-| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-06` |
-| SLVT share of instances | <= 35% | 8.4% synthesized, 3.2% placed and after the tree, 3.9% routed, after the ECO and final with fillers (`check-netlists`) | `signoff-06` |
+| No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-07` |
+| SLVT share of instances | <= 35% | 8.7% synthesized, 3.5% placed, 3.4% after the tree, 3.7% routed, 3.8% after the ECO, 3.9% final with fillers (`check-netlists`) | `signoff-07` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 57.8% with the current RTL in the same outline | `place-03`, `look-03` |
-| Routing layers | signals M1 to M7, M8 and M9 power | no net above M7; 5,192 router markers after two passes, 32 of 35 items fail in the routing check, 125 shorts in LVS, 13 DRC classes beyond a stock block's; open | `route-11`, `signoff-06` |
-| Clock-pin slew (sign-off command, TT) | at most 60 ps | 69.3 ps worst, 35 of 29,407 pins over; open | `signoff-06` |
-| Static IR drop per rail | <= 3% | 4.26% VDD (failed), 0.70% VSS, SRAM power at the specification's estimates; the power grid keeps the dropped via stacks since 49d6d1b, not yet laid out | `signoff-06` |
+| Routing layers | signals M1 to M7, M8 and M9 power | no net above M7; 6,989 router markers after two passes, 34 of 37 items fail in the routing check (484 shorts), 218 shorts in LVS, 15 DRC classes beyond a stock block's (362 markers); open | `route-13`, `signoff-07` |
+| Clock-pin slew (sign-off command, TT) | at most 60 ps | 53.5 ps worst over 30,984 pins | `signoff-07` |
+| Static IR drop per rail | <= 3% | 0.70% VDD, 0.70% VSS, SRAM power at the specification's estimates | `signoff-07` |
 
 ## Hand-off
 
@@ -101,10 +97,10 @@ slack than flat timing at the ports, up to 42.6 ps at an input and
 clock-to-output arc for early and late paths. The integration notes give
 these by corner. The views carry the open items of the database that they
 come from. `make handoff` now builds them from the final database of
-route-11 with eco-13, and on it `make handoff-check` passed every
-read-back, with the database's SS setup of +10.30 ps and FF hold
-of +2.63 ps reproduced exactly. The SS timing model read up to 36.8 ps more
-slack than flat timing at an input (setup) and 76.9 ps at an output
+route-13 with eco-14, and on it `make handoff-check` passed every
+read-back, with the database's SS setup of +2.49 ps and FF hold of
++2.05 ps reproduced exactly. The SS timing model read up to 39.9 ps more
+slack than flat timing at an input (setup) and 80.5 ps at an output
 (hold).
 
 ## Release 1.0
