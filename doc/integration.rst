@@ -33,10 +33,11 @@ Design Specification, Section 7. Its main figures are listed below.
 
 The outline has its origin at the south-west corner. The cell count is
 that of the synthesis judged in signoff-04, on the release database. The
-RTL with the release look-ahead (Design Specification, Section 4.6)
-synthesizes to 116,464 cells, 29,407 of them flip-flops, and has no final
-database yet, so every layout figure below is of the release database.
-The design is not signed off (Section 10).
+RTL with the arrival-aware release lanes (Design Specification, Section
+4.6) synthesizes to 127,465 cells, 30,984 of them flip-flops. Its final
+database (route-13 with eco-14) was judged in signoff-07, whose figures
+the README gives, and every layout figure below is still of the release
+database. The design is not signed off (Section 10).
 
 2. Pins
 =======
