@@ -46,31 +46,31 @@ macros of each unit are listed in Section 3.
    ===================== ========= ======= ========== ========== =====
    Unit                  Instances Cells   Flip-flops Area (um2) Share
    ===================== ========= ======= ========== ========== =====
-   command_ingress               1     689        259      107.4  0.6%
-   zone_allocator                1  21,025      4,237    2,824.2 17.0%
-   config_registers              1   1,230        312      171.8  1.0%
-   walker_array                  1  21,186      4,668    2,929.1 17.2%
-   of which sgl_walker          10  14,933      3,010    1,975.0 12.1%
-   read_issue                    1   2,108        289      259.5  1.7%
-   translation_bridge            1   1,915        692      317.4  1.6%
-   data_router                   1   3,427        854      445.0  2.8%
-   staging_buffer                1   3,342          4      327.1  2.7%
-   reorder_table                 1     823        223      107.5  0.7%
-   release_engine                1  64,142     17,197    9,777.6 52.0%
-   of which release_lane         4  44,432     13,720    7,231.4 36.0%
-   completion_unit               1   3,422        694      443.5  2.8%
+   command_ingress               1     689        259      107.4  0.5%
+   zone_allocator                1  20,856      4,237    2,808.3 15.5%
+   config_registers              1   1,230        312      171.8  0.9%
+   walker_array                  1  21,220      4,668    2,932.7 15.7%
+   of which sgl_walker          10  14,953      3,010    1,977.0 11.1%
+   read_issue                    1   2,079        289      256.7  1.5%
+   translation_bridge            1   1,925        692      316.3  1.4%
+   data_router                   1   3,424        854      444.4  2.5%
+   staging_buffer                1   3,342          4      327.1  2.5%
+   reorder_table                 1     811        216      105.1  0.6%
+   release_engine                1  75,920     18,781   11,182.7 56.3%
+   of which release_lane         4  56,534     15,304    8,667.9 41.9%
+   completion_unit               1   3,410        694      443.5  2.5%
    top level glue                .      11          4        1.7  0.0%
-   Total                         . 123,320     29,433   17,711.8  100%
+   Total                         . 134,917     31,010   19,097.7  100%
    ===================== ========= ======= ========== ========== =====
 
-The release engine holds 52% of the cells. Its four lanes hold the per-tag
+The release engine holds 56% of the cells. Its four lanes hold the per-tag
 release state and the ready queues of Section 4.6, and the engine itself
 the successor and standby state of every tag. The zone allocator and the
 walker array hold about a sixth each, the walkers about 1,490 cells apiece.
-The planned size is therefore 123,320 cells and 17,712 um2 of standard
-cells. The flat synthesis of the build maps the same design to 116,464
-cells, 29,407 flip-flops and 17,135 um2, which is 5.6% fewer cells and
-3.3% less area, because it optimizes across the unit ports and maps the
+The planned size is therefore 134,917 cells and 19,098 um2 of standard
+cells. The flat synthesis of the build maps the same design to 127,465
+cells, 30,984 flip-flops and 18,052 um2, which is 5.5% fewer cells and
+5.5% less area, because it optimizes across the unit ports and maps the
 whole netlist at once. The flow itself builds the flat netlist.
 
 2. Clocks, resets and modes
