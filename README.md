@@ -157,26 +157,28 @@ corner.
 
 RTL freeze is declared at the commit that adds this section. After freeze
 an RTL change needs a reason from a report, a review or a failing test.
-The RTL changed twice since. The first change reached the throughput
-goal with two host reads in each reorder entry and next appends on the
-slot reserve (Bench Runs, section 3; design review, section 4). The
-second met the latency limit with short data blocks and at the switch
-between appends, where a bench run failed (Bench Runs, section 7;
-design review, section 6). The outline fixed at freeze is a core of
+The RTL changed three times since. The first change reached the
+throughput goal with two host reads in each reorder entry and next
+appends on the slot reserve (Bench Runs, section 3; design review,
+section 4). The second met the latency limit with short data blocks and
+at the switch between appends, where a bench run failed (Bench Runs,
+section 7; design review, section 6). The third met it for two heads
+that share a release lane and for reads answered at once (Bench Runs,
+section 8). The outline fixed at freeze is a core of
 223.938 x 291.600 um (aspect 1.302), 52.0% utilized at the start by the
 synthesized 14,676 um2 of standard cells and 19,284 um2 of macros
 (`check-outline` on the floorplan of `place-03`'s netlist). The floorplan
 stage takes that outline as a setting, `check-outline` holds it to the
 targets with the cell area of the freeze, and the current RTL starts at
-55.8% in it.
+57.8% in it (`check-floorplan` in signoff-07).
 
 ## Size
 
 `WALKERS` is 10, the value in the accepted range (10 to 24) that comes
 nearest the requirements' estimate of 50,000 placed cells. No function was
-cut or added to reach a size. The flat synthesis gives 116,464 cells (29,407
+cut or added to reach a size. The flat synthesis gives 127,465 cells (30,984
 flip-flops), and a synthesis that keeps the units (`scripts/unit_size.tcl`)
-gives 123,320, of which the release engine holds 52% (its per-tag release
+gives 134,917, of which the release engine holds 56% (its per-tag release
 state, ready queues and successor table) and the zone allocator and the
 walker array a sixth each. The specification's size section has the table
 by unit.
