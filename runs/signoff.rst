@@ -583,3 +583,16 @@ reset, check-floorplan passed at 57.83% utilization in the frozen
 outline, and each of their tests failed on its bad case. After the run,
 ``make handoff`` and ``make handoff-check`` passed on the final database,
 with SS setup +2.49 ps and FF hold +2.05 ps reproduced exactly.
+
+signoff-08 ran three of those checks again on the same databases with
+the updated pending rows, each with ``--only`` and its own output folder,
+side by side: drc (1,389 s) and electrical (1,699 s) are OPEN, with every
+failing item under a pending row, and ir passed (1,152 s). The clocks
+check, which took 5,438 s in signoff-07, was not run again, so its new
+port-skew row has not been seen to match.
+
+.. code-block:: text
+
+   OPEN  drc          3 of 18 items passed, 1386 s
+   OPEN  electrical   9 of 13 items passed, 1696 s
+   PASS  ir           2 of 2 items passed, 1150 s

@@ -44,8 +44,9 @@ run began: one port register 64.4 ps from the mean clock arrival at SS
 against 58.8 ps, 34 pins over the slew limit at FF, and two DRC rule
 classes with two markers each at the detailed router's markers. These
 are now listed in signoff/pending with their figures and causes, beside
-routing, LVS, the other DRC classes and 7 slew pins at SS. No sign-off
-run has been made with the updated pending rows. The ECO stage finds its
+routing, LVS, the other DRC classes and 7 slew pins at SS. With the
+updated rows, the drc and electrical checks are OPEN and ir passes
+(`signoff-08`); the clocks check has not been run again with its new row. The ECO stage finds its
 paths by query on whatever database it is given, so no ECO script or
 patch belongs to an earlier layout alone.
 
