@@ -549,8 +549,7 @@ at TT (worst 318.2 ps). The DRC check found two new classes, M5.AUX.3
 and V3.S.2, with two markers each. A comparison of the 362 judged
 markers with the detailed router's report (7_route_drc.rpt, after its
 two passes) found every one within 0.5 um of a router marker. Each of
-these four items now has a pending row with its figure and cause. No
-run has been made with the updated rows.
+these four items now has a pending row with its figure and cause.
 
 The table below compares the run with signoff-06.
 
