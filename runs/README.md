@@ -99,6 +99,7 @@ area from the flow's report.
 | eco-14 | 1d078e3 (main build folder, route-13's databases, `make eco final gds THREADS=12`) | ECO stage, finish stage and GDS on route-13: extracted SS setup -41.7 ps and FF hold -0.3 ps before 655 threshold swaps, 41 slew pins still over at SS | 10 | 127,465 | +0.0025 (extracted, flow report) | 0 | +0.0020 FF (extracted, flow report) | | 6,989 router markers | 42,829 | ECO Runs |
 | signoff-07 | 1d078e3 (main build folder, route-13 with eco-14; the routing check at 2 threads and every other check at 9 threads side by side, `--record`) | full sign-off run on the arrival-aware lane layout: SIGNOFF FAIL, 22 checks pass, setup and hold met at every corner in both modes, IR drop 0.70% and clock-pin slew 53.5 ps at TT now pass; new misses are one port register 64.4 ps from the mean clock arrival at SS, 34 slew pins at FF and two DRC classes of two markers each; routing, LVS, DRC and 7 slew pins at SS open; the project's checks and the hand-off read-back passed | 10 | 127,465 | +0.0025 | 0 | +0.0020 | | 34 of 37 routing items, 15 DRC classes (362 markers), 218 LVS shorts | 23,314 (sign-off) | Sign-off Runs |
 | signoff-08 | 1d078e3 and the pending rows of 28c42be (main build folder, route-13 with eco-14; `signoff run --only drc`, `--only electrical` and `--only ir` side by side) | drc and electrical OPEN with every failing item under a pending row, ir passed; clocks not run again | 10 | 127,465 | | | | | 15 DRC classes (362 markers) | | Sign-off Runs |
+| ci-12 | 28c42be (clean clone, CI_THREADS=3, HOME empty, beside signoff-08) | `.ci/run`: every part passed in 2,726 s | 10 | 127,465 | | | | | | | README |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
