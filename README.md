@@ -99,8 +99,8 @@ clock-to-output arc for early and late paths. The integration notes give
 these by corner. The views carry the open items of the database that they
 come from. `make handoff` now builds them from the final database of
 route-13 with eco-14, and on it `make handoff-check` passed every
-read-back, with the database's SS setup of +2.49 ps and FF hold of
-+2.05 ps reproduced exactly. The SS timing model read up to 39.9 ps more
+read-back, with the database's SS setup of +2.49 ps and FF hold
+of +2.05 ps reproduced exactly. The SS timing model read up to 39.9 ps more
 slack than flat timing at an input (setup) and 80.5 ps at an output
 (hold).
 
