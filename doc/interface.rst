@@ -166,10 +166,28 @@ free, a burst of up to 21 appends is therefore accepted one in each cycle,
 and the appends after it one every two cycles.
 
 Configuration reads, rejected packets and capacity errors also wait while
-the completion queue is full, which happens only under backpressure on
-``cpl_*``. After a write to a zone register, ``cmd_ready`` can be low for
-up to four cycles while the record is written. In every other case the
-block accepts one packet in each cycle.
+their part of the completion queue is full, which happens only under
+backpressure on ``cpl_*``. The completion queue holds six entries. The
+``cpl_*`` output register and one entry behind it take completions of every
+kind. Behind them the queue has one entry for an append completion, one for
+a capacity error and two for configuration responses (read data and
+rejected packets). A configuration read or a rejected packet waits while
+both configuration entries are taken, and a capacity error while its entry
+is taken. Such a packet waits after the zone pipeline, so up to six packets
+behind it are accepted before ``cmd_ready`` falls. For example, with
+``cpl_ready`` low and no other completion queued, four configuration reads
+are answered into the queue, the fifth waits, and six more packets are
+accepted.
+
+While a packet waits for the completion queue, ``cmd_ready`` is high again
+at most six cycles after an entry leaves on ``cpl_*``, if ``cpl_ready``
+stays high from that cycle on. The bound assumes that no other hold of this
+section applies and that no append completion reaches the zone pipeline in
+that time, because completion updates go ahead of packets.
+
+After a write to a zone register, ``cmd_ready`` can be low for up to four
+cycles while the record is written. In every other case the block accepts
+one packet in each cycle.
 
 4. Host read requests
 =====================

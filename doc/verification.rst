@@ -397,6 +397,16 @@ valid is low, the readiness of ``xlat_rsp_ready`` outside reset, the
 exact cycle at which a counter or ``ZONE_STATE`` changes within the window
 of Section 2, counter wrap at 2^32, or any figure against its goal.
 
+The bench does not check the size of the completion queue or the bound on
+``cmd_ready`` after an entry leaves on ``cpl_*`` (Interface Specification,
+Section 3.4). Its check that ``cmd_ready`` is high (Section 4) follows one
+held zone write at a time. When ZSLBA or WP writes to two or more busy
+zones are accepted back to back, the model follows only the last of them,
+so the check can report ``cmd_ready`` low as an error while the block still
+holds an earlier write, as it must. The runs of Section 5 pass, and a
+probe outside the bench that wrote WP of six busy zones in a row failed in
+this way.
+
 The translation service never answers an ID that it was not asked for,
 because the interface allows no such response, so the block's handling of
 IDs from ``WALKERS`` to 31 is not exercised. The share of data slots held by
