@@ -587,3 +587,46 @@ record (311 writes). The registers take the same values at the falling
 edge instead of the next rising one, and in that half cycle the tag is
 either masked from the pick (a write from the offer side) or has no valid
 record (a write from the insert), so no port check can catch the change.
+
+9. Completion queue hold (probe-cq)
+===================================
+
+The Interface Specification (Section 3.4) now gives the size of the
+completion queue and a bound of six cycles from an entry leaving on
+``cpl_*`` to ``cmd_ready`` high again. Both figures are read from
+completion_unit and config_registers. The worst case is a configuration
+read that waits while an append completion and a capacity error are queued
+ahead of the configuration responses, with the output register refilled
+from the three kinds in turn.
+
+probe-cq checked the figures on the RTL of 14cd1e7 with a copy of the bench
+outside the repository, built as ``make bench`` builds it. The copy had two
+extra tests and a monitor. From the first cycle in which an entry left while
+a configuration read or capacity error waited and ``cmd_ready`` was low, the
+monitor counted cycles until ``cmd_ready`` was high, for as long as
+``cpl_ready`` stayed high. One test sent 60 rounds a seed of configuration
+reads, rejected packets and appends over six zones with a small zone
+capacity under a completion stall of 60 to 500 cycles. The other built the
+worst case above.
+
+.. table:: Cycles from an entry leaving to cmd_ready high (probe-cq)
+
+   ========================================= ======= ====== ====== ====== ======
+   Test                                      Holds   1      3      4      5 or 6
+   ========================================= ======= ====== ====== ====== ======
+   random rounds, seeds 1 to 24              463     36     35     341    51 at 5
+   worst case                                1                            1 at 6
+   ========================================= ======= ====== ====== ====== ======
+
+Every run ended in BENCH PASS. The 51 holds of five cycles had an append
+completion or a capacity error queued ahead of the configuration responses,
+and the worst case gave six. The monitor and the two tests were not added to
+the bench, which therefore does not check the figures (Verification,
+Section 8).
+
+An earlier version of the random test wrote WP of its six zones back to back
+before each round. Its seed 1 failed the bench's ``cmd_ready`` check in
+cycle 16739 with "cmd_ready low ... and nothing held". A trace showed the
+block holding the write to zone 201, whose appends were in flight, while the
+model had moved on to a later write and no longer counted it as held. That is the bench weakness
+listed in Verification, Section 8. The rounds above write no zone register.

@@ -100,6 +100,7 @@ area from the flow's report.
 | signoff-07 | 1d078e3 (main build folder, route-13 with eco-14; the routing check at 2 threads and every other check at 9 threads side by side, `--record`) | full sign-off run on the arrival-aware lane layout: SIGNOFF FAIL, 22 checks pass, setup and hold met at every corner in both modes, IR drop 0.70% and clock-pin slew 53.5 ps at TT now pass; new misses are one port register 64.4 ps from the mean clock arrival at SS, 34 slew pins at FF and two DRC classes of two markers each; routing, LVS, DRC and 7 slew pins at SS open; the project's checks and the hand-off read-back passed | 10 | 127,465 | +0.0025 | 0 | +0.0020 | | 34 of 37 routing items, 15 DRC classes (362 markers), 218 LVS shorts | 23,314 (sign-off) | Sign-off Runs |
 | signoff-08 | 1d078e3 and the pending rows of 28c42be (main build folder, route-13 with eco-14; `signoff run --only drc`, `--only electrical` and `--only ir` side by side) | drc and electrical OPEN with every failing item under a pending row, ir passed; clocks not run again | 10 | 127,465 | | | | | 15 DRC classes (362 markers) | | Sign-off Runs |
 | ci-12 | 28c42be (clean clone, CI_THREADS=3, HOME empty, beside signoff-08) | `.ci/run`: every part passed in 2,726 s | 10 | 127,465 | | | | | | | README |
+| probe-cq | 14cd1e7 (copy of the bench outside the repository with a monitor and two extra tests, RTL unchanged) | completion queue hold: 463 holds over 24 random seeds took 1 to 5 cycles from an entry leaving on cpl to cmd_ready high, the built worst case 6; an earlier draw found the bench's one-write limit in its cmd_ready check | 10 | | | | | | | | Bench Runs |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
