@@ -173,11 +173,11 @@ kind. Behind them the queue has one entry for an append completion, one for
 a capacity error and two for configuration responses (read data and
 rejected packets). A configuration read or a rejected packet waits while
 both configuration entries are taken, and a capacity error while its entry
-is taken. Such a packet waits after the zone pipeline, so up to six packets
-behind it are accepted before ``cmd_ready`` falls. For example, with
-``cpl_ready`` low and no other completion queued, four configuration reads
-are answered into the queue, the fifth waits, and six more packets are
-accepted.
+is taken or in a cycle in which an append completion is queued. Such a
+packet waits after the zone pipeline, so up to six packets behind it are
+accepted before ``cmd_ready`` falls. For example, with ``cpl_ready`` low
+and no other completion queued, four configuration reads are answered into
+the queue, the fifth waits, and six more packets are accepted.
 
 While a packet waits for the completion queue, ``cmd_ready`` is high again
 at most six cycles after an entry leaves on ``cpl_*``, if ``cpl_ready``
