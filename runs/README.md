@@ -101,6 +101,7 @@ area from the flow's report.
 | signoff-08 | 1d078e3 and the pending rows of 28c42be (main build folder, route-13 with eco-14; `signoff run --only drc`, `--only electrical` and `--only ir` side by side) | drc and electrical OPEN with every failing item under a pending row, ir passed; clocks not run again | 10 | 127,465 | | | | | 15 DRC classes (362 markers) | | Sign-off Runs |
 | ci-12 | 28c42be (clean clone, CI_THREADS=3, HOME empty, beside signoff-08) | `.ci/run`: every part passed in 2,726 s | 10 | 127,465 | | | | | | | README |
 | probe-cq | 14cd1e7 (copy of the bench outside the repository with a monitor and two extra tests, RTL unchanged) | completion queue hold: 463 holds over 24 random seeds took 1 to 5 cycles from an entry leaving on cpl to cmd_ready high, the built worst case 6; an earlier draw found the bench's one-write limit in its cmd_ready check | 10 | | | | | | | | Bench Runs |
+| ci-13 | 7ac8799 (clean clone, CI_THREADS=3, HOME empty) | `.ci/run`: every part passed in 2,911 s | 10 | 127,465 | | | | | | | README |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
