@@ -9,6 +9,10 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# A placement buffer that drove 86 inputs left its far ones over the slew
+# limit at FF once routed, so repair splits every net at 32 inputs
+set_max_fanout 32 [current_design]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

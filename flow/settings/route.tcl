@@ -4,6 +4,12 @@
 
 # A register further than a clock cluster's diameter from its leaf buffer
 set clock_sink_reach_um    40
+# Port registers are held within this of the mean clock arrival at SS, half
+# the sign-off bar of 5% of the period, since the arrival moves between the
+# placement estimate and extraction. A leaf takes sinks up to the fanout limit.
+set port_skew_target_ps    30
+set clock_leaf_fanout      32
+set clock_delay_buffer     BUFx4_ASAP7_75t_L
 # Margins of the repair on global-route parasitics, from route-08's hold
 # step to extraction (step-01). A margin of 20 ps everywhere put 17,220
 # endpoints below it (route-09a), nearly all at FF, where only SRAM inputs
