@@ -151,8 +151,9 @@ Section 2.2, and the Interface Specification, Section 10.
 Each port is timed against the clock of its interface, with its external
 delay set against the mean clock arrival at the block's port registers. The
 delay in the table is the maximum input or output delay, and the minimum
-is 0. The constraints drive every input with a BUFx4 (BUFx4_ASAP7_75t_R)
-and load every output with 10 fF. The budgets by mode are as follows.
+is 0. The constraints drive every input with a BUFx4 (BUFx4_ASAP7_75t_R),
+load every output with 10 fF and limit every net to 32 loads. The budgets
+by mode are as follows.
 
 .. table:: Port budgets (external delay)
 

@@ -684,6 +684,20 @@ pin, a second BUFx8 beside the leaf drives the long wire. The SRAM clock pins
 then see about 37 ps of slew at SS, against the sign-off limit of 60 ps at
 TT. The figures of each tree are in the run records.
 
+The port budgets count from the mean clock arrival at the registers, and
+every register on a port path must be clocked within 5% of the period
+(58.8 ps) of that mean at each corner. The tree builder balances each clock
+gate's subtree on its own, so the subtrees that hold only port registers
+(command skid, data out, completion output) can come out early. Before the
+global route, the port registers' arrival is estimated at SS. Where all the
+port registers below a gate, or else on one leaf buffer, are early and the
+earliest by more than 30 ps, a BUFx4 is added after the gate or ahead of the
+leaf, for up to three rounds. A port register still more than 30 ps from the
+mean then moves to the nearest leaf of the same gate whose registers arrive
+within 15 ps of it. The same step first moves a register that lies more than
+40 um from its leaf buffer to a leaf at the same depth that is at most half
+as far.
+
 10. Scan
 ========
 

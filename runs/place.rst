@@ -178,3 +178,46 @@ worst setup path at placement, so its hold cannot be padded from setup
 slack there. The detailed route started after that and had not ended when
 these records were closed. It did not end within this working session, which closed its
 records before it ended.
+
+6. Fanout limit and a rebuild from an empty build folder (look-04)
+==================================================================
+
+The machine was replaced before this run, so the build folder started
+empty and every stage ran from the committed files. The constraints now
+limit every net to 32 loads, because signoff-07 found 22 pins over the
+slew limit at FF among the 86 loads of one placement buffer's net
+(net24753). The RTL is that of 9a9685e.
+
+look-04 is ``make place THREADS=14`` and then ``make grt THREADS=14`` in
+the main checkout at 24d00a3 (the constraints of that commit were in the
+working copy when placement started), from 06:33 to 08:39 (synthesis
+86 s, placement 1,712 s, scan 4 s, tree 699 s, grt stage 5,209 s).
+
+.. table:: Stages of look-03 and look-04
+
+   ================================= =============================== ===============================
+   Figure                            look-03 (9a9685e)               look-04 (24d00a3)
+   ================================= =============================== ===============================
+   synthesized cells                 127,465 (SLVT 8.7%)             127,465 (SLVT 8.7%)
+   placement, SS setup (ideal clock) -31.6 ps, TNS -840 ps           -49.8 ps, TNS -347 ps
+   nets over 32 loads after the tree not read                        none
+   tree, hold buffers                6,819                           6,844
+   tree, SS setup / hold SS / FF     +0.4 ps / +0.9 ps / -20.9 ps    +0.6 ps / +10.6 ps / -1.3 ps
+   global route                      no overflow after 50 extra      no overflow after 50 extra
+                                     iterations, 51 min              iterations and a second round
+                                                                     with one clock rule dropped,
+                                                                     59 min 53 s
+   grt, wire length                  2,001,764 um                    2,038,517 um
+   grt, slew repair                  1,091 buffers on 575 nets       1,316 buffers on 709 nets
+   grt, hold buffers                 31                              9
+   grt, SS setup / hold SS / FF      -3.8 ps (one endpoint) /        -46.3 ps (one endpoint) /
+                                     +5.5 ps / +5.0 ps               +10.6 ps / +5.4 ps
+   grt, cell area                    42,595 um2 with macros (65%)    42,718 um2 with macros (65%)
+   ================================= =============================== ===============================
+
+The placed database has no net over 32 loads apart from the clock nets
+before the tree, and the tree database has none at all (a count over
+every net of the database). The global route used M3 at 68.3% and M2 at
+56.8% of their derated resources. The grt stage's worst path was not
+read, since the global_route stage repairs setup again with its own
+global route.

@@ -50,6 +50,22 @@ updated rows, the drc and electrical checks are OPEN and ir passes
 paths by query on whatever database it is given, so no ECO script or
 patch belongs to an earlier layout alone.
 
+The flow of 24d00a3 mends two of these misses at their cause, and the
+layout above does not have either mend. The constraints limit every net
+to 32 loads, against the placement buffer with 86 loads that put 22 pins
+over the slew limit at FF. The global_route stage adds a clock buffer
+after a clock gate, or ahead of a leaf buffer, whose port registers the
+tree clocks more than 30 ps early at SS, and it moves a port register that
+is still that far from the mean arrival to a leaf near the mean (design
+specification, Section 9). On the tree of the current RTL, this brought
+the earliest port register from 45.3 ps to 28.7 ps ahead of the mean on
+placement parasitics (`route-14`). A layout of the current RTL with this
+flow, rebuilt from an empty build folder (`look-04`, `route-14`), had not
+finished the route stage when this file was last updated, so the last
+finished layout is still route-13 with eco-14, made by the flow of
+1d078e3 on the RTL of 9a9685e, and the figures in this section are its
+own.
+
 Release 1.0 (Release Notes, Section 1) is the database of `dens-02` and
 `dens-03` (target density 0.50, pin access ahead of the global route,
 detailed router stopped after two passes), made in a separate checkout

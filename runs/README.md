@@ -102,6 +102,8 @@ area from the flow's report.
 | ci-12 | 28c42be (clean clone, CI_THREADS=3, HOME empty, beside signoff-08) | `.ci/run`: every part passed in 2,726 s | 10 | 127,465 | | | | | | | README |
 | probe-cq | 14cd1e7 (copy of the bench outside the repository with a monitor and two extra tests, RTL unchanged) | completion queue hold: 463 holds over 24 random seeds took 1 to 5 cycles from an entry leaving on cpl to cmd_ready high, the built worst case 6; an earlier draw found the bench's one-write limit in its cmd_ready check | 10 | | | | | | | | Bench Runs |
 | ci-13 | 7ac8799 (clean clone, CI_THREADS=3, HOME empty) | `.ci/run`: every part passed in 2,911 s | 10 | 127,465 | | | | | | | README |
+| look-04 | 24d00a3 (main checkout, empty build folder on a replaced machine, `make place grt THREADS=14`; the constraints were in the working copy when placement began) | the arrival-aware lane RTL through the grt stage with nets limited to 32 loads: no net over 32 loads after the tree, 6,844 hold buffers in the tree, global route without overflow after 50 extra iterations and a second round (59 min 53 s, 2,038,517 um), 1,316 slew buffers and 9 hold buffers at grt | 10 | 127,465 | -0.0463 (grt, one endpoint) | -0.0463 | +0.0054 FF (grt) | 0 | | 42,718 | Synthesis and Placement Runs |
+| ci-14 | 24d00a3 (clean clone, CI_THREADS=3, HOME empty, beside look-04) | `.ci/run`: every part passed in 2,621 s | 10 | 127,465 | | | | | | | README |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
