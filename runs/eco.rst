@@ -503,3 +503,33 @@ against 320 ps. The other six are a second scan input, two register
 outputs and three gate inputs, one of them the buffer of scan_out[3]. The stage adds no buffer on a routed database, so these
 wait for a route stage whose repair sees them. Their drivers were not
 traced.
+
+14. ECO and finish on route-14 (eco-15)
+=======================================
+
+eco-15 is the ECO stage (160 s), the finish stage (229 s) and the GDS of
+``make route eco final gds THREADS=12`` on route-14, at 24d00a3's flow
+(Routing Runs, section 22). No cell needed narrowing, and 126 threshold
+swaps (eco-14: 655) met setup and hold on the flow's extraction:
+
+.. code-block:: text
+
+   === routed, extracted
+   SS setup: worst slack -42.6 ps, total negative slack -184.8 ps
+   SS hold: worst slack -1.9 ps
+   FF hold: worst slack 0.6 ps
+   eco: 2 min endpoints below 2 ps, 4 swaps kept, 0 undone
+   eco: 14 max endpoints below 2 ps, 122 swaps kept, 0 undone
+   eco: 3 drivers of slew misses, 5 pins still over
+   === after the ECO
+   SS setup: worst slack 5.4 ps, total negative slack 0.0 ps
+   SS hold: worst slack 8.7 ps
+   FF hold: worst slack 2.1 ps
+
+Five pins stay over the slew limit at SS on the flow's extraction
+(eco-14: 41). Three are scan inputs of release-lane LBA registers, the
+worst ``u_release.g_lane[2].u_lane.g_tag[7].lba[14]/SI`` at 331.5 ps
+against 320 ps, and the other two are within 1 ps of the limit. The group
+of 22 inputs on one placement buffer's net and the twelve walker
+scan-enable inputs of eco-14 are gone, which is what the fanout limit of
+32 was for.

@@ -104,7 +104,8 @@ area from the flow's report.
 | ci-13 | 7ac8799 (clean clone, CI_THREADS=3, HOME empty) | `.ci/run`: every part passed in 2,911 s | 10 | 127,465 | | | | | | | README |
 | look-04 | 24d00a3 (main checkout, empty build folder on a replaced machine, `make place grt THREADS=14`; the constraints were in the working copy when placement began) | the arrival-aware lane RTL through the grt stage with nets limited to 32 loads: no net over 32 loads after the tree, 6,844 hold buffers in the tree, global route without overflow after 50 extra iterations and a second round (59 min 53 s, 2,038,517 um), 1,316 slew buffers and 9 hold buffers at grt | 10 | 127,465 | -0.0463 (grt, one endpoint) | -0.0463 | +0.0054 FF (grt) | 0 | | 42,718 | Synthesis and Placement Runs |
 | ci-14 | 24d00a3 (clean clone, CI_THREADS=3, HOME empty, beside look-04) | `.ci/run`: every part passed in 2,621 s | 10 | 127,465 | | | | | | | README |
-| route-14 | 24d00a3 (main build folder, look-04's grt database, `make global_route THREADS=14`, then `make route eco final gds THREADS=12`) | global_route stage with the port-register clock step: 10 clock buffers, worst port register -28.7 ps on placement and -39.2 ps on global-route parasitics at SS, global route without overflow after a second round (1 h 20 min, 2,009,876 um, clock rule dropped on 32 nets), 804 slew buffers, 1,046 hold buffers; detailed route started at 10:50 | 10 | 127,465 | +0.0048 (GR parasitics) | 0 | +0.0077 FF (GR parasitics, flow margins) | 0 | | 42,948 | Routing Runs |
+| route-14 | 24d00a3 (main build folder, look-04's grt database, `make global_route THREADS=14`, then `make route eco final gds THREADS=12`) | global_route stage with the port-register clock step: 10 clock buffers, worst port register -28.7 ps on placement and -39.2 ps on global-route parasitics at SS, global route without overflow after a second round (1 h 20 min, 2,009,876 um, clock rule dropped on 32 nets), 804 slew buffers, 1,046 hold buffers; detailed route of two passes: 54,196 markers after the first, 6,535 after the second, 1,661,694 um, no antenna violation, 7,242 s | 10 | 127,465 | +0.0048 (GR parasitics) | 0 | +0.0077 FF (GR parasitics, flow margins) | 0 | 6,535 router markers | 42,948 | Routing Runs |
+| eco-15 | 24d00a3 (main build folder, route-14's databases, same make command) | ECO stage, finish stage and GDS on route-14: extracted SS setup -42.6 ps and SS hold -1.9 ps before 126 threshold swaps, 5 slew pins still over at SS (eco-14: 41) | 10 | 127,465 | +0.0054 (extracted, flow report) | 0 | +0.0021 FF (extracted, flow report) | | 6,535 router markers | | ECO Runs |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
