@@ -595,3 +595,39 @@ port-skew row has not been seen to match.
    OPEN  drc          3 of 18 items passed, 1386 s
    OPEN  electrical   9 of 13 items passed, 1696 s
    PASS  ir           2 of 2 items passed, 1150 s
+
+12. Parts of a sign-off run on route-14 with eco-15 (signoff-09)
+================================================================
+
+signoff-09 ran the drc, electrical, ir and clocks checks side by side with
+their own output folders (``--only``, 3, 4, 2 and 5 cores) on the
+databases of route-14 and eco-15 (Routing Runs, section 22, and ECO Runs,
+section 14), at 24d00a3's flow and 9a9685e's RTL, from 13:00. Every
+stage of these databases was made in this session from an empty build
+folder. The other checks were not run on this layout.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 18 items passed, 1508 s
+           fail pending/rule/M7.S.1: nothing fails under the pending row ...
+           fail pending/rule/M5.AUX.3: nothing fails under the pending row ...
+           fail pending/rule/V3.S.2: nothing fails under the pending row ...
+   FAIL  electrical   17 of 20 items passed, 1372 s
+           fail pending/slew/*/FF: nothing fails under the pending row ...
+           fail slew/func/SS: 5 pins over; worst u_release.g_lane[2].u_lane.g_tag[7].lba[14]$_DFF_P_/SI 0.3315 ns (at most 0.32) ...
+   PASS  ir           2 of 2 items passed, 1029 s
+
+No pin is over the slew limit at FF (signoff-07: 34), so the fanout limit
+of 32 mended that miss, and the fanout items themselves pass. Five pins
+are over at SS (signoff-07: 7). The DRC classes beyond a stock block's
+fell from 15 with 362 markers to 12 with 297, and M7.S.1, M5.AUX.3 and
+V3.S.2 are gone. IR drop is 0.70% (4.9 mV) on VDD, as in signoff-07. The
+pending rows of the four gone items were removed and the others carry
+signoff-09's figures. The DRC markers were not compared with the
+router's.
+
+The flow's own extraction of the final database (8_final.spef), read
+outside the build with the sign-off constraints, puts the earliest of the
+1,459 port registers that the flow finds 39.0 ps before the mean clock
+arrival at SS (u_zone.entry_record[286]) and 25.0 ps at FF, against the
+bar of 58.8 ps. That is not the sign-off figure.

@@ -13,7 +13,8 @@ macros.
 ![Routed layout](runs/layout_route.png)
 
 The picture shows the signal wires of the final database of the RTL at
-9a9685e, from the route stage `route-13` with the ECO stage `eco-14` (M2
+9a9685e, from the route stage `route-14` with the ECO stage `eco-15` of the
+flow of 24d00a3 (M2
 light blue, M3 green, M4 ochre, M5 red, M6 violet, M7 black; power straps
 hidden), drawn by scripts/layout_image.py from the finish stage's DEF, as
 `make image IMAGE_STAGE=8_final` does. The macro rows lie along the north
@@ -43,28 +44,28 @@ miss, and those rows were then removed. The checks also failed on items that no 
 run began: one port register 64.4 ps from the mean clock arrival at SS
 against 58.8 ps, 34 pins over the slew limit at FF, and two DRC rule
 classes with two markers each at the detailed router's markers. These
-are now listed in signoff/pending with their figures and causes, beside
-routing, LVS, the other DRC classes and 7 slew pins at SS. With the
-updated rows, the drc and electrical checks are OPEN and ir passes
-(`signoff-08`); the clocks check has not been run again with its new row. The ECO stage finds its
+were listed in signoff/pending, which now holds what is still open with
+its latest figure and cause. The ECO stage finds its
 paths by query on whatever database it is given, so no ECO script or
 patch belongs to an earlier layout alone.
 
-The flow of 24d00a3 mends two of these misses at their cause, and the
-layout above does not have either mend. The constraints limit every net
-to 32 loads, against the placement buffer with 86 loads that put 22 pins
-over the slew limit at FF. The global_route stage adds a clock buffer
-after a clock gate, or ahead of a leaf buffer, whose port registers the
-tree clocks more than 30 ps early at SS, and it moves a port register that
-is still that far from the mean arrival to a leaf near the mean (design
-specification, Section 9). On the tree of the current RTL, this brought
-the earliest port register from 45.3 ps to 28.7 ps ahead of the mean on
-placement parasitics (`route-14`). A layout of the current RTL with this
-flow, rebuilt from an empty build folder (`look-04`, `route-14`), had not
-finished the route stage when this file was last updated, so the last
-finished layout is still route-13 with eco-14, made by the flow of
-1d078e3 on the RTL of 9a9685e, and the figures in this section are its
-own.
+The flow of 24d00a3 mends two of these misses at their cause. The
+constraints limit every net to 32 loads, against the placement buffer with
+86 loads that put 22 pins over the slew limit at FF. The global_route
+stage adds a clock buffer after a clock gate, or ahead of a leaf buffer,
+whose port registers the tree clocks more than 30 ps early at SS, and it
+moves a port register that is still that far from the mean arrival to a
+leaf near the mean (design specification, Section 9). Its layout of the
+same RTL, rebuilt from an empty build folder, is `look-04` up to the grt
+stage and then `route-14` with `eco-15`. It left 6,535 router markers
+after two passes (route-13: 6,989) and met setup and hold on the flow's
+extraction (SS +5.4 ps, FF hold +2.1 ps). Parts of a sign-off run on it
+(`signoff-09`: drc, electrical, ir) found no pin over the slew limit at
+FF, 5 at SS, 12 DRC classes with 297 markers and 0.70% IR drop. The other
+checks, among them clocks with the port skew, timing, routing and LVS,
+have not been run on it, so the table's other figures are those of
+route-13 with eco-14 (signoff-07), the last layout with a full sign-off
+run.
 
 Release 1.0 (Release Notes, Section 1) is the database of `dens-02` and
 `dens-03` (target density 0.50, pin access ahead of the global route,
@@ -98,9 +99,9 @@ second pass and met hold, and is the flow since 76f3fdf.
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-07` |
 | SLVT share of instances | <= 35% | 8.7% synthesized, 3.5% placed, 3.4% after the tree, 3.7% routed, 3.8% after the ECO, 3.9% final with fillers (`check-netlists`) | `signoff-07` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 57.8% with the current RTL in the same outline | `place-03`, `look-03` |
-| Routing layers | signals M1 to M7, M8 and M9 power | no net above M7; 6,989 router markers after two passes, 34 of 37 items fail in the routing check (484 shorts), 218 shorts in LVS, 15 DRC classes beyond a stock block's (362 markers); open | `route-13`, `signoff-07` |
+| Routing layers | signals M1 to M7, M8 and M9 power | no net above M7; route-13: 6,989 router markers after two passes, 34 of 37 items fail in the routing check (484 shorts), 218 shorts in LVS, 15 DRC classes beyond a stock block's (362 markers); route-14: 6,535 router markers, 12 DRC classes (297 markers), routing and LVS not run; open | `route-13`, `signoff-07`, `route-14`, `signoff-09` |
 | Clock-pin slew (sign-off command, TT) | at most 60 ps | 53.5 ps worst over 30,984 pins | `signoff-07` |
-| Static IR drop per rail | <= 3% | 0.70% VDD, 0.70% VSS, SRAM power at the specification's estimates | `signoff-07` |
+| Static IR drop per rail | <= 3% | 0.70% VDD, 0.70% VSS on route-13, 0.70% on the worst rail of route-14, SRAM power at the specification's estimates | `signoff-07`, `signoff-09` |
 
 ## Hand-off
 
