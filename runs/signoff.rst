@@ -599,12 +599,14 @@ port-skew row has not been seen to match.
 12. Parts of a sign-off run on route-14 with eco-15 (signoff-09)
 ================================================================
 
-signoff-09 ran the drc, electrical, ir and clocks checks side by side with
-their own output folders (``--only``, 3, 4, 2 and 5 cores) on the
-databases of route-14 and eco-15 (Routing Runs, section 22, and ECO Runs,
-section 14), at 24d00a3's flow and 9a9685e's RTL, from 13:00. Every
+signoff-09 ran checks with ``--only``, each with its own output folder,
+on the databases of route-14 and eco-15 (Routing Runs, section 22, and
+ECO Runs, section 14), at 24d00a3's flow and 9a9685e's RTL: drc,
+electrical, ir and clocks side by side from 13:00 (3, 4, 2 and 5 cores),
+and routing and LVS from 13:32 (2 and 3 cores). Every
 stage of these databases was made in this session from an empty build
-folder. The other checks were not run on this layout.
+folder. The other checks were not run on this layout, and a check that
+had not ended when this record was written has no figure here.
 
 .. code-block:: text
 
@@ -616,12 +618,16 @@ folder. The other checks were not run on this layout.
            fail pending/slew/*/FF: nothing fails under the pending row ...
            fail slew/func/SS: 5 pins over; worst u_release.g_lane[2].u_lane.g_tag[7].lba[14]$_DFF_P_/SI 0.3315 ns (at most 0.32) ...
    PASS  ir           2 of 2 items passed, 1029 s
+   OPEN  lvs          6 of 7 items passed, 226 s
+           fail shorts: 215 shorts: VDD to VSS to _000757_ to _000810_, ...
 
 No pin is over the slew limit at FF (signoff-07: 34), so the fanout limit
 of 32 mended that miss, and the fanout items themselves pass. Five pins
 are over at SS (signoff-07: 7). The DRC classes beyond a stock block's
 fell from 15 with 362 markers to 12 with 297, and M7.S.1, M5.AUX.3 and
-V3.S.2 are gone. IR drop is 0.70% (4.9 mV) on VDD, as in signoff-07. The
+V3.S.2 are gone. LVS finds 215 shorts (signoff-07: 218), one group
+still holding both VDD and VSS. IR drop is 0.70% (4.9 mV) on the worst
+rail, as in signoff-07. The
 pending rows of the four gone items were removed and the others carry
 signoff-09's figures. The DRC markers were not compared with the
 router's.
