@@ -114,12 +114,11 @@ slack than flat timing at the ports, up to 42.6 ps at an input and
 84.0 ps at an output for hold at SS, because a model has one
 clock-to-output arc for early and late paths. The integration notes give
 these by corner. The views carry the open items of the database that they
-come from. `make handoff` now builds them from the final database of
-route-13 with eco-14, and on it `make handoff-check` passed every
-read-back, with the database's SS setup of +2.49 ps and FF hold
-of +2.05 ps reproduced exactly. The SS timing model read up to 39.9 ps more
-slack than flat timing at an input (setup) and 80.5 ps at an output
-(hold).
+come from. On the final database of route-14 with eco-15, `make handoff`
+(596 s) and `make handoff-check` (346 s) passed every read-back, with the
+database's SS setup of +5.38 ps and FF hold of +2.13 ps reproduced
+exactly. The SS timing model read up to 37.0 ps more slack than flat
+timing at an input (setup) and 77.4 ps at an output (hold).
 
 ## Release 1.0
 
