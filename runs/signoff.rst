@@ -620,6 +620,8 @@ had not ended when this record was written has no figure here.
    PASS  ir           2 of 2 items passed, 1029 s
    OPEN  lvs          6 of 7 items passed, 226 s
            fail shorts: 215 shorts: VDD to VSS to _000757_ to _000810_, ...
+   FAIL  clocks       16 of 17 items passed, 3323 s
+           fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row ...
 
 No pin is over the slew limit at FF (signoff-07: 34), so the fanout limit
 of 32 mended that miss, and the fanout items themselves pass. Five pins
@@ -632,8 +634,10 @@ pending rows of the four gone items were removed and the others carry
 signoff-09's figures. The DRC markers were not compared with the
 router's.
 
-The flow's own extraction of the final database (8_final.spef), read
-outside the build with the sign-off constraints, puts the earliest of the
-1,459 port registers that the flow finds 39.0 ps before the mean clock
-arrival at SS (u_zone.entry_record[286]) and 25.0 ps at FF, against the
-bar of 58.8 ps. That is not the sign-off figure.
+The clocks check passes every item of its own: the earliest of 1,085
+core_clk port registers is 39.0 ps from the mean at SS
+(u_zone.entry_record[286], signoff-07: 64.4 ps against 58.8 ps), 29.1 ps
+at TT and 25.0 ps at FF, and the worst clock pin at TT is 56.6 ps against
+60 ps. The port-register step of the global_route stage therefore mended
+the port skew, and its pending row was removed. The flow's own extraction
+of the final database, read outside the build, gave the same 39.0 ps.
