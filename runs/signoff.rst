@@ -620,6 +620,7 @@ had not ended when this record was written has no figure here.
    PASS  ir           2 of 2 items passed, 1029 s
    OPEN  lvs          6 of 7 items passed, 226 s
            fail shorts: 215 shorts: VDD to VSS to _000757_ to _000810_, ...
+   OPEN  routing      3 of 34 items passed, 2206 s
    FAIL  clocks       16 of 17 items passed, 3323 s
            fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row ...
 
@@ -627,7 +628,8 @@ No pin is over the slew limit at FF (signoff-07: 34), so the fanout limit
 of 32 mended that miss, and the fanout items themselves pass. Five pins
 are over at SS (signoff-07: 7). The DRC classes beyond a stock block's
 fell from 15 with 362 markers to 12 with 297, and M7.S.1, M5.AUX.3 and
-V3.S.2 are gone. LVS finds 215 shorts (signoff-07: 218), one group
+V3.S.2 are gone. The routing check fails 31 of 34 items with 473 shorts (signoff-07: 34 of
+37, 484), all under pending rows. LVS finds 215 shorts (signoff-07: 218), one group
 still holding both VDD and VSS. IR drop is 0.70% (4.9 mV) on the worst
 rail, as in signoff-07. The
 pending rows of the four gone items were removed and the others carry

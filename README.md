@@ -60,11 +60,11 @@ same RTL, rebuilt from an empty build folder, is `look-04` up to the grt
 stage and then `route-14` with `eco-15`. It left 6,535 router markers
 after two passes (route-13: 6,989) and met setup and hold on the flow's
 extraction (SS +5.4 ps, FF hold +2.1 ps). Parts of a sign-off run on it
-(`signoff-09`: drc, electrical, ir, lvs, clocks) found no pin over the
+(`signoff-09`: drc, electrical, ir, lvs, clocks, routing) found no pin over the
 slew limit at FF, 5 at SS, every port register within 39.0 ps of the mean
 clock arrival (58.8 ps allowed), 56.6 ps of clock-pin slew at TT, 12 DRC
-classes with 297 markers, 215 LVS shorts and 0.70% IR drop. The other
-checks, among them timing and routing, have no result on it, so the table's other figures are those of
+classes with 297 markers, 473 routing shorts, 215 LVS shorts and 0.70%
+IR drop. The other checks, among them timing, were not run on it, so the table's other figures are those of
 route-13 with eco-14 (signoff-07), the last layout with a full sign-off
 run.
 
@@ -100,7 +100,7 @@ second pass and met hold, and is the flow since 76f3fdf.
 | No removed cell in any netlist | none | none in the synthesized, placed, tree, routed, ECO and final netlists (`check-netlists`) | `signoff-07` |
 | SLVT share of instances | <= 35% | 8.7% synthesized, 3.5% placed, 3.4% after the tree, 3.7% routed, 3.8% after the ECO, 3.9% final with fillers (`check-netlists`) | `signoff-07` |
 | Outline aspect and starting utilization | 1.3, 52% | 1.302, 52.0% at RTL freeze (core 223.9 x 291.6 um); 57.8% with the current RTL in the same outline | `place-03`, `look-03` |
-| Routing layers | signals M1 to M7, M8 and M9 power | no net above M7; route-13: 6,989 router markers after two passes, 34 of 37 items fail in the routing check (484 shorts), 218 shorts in LVS, 15 DRC classes beyond a stock block's (362 markers); route-14: 6,535 router markers, 215 shorts in LVS, 12 DRC classes (297 markers), routing check not ended; open | `route-13`, `signoff-07`, `route-14`, `signoff-09` |
+| Routing layers | signals M1 to M7, M8 and M9 power | no net above M7; route-13: 6,989 router markers after two passes, 34 of 37 items fail in the routing check (484 shorts), 218 shorts in LVS, 15 DRC classes beyond a stock block's (362 markers); route-14: 6,535 router markers, 31 of 34 items fail in the routing check (473 shorts), 215 shorts in LVS, 12 DRC classes (297 markers); open | `route-13`, `signoff-07`, `route-14`, `signoff-09` |
 | Clock-pin slew (sign-off command, TT) | at most 60 ps | 53.5 ps worst over 30,984 pins (route-13), 56.6 ps (route-14) | `signoff-07`, `signoff-09` |
 | Static IR drop per rail | <= 3% | 0.70% VDD, 0.70% VSS on route-13, 0.70% on the worst rail of route-14, SRAM power at the specification's estimates | `signoff-07`, `signoff-09` |
 

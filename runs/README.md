@@ -106,7 +106,7 @@ area from the flow's report.
 | ci-14 | 24d00a3 (clean clone, CI_THREADS=3, HOME empty, beside look-04) | `.ci/run`: every part passed in 2,621 s | 10 | 127,465 | | | | | | | README |
 | route-14 | 24d00a3 (main build folder, look-04's grt database, `make global_route THREADS=14`, then `make route eco final gds THREADS=12`) | global_route stage with the port-register clock step: 10 clock buffers, worst port register -28.7 ps on placement and -39.2 ps on global-route parasitics at SS, global route without overflow after a second round (1 h 20 min, 2,009,876 um, clock rule dropped on 32 nets), 804 slew buffers, 1,046 hold buffers; detailed route of two passes: 54,196 markers after the first, 6,535 after the second, 1,661,694 um, no antenna violation, 7,242 s | 10 | 127,465 | +0.0048 (GR parasitics) | 0 | +0.0077 FF (GR parasitics, flow margins) | 0 | 6,535 router markers | 42,948 | Routing Runs |
 | eco-15 | 24d00a3 (main build folder, route-14's databases, same make command) | ECO stage, finish stage and GDS on route-14: extracted SS setup -42.6 ps and SS hold -1.9 ps before 126 threshold swaps, 5 slew pins still over at SS (eco-14: 41) | 10 | 127,465 | +0.0054 (extracted, flow report) | 0 | +0.0021 FF (extracted, flow report) | | 6,535 router markers | | ECO Runs |
-| signoff-09 | 24d00a3 (main build folder, route-14 with eco-15; `signoff run --only` drc, electrical, ir and clocks side by side, then routing and lvs) | parts of a sign-off run on the first layout rebuilt from an empty build folder: no slew pin at FF (signoff-07: 34), 5 at SS, 12 DRC classes with 297 markers (15 with 362), 215 LVS shorts (218), IR drop 0.70%, clocks passing every item (port skew 39.0 ps at SS against 58.8 ps, clock-pin slew 56.6 ps at TT); routing had not ended when this row was written | 10 | 127,465 | | | | | 12 DRC classes (297 markers), 215 LVS shorts | | Sign-off Runs |
+| signoff-09 | 24d00a3 (main build folder, route-14 with eco-15; `signoff run --only` drc, electrical, ir and clocks side by side, then routing and lvs) | parts of a sign-off run on the first layout rebuilt from an empty build folder: no slew pin at FF (signoff-07: 34), 5 at SS, 12 DRC classes with 297 markers (15 with 362), 215 LVS shorts (218), IR drop 0.70%, clocks passing every item (port skew 39.0 ps at SS against 58.8 ps, clock-pin slew 56.6 ps at TT), routing OPEN with 31 of 34 items failing (473 shorts) | 10 | 127,465 | | | | | 12 DRC classes (297 markers), 215 LVS shorts | | Sign-off Runs |
 
 The figures of the sign-off command's own checks (`lock`, `design`,
 `bench`, `coverage`, `mutants`) are in Bench Runs.
